@@ -1,0 +1,95 @@
+# ============================================================================
+# Makefile : lint, tests, synthesis, place and route
+# ============================================================================
+
+BUILD      ?= build
+SIDE       ?= fpga
+SEED       ?= 1
+JOBS       ?= 3
+DEVICE     := --85k --package CABGA554 --speed 7
+LPF        := constraints/npb_pins.lpf constraints/npb_clocks.lpf
+
+PKG        := rtl/core/npb_pkg.sv
+UNIT_DIRS  := rtl/common rtl/port rtl/lane rtl/dedup rtl/select rtl/egress rtl/host rtl/trace
+CORE_SRC    = $(PKG) $(sort $(wildcard rtl/wrap/$(1)/*.sv)) \
+              $(foreach d,$(UNIT_DIRS),$(sort $(wildcard $(d)/*.sv))) \
+              $(filter-out $(PKG),$(sort $(wildcard rtl/core/*.sv)))
+TOP_SRC     = $(call CORE_SRC,$(1)) rtl/fpga/npb_top.sv
+UNITS      := $(notdir $(wildcard tb/unit/*))
+
+.PHONY: all ci lint unit model-test sim synth pack mutation pnr release model clean
+
+all: ci
+
+# ----------------------------------------------------------------------------
+# Lint
+# ----------------------------------------------------------------------------
+lint:
+	@mkdir -p $(BUILD)/lint
+	verilator --lint-only -Wall -Wno-DECLFILENAME -Wno-MULTITOP --top-module npb_core \
+	  $(call CORE_SRC,asic) 2>&1 | tee $(BUILD)/lint/asic.log
+	verilator --lint-only -Wall -Wno-DECLFILENAME -Wno-MULTITOP --top-module npb_core \
+	  $(call CORE_SRC,fpga) 2>&1 | tee $(BUILD)/lint/fpga.log
+	python3 scripts/check_lint.py $(BUILD)/lint/asic.log $(BUILD)/lint/fpga.log
+
+# ----------------------------------------------------------------------------
+# Unit testbenches, both wrapper sides, Verilator and Icarus
+# ----------------------------------------------------------------------------
+unit:
+	@fail=0; for u in $(UNITS); do for s in asic fpga; do for sim in verilator icarus; do \
+	  echo "== unit $$u $$sim $$s"; \
+	  scripts/run_unit.sh $$u $$sim $$s $(BUILD)/unit/$$u-$$sim-$$s > $(BUILD)/unit-$$u-$$sim-$$s.log 2>&1 \
+	    && grep -E "^tb_$$u: " $(BUILD)/unit-$$u-$$sim-$$s.log | tail -1 \
+	    || { echo "FAILED unit $$u $$sim $$s"; tail -20 $(BUILD)/unit-$$u-$$sim-$$s.log; fail=1; }; \
+	done; done; done; exit $$fail
+
+# ----------------------------------------------------------------------------
+# Reference model
+# ----------------------------------------------------------------------------
+model-test:
+	$(MAKE) -C model BUILD=$(abspath $(BUILD))/model all test
+
+# ----------------------------------------------------------------------------
+# Top-level testbench
+# ----------------------------------------------------------------------------
+sim:
+	scripts/run_top.sh --build $(BUILD)/top --side asic --simulator verilator --case smoke
+	scripts/run_top.sh --build $(BUILD)/top --side fpga --simulator verilator --case smoke
+
+# ----------------------------------------------------------------------------
+# Synthesis and packing
+# ----------------------------------------------------------------------------
+synth: $(BUILD)/synth/npb_top.json
+
+$(BUILD)/synth/npb_top.json: $(call TOP_SRC,fpga) flow/synth.tcl
+	@mkdir -p $(BUILD)/synth
+	SOURCES="$(call TOP_SRC,fpga)" OUT=$(BUILD)/synth yosys -q -l $(BUILD)/synth/yosys.log -c flow/synth.tcl
+	python3 scripts/report_util.py --yosys $(BUILD)/synth/yosys.log
+
+pack: $(BUILD)/synth/npb_top.json
+	nextpnr-ecp5 $(DEVICE) --json $< $(addprefix --lpf ,$(LPF)) --pack-only \
+	  --log $(BUILD)/synth/pack.log --threads 1 > /dev/null 2>&1 || { tail -30 $(BUILD)/synth/pack.log; exit 1; }
+	python3 scripts/report_util.py --nextpnr $(BUILD)/synth/pack.log
+
+# ----------------------------------------------------------------------------
+# Planted faults
+# ----------------------------------------------------------------------------
+mutation:
+	python3 scripts/mutation.py run --build $(BUILD)/mutation
+
+# ----------------------------------------------------------------------------
+# Full place and route, outside CI
+# ----------------------------------------------------------------------------
+pnr: $(BUILD)/synth/npb_top.json
+	scripts/pnr.sh $(BUILD)/pnr-seed$(SEED) $(SEED)
+
+release:
+	scripts/release.sh $(BUILD)/release
+
+model:
+	$(MAKE) -f formal/model.mk BUILD=$(abspath $(BUILD))/murphi model
+
+ci: lint model-test unit sim synth pack mutation
+
+clean:
+	rm -rf $(BUILD)/*

@@ -1,0 +1,36 @@
+#!/usr/bin/env bash
+# ============================================================================
+# pnr.sh : place, route and pack the whole design on one seed
+# ============================================================================
+# usage: scripts/pnr.sh <out_dir> <seed> [synth_json]
+set -uo pipefail
+
+out=$1
+seed=$2
+json=${3:-build/synth/npb_top.json}
+root=$(cd "$(dirname "$0")/.." && pwd)
+mkdir -p "$out"
+
+[ -f "$json" ] || { echo "pnr: no netlist $json" >&2; exit 2; }
+
+start=$(date +%s)
+nextpnr-ecp5 --85k --package CABGA554 --speed 7 \
+  --json "$json" \
+  --lpf "$root/constraints/npb_pins.lpf" --lpf "$root/constraints/npb_clocks.lpf" \
+  --placer static --router router2 --seed "$seed" --threads 1 \
+  --placed-svg "$out/placed.svg" \
+  --report "$out/report.json" --write "$out/routed.json" \
+  --textcfg "$out/npb_top.config" \
+  --log "$out/pnr.log" > /dev/null 2>&1
+status=$?
+echo "pnr: nextpnr exit $status after $(( $(date +%s) - start )) s" | tee "$out/status.txt"
+
+if [ $status -eq 0 ]; then
+  ecppack --compress "$out/npb_top.config" "$out/npb_top.bit" \
+    && echo "pnr: bitstream packed" | tee -a "$out/status.txt" \
+    || { echo "pnr: ecppack failed" | tee -a "$out/status.txt"; status=1; }
+fi
+
+python3 "$root/scripts/pnr_summary.py" "$out" | tee "$out/summary.txt"
+python3 "$root/scripts/placement_png.py" "$out" "$out/placement.png" || true
+exit $status
