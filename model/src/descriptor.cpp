@@ -30,7 +30,7 @@ uint32_t get(const Words& words, unsigned low, unsigned width) {
   return value;
 }
 
-// Field positions of the formats document, section 4
+// Field positions, tarim-npb Data Formats, section 4
 struct Layout {
   unsigned low, width;
 };

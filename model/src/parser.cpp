@@ -134,7 +134,7 @@ ParseResult parse(const Bytes& frame, const Table& table, unsigned stages) {
     header.length   = header_length(d, frame, offset);
     result.header_count++;
 
-    // truncated header: counted, no fields, chain stops
+    // truncated header ends the chain without fields
     if (uint64_t(offset) + header.length > frame.size()) {
       header.truncated = true;
       result.truncated = true;
@@ -152,22 +152,20 @@ ParseResult parse(const Bytes& frame, const Table& table, unsigned stages) {
     if (d.is_network()) {
       open_level(result.latest, d, frame, offset);
       result.latest_level = index;
-      ports_open          = true;
+      ports_open          = !d.is_transport();
+      if (d.is_transport())
+        fill_ports(result.latest, d, frame, offset);
       if (!result.has_network) {
         result.has_network = true;
         result.outer_level = index;
       }
-    }
-    if (d.is_transport() && ports_open) {
+    } else if (d.is_transport() && ports_open) {
       fill_ports(result.latest, d, frame, offset);
       ports_open = false;
-    } else if (!d.is_network()) {
+    } else {
       ports_open = false;
     }
-    if (result.outer_level == index)
-      result.outer = result.latest;
-    else if (result.has_network && result.latest_level == result.outer_level &&
-             index == result.outer_level + 1)
+    if (result.has_network && result.latest_level == result.outer_level)
       result.outer = result.latest;
 
     // next protocol

@@ -118,7 +118,7 @@ struct Onward {
   uint8_t  next  = 0;   // five-bit next code
 };
 
-// Field widths are those of the formats document. encode() masks every field
+// Field widths are those of tarim-npb Data Formats, section 4. encode() masks every field
 // to its width, decode() ignores bits above 215.
 struct Descriptor {
   // parse part
@@ -162,8 +162,8 @@ struct Descriptor {
   bool operator!=(const Descriptor& other) const { return !(*this == other); }
 };
 
-// A descriptor that ends the chain: fixed length 0, every onward NONE,
-// default TERMINAL, nothing extracted.
+// A descriptor that ends the chain, with fixed length 0, every onward NONE,
+// default TERMINAL and nothing extracted.
 Descriptor terminal_descriptor();
 
 struct ParseConfig {
@@ -176,9 +176,9 @@ struct ParseConfig {
   bool operator==(const ParseConfig& other) const;
 };
 
-// One committed (or shadow) table: what a frame sees in its generation.
-// A default-constructed Table is the reset state: all-zero descriptors,
-// all-zero parse configuration, window 0.
+// One committed (or shadow) table, which is what a frame sees in its
+// generation. A default-constructed Table is the reset state, with all-zero
+// descriptors and parse configuration and window 0.
 struct Table {
   std::array<Descriptor, PROTOCOLS> descriptors{};
   ParseConfig config;
@@ -277,14 +277,14 @@ unsigned bucket_choice(uint32_t entry, unsigned choice);
 int select_port(uint32_t entry, uint8_t live_mask);
 
 struct BucketTable {
-  std::array<uint32_t, BUCKETS> entries{};  // reset: all zero
+  std::array<uint32_t, BUCKETS> entries{};  // all zero at reset
   int select(uint32_t hash, uint8_t live_mask) const {
     return select_port(entries[bucket_index(hash)], live_mask);
   }
 };
 
 // Weighted build. Weight 0 means the port is never chosen before a weighted
-// one. Deterministic; see model/README.md for the tie rules.
+// one. Deterministic, with the tie rules of tarim-npb Reference Model, section 5.
 BucketTable build_bucket_table(const std::array<unsigned, PORTS>& weights);
 
 // ----------------------------------------------------------------------------
@@ -316,7 +316,7 @@ struct LookupResult {
   unsigned way      = 0;
 };
 
-// Age rules of the formats document, section 1.2, with stamps mod 8192.
+// Age rules of tarim-npb Data Formats, section 1.2, with stamps mod 8192.
 bool     entry_live(const DigestEntry& entry, uint16_t stamp, uint16_t window);
 unsigned age_key(const DigestEntry& entry, uint16_t stamp);
 
@@ -325,7 +325,7 @@ class DigestTable {
   DigestTable();
   void clear();
 
-  // Error frames look up but never insert.
+  // Error frames look up but never insert. window is at most WINDOW_MAX.
   LookupResult lookup(uint64_t digest, uint16_t stamp, uint16_t window, bool error);
 
   // Invalidates every valid entry with (now - stamp) mod 8192 > SCRUB_AGE.
@@ -395,11 +395,12 @@ struct HostWrite {
 
 // Descriptor words, PARSE_CONFIG and WINDOW of a table, in that order.
 std::vector<HostWrite> table_writes(const Table& table);
-// Only the descriptor words that differ between two tables.
+// Only the words that differ between two tables, in the same order.
 std::vector<HostWrite> table_update_writes(const Table& from, const Table& to);
 std::vector<HostWrite> bucket_writes(const BucketTable& buckets);
 
-// Replays host writes: shadow table, commits, port mode, health, buckets.
+// Replays host writes to the shadow table, commits, port mode, health and
+// bucket table.
 class HostModel {
  public:
   HostModel();
@@ -439,7 +440,7 @@ struct StimulusEvent {
   size_t   line    = 0;      // line number of the event in its file
   uint64_t time_ns = 0;
   unsigned port    = 0;      // F S L
-  unsigned flags   = 0;      // F: bit 0 bad FCS, bit 1 RX_ER
+  unsigned flags   = 0;      // F, bit 0 bad FCS, bit 1 RX_ER
   unsigned value   = 0;      // S speed, L up
   uint32_t address = 0;      // W R
   uint32_t data    = 0;      // W data, R expect
@@ -454,7 +455,7 @@ constexpr unsigned FLAG_RX_ER   = 2;
 std::vector<StimulusEvent> read_stimulus(std::istream& in);   // throws ParseError
 std::vector<StimulusEvent> read_stimulus_file(const std::string& path);
 
-// Appends events in the formats document's syntax.
+// Writes events in the syntax of tarim-npb Data Formats, section 9.1.
 class StimulusWriter {
  public:
   explicit StimulusWriter(std::ostream& out) : out_(out) {}
@@ -482,7 +483,7 @@ struct TxFrame {
 std::vector<TraceRecord> read_trace(std::istream& in);      // throws ParseError
 std::vector<TxFrame>     read_tx(std::istream& in);         // throws ParseError
 
-// Hex helpers: to_hex gives lower-case pairs without spaces, from_hex
+// Hex helpers. to_hex gives lower-case pairs without spaces, from_hex
 // accepts an even number of hex digits and throws ParseError otherwise.
 std::string to_hex(const Bytes& bytes);
 Bytes       from_hex(const std::string& text);
