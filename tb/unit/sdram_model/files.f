@@ -1,0 +1,1 @@
+tb/models/sdram_model.sv

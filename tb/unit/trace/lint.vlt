@@ -1,0 +1,4 @@
+`verilator_config
+// The shared package serves every unit, so most of its constants are unused
+// in any one unit.
+lint_off -rule UNUSEDPARAM -file "*/npb_pkg.sv"

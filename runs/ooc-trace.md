@@ -1,0 +1,114 @@
+# ooc-trace: trace capture and SDRAM controller, out of context
+
+## 1. Run
+
+The unit `npb_trace` was synthesized alone with the FPGA wrappers and placed
+and routed out of context. The core clock was constrained at 73 MHz and the
+SDRAM clock at 166 MHz through a pre-pack script, because one `--freq` would
+hold the 55 MHz side to the 125 MHz target.
+
+```
+yosys -p "read_slang rtl/core/npb_pkg.sv rtl/common/npb_reset_sync.sv rtl/common/npb_sync.sv \
+          rtl/wrap/fpga/npb_sram_2p.sv rtl/common/npb_async_fifo.sv rtl/trace/npb_trace_handshake.sv \
+          rtl/trace/npb_trace_sdram.sv rtl/trace/npb_trace.sv --top npb_trace; \
+          synth_ecp5 -nowidelut -top npb_trace -json npb_trace.json"
+nextpnr-ecp5 --85k --package CABGA554 --speed 7 --json npb_trace.json --out-of-context \
+             --pre-pack clocks.py --placer static --threads 1 --log pnr.log
+```
+
+The script `clocks.py` holds two lines, `ctx.addClock("clk", 73)` and
+`ctx.addClock("clk_sdram", 166)`. The first run used `--freq 166` for both
+clocks.
+
+## 2. Results
+
+The table below gives the figures of each run, all from nextpnr. LUT4 is the
+count before packing and TRELLIS_COMB the packed count.
+
+| Run                                  | LUT4 | TRELLIS_COMB | FF   | DP16KD | clk (MHz) | clk_sdram (MHz) |
+|--------------------------------------|------|--------------|------|--------|-----------|-----------------|
+| First, decisions on the RAM output   | 909  | 991          | 873  | 6      | 88.99     | 87.98           |
+| Head record registered               | 913  | 995          | 1003 | 6      | 99.38     | 110.20          |
+| Read-back level registered (final)   | 908  | 990          | 1013 | 6      | 97.42     | 110.86          |
+| Final, FIFO full flag from Gray code | 949  | 1031         | 1033 | 6      | 99.56     | 153.09          |
+
+The last row was built with a modified copy of `npb_async_fifo` kept outside
+the repository, so it is not the design as committed. The budget is 4,500 LUTs
+and 8 block RAMs. The trace FIFO takes 4 DP16KD (129 bits by 512) and the
+read-back FIFO 2 (40 bits by 512).
+
+## 3. Cause and fix
+
+In the first run the controller decided on the first-record flag straight
+from the trace FIFO's block RAM, whose clock-to-output delay alone is 5.05 ns.
+
+```
+Info:   clk-to-q  5.05  5.05 Source u_trace_fifo.u_ram.mem.0.3.DOB2
+Info:    routing  0.77  5.82 Net fifo_data[128] (62,46) -> (62,48)
+...
+Info:      setup  0.30 11.37 Source u_trace_fifo.u_ram.mem.0.2.CEB
+```
+
+The head record is now registered before any decision uses it, and the
+read-back FIFO level is registered before the room test. Eight words of the
+read-back FIFO are kept spare to cover the two cycles of lag.
+
+The remaining path of the SDRAM clock lies inside `npb_async_fifo`. Its write
+side decodes the synchronized Gray read pointer, subtracts it and compares the
+level with the depth to form `wr_full`, which gates the RAM write. This path
+misses 125 MHz as well as 166 MHz.
+
+```
+Info:   clk-to-q  0.46  0.46 Source u_readback_fifo.wr_level_CCU2C_S1_B1_TRELLIS_FF_Q_2.Q
+...
+Info:      setup  0.23  9.02 Source u_readback_fifo.u_ram.mem.0.1.ADA0
+Info: 2.81 ns logic, 6.21 ns routing
+```
+
+Taking `wr_full` from a Gray-code compare of the write pointer with the
+synchronized read pointer, and registering the decoded read pointer for
+`wr_level` only, gave 153.09 MHz. The FIFO is shared, so that change is left
+to its owner. After it, the limit is the block RAM output into the head
+register, a path with no logic that cannot go faster while the FIFO RAM has
+read latency 1.
+
+```
+Info:   clk-to-q  5.05  5.05 Source u_trace_fifo.u_ram.mem.0.3.DOB2
+Info:    routing  1.49  6.53 Net fifo_data[128] (55,46) -> (62,52)
+```
+
+## 4. SDRAM efficiency
+
+The bus moves one 32-bit word a cycle at 125 MHz (4 Gb/s). Records arrive at
+up to 1.52 Gb/s, which is 0.38 words a cycle. The cycle counts below follow
+from the controller's timing parameters (tRCD 3, tRP 3, tRAS 6, tWR 2, tRFC 9
+cycles) and were seen in simulation.
+
+A write burst costs 7 cycles beyond its data: ACTIVE and two cycles of tRCD,
+then BURST TERMINATE and PRECHARGE, then tRP. A full row of 512 words therefore
+takes 519 cycles (98.7%). A refresh is due every 900 cycles. It ends the burst
+at the next record, costs tRFC plus the row restart, about 16 cycles (1.8%).
+With no read-back the trace can use about 0.987 x 0.982 = 96.9% (3.87 Gb/s).
+
+A read-back burst of 32 words takes 39 cycles. The read-back gets one burst
+after every write burst, and write bursts end at each row end and at each
+refresh. Over one refresh period of 900 cycles with both sides saturated:
+
+```
+900 = N + 9 + (7 + 39) x (N / 512 + 1)    so    N = 775 words
+```
+
+The trace keeps 775 / 900 = 86% (3.44 Gb/s) with the read-back running flat
+out, against the 70% (2.8 Gb/s) required and the 38% offered. The testbench
+measured 0.854 over a saturated window of 12,777 cycles with the read-back
+active, and fails below 0.70. Refresh never waits longer than one read burst,
+so the worst gap is 7.2 us plus about 40 cycles, under the 7.8125 us of 8192
+refreshes in 64 ms. The worst gap seen was 7,472 ns.
+
+## 5. Not checked
+
+Hold times were not reviewed beyond the tool's pass. The I/O timing of the
+pins (clock phase of `clk_sdram_ps`, tAC 5.4 ns and tOH 3 ns of the part) is
+not part of this run, and `CAPTURE_LATENCY` = 5 assumes the SDRAM samples on
+the edge after the command flop and one input register. The 166 MHz target is
+not met: 110.86 MHz as committed, 153.09 MHz with the FIFO change above.
