@@ -46,6 +46,7 @@ module npb_async_fifo #(
   // --------------------------------------------------------------------------
   logic [AW:0] wr_bin;
   logic [AW:0] wr_gray;
+  logic [AW:0] rd_gray_r;
   logic [AW:0] rd_gray_sync;
   logic [AW:0] rd_bin_sync;
   logic        wr_push;
@@ -75,14 +76,19 @@ module npb_async_fifo #(
       rd_bin_sync[i] = rd_bin_sync[i+1] ^ rd_gray_sync[i];
   end
 
-  assign wr_level = wr_bin - rd_bin_sync;
-  assign wr_full  = (wr_level == (AW+1)'(DEPTH)) || !wr_rst_n;
+  // Full is a Gray compare of two registers, to keep the decode and the
+  // subtraction out of the RAM write path at 125 MHz.
+  assign wr_full = (wr_gray == {~rd_gray_sync[AW:AW-1], rd_gray_sync[AW-2:0]}) || !wr_rst_n;
+
+  // level, registered, never below the true fill
+  always_ff @(posedge wr_clk or negedge wr_rst_n)
+    if (!wr_rst_n) wr_level <= '0;
+    else           wr_level <= wr_bin + (AW+1)'(wr_push) - rd_bin_sync;
 
   // --------------------------------------------------------------------------
   // Read side, first word shown ahead
   // --------------------------------------------------------------------------
   logic [AW:0] rd_bin;
-  logic [AW:0] rd_gray_r;
   logic [AW:0] wr_gray_sync;
   logic        ram_empty;
   logic        fetch;
