@@ -36,12 +36,7 @@ lint:
 # Unit testbenches, both wrapper sides, Verilator and Icarus
 # ----------------------------------------------------------------------------
 unit:
-	@fail=0; for u in $(UNITS); do for s in asic fpga; do for sim in verilator icarus; do \
-	  echo "== unit $$u $$sim $$s"; \
-	  scripts/run_unit.sh $$u $$sim $$s $(BUILD)/unit/$$u-$$sim-$$s > $(BUILD)/unit-$$u-$$sim-$$s.log 2>&1 \
-	    && grep -E "^tb_$$u: " $(BUILD)/unit-$$u-$$sim-$$s.log | tail -1 \
-	    || { echo "FAILED unit $$u $$sim $$s"; tail -20 $(BUILD)/unit-$$u-$$sim-$$s.log; fail=1; }; \
-	done; done; done; exit $$fail
+	scripts/run_units.sh $(BUILD)/unit 6
 
 # ----------------------------------------------------------------------------
 # Reference model
