@@ -14,11 +14,11 @@ mkdir -p "$out"
 [ -f "$json" ] || { echo "pnr: no netlist $json" >&2; exit 2; }
 
 start=$(date +%s)
-nextpnr-ecp5 --85k --package CABGA554 --speed 7 \
+NPB_PLACEMENT=$out/placement.txt nextpnr-ecp5 --85k --package CABGA554 --speed 7 \
   --json "$json" \
   --lpf "$root/constraints/npb_pins.lpf" --lpf "$root/constraints/npb_clocks.lpf" \
   --placer static --router router2 --seed "$seed" --threads 1 \
-  --placed-svg "$out/placed.svg" \
+  --pre-route "$root/scripts/dump_placement.py" \
   --report "$out/report.json" --write "$out/routed.json" \
   --textcfg "$out/npb_top.config" \
   --log "$out/pnr.log" > /dev/null 2>&1
@@ -32,5 +32,5 @@ if [ $status -eq 0 ]; then
 fi
 
 python3 "$root/scripts/pnr_summary.py" "$out" | tee "$out/summary.txt"
-python3 "$root/scripts/placement_png.py" "$out" "$out/placement.png" || true
+python3 "$root/scripts/placement_png.py" "$out/placement.txt" "$out/placement.png" || true
 exit $status
