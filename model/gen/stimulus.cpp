@@ -7,6 +7,7 @@
 #include <cstdarg>
 #include <cstdio>
 #include <fstream>
+#include <iterator>
 
 namespace npbgen {
 
@@ -55,10 +56,21 @@ Placed Stimulus::frame_length(int port, uint64_t time_ns, size_t length, const B
   Bytes data = bytes;
   data.resize(length, 0);
 
+  uint64_t byte_ns = 8000 / uint64_t(mbps_[port]);
+  uint64_t span = wire_ns(port, length) + GAP_BYTES * byte_ns;
+  std::map<uint64_t, uint64_t>& busy = busy_[port];
+  uint64_t start = time_ns;
+  auto next = busy.upper_bound(start);
+  if (next != busy.begin() && std::prev(next)->second > start) start = std::prev(next)->second;
+  while (next != busy.end() && next->first < start + span) {
+    start = std::max(start, next->second);
+    ++next;
+  }
+  busy[start] = start + span;
+
   Placed placed;
-  placed.start_ns = std::max(time_ns, free_ns_[port]);
-  placed.end_ns = placed.start_ns + wire_ns(port, length);
-  free_ns_[port] = placed.end_ns + GAP_BYTES * (8000 / uint64_t(mbps_[port]));
+  placed.start_ns = start;
+  placed.end_ns = start + wire_ns(port, length);
 
   add(placed.start_ns, format("F %d %llu %u %zu\n", port, (unsigned long long)placed.start_ns,
                               flags, length) + hex(data));
@@ -70,10 +82,9 @@ void Stimulus::link(int port, uint64_t time_ns, bool up) {
   add(time_ns, format("L %d %llu %d", port, (unsigned long long)time_ns, up ? 1 : 0));
 }
 
-// A speed change applies to frames that start after it, so the port is
-// idle from the change on.
+// The new speed applies to frames placed after this call, which must all
+// start after the change.
 void Stimulus::speed(int port, uint64_t time_ns, int mbps) {
-  free_ns_[port] = std::max(free_ns_[port], time_ns);
   mbps_[port] = mbps;
   add(time_ns, format("S %d %llu %d", port, (unsigned long long)time_ns, mbps));
 }
@@ -114,7 +125,8 @@ void Stimulus::comment(uint64_t time_ns, const std::string& text) {
 uint64_t Stimulus::last_time() const {
   uint64_t last = host_ns_;
   for (const Event& e : events_) last = std::max(last, e.time_ns);
-  for (uint64_t t : free_ns_) last = std::max(last, t);
+  for (const auto& busy : busy_)
+    if (!busy.empty()) last = std::max(last, busy.rbegin()->second);
   return last;
 }
 

@@ -4,6 +4,7 @@
 #pragma once
 
 #include <cstdint>
+#include <map>
 #include <string>
 #include <vector>
 
@@ -18,23 +19,18 @@ constexpr uint32_t FLAG_RX_ER = 2;
 // ----------------------------------------------------------------------------
 // Register addresses
 // ----------------------------------------------------------------------------
-constexpr uint32_t REG_ID           = 0x000000;
-constexpr uint32_t REG_COMMIT       = 0x000002;
-constexpr uint32_t REG_GENERATION   = 0x000003;
-constexpr uint32_t REG_PORT_MODE    = 0x000004;
-constexpr uint32_t REG_HEALTH       = 0x000005;
-constexpr uint32_t REG_LINK         = 0x000006;
-constexpr uint32_t REG_LIVE         = 0x000007;
-constexpr uint32_t REG_WINDOW       = 0x000008;
+constexpr uint32_t REG_ID            = 0x000000;
+constexpr uint32_t REG_COMMIT        = 0x000002;
+constexpr uint32_t REG_PORT_MODE     = 0x000004;
+constexpr uint32_t REG_HEALTH        = 0x000005;
+constexpr uint32_t REG_LIVE          = 0x000007;
 constexpr uint32_t REG_WINDOW_ACTIVE = 0x000009;
-constexpr uint32_t REG_PARSE_CONFIG = 0x00000A;
-constexpr uint32_t REG_REJOIN_US    = 0x00000C;
-constexpr uint32_t REG_DESCRIPTOR   = 0x000100;
-constexpr uint32_t REG_BUCKET       = 0x001000;
-constexpr uint32_t ID_VALUE         = 0x4E504231;
+constexpr uint32_t REG_REJOIN_US     = 0x00000C;
+constexpr uint32_t ID_VALUE          = 0x4E504231;
 
 // ----------------------------------------------------------------------------
-// Frame placed on a port
+// Frame placed on a port: at its time or in the first later gap that holds
+// it with its interframe gap, so frames can be added in any order
 // ----------------------------------------------------------------------------
 struct Placed {
   uint64_t start_ns;
@@ -59,7 +55,6 @@ class Stimulus {
   void end(uint64_t time_ns);
   void comment(uint64_t time_ns, const std::string& text);
 
-  uint64_t port_free(int port) const { return free_ns_[port]; }
   uint64_t wire_ns(int port, size_t length) const;
   uint64_t last_time() const;
   size_t host_words() const { return host_words_; }
@@ -79,7 +74,7 @@ class Stimulus {
 
   std::string        title_;
   std::vector<Event> events_;
-  uint64_t           free_ns_[PORTS] = {};
+  std::map<uint64_t, uint64_t> busy_[PORTS];   // start to end of gap
   int                mbps_[PORTS];
   uint64_t           host_ns_ = 0;
   size_t             host_words_ = 0;

@@ -42,8 +42,7 @@ enum class Encap {
   GRE_TEB,        // IP, GRE, Ethernet, IP
   VXLAN,          // IP, UDP, VXLAN, Ethernet, IP
   GTPU,           // IP, UDP, GTP-U, IP
-  GENEVE,         // IP, UDP, Geneve, Ethernet, IP
-  DEEP            // stacked tunnels, more than ten headers
+  GENEVE          // IP, UDP, Geneve, Ethernet, IP
 };
 
 const char* encap_name(Encap encap);
@@ -66,7 +65,7 @@ struct Flow {
   GtpOptions gtp;
   std::vector<GeneveOption> geneve_options;
   std::vector<Vlan> tags;
-  unsigned extra_depth = 0;                // DEEP: VLAN tags on the innermost Ethernet
+  unsigned extra_depth = 0;                // C-tags added on the innermost Ethernet
   bool     inner_tagged = false;           // C-tag on the inner Ethernet
   uint64_t mac_a = 0, mac_b = 0;
 };
@@ -77,10 +76,13 @@ struct Built {
   bool  key_known = false;
   npb::FlowFields key;
   bool  too_deep = false;
-  unsigned headers = 0;                    // expected header count, 0 when unknown
+  unsigned headers = 0;                    // expected header count
+  bool  geneve_parsed = false;             // expectation made with the Geneve descriptor
 };
 
-Built build(const Flow& flow, bool reverse, uint32_t sequence, size_t payload_length);
+// geneve_parsed: the table holds the Geneve descriptor
+Built build(const Flow& flow, bool reverse, uint32_t sequence, size_t payload_length,
+            bool geneve_parsed = false);
 
 // random flow of a given stack; v6 selects the inner IP version
 Flow make_flow(Random& random, unsigned id, Encap encap, uint8_t proto, bool inner_v6,

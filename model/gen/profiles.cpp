@@ -1,0 +1,799 @@
+// ============================================================================
+// profiles.cpp : generator traffic profiles
+// ============================================================================
+#include "profiles.h"
+
+#include <algorithm>
+#include <cstdarg>
+#include <cstdio>
+#include <iostream>
+
+namespace npbgen {
+
+namespace {
+
+constexpr uint64_t US = 1000;
+constexpr uint64_t STAMP_NS_X1000 = 581818;   // one stamp unit, ps
+
+std::string text(const char* pattern, ...) __attribute__((format(printf, 1, 2)));
+
+std::string text(const char* pattern, ...) {
+  char buffer[300];
+  va_list args;
+  va_start(args, pattern);
+  vsnprintf(buffer, sizeof buffer, pattern, args);
+  va_end(args);
+  return buffer;
+}
+
+uint64_t units_ns(uint64_t units) { return units * STAMP_NS_X1000 / 1000; }
+
+std::string hex_fields(const npb::FlowFields& f) {
+  Bytes s(f.src_addr.begin(), f.src_addr.end()), d(f.dst_addr.begin(), f.dst_addr.end());
+  return text("%s:%u > %s:%u proto %u", hex(s).c_str(), f.src_port, hex(d).c_str(), f.dst_port,
+              f.proto);
+}
+
+}  // namespace
+
+// ----------------------------------------------------------------------------
+// Case
+// ----------------------------------------------------------------------------
+Case::Case(const Options& options_in, const std::string& title)
+    : options(options_in), stim(title), random(options_in.seed), committed(1) {
+  base = npb::default_table();
+  with_geneve = base;
+  npb::add_geneve(with_geneve);
+}
+
+void Case::write_table(uint64_t time_ns, const npb::Table& to) {
+  for (const npb::HostWrite& w : npb::table_update_writes(shadow, to))
+    stim.write(time_ns, w.address, w.data);
+  shadow = to;
+}
+
+uint64_t Case::setup(const npb::Table& table, uint8_t tool_mask,
+                     const std::array<unsigned, npb::PORTS>& weights, uint16_t rejoin_us) {
+  buckets = npb::build_bucket_table(weights);
+
+  // identity and port set-up
+  stim.comment(0, "host set-up");
+  stim.read(0, REG_ID, 0xFFFFFFFF, ID_VALUE);
+  stim.write(0, REG_REJOIN_US, rejoin_us);
+
+  // every descriptor word, then parse configuration and window
+  for (const npb::HostWrite& w : npb::table_writes(table)) stim.write(0, w.address, w.data);
+  shadow = table;
+
+  stim.write(0, REG_PORT_MODE, tool_mask);
+  stim.write(0, REG_HEALTH, 0xFF);
+  for (const npb::HostWrite& w : npb::bucket_writes(buckets)) stim.write(0, w.address, w.data);
+
+  stim.commit(0);
+  committed.push_back(shadow);
+  stim.read(0, REG_WINDOW_ACTIVE, 0x0FFF0FFF, uint32_t(table.window) << 16 | table.window);
+
+  // Host requests are serial, so the set-up time is estimated from the
+  // word count. Traffic before the first commit would meet the reset table.
+  uint64_t ready = stim.host_words() * options.host_word_ns + 20 * US;
+  ready = std::max(ready, uint64_t(rejoin_us) * US + 50 * US);
+  last_commit_ns_ = ready - 20 * US;
+  stim.read(ready, REG_LIVE, 0xFF, tool_mask);
+
+  uint64_t start = options.start_us ? options.start_us * US : ready + 10 * US;
+  stim.comment(start, "traffic");
+  return start;
+}
+
+uint64_t Case::change_table(uint64_t time_ns, const npb::Table& to) {
+  size_t words = npb::table_update_writes(shadow, to).size();
+  write_table(time_ns, to);
+  uint64_t at = std::max(time_ns + words * options.host_word_ns, earliest_commit());
+  stim.commit(at);
+  committed.push_back(shadow);
+  last_commit_ns_ = at;
+  return at;
+}
+
+// ----------------------------------------------------------------------------
+// Frames
+// ----------------------------------------------------------------------------
+Placed Case::send(int port, uint64_t time_ns, const Built& built, uint32_t flags, bool check) {
+  // runts and oversize frames go through send_raw and send_length only
+  if (built.bytes.size() > npb::FRAME_MAX)
+    fail(text("frame of %zu bytes at %llu ns port %d", built.bytes.size(),
+              (unsigned long long)time_ns, port));
+  if (check && built.key_known) {
+    const npb::Table& table = built.geneve_parsed ? with_geneve : base;
+    npb::ParseResult r = npb::parse(built.bytes, table);
+    ++checked;
+    if (!(r.key == built.key) || r.too_deep != built.too_deep ||
+        r.header_count != built.headers || r.truncated) {
+      fail(text("parse at %llu ns port %d: headers %u/%u deep %d/%d truncated %d key %s, "
+                "expected %s",
+                (unsigned long long)time_ns, port, r.header_count, built.headers, r.too_deep,
+                built.too_deep, r.truncated, hex_fields(r.key).c_str(),
+                hex_fields(built.key).c_str()));
+    }
+  }
+  return stim.frame(port, time_ns, built.bytes, flags);
+}
+
+Placed Case::send_raw(int port, uint64_t time_ns, const Bytes& bytes, uint32_t flags) {
+  return stim.frame(port, time_ns, bytes, flags);
+}
+
+Placed Case::send_length(int port, uint64_t time_ns, size_t length, const Bytes& bytes,
+                         uint32_t flags) {
+  return stim.frame_length(port, time_ns, length, bytes, flags);
+}
+
+void Case::check_hash_pair(const Built& forward, const Built& reverse, const std::string& what) {
+  const npb::Table& table = forward.geneve_parsed ? with_geneve : base;
+  uint32_t a = npb::flow_hash(npb::parse(forward.bytes, table).key);
+  uint32_t b = npb::flow_hash(npb::parse(reverse.bytes, table).key);
+  ++checked;
+  if (a != b) fail(text("%s: directions hash to %08x and %08x", what.c_str(), a, b));
+}
+
+// ----------------------------------------------------------------------------
+// Output and read-back
+// ----------------------------------------------------------------------------
+bool Case::finish(uint64_t end_ns) {
+  stim.end(end_ns);
+  std::string path = options.out + "/stimulus.txt";
+  if (!stim.save(path)) {
+    fail("cannot write " + path);
+    std::cerr << "npb_gen: cannot write " << path << "\n";
+    return false;
+  }
+
+  // read the file back through the model and replay the host writes
+  std::vector<npb::StimulusEvent> events;
+  try {
+    events = npb::read_stimulus_file(path);
+  } catch (const std::exception& e) {
+    fail(std::string("read-back: ") + e.what());
+  }
+  npb::HostModel host;
+  size_t frames = 0;
+  for (const npb::StimulusEvent& e : events) {
+    if (e.kind == 'F') ++frames;
+    if (e.kind == 'W') host.write(e.address, e.data);
+    if (e.kind == 'C') host.commit();
+  }
+  ++checked;
+  if (frames != stim.frames())
+    fail(text("read-back: %zu frames, %zu written", frames, stim.frames()));
+  if (host.commits() + 1 != committed.size()) {
+    fail(text("read-back: %zu commits, %zu expected", host.commits(), committed.size() - 1));
+  } else {
+    for (size_t g = 1; g < committed.size(); ++g) {
+      const npb::Table& got = host.generation(g);
+      bool same = got.config == committed[g].config && got.window == committed[g].window;
+      for (unsigned p = 0; p < npb::PROTOCOLS; ++p)
+        same = same && got.descriptors[p] == committed[g].descriptors[p];
+      if (!same) fail(text("read-back: generation %zu differs from the intended table", g));
+    }
+  }
+  if (host.buckets().entries != buckets.entries) fail("read-back: bucket table differs");
+
+  std::cout << "npb_gen: " << options.profile << " seed " << options.seed << ": "
+            << stim.frames() << " frames, " << stim.host_words() << " host words, "
+            << host.commits() << " commits, end " << stim.last_time() / US << " us, " << checked
+            << " checks, " << errors.size() << " failed\n";
+  for (const std::string& e : errors) std::cout << "  FAIL " << e << "\n";
+  return errors.empty();
+}
+
+// ----------------------------------------------------------------------------
+// Flow sets
+// ----------------------------------------------------------------------------
+namespace {
+
+constexpr std::array<unsigned, npb::PORTS> WEIGHTS_4321 = {0, 0, 4, 3, 0, 0, 2, 1};
+constexpr uint8_t TOOLS_4321 = 0xCC;        // tool ports 2, 3, 6, 7
+const int LANE0[] = {0, 1};                 // network ports of the default split
+const int LANE1[] = {4, 5};
+
+GtpExtension pdu_session(uint8_t qfi) { return GtpExtension{0x85, Bytes{0x10, qfi}}; }
+GtpExtension udp_port_extension(uint16_t port) {
+  return GtpExtension{0x40, Bytes{uint8_t(port >> 8), uint8_t(port)}};
+}
+GtpExtension long_pdcp(uint32_t number) {
+  Bytes content = {uint8_t(number >> 16), uint8_t(number >> 8), uint8_t(number), 0, 0, 0};
+  return GtpExtension{0x03, content};
+}
+
+// every stack kind at least once
+std::vector<Flow> mixed_flows(Random& r) {
+  std::vector<Flow> flows;
+  unsigned id = 1;
+  auto add = [&](Encap encap, uint8_t proto, bool inner_v6, bool outer_v6) -> Flow& {
+    flows.push_back(make_flow(r, id++, encap, proto, inner_v6, outer_v6));
+    return flows.back();
+  };
+
+  add(Encap::PLAIN, IP_TCP, false, false);
+  add(Encap::PLAIN, IP_UDP, true, false);
+  add(Encap::PLAIN, IP_ICMP, false, false);
+  add(Encap::CTAG, IP_UDP, false, false);
+  add(Encap::STAG, IP_TCP, true, false);
+  add(Encap::QINQ, IP_TCP, false, false);
+  add(Encap::QINQ_9100, IP_UDP, false, false);
+  add(Encap::IPV4_OPTIONS, IP_TCP, false, false);
+  add(Encap::IPV4_OPTIONS, IP_UDP, false, false);
+
+  // GRE, every flag combination
+  const uint8_t protos[] = {IP_TCP, IP_UDP, IP_ICMP, IP_ESP};
+  for (unsigned flags = 0; flags < 8; ++flags) {
+    Flow& f = add(Encap::GRE, protos[flags % 4], flags % 2, flags == 5);
+    f.gre = GreFlags{bool(flags & 4), bool(flags & 2), bool(flags & 1)};
+  }
+  add(Encap::GRE_TEB, IP_TCP, false, false).gre = GreFlags{false, true, false};
+
+  // VXLAN
+  add(Encap::VXLAN, IP_TCP, false, false);
+  add(Encap::VXLAN, IP_UDP, true, false);
+  add(Encap::VXLAN, IP_ICMP, false, true);
+  add(Encap::VXLAN, IP_ESP, false, false);
+  add(Encap::VXLAN, IP_TCP, true, false).inner_tagged = true;
+
+  // GTP-U, optional fields and extension headers
+  add(Encap::GTPU, IP_TCP, false, false);
+  add(Encap::GTPU, IP_UDP, true, false).gtp.sequence = true;
+  add(Encap::GTPU, IP_ICMP, false, false).gtp.npdu = true;
+  {
+    Flow& f = add(Encap::GTPU, IP_ESP, false, false);
+    f.gtp.sequence = true;
+    f.gtp.npdu = true;
+    f.gtp.sequence_number = 0x1234;
+    f.gtp.npdu_number = 7;
+  }
+  {
+    // inner IPv6 with DSCP EF, first byte 0x6B
+    Flow& f = add(Encap::GTPU, IP_TCP, true, false);
+    f.dscp = 46;
+    f.gtp.extensions = {pdu_session(9)};
+  }
+  {
+    Flow& f = add(Encap::GTPU, IP_UDP, false, true);
+    f.gtp.sequence = true;
+    f.gtp.extensions = {udp_port_extension(40000), long_pdcp(0x123456), pdu_session(5)};
+  }
+
+  // Geneve, parsed once its descriptor is added
+  add(Encap::GENEVE, IP_TCP, false, false);
+  add(Encap::GENEVE, IP_UDP, true, false).geneve_options = {{0x0102, 0x80, Bytes(8, 0xA5)}};
+
+  // ten headers exactly, then eleven and thirteen
+  add(Encap::VXLAN, IP_TCP, false, false).extra_depth = 3;
+  add(Encap::VXLAN, IP_TCP, false, false).extra_depth = 4;
+  {
+    Flow& f = add(Encap::GRE_TEB, IP_UDP, true, false);
+    f.extra_depth = 6;
+    f.tags = {{ETH_STAG, 10}};
+  }
+  return flows;
+}
+
+// A too-deep frame is keyed on its outer level. Behind a UDP tunnel that
+// level holds the tunnel's own port pair, (s, 4789) one way and (s', 4789)
+// the other, so the two directions differ.
+bool symmetric(const Flow& f) {
+  Built forward = build(f, false, 0, 0, true);
+  return !(forward.too_deep && (f.encap == Encap::VXLAN || f.encap == Encap::GENEVE ||
+                                f.encap == Encap::GTPU));
+}
+
+size_t random_payload(Random& r) {
+  static const size_t sizes[] = {0, 6, 18, 64, 100, 200, 400, 700, 1000, 1400};
+  return sizes[r.below(sizeof sizes / sizeof sizes[0])];
+}
+
+// ----------------------------------------------------------------------------
+// Directed pieces shared by profiles
+// ----------------------------------------------------------------------------
+
+// A TCP ACK of 40 bytes, tagged on one port and untagged on another, so
+// the Ethernet padding differs between the copies.
+uint64_t short_copies(Case& c, uint64_t t, int port_tagged, int port_plain, unsigned id) {
+  Flow f = make_flow(c.random, 900 + id, Encap::PLAIN, IP_TCP, false, false);
+  Built plain = build(f, false, id, 0);
+  Flow tagged_flow = f;
+  tagged_flow.tags = {{ETH_CTAG, uint16_t(200 + id)}};
+  Built tagged = build(tagged_flow, false, id, 0);
+  c.stim.comment(t, text("short copies, tagged on %d, untagged on %d", port_tagged, port_plain));
+  Placed p = c.send(port_tagged, t, tagged);
+  c.send(port_plain, p.start_ns + 1 * US, plain);
+
+  // two tags against none, and the 0x9100 outer tag
+  Flow qinq_flow = f;
+  qinq_flow.tags = {{ETH_STAG, 7}, {ETH_CTAG, 8}};
+  Built qinq = build(qinq_flow, true, id, 2);
+  Built plain_reverse = build(f, true, id, 2);
+  p = c.send(port_plain, p.start_ns + 3 * US, plain_reverse);
+  c.send(port_tagged, p.start_ns + 2 * US, qinq);
+  return p.start_ns + 5 * US;
+}
+
+// A bad frame first, then its good copy on another port
+uint64_t bad_then_good(Case& c, uint64_t t, int bad_port, int good_port, uint32_t flags,
+                       unsigned id) {
+  Flow f = make_flow(c.random, 950 + id, Encap::VXLAN, IP_UDP, false, false);
+  Built b = build(f, false, id, 120);
+  c.stim.comment(t, text("flags %u on %d, good copy on %d", flags, bad_port, good_port));
+  Placed p = c.send(bad_port, t, b, flags);
+  Placed q = c.send(good_port, p.end_ns + 2 * US, b);
+  return q.end_ns + 2 * US;
+}
+
+// Runt below 60 bytes and oversize above 1996, both dropped by the MAC
+uint64_t runt_and_oversize(Case& c, uint64_t t, int port) {
+  Flow f = make_flow(c.random, 980, Encap::PLAIN, IP_UDP, false, false);
+  Built small = build(f, false, 1, 0);
+  c.stim.comment(t, "runt and oversize");
+  Placed p = c.send_length(port, t, 52, small.bytes, 0);
+  Built big = build(f, false, 2, 2000 - 42);
+  p = c.send_raw(port, p.end_ns, big.bytes);
+  return p.end_ns;
+}
+
+// Headers that run past the frame end, keyed on the outer level
+uint64_t truncated(Case& c, uint64_t t, int port) {
+  c.stim.comment(t, "truncated headers");
+  Flow f = make_flow(c.random, 990, Encap::VXLAN, IP_TCP, true, false);
+  Built whole = build(f, false, 1, 0);
+  // inner IPv6 runs from 64 to 104, TCP from 104 to 124
+  for (size_t cut : {size_t(80), size_t(100), size_t(118)}) {
+    Bytes bytes(whole.bytes.begin(), whole.bytes.begin() + cut);
+    npb::ParseResult r = npb::parse(bytes, c.base);
+    ++c.checked;
+    npb::FlowFields outer = fields(f.outer_a, f.outer_b, IP_UDP, f.outer_sport_ab, UDP_VXLAN);
+    if (!r.truncated || !(r.key == outer))
+      c.fail(text("truncated frame of %zu bytes: truncated %d key %s", cut, r.truncated,
+                  hex_fields(r.key).c_str()));
+    t = c.send_raw(port, t, bytes).end_ns;
+  }
+  // outer IPv4 options past the end of a minimum frame
+  Bytes options(40, 1);
+  Ipv4Options opt;
+  opt.options = options;
+  Bytes ip4 = ipv4(0x0A000001, 0x0A000002, IP_UDP, Bytes(8, 0), opt);
+  Bytes frame = ethernet(0x020000000001ull, 0x020000000002ull, {}, ETH_IPV4, ip4);
+  frame.resize(60);
+  return c.send_raw(port, t, frame).end_ns;
+}
+
+uint64_t arp(Case& c, uint64_t t, int port) {
+  Bytes body = {0, 1, 8, 0, 6, 4, 0, 1, 2, 0, 0, 0, 0, 1, 10, 0, 0, 1,
+                0, 0, 0, 0, 0, 0, 10, 0, 0, 2};
+  Bytes frame = pad(ethernet(0xFFFFFFFFFFFFull, 0x020000000001ull, {}, ETH_ARP, body));
+  c.stim.comment(t, "non-IP frame");
+  return c.send_raw(port, t, frame).end_ns;
+}
+
+// ----------------------------------------------------------------------------
+// smoke: everything mixed, about 200 us of traffic
+// ----------------------------------------------------------------------------
+void smoke(Case& c) {
+  npb::Table table = npb::default_table(86);                    // 50 us
+  uint64_t t0 = c.setup(table, TOOLS_4321, WEIGHTS_4321, 20);
+  uint64_t span = (c.options.duration_us ? c.options.duration_us : 200) * US;
+  std::vector<Flow> flows = mixed_flows(c.random);
+
+  // window change, then Geneve added while traffic runs
+  npb::Table wider = c.shadow;
+  wider.window = 120;
+  c.change_table(t0 + span * 30 / 100, wider);
+  npb::Table geneve = c.shadow;
+  npb::add_geneve(geneve);
+  uint64_t geneve_commit = c.change_table(t0 + span * 60 / 100, geneve);
+  auto geneve_at = [&](uint64_t t) { return t > geneve_commit; };
+  auto certain = [&](uint64_t t) { return t < geneve_commit || t > geneve_commit + 40 * US; };
+
+  // background traffic, both directions, with copies
+  uint64_t t = t0;
+  uint32_t sequence = 0;
+  while (t < t0 + span) {
+    const Flow& f = flows[c.random.below(flows.size())];
+    bool reverse = c.random.chance(0.5);
+    int port = reverse ? LANE1[c.random.below(2)] : LANE0[c.random.below(2)];
+    if (c.random.chance(0.2)) port = reverse ? LANE0[c.random.below(2)] : LANE1[c.random.below(2)];
+    size_t length = random_payload(c.random);
+
+    Built b = build(f, reverse, sequence, length, geneve_at(t));
+    bool check = f.encap != Encap::GENEVE || certain(t);
+    Placed p = c.send(port, t, b, 0, check);
+
+    if (c.random.chance(0.15)) {
+      int same = port ^ 1;
+      int other = port ^ 4;
+      int copy_port = c.random.chance(0.5) ? same : other;
+      uint64_t delay = c.random.chance(0.7) ? c.random.range(1 * US, 35 * US)
+                                            : c.random.range(65 * US, 110 * US);
+      uint64_t when = p.end_ns + delay;
+      Built copy = build(f, reverse, sequence, length, geneve_at(when));
+      c.send(copy_port, when, copy, 0, f.encap != Encap::GENEVE || certain(when));
+    }
+    ++sequence;
+    t += c.random.range(500, 1100);
+  }
+
+  // directed pieces
+  short_copies(c, t0 + 10 * US, 1, 4, 1);
+  bad_then_good(c, t0 + 20 * US, 0, 4, FLAG_BAD_FCS, 1);
+  bad_then_good(c, t0 + 24 * US, 5, 1, FLAG_RX_ER, 2);
+  runt_and_oversize(c, t0 + 30 * US, 5);
+  truncated(c, t0 + 40 * US, 0);
+  arp(c, t0 + 45 * US, 4);
+
+  // a frame on a tool port is dropped
+  Built on_tool = build(flows[0], false, 5000, 10);
+  c.stim.comment(t0 + 48 * US, "frame on tool port 2");
+  c.send(2, t0 + 48 * US, on_tool);
+
+  // tool link drop and return
+  c.stim.link(3, t0 + 50 * US, false);
+  c.stim.link(3, t0 + 80 * US, true);
+
+  // network link lost in the middle of a frame, which must end aborted
+  Built long_frame = build(flows[0], true, 6000, 1400);
+  Placed cut = c.send(5, t0 + 150 * US, long_frame);
+  c.stim.link(5, (cut.start_ns + cut.end_ns) / 2, false);
+  c.stim.link(5, cut.end_ns + 10 * US, true);
+
+  // both directions of the symmetric flows hash alike
+  for (const Flow& f : flows)
+    if (symmetric(f))
+      c.check_hash_pair(build(f, false, 0, 0, true), build(f, true, 0, 0, true), describe(f));
+
+  c.finish(c.stim.last_time() + 30 * US);
+}
+
+// ----------------------------------------------------------------------------
+// rate: 64-byte frames at line rate on every network port
+// ----------------------------------------------------------------------------
+void rate(Case& c) {
+  uint8_t tools = c.options.tool_mask >= 0 ? uint8_t(c.options.tool_mask) : 0x00;
+  std::array<unsigned, npb::PORTS> weights{};
+  for (int p = 0; p < PORTS; ++p) weights[p] = (tools >> p) & 1;
+  npb::Table table = npb::default_table(859);                   // 500 us
+  uint64_t t0 = c.setup(table, tools, weights, 20);
+  uint64_t span = (c.options.duration_us ? c.options.duration_us : 100) * US;
+
+  std::vector<Flow> flows;
+  for (unsigned i = 0; i < 256; ++i)
+    flows.push_back(
+        make_flow(c.random, i + 1, Encap::PLAIN, i % 2 ? IP_UDP : IP_TCP, false, false));
+
+  // one frame slot is 84 bytes on the wire, 672 ns
+  uint64_t slot = c.stim.wire_ns(0, 60) + 12 * 8;
+  uint32_t sequence = 0;
+  std::vector<std::pair<uint64_t, Built>> pending[PORTS];
+  for (uint64_t t = t0; t < t0 + span; t += slot) {
+    for (int port = 0; port < PORTS; ++port) {
+      if ((tools >> port) & 1) continue;
+      auto& queue = pending[port];
+      if (!queue.empty() && queue.front().first <= t) {
+        c.send(port, t, queue.front().second);
+        queue.erase(queue.begin());
+        continue;
+      }
+      const Flow& f = flows[c.random.below(flows.size())];
+      Built b = build(f, c.random.chance(0.5), sequence++, f.proto == IP_TCP ? 6 : 18);
+      c.send(port, t, b);
+      if (c.random.chance(0.05)) {
+        int other = int((port + 1 + c.random.below(PORTS - 1)) % PORTS);
+        if (!((tools >> other) & 1))
+          pending[other].push_back({t + c.random.range(1 * US, 80 * US), b});
+      }
+    }
+  }
+  c.finish(c.stim.last_time() + 20 * US);
+}
+
+// ----------------------------------------------------------------------------
+// r4: both directions of tunnelled flows, differing outer source ports
+// ----------------------------------------------------------------------------
+void r4(Case& c) {
+  uint64_t t0 = c.setup(npb::default_table(859), TOOLS_4321, WEIGHTS_4321, 20);
+  std::vector<Flow> flows;
+  unsigned id = 1;
+  const uint8_t protos[] = {IP_ICMP, IP_ESP, IP_TCP, IP_UDP};
+  for (Encap encap : {Encap::VXLAN, Encap::GTPU})
+    for (uint8_t proto : protos)
+      for (bool v6 : {false, true}) {
+        bool outer_v6 = id % 3 == 0;
+        Flow f = make_flow(c.random, id++, encap, proto, v6, outer_v6);
+        if (encap == Encap::GTPU && proto == IP_TCP && v6) f.gtp.extensions = {pdu_session(1)};
+        flows.push_back(f);
+      }
+
+  // too deep: GRE outer, keyed on addresses alone, and VXLAN outer
+  Flow deep_gre = make_flow(c.random, id++, Encap::GRE_TEB, IP_TCP, false, false);
+  deep_gre.extra_depth = 6;
+  flows.push_back(deep_gre);
+  Flow deep_vxlan = make_flow(c.random, id++, Encap::VXLAN, IP_ICMP, false, false);
+  deep_vxlan.extra_depth = 5;
+  deep_vxlan.outer_sport_ba = deep_vxlan.outer_sport_ab;
+  flows.push_back(deep_vxlan);
+  Flow deep_split = make_flow(c.random, id++, Encap::VXLAN, IP_TCP, false, false);
+  deep_split.extra_depth = 5;
+  flows.push_back(deep_split);
+
+  uint64_t t = t0;
+  for (unsigned round = 0; round < 4; ++round) {
+    for (const Flow& f : flows) {
+      for (bool reverse : {false, true}) {
+        int port = reverse ? LANE1[round % 2] : LANE0[(round / 2) % 2];
+        if (round == 3) port = reverse ? 1 : 0;           // same lane
+        Built b = build(f, reverse, round, 20 + 30 * round);
+        c.send(port, t, b);
+        t += 700;
+      }
+    }
+  }
+  for (const Flow& f : flows) {
+    Built forward = build(f, false, 0, 0), reverse = build(f, true, 0, 0);
+    if (symmetric(f)) {
+      c.check_hash_pair(forward, reverse, describe(f));
+    } else {
+      const npb::Table& table = c.base;
+      bool same = npb::flow_hash(npb::parse(forward.bytes, table).key) ==
+                  npb::flow_hash(npb::parse(reverse.bytes, table).key);
+      std::cout << "npb_gen: note: " << describe(f) << " directions "
+                << (same ? "hash alike" : "hash apart") << "\n";
+    }
+  }
+  c.finish(c.stim.last_time() + 30 * US);
+}
+
+// ----------------------------------------------------------------------------
+// r5: short copies, padding differs
+// ----------------------------------------------------------------------------
+void r5(Case& c) {
+  uint64_t t = c.setup(npb::default_table(859), TOOLS_4321, WEIGHTS_4321, 20);
+  unsigned id = 1;
+  for (auto ports : {std::pair<int, int>{0, 4}, {1, 0}, {5, 4}, {4, 1}}) {
+    t = short_copies(c, t, ports.first, ports.second, id++);
+  }
+
+  // small UDP and ICMP in both padding variants
+  for (uint8_t proto : {IP_UDP, IP_ICMP}) {
+    Flow f = make_flow(c.random, 800 + id++, Encap::PLAIN, proto, false, false);
+    Flow tagged = f;
+    tagged.tags = {{ETH_STAG, 33}};
+    for (size_t length : {size_t(0), size_t(1), size_t(4), size_t(9)}) {
+      Placed p = c.send(0, t, build(tagged, false, uint32_t(length), length));
+      c.send(5, p.start_ns + 500, build(f, false, uint32_t(length), length));
+      t = p.end_ns + 1 * US;
+    }
+  }
+  c.finish(c.stim.last_time() + 30 * US);
+}
+
+// ----------------------------------------------------------------------------
+// r6: one link tapped on ports of both lanes, mixed sizes
+// ----------------------------------------------------------------------------
+void r6(Case& c) {
+  uint64_t t0 = c.setup(npb::default_table(859), TOOLS_4321, WEIGHTS_4321, 20);
+  uint64_t span = (c.options.duration_us ? c.options.duration_us : 150) * US;
+  std::vector<Flow> flows;
+  for (unsigned i = 0; i < 12; ++i)
+    flows.push_back(make_flow(c.random, i + 1, i % 3 == 0 ? Encap::VXLAN : Encap::PLAIN,
+                              i % 4 == 3 ? IP_UDP : IP_TCP, i % 5 == 4, false));
+
+  // taps: link X on ports 0 and 4, link Y on ports 1 and 5
+  const int taps[2][2] = {{0, 4}, {1, 5}};
+  static const size_t sizes[] = {6, 6, 100, 400, 1400, 1850};
+  for (int link = 0; link < 2; ++link) {
+    uint64_t t = t0;
+    uint32_t sequence = 0;
+    while (t < t0 + span) {
+      const Flow& f = flows[c.random.below(flows.size())];
+      size_t length = sizes[c.random.below(6)];
+      Built b = build(f, link == 1, sequence++, length);
+      Placed p = c.send(taps[link][0], t, b);
+      int64_t skew = int64_t(c.random.range(0, 6000)) - 3000;
+      c.send(taps[link][1], uint64_t(int64_t(p.start_ns) + skew), b);
+      t = p.end_ns + 96;
+    }
+  }
+  c.finish(c.stim.last_time() + 30 * US);
+}
+
+// ----------------------------------------------------------------------------
+// r7: slow ports and copies at the window edge
+// ----------------------------------------------------------------------------
+void r7(Case& c) {
+  const uint16_t window = 200;                                  // 116 us
+  uint64_t t0 = c.setup(npb::default_table(window), TOOLS_4321, WEIGHTS_4321, 20);
+  c.stim.speed(1, 0, 10);
+  c.stim.speed(5, 0, 100);
+
+  // copies around the edge on two gigabit ports, end to end
+  uint64_t t = t0;
+  unsigned id = 1;
+  for (int offset = -4; offset <= 4; ++offset) {
+    Flow f = make_flow(c.random, id++, Encap::PLAIN, IP_TCP, false, false);
+    Built b = build(f, false, 1, 200);
+    Placed p = c.send(0, t, b);
+    uint64_t copy_end = p.end_ns + units_ns(window) + int64_t(offset) * 300;
+    c.send(4, copy_end - c.stim.wire_ns(4, b.bytes.size()), b);
+    t = p.end_ns + 4 * US;
+  }
+
+  // a 1500-byte frame at 10 Mb/s ends 1.2 ms after it starts, and its copy
+  // on a gigabit port ends just inside, then just outside the window
+  Flow slow = make_flow(c.random, id++, Encap::VXLAN, IP_TCP, false, false);
+  Built big = build(slow, false, 2, 1400);
+  Placed s1 = c.send(1, t, big);
+  c.send(0, s1.end_ns - (units_ns(window) - 3 * US) - c.stim.wire_ns(0, big.bytes.size()), big);
+  Built big2 = build(slow, true, 3, 1400);
+  Placed s2 = c.send(1, s1.end_ns, big2);
+  c.send(4, s2.end_ns + units_ns(window) + 5 * US - c.stim.wire_ns(4, big2.bytes.size()), big2);
+
+  // 100 Mb/s copies of gigabit frames inside the window
+  for (unsigned i = 0; i < 6; ++i) {
+    Flow f = make_flow(c.random, id++, Encap::GTPU, IP_UDP, i % 2, false);
+    Built b = build(f, false, i, 300);
+    Placed r = c.send(4, t + i * 20 * US, b);
+    c.send(5, r.end_ns + i * 15 * US, b);
+  }
+  c.finish(c.stim.last_time() + 30 * US);
+}
+
+// ----------------------------------------------------------------------------
+// r8: bad frames followed by their good copies
+// ----------------------------------------------------------------------------
+void r8(Case& c) {
+  uint64_t t = c.setup(npb::default_table(859), TOOLS_4321, WEIGHTS_4321, 20);
+  unsigned id = 1;
+  t = bad_then_good(c, t, 0, 4, FLAG_BAD_FCS, id++);
+  t = bad_then_good(c, t, 0, 1, FLAG_BAD_FCS, id++);
+  t = bad_then_good(c, t, 4, 5, FLAG_RX_ER, id++);
+  t = bad_then_good(c, t, 5, 0, FLAG_RX_ER, id++);
+  t = bad_then_good(c, t, 1, 5, FLAG_BAD_FCS | FLAG_RX_ER, id++);
+
+  // two bad copies, then the good one; and a good frame with a bad copy
+  Flow f = make_flow(c.random, 70, Encap::GTPU, IP_TCP, true, false);
+  Built b = build(f, false, 1, 300);
+  Placed p = c.send(0, t, b, FLAG_BAD_FCS);
+  p = c.send(4, p.end_ns + 1 * US, b, FLAG_RX_ER);
+  p = c.send(5, p.end_ns + 1 * US, b);
+  p = c.send(1, p.end_ns + 1 * US, b, FLAG_BAD_FCS);
+  c.finish(p.end_ns + 30 * US);
+}
+
+// ----------------------------------------------------------------------------
+// r9: window changes in mid-stream
+// ----------------------------------------------------------------------------
+void r9(Case& c) {
+  uint64_t t = c.setup(npb::default_table(100), TOOLS_4321, WEIGHTS_4321, 20);
+  unsigned id = 1;
+  auto pairs = [&](uint64_t start, std::initializer_list<unsigned> deltas) {
+    uint64_t at = start;
+    for (unsigned delta : deltas) {
+      Flow f = make_flow(c.random, id++, Encap::PLAIN, IP_UDP, false, false);
+      Built b = build(f, false, 1, 64);
+      Placed p = c.send(0, at, b);
+      c.send(id % 2 ? 4 : 1, p.end_ns + units_ns(delta) - c.stim.wire_ns(1, b.bytes.size()), b);
+      at = p.end_ns + 3 * US;
+    }
+    return at;
+  };
+
+  // window 100 units, then 250, then 60
+  uint64_t a = pairs(t, {50, 90, 110, 180});
+  npb::Table wide = c.shadow;
+  wide.window = 250;
+  uint64_t commit_wide = c.change_table(a + 120 * US, wide);
+  uint64_t b = pairs(commit_wide + 20 * US, {90, 180, 240, 270, 320});
+  npb::Table narrow = c.shadow;
+  narrow.window = 60;
+  uint64_t commit_narrow = c.change_table(b + 200 * US, narrow);
+
+  // pairs across the change: original under one window, copy under the next
+  pairs(commit_narrow - 40 * US, {75, 90});
+  pairs(commit_narrow + 20 * US, {30, 55, 70, 120});
+  c.stim.read(c.stim.last_time(), REG_WINDOW_ACTIVE, 0x0FFF0FFF, 60u << 16 | 60u);
+  c.finish(c.stim.last_time() + 30 * US);
+}
+
+// ----------------------------------------------------------------------------
+// commit: commit behind 2000-byte frames at line rate on one lane
+// ----------------------------------------------------------------------------
+void commit(Case& c) {
+  // lane 0 carries ports 0 to 3 at line rate, lane 1 only port 4
+  std::array<unsigned, npb::PORTS> weights = {0, 0, 0, 0, 0, 1, 1, 1};
+  uint64_t t0 = c.setup(npb::default_table(859), 0xE0, weights, 20);
+  uint64_t span = (c.options.duration_us ? c.options.duration_us : 260) * US;
+
+  // first commit adds Geneve
+  npb::Table geneve = c.shadow;
+  npb::add_geneve(geneve);
+  uint64_t first = c.change_table(t0 + 35 * US, geneve);
+
+  // A second commit written 20 us after the first waits for the 50 us
+  // hold-off. Nothing else is written while it is pending.
+  uint64_t held = first + 20 * US;
+  npb::Table window = c.shadow;
+  window.window = 600;
+  c.stim.comment(held, "commit before the hold-off ends");
+  c.write_table(held, window);
+  c.stim.write(held, REG_COMMIT, 1);
+  c.committed.push_back(c.shadow);
+  c.stim.read(held + 60 * US, REG_COMMIT, 1, 0);
+  c.stim.read(held + 60 * US, REG_WINDOW_ACTIVE, 0x0FFF0FFF, 600u << 16 | 600u);
+
+  // Third commit, then at once a write that removes Geneve. The write must
+  // wait for the copy and stay out of the third table.
+  uint64_t third = first + 120 * US;
+  npb::Table plain = c.shadow;
+  plain.descriptors[npb::PROTO_UDP] = npb::udp_descriptor();
+  c.stim.comment(third, "shadow write right after a commit");
+  c.stim.write(third, REG_COMMIT, 1);
+  c.committed.push_back(c.shadow);
+  c.write_table(third, plain);
+  c.stim.read(third + 20 * US, REG_COMMIT, 1, 0);
+
+  // fourth commit takes the removal
+  uint64_t fourth = third + 70 * US;
+  c.stim.commit(fourth);
+  c.committed.push_back(c.shadow);
+
+  auto geneve_at = [&](uint64_t t) { return t > first && t < fourth; };
+  auto certain = [&](uint64_t t) {
+    return t < first - 10 * US || (t > first + 30 * US && t < fourth - 10 * US) ||
+           t > fourth + 30 * US;
+  };
+
+  std::vector<Flow> flows;
+  for (unsigned i = 0; i < 16; ++i)
+    flows.push_back(make_flow(c.random, i + 1, i % 2 ? Encap::GENEVE : Encap::VXLAN, IP_TCP,
+                              i % 4 == 3, false));
+
+  // taps: ports 0 and 1 see link X, ports 2 and 3 link Y, 1996-byte frames
+  uint32_t sequence = 0;
+  for (int link = 0; link < 2; ++link) {
+    uint64_t t = t0;
+    while (t < t0 + span) {
+      const Flow& f = flows[c.random.below(flows.size())];
+      bool check = f.encap != Encap::GENEVE || certain(t);
+      size_t headers = 14 + 20 + 8 + 8 + 14 + (f.a.is_v6 ? 40 : 20) + 20;
+      Built b = build(f, link == 1, sequence++, 1996 - headers, geneve_at(t));
+      if (b.bytes.size() != 1996) c.fail(text("commit: frame of %zu bytes", b.bytes.size()));
+      Placed p = c.send(2 * link, t, b, 0, check);
+      c.send(2 * link + 1, p.start_ns + c.random.range(0, 2000), b, 0, check);
+      t = p.end_ns + 96;
+    }
+  }
+
+  // lane 1 is nearly idle, so it commits at once
+  for (uint64_t t = t0; t < t0 + span; t += 23 * US) {
+    const Flow& f = flows[c.random.below(8) * 2];
+    c.send(4, t, build(f, false, sequence++, 30));
+  }
+
+  c.finish(c.stim.last_time() + 40 * US);
+}
+
+}  // namespace
+
+const std::vector<ProfileEntry>& profiles() {
+  static const std::vector<ProfileEntry> list = {
+      {"smoke", smoke, "every stack, copies, bad frames, link drop, commits, ~200 us"},
+      {"rate", rate, "64-byte frames at line rate on every network port"},
+      {"r4", r4, "both directions of tunnelled ICMP, ESP, TCP, UDP and too-deep flows"},
+      {"r5", r5, "short copies tagged on one port and untagged on another"},
+      {"r6", r6, "one link tapped on ports of both lanes, mixed sizes"},
+      {"r7", r7, "10 and 100 Mb/s ports, copies at the window edge"},
+      {"r8", r8, "bad frames followed by their good copies"},
+      {"r9", r9, "window changes in mid-stream"},
+      {"commit", commit, "commits behind 2000-byte frames, hold-off, shadow write stall"},
+  };
+  return list;
+}
+
+}  // namespace npbgen

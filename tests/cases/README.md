@@ -1,0 +1,36 @@
+tarim-npb Test Cases
+====================
+
+1. Cases
+--------
+
+Each folder holds one `stimulus.txt` in the syntax of tarim-npb Data Formats,
+section 9.1, written by the traffic generator. The profiles are described in
+tarim-npb Traffic Generator, section 2. The table below gives each case with
+the command that wrote it, run from the repository root after
+`make -C model BUILD=<build> gen`.
+
+| Case     | Frames | End (us) | Command                                                              |
+|----------|--------|----------|----------------------------------------------------------------------|
+| `smoke`  | 297    | 1,083    | `<build>/npb_gen --profile smoke --seed 1 --out tests/cases/smoke`   |
+| `r4`     | 152    | 832      | `<build>/npb_gen --profile r4 --seed 1 --out tests/cases/r4`         |
+| `r5`     | 32     | 754      | `<build>/npb_gen --profile r5 --seed 1 --out tests/cases/r5`         |
+| `r6`     | 92     | 864      | `<build>/npb_gen --profile r6 --seed 1 --out tests/cases/r6`         |
+| `r7`     | 34     | 3,322    | `<build>/npb_gen --profile r7 --seed 1 --out tests/cases/r7`         |
+| `r8`     | 14     | 765      | `<build>/npb_gen --profile r8 --seed 1 --out tests/cases/r8`         |
+| `r9`     | 30     | 1,189    | `<build>/npb_gen --profile r9 --seed 1 --out tests/cases/r9`         |
+| `commit` | 80     | 997      | `<build>/npb_gen --profile commit --seed 1 --out tests/cases/commit` |
+
+The host set-up of every case takes the first 680 us or so, at the
+generator's assumed 300 ns a host request, and traffic follows it. The
+`rate` profile and longer runs of the others are generated at run time into
+the build folder and are not kept here.
+
+2. Checks
+---------
+
+The generator checks each case before writing it (tarim-npb Traffic
+Generator, section 4). Every case above also passes `npb_check` against the
+trace and transmit files of the ideal core written by `npb_ideal`, which
+shows that the case is consistent with the checker. It does not show that
+the RTL passes it.
