@@ -26,7 +26,7 @@ stamp               ts[17:5]                 13 bits, 0.5818 us a unit
 stamp wrap          2^13 units               4.766 ms
 WINDOW_MAX          largest window           3437 units (1.9997 ms)
 Q_UNITS             queueing bound Q         172 units (100.07 us)
-SCRUB_AGE           WINDOW_MAX + Q_UNITS     3609 units (2.0998 ms)
+SCRUB_AGE           WINDOW_MAX + 2 Q_UNITS   3781 units (2.1998 ms)
 ==================  =======================  ==============================
 
 1.2 Dedup age rules
@@ -39,13 +39,18 @@ WINDOW_MAX), each valid entry with stamp ``e`` has the age
 that ended up to Q later but reached the table first.
 
 * A valid, live entry whose tag equals the lookup's tag is a match.
-* A way is free when it is invalid or not live.
+* A way is free when it is invalid, or when ``W + Q_UNITS < d < 8192 - Q_UNITS``.
+  An entry that has just left the window is kept for a further Q, because a
+  copy with an older stamp can still be on its way to the table.
 * The age key of a way is ``(d + Q_UNITS) mod 8192``. A larger key is older.
+* An insertion that overwrites a way that is not free is an eviction.
 
 The scrubber reads the current stamp ``n`` and invalidates every valid entry
-with ``(n - e) mod 8192 > SCRUB_AGE``, whatever window is programmed. A full
-sweep of the table must take less than ``8192 - WINDOW_MAX - 2 * Q_UNITS``
-units (2.566 ms), so that no entry lives long enough to wrap into the live
+with ``(n - e) mod 8192 > SCRUB_AGE``, whatever window is programmed. Every
+lookup reaches the table within Q of its stamp, so such an entry is free for
+every lookup that can still arrive, and the scrubber never changes a verdict.
+A full sweep of the table must take less than ``8192 - SCRUB_AGE - Q_UNITS``
+units (2.466 ms), so that no entry lives long enough to wrap into the live
 range of a later lookup.
 
 2. Frame digest

@@ -76,21 +76,6 @@ bool same_verdict(const npb::LookupResult& a, const npb::LookupResult& b) {
   return a.copy == b.copy && a.evicted == b.evicted;
 }
 
-// Clears the two candidate buckets of every entry older than SCRUB_AGE
-// against the newest stamp seen. A table cleaned this way before each
-// lookup behaves as one with unbounded stamps.
-void clean(npb::DigestTable& table, uint64_t digest, uint16_t newest) {
-  npb::DigestFields f = npb::digest_fields(digest);
-  const unsigned bank[2] = {f.bank_a, f.bank_b};
-  const unsigned bucket[2] = {f.bucket_a, f.bucket_b};
-  for (unsigned side = 0; side < 2; ++side)
-    for (unsigned way = 0; way < npb::WAYS; ++way) {
-      npb::DigestEntry e = table.entry(bank[side], bucket[side], way);
-      if (e.tag && ((newest - e.stamp) & (npb::STAMP_MODULUS - 1)) > npb::SCRUB_AGE)
-        table.set_entry(bank[side], bucket[side], way, npb::DigestEntry());
-    }
-}
-
 // minimum-size frames, serial number in the payload
 Bytes unique_frame(Random& random, uint64_t serial) {
   Address a = Address::v4(0x0A000000u | uint32_t(random.below(1u << 24)));
@@ -160,7 +145,7 @@ int main(int argc, char** argv) {
   // scrubber: one bucket of one bank every scrub_cycles cycles
   uint64_t scrub_step_ps = uint64_t(s.scrub_cycles) * 1000000 / 55;
   uint64_t sweep_ns = scrub_step_ps * npb::BANKS * npb::BANK_BUCKETS / 1000;
-  uint64_t sweep_limit_ns = ns_of_units(npb::STAMP_MODULUS - npb::WINDOW_MAX - 2 * npb::Q_UNITS);
+  uint64_t sweep_limit_ns = ns_of_units(npb::STAMP_MODULUS - npb::SCRUB_AGE - npb::Q_UNITS);
 
   printf("npb_dedup: %llu frames, seed %llu, window %u units (%.1f us), copies %.3f of unique "
          "frames, %.2f of them outside\n",
@@ -188,7 +173,6 @@ int main(int argc, char** argv) {
   std::priority_queue<Lookup, std::vector<Lookup>, std::greater<Lookup>> lookups;
   std::unordered_map<uint32_t, Group> groups;
   npb::DigestTable unscrubbed, scrubbed, ideal;
-  uint64_t newest_ns = 0;
   std::vector<uint64_t> overwritten(1u << npb::TAG_BITS);   // by tag: end ns, bit 63 evicted
   Counts n;
   uint32_t next_group = 1;
@@ -221,8 +205,6 @@ int main(int argc, char** argv) {
     scrub_until(l.lookup_ns);
     uint16_t stamp = npb::stamp_of(timestamp_of(l.end_ns));
     uint16_t lookup_window = window_at(l.lookup_ns);
-    newest_ns = std::max(newest_ns, l.end_ns);
-    clean(ideal, l.digest, npb::stamp_of(timestamp_of(newest_ns)));
 
     // figures come from the scrubbed table, the hardware's behaviour
     npb::DigestFields fields = npb::digest_fields(l.digest);
@@ -237,7 +219,8 @@ int main(int argc, char** argv) {
       const npb::DigestEntry& old = before[side][a.way];
       if (old.tag) overwritten[old.tag] = l.end_ns | uint64_t(a.evicted) << 63;
     }
-    npb::LookupResult reference = ideal.lookup(l.digest, stamp, lookup_window, false);
+    npb::LookupResult reference =
+        ideal.lookup_timed(l.digest, uint32_t(timestamp_of(l.end_ns)), lookup_window, false);
     npb::LookupResult bare = unscrubbed.lookup(l.digest, stamp, lookup_window, false);
     ++n.frames;
     n.evictions += a.evicted;

@@ -276,8 +276,8 @@ void check_parser() {
   Bytes odd = pad(join({ethernet(0x0800), ipv4(1, 2, 17, 24), udp(2152, 2152, 16), plain_gtp,
                         not_ip}));
   ParseResult n = parse(odd, table);
-  expect(n.end == ChainEnd::NOT_IP && n.header_count == 4 && n.key.src_port == 2152,
-         "IP_BY_VERSION with nibble 0 ends the chain");
+  expect(n.end == ChainEnd::NOT_IP && n.header_count == 4 && n.key.src_port == 0,
+         "IP_BY_VERSION with nibble 0 ends the chain, tunnel ports not keyed");
 
   // Geneve needs descriptor writes only
   Bytes geneve = {0x01, 0x00, 0x65, 0x58, 0, 0, 0x10, 0, 0xAA, 0xBB, 0xCC, 0xDD};

@@ -148,19 +148,23 @@ ParseResult parse(const Bytes& frame, const Table& table, unsigned stages) {
     result.headers.push_back(header);
 
     // key levels
-    int index = int(result.headers.size()) - 1;
+    // A transport header that leads on to a further header is a tunnel, whose
+    // ports one end picks freely, so only a chain-ending one gives ports.
+    int  index     = int(result.headers.size()) - 1;
+    bool ends_here = header.next_code >= PROTOCOLS && header.next_code != NEXT_IP_BY_VERSION;
     if (d.is_network()) {
       open_level(result.latest, d, frame, offset);
       result.latest_level = index;
       ports_open          = !d.is_transport();
-      if (d.is_transport())
+      if (d.is_transport() && ends_here)
         fill_ports(result.latest, d, frame, offset);
       if (!result.has_network) {
         result.has_network = true;
         result.outer_level = index;
       }
     } else if (d.is_transport() && ports_open) {
-      fill_ports(result.latest, d, frame, offset);
+      if (ends_here)
+        fill_ports(result.latest, d, frame, offset);
       ports_open = false;
     } else {
       ports_open = false;

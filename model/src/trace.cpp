@@ -161,7 +161,7 @@ TraceRecord expected_record(const Bytes& frame, unsigned ingress_port, bool erro
   r.lane         = uint8_t(lane_of(ingress_port & 7));
   r.digest_low   = uint16_t(digest & 0xFFFF);
 
-  LookupResult lookup = digests.lookup(digest, stamp_of(timestamp), table.window, error);
+  LookupResult lookup = digests.lookup_timed(digest, timestamp, table.window, error);
   r.copy    = lookup.copy;
   r.evicted = lookup.evicted;
 

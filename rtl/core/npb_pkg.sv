@@ -25,7 +25,7 @@ package npb_pkg;
   localparam int STAMP_BITS     = 13;
   localparam int WINDOW_MAX     = 3437;
   localparam int Q_UNITS        = 172;
-  localparam int SCRUB_AGE      = WINDOW_MAX + Q_UNITS;
+  localparam int SCRUB_AGE      = WINDOW_MAX + 2 * Q_UNITS;
   localparam int Q_CYCLES       = 5500;   // 100 us of clk_core
 
   // --------------------------------------------------------------------------

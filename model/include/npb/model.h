@@ -34,7 +34,7 @@ constexpr unsigned STAMP_BITS     = 13;
 constexpr unsigned STAMP_MODULUS  = 1u << STAMP_BITS;
 constexpr unsigned WINDOW_MAX     = 3437;
 constexpr unsigned Q_UNITS        = 172;
-constexpr unsigned SCRUB_AGE      = WINDOW_MAX + Q_UNITS;
+constexpr unsigned SCRUB_AGE      = WINDOW_MAX + 2 * Q_UNITS;
 
 constexpr unsigned BANKS          = 8;
 constexpr unsigned BANK_BUCKETS   = 512;
@@ -318,6 +318,7 @@ struct LookupResult {
 
 // Age rules of tarim-npb Data Formats, section 1.2, with stamps mod 8192.
 bool     entry_live(const DigestEntry& entry, uint16_t stamp, uint16_t window);
+bool     entry_free(const DigestEntry& entry, uint16_t stamp, uint16_t window);
 unsigned age_key(const DigestEntry& entry, uint16_t stamp);
 
 class DigestTable {
@@ -327,6 +328,11 @@ class DigestTable {
 
   // Error frames look up but never insert. window is at most WINDOW_MAX.
   LookupResult lookup(uint64_t digest, uint16_t stamp, uint16_t window, bool error);
+
+  // The lookup as the hardware makes it, scrubber included: entries older
+  // than SCRUB_AGE against the newest timestamp seen are cleared first.
+  // Timestamps are ts[31:0] and must be given in arrival order.
+  LookupResult lookup_timed(uint64_t digest, uint32_t timestamp, uint16_t window, bool error);
 
   // Invalidates every valid entry with (now - stamp) mod 8192 > SCRUB_AGE.
   // now must not be older than any stored stamp. Returns entries cleared.
@@ -338,6 +344,9 @@ class DigestTable {
 
  private:
   std::vector<DigestEntry> entries_;
+  std::vector<uint64_t>    full_stamps_;   // unwrapped stamps of the entries
+  uint64_t                 newest_ = 0;    // unwrapped newest timestamp
+  bool                     seen_   = false;
 };
 
 // ----------------------------------------------------------------------------

@@ -127,3 +127,8 @@ Error frames, frames longer than 60 bytes and the Q bound itself were not
 part of the runs. The scrubber schedule of the RTL was not
 known, so 16 cycles a bucket was assumed. Lookup order is end time plus a
 uniform delay, not the lane arbiter's real order.
+
+## 4. What followed
+
+The reused-way miss and the wrap found here changed the rules, and the run
+was repeated under them (record model-dedup-2).
