@@ -4,8 +4,9 @@ tarim-npb Design Review Table
 
 The plan was reviewed before design work from the requirements and the plan
 alone, and a second set of cases (R11 to R15) was found later by reading the
-same two documents. Each finding below is a concrete failing case, and the
-plan was fixed as stated. The last column names the test, model or run that covers the
+same two documents. R16 and R17 were found by the long model runs and the traffic generator.
+Each finding below is a concrete failing case, and the plan was fixed as
+stated. The last column names the test, model or run that covers the
 finding, and whether it has been run.
 
 1. Findings
@@ -72,6 +73,15 @@ R15   Window 100 us: an entry stored at 0 is scrubbed at     serious   The scrub
       at 1,000 us should be removed but is forwarded, and              by insertions.
       the verdict depends on the scrubber's position,
       which the model cannot see.
+R16   A copy whose original ended exactly at the window    serious   A way is free only past W + Q; the scrubber age grows to  runs model-dedup and model-dedup-2
+      edge reaches the table after a frame that ended                  WINDOW_MAX + 2Q so that it still never changes a
+      0.76 us later; that frame found the entry one unit               verdict; the sweep limit becomes 2.466 ms.
+      past the window and reused its way, so the copy is
+      forwarded (model run, 1 in 428,248 copies; 589 with
+      lookups up to 90 us late).
+R17   A frame too deep behind a VXLAN or GTP-U tunnel is    serious   A transport header that leads on to a further header     model self-check; top-level case r4
+      keyed on its outer level, whose UDP source port each             gives no ports, so the outer level of a tunnel keys on
+      tunnel end picks, so its two directions hash apart.              addresses and protocol alone.
 ====  =====================================================  ========  =========================================================  ==========================================================
 
 2. Noted without change

@@ -259,8 +259,20 @@ completely.
 
 A frame whose chain has not ended after ten headers is counted as too deep,
 and its key is formed from its outermost level. A header that runs past the
-end of the frame is counted as truncated and treated the same way. Bytes past
-the end of the frame read as zero.
+end of the frame is counted as truncated and treated the same way. The
+following corner cases are fixed so that the reference model and the RTL
+agree.
+
+* Bytes past the end of the frame read as zero, so a length field past the
+  end can give a short header that is not truncated.
+* A truncated header counts in the header count, ends the chain and gives no
+  key fields.
+* A next field counted back from the end of a header that is shorter than
+  the field reads the previous header's bytes.
+* A header with both addresses and a port opens a level and fills its own
+  ports, under the tunnel rule of section 8.
+* IPv6 extension headers end the chain, and the TPID 0x9100 is skipped by the
+  digest but not parsed by the default Ethernet descriptor.
 
 7.2 Stage cost
 --------------
@@ -317,7 +329,12 @@ header is one whose descriptor extracts both addresses, and a transport
 header is one that extracts a port.
 
 Each network header starts a new level with zero ports, so the ports of an
-outer tunnel header never pair with inner addresses. The crossbar keeps the
+outer tunnel header never pair with inner addresses. A transport header gives
+the level its ports only when it ends the chain. A transport header that
+leads on to a further header (UDP to VXLAN, GTP-U or Geneve) is a tunnel,
+whose source port one end picks freely, so its level keys on the addresses
+and the protocol alone, and a too-deep frame behind a tunnel hashes the same
+in both directions. The crossbar keeps the
 outermost level and the latest level and picks one when the chain is
 resolved: the latest normally, the outermost for a too-deep or truncated
 frame, and all zeros for a frame with no network header.
@@ -368,7 +385,10 @@ A lookup reads both buckets and compares the tags of the entries that are
 live for its stamp, from Q newer to one window older. A match reports a copy
 and changes nothing. Otherwise the new entry is written into the bucket with
 more free ways, into its lowest free way, or else over the oldest way of the
-first bucket, which is counted as an eviction. A frame with an error flag
+first bucket, which is counted as an eviction. A way becomes free only when
+its entry is older than the window plus Q, because a copy with an older stamp
+can still be on its way to the table. A frame with no live tool port still
+inserts. A frame with an error flag
 looks up but never inserts, so a damaged frame cannot suppress its good
 copy.
 
@@ -396,15 +416,19 @@ that the count stays zero.
 10.4 Scrubber
 -------------
 
-The scrubber invalidates entries older than WINDOW_MAX + Q (2.1 ms, 3,609
-units), whatever window is programmed, so a change of window never meets an
-entry that the scrubber removed early. An entry that the scrubber clears has
-an age above WINDOW_MAX for every lookup that can still arrive, so it would
-not match, and a free way is chosen the same way whether it is invalid or
-expired. The scrubber therefore never changes a verdict, which lets the
-reference model leave it out. A full sweep must take less than
-8192 - WINDOW_MAX - 2Q units (2.566 ms), so that no entry lives long enough
-for its wrapped age to fall back inside a later lookup's live range.
+The scrubber invalidates entries older than WINDOW_MAX + 2Q (2.2 ms, 3,781
+units), whatever window is programmed. Every lookup reaches the table within
+Q of its stamp, so an entry that the scrubber clears is older than the window
+plus Q for every lookup that can still arrive. It would neither match nor be
+kept, and a free way is chosen the same way whether it is invalid or expired.
+The scrubber therefore never changes a verdict. A full sweep must take less
+than 8192 - SCRUB_AGE - Q units (2.466 ms), so that no entry lives long
+enough for its wrapped age to fall back inside a later lookup's live range.
+
+The reference model has no scrubber. Before each lookup it clears the
+candidate entries older than SCRUB_AGE against the newest timestamp seen,
+using unwrapped timestamps, which is exactly what any scrubber schedule
+within the sweep limit guarantees.
 
 10.5 Load and false matches
 ---------------------------
