@@ -1,0 +1,222 @@
+// ============================================================================
+// npb_host_stats.sv : 64-bit statistics counters in block RAM
+// ============================================================================
+
+module npb_host_stats
+  import npb_pkg::*;
+(
+  input  logic                   clk,
+  input  logic                   rst_n,
+
+  // Indices without a CNT_ name have no pre-counter and read as zero.
+  /* verilator lint_off UNUSEDSIGNAL */
+  input  logic [COUNTERS-1:0]    count_inc,
+  /* verilator lint_on UNUSEDSIGNAL */
+  input  logic [PORTS-1:0][10:0] rx_byte_count,
+  input  logic [PORTS-1:0][10:0] tx_byte_count,
+
+  input  logic                   read_req,
+  input  logic [7:0]             read_index,
+  output logic                   read_ack,
+  output logic [63:0]            read_value
+);
+
+  // --------------------------------------------------------------------------
+  // Pre-counter sizes
+  // --------------------------------------------------------------------------
+  // The scan visits the 119 named counters, and the host takes at most one
+  // slot in eight and empties at most one more, so every counter is flushed
+  // within 162 cycles (2.95 us).
+  // Port events come at most one in 6 cycles and egress drops two in 8, so
+  // they take 5 and 6 bits. Lane and table events can come every cycle and
+  // take 8 bits. A byte counter gains at most one 1996-byte frame plus 2.9 us
+  // of 125 MB/s traffic (under 2,400), so it takes 12 bits.
+  localparam int PORT_BITS   = 5;
+  localparam int DROP_BITS   = 6;
+  localparam int GLOBAL_BITS = 8;
+  localparam int BYTE_BITS   = 12;
+  localparam int LAST        = CNT_EGRESS_ERROR;
+
+  function automatic int counter_bits(int index);
+    int event_index;
+    event_index = index % PORT_COUNTERS;
+    if (index >= CNT_GLOBAL)
+      return (index <= CNT_EGRESS_ERROR) ? GLOBAL_BITS : 0;
+    if (event_index == CNT_RX_BYTES || event_index == CNT_TX_BYTES)
+      return BYTE_BITS;
+    if (event_index == CNT_TX_DROP_FULL || event_index == CNT_TX_DROP_RST)
+      return DROP_BITS;
+    return (event_index <= CNT_LINK_DOWN) ? PORT_BITS : 0;
+  endfunction
+
+  // --------------------------------------------------------------------------
+  // Slot selection
+  // --------------------------------------------------------------------------
+  // A word is written two cycles after its slot, and the macro model returns
+  // X for a read of the word being written, so an index never comes back two
+  // slots later. The host waits, and the scan leaves its slot empty. A read
+  // one slot later sees the old word, which is harmless because the flush
+  // takes its difference from the low bits of that same word.
+  logic [7:0] scan_index;
+  logic [7:0] scan_next;
+  logic       clearing;
+  logic       host_pending;
+  logic [7:0] host_index;
+  logic [2:0] host_gap;
+  logic       host_slot;
+  logic       scan_slot;
+  logic [7:0] slot_index;
+
+  logic       read_valid, read_host, read_clear;
+  logic [7:0] read_index_q;
+  logic       add_valid, add_host;
+  logic [7:0] add_index;
+
+  assign host_slot  = host_pending && !clearing && host_gap == '0 &&
+                      !(add_valid && add_index == host_index);
+  assign scan_slot  = !host_slot && !(add_valid && add_host && add_index == scan_index);
+  assign slot_index = host_slot ? host_index : scan_index;
+
+  // the clearing sweep after reset also zeroes the unnamed words
+  always_comb begin
+    if (scan_index == 8'(clearing ? COUNTERS - 1 : LAST))
+      scan_next = '0;
+    else if (!clearing && scan_index < 8'(CNT_GLOBAL) && scan_index[3:0] == 4'(CNT_LINK_DOWN))
+      scan_next = scan_index + 8'd4;
+    else
+      scan_next = scan_index + 8'd1;
+  end
+
+  always_ff @(posedge clk or negedge rst_n)
+    if (!rst_n) begin
+      scan_index   <= '0;
+      clearing     <= 1'b1;
+      host_pending <= 1'b0;
+      host_index   <= '0;
+      host_gap     <= '0;
+    end else begin
+      if (read_req) begin
+        host_pending <= 1'b1;
+        host_index   <= read_index;
+      end else if (host_slot) begin
+        host_pending <= 1'b0;
+      end
+
+      if (host_slot)          host_gap <= 3'd7;
+      else if (host_gap != 0) host_gap <= host_gap - 3'd1;
+
+      if (!host_slot) begin
+        scan_index <= scan_next;
+        if (scan_index == 8'(COUNTERS - 1)) clearing <= 1'b0;
+      end
+    end
+
+  // --------------------------------------------------------------------------
+  // Pre-counters
+  // --------------------------------------------------------------------------
+  // Pre-counters run free. The low bits of a RAM word equal its pre-counter
+  // as of the last flush, so a flush adds the difference modulo the
+  // pre-counter size and nothing is ever cleared.
+  logic [BYTE_BITS-1:0] counts [COUNTERS];
+
+  for (genvar c = 0; c < COUNTERS; c++) begin : g_pre
+    localparam int BITS = counter_bits(c);
+
+    if (BITS == 0) begin : g_none
+      assign counts[c] = '0;
+
+    end else if (BITS == BYTE_BITS) begin : g_bytes
+      logic [BYTE_BITS-1:0] count;
+      logic [10:0]          amount;
+
+      assign amount    = (c % PORT_COUNTERS == CNT_RX_BYTES) ? rx_byte_count[c / PORT_COUNTERS]
+                                                             : tx_byte_count[c / PORT_COUNTERS];
+      assign counts[c] = count;
+
+      always_ff @(posedge clk or negedge rst_n)
+        if (!rst_n)            count <= '0;
+        else if (count_inc[c]) count <= count + BYTE_BITS'(amount);
+
+    end else begin : g_events
+      logic [BITS-1:0] count;
+
+      assign counts[c] = BYTE_BITS'(count);
+
+      always_ff @(posedge clk or negedge rst_n)
+        if (!rst_n)            count <= '0;
+        else if (count_inc[c]) count <= count + 1'b1;
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Read-modify-write
+  // --------------------------------------------------------------------------
+  // The RAM output is registered before the add, for timing.
+  logic [BYTE_BITS-1:0] slot_mask;
+  logic [BYTE_BITS-1:0] read_count, add_count;
+  logic [BYTE_BITS-1:0] read_mask, add_mask;
+  logic [BYTE_BITS-1:0] difference;
+  logic [63:0]          ram_value;
+  logic [63:0]          base_value;
+  logic [63:0]          new_value;
+
+  always_comb begin
+    if (slot_index >= 8'(CNT_GLOBAL))
+      slot_mask = BYTE_BITS'((1 << GLOBAL_BITS) - 1);
+    else if (slot_index[3:0] == 4'(CNT_RX_BYTES) || slot_index[3:0] == 4'(CNT_TX_BYTES))
+      slot_mask = BYTE_BITS'((1 << BYTE_BITS) - 1);
+    else if (slot_index[3:0] == 4'(CNT_TX_DROP_FULL) || slot_index[3:0] == 4'(CNT_TX_DROP_RST))
+      slot_mask = BYTE_BITS'((1 << DROP_BITS) - 1);
+    else
+      slot_mask = BYTE_BITS'((1 << PORT_BITS) - 1);
+  end
+
+  always_ff @(posedge clk or negedge rst_n)
+    if (!rst_n) begin
+      read_valid   <= 1'b0;
+      read_host    <= 1'b0;
+      read_clear   <= 1'b0;
+      read_index_q <= '0;
+      read_count   <= '0;
+      read_mask    <= '0;
+      add_valid    <= 1'b0;
+      add_host     <= 1'b0;
+      add_index    <= '0;
+      add_count    <= '0;
+      add_mask     <= '0;
+      base_value   <= '0;
+    end else begin
+      read_valid   <= host_slot || scan_slot;
+      read_host    <= host_slot;
+      read_clear   <= clearing;
+      read_index_q <= slot_index;
+      read_count   <= (slot_index < 8'(COUNTERS)) ? counts[slot_index] : '0;
+      read_mask    <= slot_mask;
+
+      // the first sweep after reset writes zero-based words
+      add_valid  <= read_valid;
+      add_host   <= read_host;
+      add_index  <= read_index_q;
+      add_count  <= read_count;
+      add_mask   <= read_mask;
+      base_value <= read_clear ? '0 : ram_value;
+    end
+
+  assign difference = (add_count - base_value[BYTE_BITS-1:0]) & add_mask;
+  assign new_value  = base_value + 64'(difference);
+
+  npb_sram_2p #(.WIDTH(64), .DEPTH(COUNTERS)) u_counters (
+    .wr_clk  (clk),
+    .wr_en   (add_valid),
+    .wr_addr (add_index),
+    .wr_data (new_value),
+    .rd_clk  (clk),
+    .rd_en   (1'b1),
+    .rd_addr (slot_index),
+    .rd_data (ram_value)
+  );
+
+  assign read_ack   = add_valid && add_host;
+  assign read_value = new_value;
+
+endmodule

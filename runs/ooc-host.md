@@ -1,0 +1,97 @@
+# Out-of-context runs: host register bus and USB bridge
+
+## 1. Commands
+
+Each unit was synthesized alone and placed and routed out of context, with
+one thread and the static placer. The request engine with its statistics
+(`npb_host`) was run at the core target of 73 MHz. The bridge
+(`npb_usb_bridge`) was run at 80 MHz, which gives the 60 MHz bridge clock a
+third in hand and applies the same figure to its clk_core side.
+
+```
+yosys -p "read_slang --allow-use-before-declare <sources> --top <unit>; \
+          synth_ecp5 -nowidelut -top <unit> -json <unit>.json; stat"
+nextpnr-ecp5 --85k --package CABGA554 --speed 7 --json <unit>.json \
+             --out-of-context --freq <73|80> --placer static --threads 1
+```
+
+The sources were `npb_pkg.sv`, the FPGA side of `npb_sram_2p.sv` and the unit
+files, plus `npb_reset_sync.sv`, `npb_sync.sv` and `npb_async_fifo.sv` for the
+bridge. The option `--allow-use-before-declare` is needed because
+`npb_async_fifo.sv` reads `rd_gray_r` above its declaration, which slang
+otherwise rejects.
+
+## 2. Results
+
+The final figures are given below. LUTs are the TRELLIS_COMB count that
+nextpnr reports, which includes the carry cells and the feed-through LUTs of
+unpaired flip-flops.
+
+| Unit           | LUTs  | FFs   | Block RAMs | Clock    | Fmax (MHz) | Target (MHz) |
+|----------------|-------|-------|------------|----------|------------|--------------|
+| npb_host       | 3,292 | 1,471 | 2          | clk      | 85.38      | 73           |
+| npb_usb_bridge |   326 |   252 | 2          | clk_usb  | 144.84     | 80           |
+| npb_usb_bridge |       |       |            | clk_core | 164.69     | 80           |
+| Total          | 3,618 | 1,723 | 4          |          |            |              |
+
+```
+Info:         logic LUTs:   1718/83640     2%
+Info:         carry LUTs:   1052/83640     1%
+Info: 	              DP16KD:       2/    208     0%
+Info: 	          TRELLIS_FF:    1471/  83640     1%
+Info: 	        TRELLIS_COMB:    3292/  83640     3%
+Info: Max frequency for clock 'clk': 85.38 MHz (PASS at 73.00 MHz)
+```
+
+Both units meet timing. The unit misses its budget of 3,000 LUTs by 618
+(21%). The block RAM count meets the budget of four.
+
+## 3. Pre-counters
+
+The statistics take about 1,900 of the LUTs. A first version cleared each
+pre-counter when the scan took it. Synthesized alone, it needed 2,185 LUT4
+and 462 carry cells, because every pre-counter bit carried a load path and
+every counter its own slot decoder. The pre-counters now run free, and the
+flush adds the difference between the pre-counter and the low bits of the RAM
+word, so nothing is cleared. That version needed 1,061 LUT4 and 468 carry
+cells. What remains is the 119-way read multiplexer (about 770 input bits)
+and one carry chain per pre-counter, which the scan interval of 162 cycles
+sets.
+
+## 4. Timing fix
+
+Dropping the forwarding path and the registered host result cut 163 LUTs but
+failed timing at 72.79 MHz. The critical path started at the block RAM
+output, whose clock-to-output time alone is 4.85 ns, and ran through the
+12-bit difference and the 64-bit add into the read-back register.
+
+```
+Info: clk-to-q  4.85  4.85 Source u_stats.u_counters.mem.0.0.DOA3
+ERROR: Max frequency for clock 'clk': 72.79 MHz (FAIL at 73.00 MHz)
+```
+
+The RAM output is now registered before the add, so a word is written two
+cycles after its slot. No index returns two slots after itself, because the
+macro model returns X for a read of the word being written. A read one slot
+later sees the old word, which does no harm because the difference is taken
+from that same word. The routed critical path now runs from the scan state
+through the slot multiplexer into the pre-count register (2.75 ns logic,
+8.96 ns routing).
+
+The runs are listed below in order.
+
+| Run | Change                                                         | LUTs  | FFs   | Fmax (MHz) |
+|-----|----------------------------------------------------------------|-------|-------|------------|
+| 1   | free-running pre-counters, forwarding path                     | 3,401 | 1,629 | 76.91      |
+| 2   | no forwarding, shared table registers, 5-bit port pre-counters | 3,238 | 1,379 | 72.79 fail |
+| 3   | RAM output registered before the add                           | 3,305 | 1,471 | 80.70      |
+| 4   | clearing sweep over all words, guard on writes                 | 3,292 | 1,471 | 85.38      |
+
+## 5. Open points
+
+The LUT budget is not met. Moving the 104 per-port counters into the port
+units, whose budget already holds two block RAMs for counters, would leave
+16 pre-counters here and save about 1,300 LUTs. That changes the counter
+interface and was not done. Only the static placer and one seed were run,
+and the bridge was not placed with its pins, so the I/O register packing and
+the external timing of the 245 interface are unchecked.
