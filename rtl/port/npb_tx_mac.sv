@@ -1,0 +1,242 @@
+// ============================================================================
+// npb_tx_mac.sv : RGMII transmit MAC and speed bridge
+// ============================================================================
+
+module npb_tx_mac
+  import npb_crc_pkg::*;
+(
+  input  logic         clk_tx,
+  input  logic         tx_rst_n,
+  input  logic [1:0]   speed,
+
+  input  logic         mac_rst_n,
+  input  logic [132:0] fifo_rd_data,     // {eof, last_bytes, data}
+  input  logic         fifo_rd_valid,
+  output logic         fifo_rd_en,
+  output logic         sent,             // clk_tx pulse, a frame has left
+  output logic [10:0]  sent_length,
+
+  output logic [3:0]   txd_rise,
+  output logic [3:0]   txd_fall,
+  output logic         txctl_rise,
+  output logic         txctl_fall,
+  output logic         txc_rise,
+  output logic         txc_fall
+);
+
+  // --------------------------------------------------------------------------
+  // Speed bridge
+  // --------------------------------------------------------------------------
+  logic [1:0] speed_active;
+  logic       div_clk;
+  logic       div_enable;
+  logic       mac_idle;
+  logic [7:0] divide;
+  logic [7:0] phase;
+  logic       gigabit;
+
+  always_ff @(posedge clk_tx or negedge tx_rst_n)
+    if (!tx_rst_n)     speed_active <= 2'd2;
+    else if (mac_idle) speed_active <= speed;
+
+  assign gigabit = (speed_active == 2'd2);
+  assign divide  = gigabit ? 8'd1 : (speed_active == 2'd1) ? 8'd5 : 8'd50;
+
+  npb_clock_divider u_divider (
+    .clk        (clk_tx),
+    .rst_n      (tx_rst_n),
+    .divide     (divide),
+    .div_clk    (div_clk),
+    .div_enable (div_enable)
+  );
+
+  // The divider keeps its count inside, so the same count is kept here to
+  // place TXC. Both follow one rule from one reset and stay in step.
+  always_ff @(posedge clk_tx or negedge tx_rst_n)
+    if (!tx_rst_n)                  phase <= '0;
+    else if (phase + 8'd1 >= divide) phase <= '0;
+    else                            phase <= phase + 8'd1;
+
+  // --------------------------------------------------------------------------
+  // Frame engine on the divided clock
+  // --------------------------------------------------------------------------
+  typedef enum logic [2:0] {
+    IDLE, PREAMBLE, DATA, FCS, GAP
+  } state_t;
+
+  state_t       state;
+  logic         half;
+  logic [3:0]   count;
+  logic [127:0] shift;
+  logic [4:0]   word_bytes;
+  logic         word_eof;
+  logic [31:0]  crc;
+  logic         advance;
+  logic         load;
+  logic         pop_request;
+  logic         sent_toggle;
+  logic         sent_seen;
+  logic [7:0]   current;
+  logic [3:0]   out_low;
+  logic [3:0]   out_high;
+  logic         out_enable;
+
+  assign mac_idle = (state == IDLE);
+  assign advance  = gigabit || half;
+
+  // The FIFO is read on clk_tx. A load toggles pop_request, and clk_tx pops
+  // once for each toggle, so the word is popped after it has been copied.
+  logic pop_seen;
+
+  always_ff @(posedge clk_tx or negedge mac_rst_n)
+    if (!mac_rst_n) pop_seen <= 1'b0;
+    else            pop_seen <= pop_request;
+
+  assign fifo_rd_en = (pop_request != pop_seen);
+
+  // frame sent, one clk_tx pulse for each toggle
+  always_ff @(posedge clk_tx or negedge mac_rst_n)
+    if (!mac_rst_n) sent_seen <= 1'b0;
+    else            sent_seen <= sent_toggle;
+
+  assign sent = (sent_toggle != sent_seen);
+
+  always_comb
+    case (state)
+      PREAMBLE: current = (count == 4'd7) ? 8'hD5 : 8'h55;
+      DATA:     current = shift[127:120];
+      FCS:      current = ~crc[7:0];
+      default:  current = 8'h00;
+    endcase
+
+  always_ff @(posedge div_clk or negedge mac_rst_n)
+    if (!mac_rst_n) begin
+      state      <= IDLE;
+      half       <= 1'b0;
+      count      <= '0;
+      shift      <= '0;
+      word_bytes <= '0;
+      word_eof   <= 1'b0;
+      crc        <= '1;
+      out_low    <= '0;
+      out_high   <= '0;
+      out_enable  <= 1'b0;
+      pop_request <= 1'b0;
+      load        <= 1'b0;
+      sent_toggle <= 1'b0;
+      sent_length <= '0;
+    end else if (div_enable) begin
+      if (load) pop_request <= !pop_request;
+
+      // The load is decided one tick ahead, so that the wide word copy hangs
+      // off a register. At 1000 Mb/s every tick advances, below it every other.
+      if (gigabit)
+        load <= (state == PREAMBLE && count == 4'd6)
+                || (state == DATA && word_bytes == 5'd2 && !word_eof);
+      else
+        load <= !half && ((state == PREAMBLE && count == 4'd7)
+                          || (state == DATA && word_bytes == 5'd1 && !word_eof));
+
+      // output nibbles, low first below 1000 Mb/s
+      out_enable <= (state == PREAMBLE) || (state == DATA) || (state == FCS);
+      if (gigabit) begin
+        out_low  <= current[3:0];
+        out_high <= current[7:4];
+      end else begin
+        out_low  <= half ? current[7:4] : current[3:0];
+        out_high <= half ? current[7:4] : current[3:0];
+      end
+
+      if (state != IDLE) half <= !half && !gigabit;
+
+      if (load) begin
+        shift      <= fifo_rd_data[127:0];
+        word_eof   <= fifo_rd_data[132];
+        word_bytes <= (fifo_rd_data[132] && fifo_rd_data[131:128] != 4'd0)
+                      ? {1'b0, fifo_rd_data[131:128]} : 5'd16;
+      end
+
+      case (state)
+        IDLE:
+          if (fifo_rd_valid) begin
+            state <= PREAMBLE;
+            count <= '0;
+            half  <= 1'b0;
+          end
+        PREAMBLE:
+          if (advance) begin
+            count       <= count + 1'b1;
+            crc         <= '1;
+            sent_length <= '0;
+            if (count == 4'd7) state <= DATA;
+          end
+        DATA:
+          if (advance) begin
+            crc         <= crc_byte(crc, shift[127:120], CRC32_POLY);
+            sent_length <= sent_length + 1'b1;
+            if (word_bytes == 5'd1) begin
+              if (word_eof) begin
+                state <= FCS;
+                count <= '0;
+              end
+            end else begin
+              shift      <= {shift[119:0], 8'h00};
+              word_bytes <= word_bytes - 1'b1;
+            end
+          end
+        FCS:
+          if (advance) begin
+            crc   <= {8'hFF, crc[31:8]};
+            count <= count + 1'b1;
+            if (count == 4'd3) begin
+              state       <= GAP;
+              count       <= '0;
+              sent_toggle <= !sent_toggle;
+            end
+          end
+        default:
+          if (advance) begin
+            count <= count + 1'b1;
+            if (count == 4'd11) state <= IDLE;
+          end
+      endcase
+    end
+
+  // --------------------------------------------------------------------------
+  // Output registers and TXC pattern
+  // --------------------------------------------------------------------------
+  // New nibbles reach these registers one clk_tx cycle after the divider tick,
+  // so the TXC pattern is placed by the phase of the cycle before. TXC then
+  // rises half way through every nibble below 1000 Mb/s.
+  logic [7:0] phase_before;
+  logic [7:0] rise_from;
+  logic [7:0] fall_from;
+
+  assign rise_from = (speed_active == 2'd1) ? 8'd3 : 8'd25;
+  assign fall_from = (speed_active == 2'd1) ? 8'd2 : 8'd25;
+
+  always_ff @(posedge clk_tx or negedge tx_rst_n)
+    if (!tx_rst_n) begin
+      phase_before <= '0;
+      txd_rise     <= '0;
+      txd_fall     <= '0;
+      txctl_rise   <= 1'b0;
+      txctl_fall   <= 1'b0;
+      txc_rise     <= 1'b0;
+      txc_fall     <= 1'b0;
+    end else begin
+      phase_before <= phase;
+      txd_rise     <= out_low;
+      txd_fall     <= out_high;
+      txctl_rise   <= out_enable;
+      txctl_fall   <= out_enable;
+      if (gigabit) begin
+        txc_rise <= 1'b1;
+        txc_fall <= 1'b0;
+      end else begin
+        txc_rise <= (phase_before >= rise_from);
+        txc_fall <= (phase_before >= fall_from);
+      end
+    end
+
+endmodule

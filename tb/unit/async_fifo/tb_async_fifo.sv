@@ -1,0 +1,160 @@
+// ============================================================================
+// tb_async_fifo.sv : async FIFO stalls, one-sided resets, ordering
+// ============================================================================
+
+`timescale 1ns/1ps
+
+module tb_async_fifo;
+
+  localparam int WIDTH = 16;
+  localparam int DEPTH = 16;
+  localparam int AW    = 4;
+
+  logic             wr_clk = 1'b0;
+  logic             rd_clk = 1'b0;
+  logic             wr_arst_n = 1'b0;
+  logic             rd_arst_n = 1'b0;
+  logic             wr_en = 1'b0;
+  logic [WIDTH-1:0] wr_data = '0;
+  logic             wr_full;
+  logic [AW:0]      wr_level;
+  logic             wr_in_reset;
+  logic             rd_en = 1'b0;
+  logic [WIDTH-1:0] rd_data;
+  logic             rd_valid;
+  logic             rd_in_reset;
+
+  npb_async_fifo #(.WIDTH(WIDTH), .DEPTH(DEPTH)) dut (.*);
+
+  always #5.0  wr_clk = !wr_clk;
+  always #7.3  rd_clk = !rd_clk;
+
+  int passed = 0;
+  int failed = 0;
+
+  task automatic check(input bit ok, input string what);
+    if (ok) passed++;
+    else begin
+      failed++;
+      if (failed < 20) $display("FAIL %0t: %s", $time, what);
+    end
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Scoreboard
+  // --------------------------------------------------------------------------
+  logic [WIDTH-1:0] expected [$];
+  logic [WIDTH-1:0] next_value = '0;
+  int               write_percent = 60;
+  int               read_percent = 50;
+  bit               wr_first = 1'b0;
+  bit               rd_first = 1'b0;
+  int               reads = 0;
+
+  // a reset of either side empties the FIFO at once
+  always @(negedge wr_arst_n or negedge rd_arst_n) expected.delete();
+
+  always @(posedge wr_clk) begin
+    if (wr_en && !wr_full && !wr_in_reset && wr_arst_n && rd_arst_n) begin
+      expected.push_back(wr_data);
+      if (wr_first) check(1'b1, "first write after reset accepted");
+    end else if (wr_first) begin
+      check(1'b0, "first write after reset refused");
+    end
+  end
+
+  always @(posedge rd_clk) begin
+    if (rd_en && rd_valid && rd_arst_n && wr_arst_n) begin
+      reads++;
+      if (expected.size() == 0) check(1'b0, "read with nothing written");
+      else check(rd_data == expected.pop_front(), "read data order");
+    end
+  end
+
+  // pointers: the distance is never negative or above DEPTH
+  always @(posedge rd_clk) begin
+    if (!wr_in_reset && !rd_in_reset) begin
+      logic [AW:0] distance;
+      distance = dut.wr_bin - dut.rd_bin;
+      check(distance <= (AW+1)'(DEPTH), "pointer distance");
+      check(wr_level <= (AW+1)'(DEPTH), "write level");
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Stimulus
+  // --------------------------------------------------------------------------
+  logic wr_in_reset_last = 1'b1;
+  logic rd_in_reset_last = 1'b1;
+
+  always @(negedge wr_clk) begin
+    wr_first         = wr_in_reset_last && !wr_in_reset;
+    wr_in_reset_last = wr_in_reset;
+    wr_en            = wr_first || ($urandom_range(99) < write_percent);
+    if (wr_en && !wr_full && !wr_in_reset) next_value = next_value + 1'b1;
+    wr_data = next_value;
+  end
+
+  always @(negedge rd_clk) begin
+    rd_first         = rd_in_reset_last && !rd_in_reset;
+    rd_in_reset_last = rd_in_reset;
+    rd_en            = rd_first || ($urandom_range(99) < read_percent);
+  end
+
+  task automatic reset_side(input bit write_side, input int cycles);
+    if (write_side) begin
+      @(negedge wr_clk); #1 wr_arst_n = 1'b0;
+      repeat (cycles) @(negedge wr_clk);
+      #1 wr_arst_n = 1'b1;
+    end else begin
+      @(negedge rd_clk); #1 rd_arst_n = 1'b0;
+      repeat (cycles) @(negedge rd_clk);
+      #1 rd_arst_n = 1'b1;
+    end
+  endtask
+
+  int write_resets = 0;
+  int read_resets  = 0;
+
+  initial begin
+    #40 wr_arst_n = 1'b1;
+    #13 rd_arst_n = 1'b1;
+
+    for (int phase = 0; phase < 24; phase++) begin
+      // stall mix: writer fast, reader fast, both bursty
+      case (phase % 4)
+        0: begin write_percent = 90; read_percent = 20; end
+        1: begin write_percent = 20; read_percent = 90; end
+        2: begin write_percent = 50; read_percent = 50; end
+        default: begin write_percent = 100; read_percent = 100; end
+      endcase
+      repeat ($urandom_range(300, 80)) @(posedge wr_clk);
+      if (phase % 3 == 1) begin
+        reset_side(1'b1, $urandom_range(6, 1));
+        write_resets++;
+      end else if (phase % 3 == 2) begin
+        reset_side(1'b0, $urandom_range(6, 1));
+        read_resets++;
+      end
+    end
+
+    // drain
+    write_percent = 0;
+    read_percent  = 100;
+    repeat (200) @(posedge rd_clk);
+    check(expected.size() == 0, "FIFO drained");
+    check(reads > 1000, "enough reads");
+    check(write_resets == 8 && read_resets == 8, "both sides were reset");
+
+    $display("tb_async_fifo: %0d passed, %0d failed", passed, failed);
+    if (failed > 0) $fatal(1, "tb_async_fifo failed");
+    $finish;
+  end
+
+  initial begin
+    #2_000_000;
+    $display("tb_async_fifo: %0d passed, %0d failed", passed, failed + 1);
+    $fatal(1, "tb_async_fifo timed out");
+  end
+
+endmodule
