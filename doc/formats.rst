@@ -280,7 +280,7 @@ Bits         Field            Meaning
 103          error            FCS error or aborted frame
 104          copy             the lookup matched a live entry
 105          no_live          no live tool port
-106          evicted          the insertion overwrote a live way
+106          evicted          the insertion overwrote a way that was not free
 107          forwarded        not error, not copy, not no_live
 108          lane
 111:109      reserved         0

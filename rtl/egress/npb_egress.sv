@@ -136,6 +136,9 @@ module npb_egress
       end
     end
 
+    // The frame is finished once its last word is on the TX write port. The
+    // next decision on that port comes a cycle later, so tx_free_words must
+    // count a write by the following cycle.
     logic finish;
 
     assign finish = state == DRAIN && !drain_wait;
@@ -165,7 +168,8 @@ module npb_egress
               last_bytes  <= cmd.length[3:0];
               frame_words <= words;
               drain_wait  <= 1'b1;
-              state       <= words == 7'd1 ? DRAIN : COPY;
+              if (words == 7'd1) state <= DRAIN;
+              else               state <= COPY;
             end
           COPY: begin
             read_addr  <= read_addr + 1'b1;
