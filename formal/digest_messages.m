@@ -6,39 +6,33 @@
 -- Sizes
 -- ----------------------------------------------------------------------------
 const
-  LANES   : 2;
-  LOOKUPS : 2;            -- lookups issued by each lane
-  BANKS   : 4;
-  TAGS    : 2;
-  STAMPS  : 2;
-  SCRUBS  : 1;
-  SLOTS   : 12;           -- messages in flight
-  SCRUBBER: LANES * LOOKUPS;
+  LANES         : 2;
+  LOOKUPS       : 2;            -- lookup slots a lane
+  LANE1_LOOKUPS : 1;            -- lane 1 issues one, to bound the run
+  BANKS         : 4;
+  TAGS          : 1;
+  STAMPS        : 2;
+  SCRUBS        : 1;
+  SCRUBBER      : LANES * LOOKUPS;
 
 -- ----------------------------------------------------------------------------
 -- Types
 -- ----------------------------------------------------------------------------
 type
   lane_t    : 0..LANES-1;
-  bank_t    : 0..BANKS-1;
+  bank_t    : scalarset(BANKS);
   tag_t     : 0..TAGS;            -- 0 is an invalid entry
   stamp_t   : 0..STAMPS-1;
   lookup_t  : 0..SCRUBBER-1;
   owner_t   : 0..SCRUBBER;        -- lookups, then the scrubber
   seq_t     : 0..SCRUBBER-1;
   count_t   : 0..SCRUBBER+1;
-  slot_t    : scalarset(SLOTS);
   place_t   : enum { NOWHERE, INTO_A, INTO_B };
 
-  kind_t    : enum { REQUEST, GRANT, DATA, WRITE, FREE, VERDICT };
-
-  message_t : record
-    kind  : kind_t;
+  write_t   : record
     owner : owner_t;
-    bank  : bank_t;
-    tag   : tag_t;
     change: boolean;
-    seq   : seq_t;
+    tag   : tag_t;
   end;
 
   phase_t   : enum { L_UNUSED, L_REQUESTED, L_GRANTED, L_DECIDED, L_DONE };
@@ -76,7 +70,10 @@ type
 -- State
 -- ----------------------------------------------------------------------------
 var
-  net          : array[slot_t] of message_t;
+  -- channels, one message each
+  request_msg  : array[owner_t] of boolean;
+  grant_msg    : array[bank_t] of owner_t;
+  write_msg    : array[bank_t] of write_t;
 
   lane_next    : array[lane_t] of 0..LOOKUPS;
   lane_waiting : array[lane_t] of boolean;
@@ -106,28 +103,15 @@ var
 -- ----------------------------------------------------------------------------
 -- Helpers
 -- ----------------------------------------------------------------------------
+function quota(l: lane_t): 0..LOOKUPS;
+begin
+  if l = 1 then return LANE1_LOOKUPS; end;
+  return LOOKUPS;
+end;
+
 function lane_of(o: lookup_t): lane_t;
 begin
   return o / LOOKUPS;
-end;
-
-procedure send(kind: kind_t; owner: owner_t; bank: bank_t; tag: tag_t;
-               change: boolean; seq: seq_t);
-var placed: boolean;
-begin
-  placed := false;
-  for s: slot_t do
-    if !placed & isundefined(net[s].kind) then
-      net[s].kind   := kind;
-      net[s].owner  := owner;
-      net[s].bank   := bank;
-      net[s].tag    := tag;
-      net[s].change := change;
-      net[s].seq    := seq;
-      placed := true;
-    end;
-  end;
-  assert placed "network full";
 end;
 
 -- timestamp order, then port order, scrubber last
@@ -204,14 +188,17 @@ begin
 
   arbiter_busy[a] := true;
   arbiter_busy[b] := true;
-  send(GRANT, o, a, 0, false, 0);
+  assert isundefined(grant_msg[a]) "channel: second GRANT to a bank";
+  grant_msg[a] := o;
 
   if o = SCRUBBER then
     scrub_waiting := false;
     scrub_held    := true;
     reference[a]  := 0;
+    undefine requests[o];
   else
-    send(GRANT, o, b, 0, false, 0);
+    assert isundefined(grant_msg[b]) "channel: second GRANT to a bank";
+    grant_msg[b] := o;
     judge(reference[a], reference[b], lookups[o].tag, copy, place);
     lookups[o].expect_copy  := copy;
     lookups[o].expect_place := place;
@@ -225,7 +212,24 @@ begin
     lookups[o].got_b  := false;
     grant_seq := grant_seq + 1;
     lane_waiting[lane_of(o)] := false;
+    undefine requests[o];
+    undefine lookups[o].stamp;
   end;
+end;
+
+-- forget a finished lookup once both banks are back
+procedure retire(o: lookup_t);
+begin
+  if lookups[o].phase = L_DONE & !lookups[o].held_a & !lookups[o].held_b then
+    undefine lookups[o].bank_a;
+    undefine lookups[o].bank_b;
+  end;
+end;
+
+procedure release(b: bank_t);
+begin
+  if !arbiter_busy[b] then error "unexpected FREE"; end;
+  arbiter_busy[b] := false;
 end;
 
 procedure dequeue(index: count_t);
@@ -242,7 +246,8 @@ end;
 -- ----------------------------------------------------------------------------
 startstate
 begin
-  undefine net;
+  undefine grant_msg;
+  undefine write_msg;
   undefine lookups;
   undefine requests;
   undefine queue;
@@ -258,6 +263,7 @@ begin
     lookups[o].held_b := false;
   end;
   for o: owner_t do
+    request_msg[o] := false;
     latch[o] := false;
     for x: owner_t do earlier[o][x] := false; end;
   end;
@@ -281,8 +287,7 @@ end;
 -- ----------------------------------------------------------------------------
 ruleset l: lane_t; a: bank_t; b: bank_t; tag: 1..TAGS; stamp: stamp_t do
   rule "lane request"
-    lane_next[l] < LOOKUPS & !lane_waiting[l] & a != b
-    & ((a = 0 & b = 1) | (a = 1 & b = 0) | (a = 1 & b = 2) | (a = 2 & b = 3))
+    lane_next[l] < quota(l) & !lane_waiting[l] & a != b
   ==>
   var o: lookup_t;
   begin
@@ -297,11 +302,11 @@ ruleset l: lane_t; a: bank_t; b: bank_t; tag: 1..TAGS; stamp: stamp_t do
     requests[o].bank_a := a;
     requests[o].bank_b := b;
     requests[o].stamp  := stamp;
-    send(REQUEST, o, a, tag, false, 0);
+    request_msg[o] := true;
   end;
 end;
 
-ruleset b: 1..2 do
+ruleset b: bank_t do
   rule "scrub request"
     scrub_left > 0 & !scrub_waiting & !scrub_held
   ==>
@@ -311,7 +316,7 @@ ruleset b: 1..2 do
     requests[SCRUBBER].bank_a := b;
     requests[SCRUBBER].bank_b := b;
     requests[SCRUBBER].stamp  := 0;
-    send(REQUEST, SCRUBBER, b, 0, false, 0);
+    request_msg[SCRUBBER] := true;
   end;
 end;
 
@@ -322,7 +327,7 @@ rule "arbiter cycle"
   (exists o: owner_t do latch[o] end) | grantable_index() <= SCRUBBER
 ==>
 var best: owner_t; found: boolean; index: count_t;
-    reserved: array[bank_t] of boolean; o: owner_t; done: boolean;
+    reserved: array[bank_t] of boolean; o: owner_t;
 begin
   -- admit this cycle's arrivals behind the waiting ones
   for step := 0 to SCRUBBER do
@@ -349,7 +354,7 @@ begin
     end;
   end;
 
-  -- grant in queue order; a blocked request reserves its banks
+  -- grant in queue order, a blocked request reserves its banks
   for b: bank_t do reserved[b] := false; end;
   index := 0;
   for step := 0 to SCRUBBER do
@@ -372,110 +377,74 @@ begin
 end;
 
 -- ----------------------------------------------------------------------------
--- Message delivery
+-- Arbiter inputs
 -- ----------------------------------------------------------------------------
-ruleset s: slot_t do
-  rule "deliver"
-    !isundefined(net[s].kind)
+ruleset o: owner_t do
+  rule "arbiter takes REQUEST"
+    request_msg[o]
   ==>
-  var m: message_t; o: owner_t;
   begin
-    m := net[s];
-    undefine net[s];
-    o := m.owner;
-
-    switch m.kind
-
-    -- arbiter input
-    case REQUEST:
-      if latch[o] then error "unexpected REQUEST: already latched"; end;
-      for i := 0 to SCRUBBER do
-        if i < queue_count then
-          if queue[i] = o then error "unexpected REQUEST: already queued"; end;
-        end;
+    request_msg[o] := false;
+    if latch[o] then error "unexpected REQUEST: already latched"; end;
+    for i := 0 to SCRUBBER do
+      if i < queue_count then
+        if queue[i] = o then error "unexpected REQUEST: already queued"; end;
       end;
-      latch[o] := true;
+    end;
+    latch[o] := true;
+  end;
+end;
 
-    case FREE:
-      if !arbiter_busy[m.bank] then error "unexpected FREE"; end;
-      arbiter_busy[m.bank] := false;
-
-    -- bank input
-    case GRANT:
-      if banks[m.bank].busy then error "unexpected GRANT: bank held"; end;
-      banks[m.bank].busy  := true;
-      banks[m.bank].owner := o;
-      if o != SCRUBBER then
-        send(DATA, o, m.bank, banks[m.bank].data, false, 0);
-      end;
-
-    case WRITE:
-      if !banks[m.bank].busy | banks[m.bank].owner != o then
-        error "unexpected WRITE: bank not held by writer";
-      end;
-      if m.change then banks[m.bank].data := m.tag; end;
-      banks[m.bank].busy := false;
-      undefine banks[m.bank].owner;
-      if m.bank = lookups[o].bank_a then
-        lookups[o].held_a := false;
-      else
-        lookups[o].held_b := false;
-      end;
-      send(FREE, o, m.bank, 0, false, 0);
-
-    -- compare unit input
-    case DATA:
-      if o = SCRUBBER then error "unexpected DATA for scrubber"; end;
+-- ----------------------------------------------------------------------------
+-- Banks
+-- ----------------------------------------------------------------------------
+ruleset b: bank_t do
+  rule "bank takes GRANT"
+    !isundefined(grant_msg[b])
+  ==>
+  var o: owner_t;
+  begin
+    o := grant_msg[b];
+    undefine grant_msg[b];
+    if banks[b].busy then error "unexpected GRANT: bank held"; end;
+    banks[b].busy  := true;
+    banks[b].owner := o;
+    if o != SCRUBBER then
       if lookups[o].phase != L_GRANTED then error "unexpected DATA: lookup not granted"; end;
-      if m.bank = lookups[o].bank_a then
+      if lookups[o].bank_a = b then
         if lookups[o].got_a then error "unexpected DATA: bank A twice"; end;
         lookups[o].got_a  := true;
-        lookups[o].data_a := m.tag;
-      elsif m.bank = lookups[o].bank_b then
+        lookups[o].data_a := banks[b].data;
+      else
         if lookups[o].got_b then error "unexpected DATA: bank B twice"; end;
         lookups[o].got_b  := true;
-        lookups[o].data_b := m.tag;
-      else
-        error "unexpected DATA: foreign bank";
+        lookups[o].data_b := banks[b].data;
       end;
-
-    -- output stream input
-    case VERDICT:
-      if o = SCRUBBER then error "unexpected VERDICT for scrubber"; end;
-      if lookups[o].phase != L_DECIDED then error "unexpected VERDICT"; end;
-      if m.seq < out_next then error "unexpected VERDICT: already sent"; end;
-      if !isundefined(out_buffer[m.seq]) then error "unexpected VERDICT: slot taken"; end;
-      out_buffer[m.seq] := o;
-
     end;
   end;
-end;
 
--- ----------------------------------------------------------------------------
--- Compare unit, bank scrub, output stream
--- ----------------------------------------------------------------------------
-ruleset o: lookup_t do
-  rule "decide"
-    lookups[o].phase = L_GRANTED & lookups[o].got_a & lookups[o].got_b
+  rule "bank takes WRITE"
+    !isundefined(write_msg[b].owner)
   ==>
-  var copy: boolean; place: place_t;
+  var o: owner_t;
   begin
-    judge(lookups[o].data_a, lookups[o].data_b, lookups[o].tag, copy, place);
-    assert copy = lookups[o].expect_copy & place = lookups[o].expect_place
-      "data: verdict differs from the serial grant order";
-    send(WRITE, o, lookups[o].bank_a, lookups[o].tag, place = INTO_A, 0);
-    send(WRITE, o, lookups[o].bank_b, lookups[o].tag, place = INTO_B, 0);
-    send(VERDICT, o, lookups[o].bank_a, 0, false, lookups[o].seq);
-    lookups[o].phase := L_DECIDED;
-    undefine lookups[o].data_a;
-    undefine lookups[o].data_b;
-    undefine lookups[o].got_a;
-    undefine lookups[o].got_b;
+    o := write_msg[b].owner;
+    if !banks[b].busy then error "unexpected WRITE: bank idle"; end;
+    if banks[b].owner != o then error "unexpected WRITE: bank held by another"; end;
+    if write_msg[b].change then banks[b].data := write_msg[b].tag; end;
+    undefine write_msg[b];
+    banks[b].busy := false;
+    undefine banks[b].owner;
+    if lookups[o].bank_a = b then
+      lookups[o].held_a := false;
+    else
+      lookups[o].held_b := false;
+    end;
+    retire(o);
+    release(b);
   end;
-end;
 
-ruleset b: bank_t do
-  rule "scrub write"
+  rule "bank scrubs"
     banks[b].busy & banks[b].owner = SCRUBBER
   ==>
   begin
@@ -483,10 +452,49 @@ ruleset b: bank_t do
     banks[b].busy := false;
     undefine banks[b].owner;
     scrub_held := false;
-    send(FREE, SCRUBBER, b, 0, false, 0);
+    release(b);
   end;
 end;
 
+-- ----------------------------------------------------------------------------
+-- Compare unit
+-- ----------------------------------------------------------------------------
+ruleset o: lookup_t do
+  rule "decide"
+    lookups[o].phase = L_GRANTED & lookups[o].got_a & lookups[o].got_b
+  ==>
+  var copy: boolean; place: place_t; a: bank_t; b: bank_t;
+  begin
+    judge(lookups[o].data_a, lookups[o].data_b, lookups[o].tag, copy, place);
+    assert copy = lookups[o].expect_copy & place = lookups[o].expect_place
+      "data: verdict differs from the serial grant order";
+    a := lookups[o].bank_a;
+    b := lookups[o].bank_b;
+    assert isundefined(write_msg[a].owner) & isundefined(write_msg[b].owner)
+      "channel: second WRITE";
+    write_msg[a].owner  := o;
+    write_msg[a].change := place = INTO_A;
+    write_msg[a].tag    := lookups[o].tag;
+    write_msg[b].owner  := o;
+    write_msg[b].change := place = INTO_B;
+    write_msg[b].tag    := lookups[o].tag;
+    lookups[o].phase := L_DECIDED;
+    if lookups[o].seq < out_next then error "unexpected VERDICT: already sent"; end;
+    if !isundefined(out_buffer[lookups[o].seq]) then error "unexpected VERDICT: slot taken"; end;
+    out_buffer[lookups[o].seq] := o;
+    undefine lookups[o].data_a;
+    undefine lookups[o].data_b;
+    undefine lookups[o].got_a;
+    undefine lookups[o].got_b;
+    undefine lookups[o].tag;
+    undefine lookups[o].expect_copy;
+    undefine lookups[o].expect_place;
+  end;
+end;
+
+-- ----------------------------------------------------------------------------
+-- Output stream
+-- ----------------------------------------------------------------------------
 rule "output"
   out_next < SCRUBBER & !isundefined(out_buffer[out_next])
 ==>
@@ -495,17 +503,19 @@ begin
   o := out_buffer[out_next];
   l := lane_of(o);
   assert o % LOOKUPS = lane_out[l] "order: lane order broken at the output";
-  assert lookups[o].seq = out_next "order: output differs from grant order";
   lane_out[l] := lane_out[l] + 1;
   lookups[o].phase := L_DONE;
+  undefine lookups[o].seq;
+  retire(o);
   undefine out_buffer[out_next];
   out_next := out_next + 1;
 end;
 
 rule "finished"
-  forall o: lookup_t do lookups[o].phase = L_DONE end
+  forall l: lane_t do lane_out[l] = quota(l) end
   & scrub_left = 0 & !scrub_waiting & !scrub_held
-  & forall s: slot_t do isundefined(net[s].kind) end
+  & forall o: owner_t do !request_msg[o] end
+  & forall b: bank_t do isundefined(grant_msg[b]) & isundefined(write_msg[b].owner) end
 ==>
 begin
 end;

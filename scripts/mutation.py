@@ -118,12 +118,35 @@ def copy_tree(target):
     shutil.copytree(ROOT, target, ignore=ignore, symlinks=True)
 
 
+def verdict(output, returncode):
+    """caught, survived or broken, from a check's output and status."""
+    if returncode == 0:
+        return "survived"
+    # a test must have run and reported a failure; a crash, a missing file
+    # or a build error of the mutant is not a catch
+    summaries = re.findall(r"(\d+) passed, (\d+) failed", output)
+    if any(int(failed) > 0 for _, failed in summaries) or re.search(r"^\s*MISS ", output, re.M):
+        return "caught"
+    return "broken"
+
+
+def baseline(check, build):
+    """Run a check on the unchanged tree; it must pass there."""
+    tree = os.path.join(os.path.abspath(build), "baseline")
+    if not os.path.exists(tree):
+        copy_tree(tree)
+    result = subprocess.run(check, shell=True, cwd=tree, stdout=subprocess.PIPE,
+                            stderr=subprocess.STDOUT, text=True, timeout=1800)
+    return result.returncode == 0, result.stdout
+
+
 def run(args):
     rows = read_table()
     if len(rows) < 3:
         print(f"mutation: only {len(rows)} rows in the table, at least 3 are required")
         sys.exit(1)
     caught = missed = broken = 0
+    checked = {}
     for row in rows:
         if row["status"] == "equivalent":
             print(f"row {row['id']}: listed as equivalent, not run")
@@ -137,6 +160,15 @@ def run(args):
             print(f"row {row['id']}: line gone from {row['file']}, row cannot run")
             broken += 1
             continue
+        if row["check"] not in checked:
+            checked[row["check"]], output = baseline(row["check"], args.build)
+            if not checked[row["check"]]:
+                print(f"row {row['id']}: the check fails on the unchanged tree, row cannot run")
+                for line in output.strip().splitlines()[-3:]:
+                    print(f"    {line}")
+        if not checked[row["check"]]:
+            broken += 1
+            continue
         lines[index] = lines[index].replace(row["original"], row["mutant"], 1)
         open(path, "w").write("\n".join(lines))
         start = time.time()
@@ -145,12 +177,17 @@ def run(args):
                                 timeout=1800)
         seconds = time.time() - start
         tail = result.stdout.strip().splitlines()[-3:]
-        if result.returncode != 0:
+        outcome = verdict(result.stdout, result.returncode)
+        where = f"({row['file']}:{row['line']} {row['operator']})"
+        if outcome == "caught":
             caught += 1
-            print(f"row {row['id']}: caught in {seconds:.0f} s ({row['file']}:{row['line']} {row['operator']})")
-        else:
+            print(f"row {row['id']}: caught in {seconds:.0f} s {where}")
+        elif outcome == "survived":
             missed += 1
-            print(f"row {row['id']}: NOT caught ({row['file']}:{row['line']} {row['operator']})")
+            print(f"row {row['id']}: NOT caught {where}")
+        else:
+            broken += 1
+            print(f"row {row['id']}: check did not run to a verdict on the mutant {where}")
         for line in tail:
             print(f"    {line}")
     print(f"mutation: {caught} passed, {missed + broken} failed")

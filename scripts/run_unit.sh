@@ -14,6 +14,7 @@ dir=$root/tb/unit/$unit
 
 [ -f "$dir/files.f" ] || { echo "run_unit: no $dir/files.f" >&2; exit 2; }
 mkdir -p "$build"
+build=$(cd "$build" && pwd)
 
 sources=()
 while read -r line; do
