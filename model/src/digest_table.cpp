@@ -23,7 +23,7 @@ DigestFields digest_fields(uint64_t digest) {
 
 bool entry_live(const DigestEntry& entry, uint16_t stamp, uint16_t window) {
   unsigned age = (stamp - entry.stamp) & (STAMP_MODULUS - 1);
-  return age <= window || age >= STAMP_MODULUS - Q_UNITS;
+  return entry.tag != 0 && (age <= window || age >= STAMP_MODULUS - Q_UNITS);
 }
 
 bool entry_free(const DigestEntry& entry, uint16_t stamp, uint16_t window) {
