@@ -79,20 +79,29 @@ at its boundary.
 Every crossing is listed below. Multi-bit values cross only as Gray codes or
 behind a handshake, and every synchronizer has two stages.
 
-=================================  ======================  ===========================================
-Crossing                           Method                  Bound
-=================================  ======================  ===========================================
-ts[31:0] clk_core to clk_rx        Gray code, 2 stages     routed skew below one clk_core period
-RX FIFO pointers                   Gray code, 2 stages     routed skew below one destination period
-TX FIFO pointers                   Gray code, 2 stages     routed skew below one destination period
-port events to clk_core            toggle, 2 stages        one event per frame at most
-link and speed to clk_core         level, 2 stages         quasi-static
-clock presence, clk_rx activity    toggle, 2 stages        sampled every clk_core cycle
-host domain resets                 asynchronous assert     released by the domain's own synchronizer
-trace FIFO clk_core to clk_sdram   Gray code, 2 stages     routed skew below one destination period
-read-back FIFO, host FIFOs         Gray code, 2 stages     routed skew below one destination period
-TXC pattern clk_tx to clk_tx90     same PLL, related       timed as a 2 ns path
-=================================  ======================  ===========================================
+=====================================  =======================  ==============================================
+Crossing                               Method                   Bound
+=====================================  =======================  ==============================================
+ts[31:0] clk_core to clk_rx            Gray code, 2 stages      routed skew below one clk_core period (18.2 ns)
+RX committed-frame count to clk_core   Gray code, 2 stages      routed skew below one destination period
+RX fetch pointer to clk_rx             Gray code, 2 stages      routed skew below one destination period
+TX word pointer clk_core to clk_tx     Gray code, 2 stages      routed skew below one destination period
+TX fetch pointer clk_tx to clk_core    Gray code, 2 stages      routed skew below one destination period
+RX frame events to clk_core            toggle handshake         one event set per frame
+TX sent events to clk_core             toggle handshake         one event set per frame
+receive clock activity to clk_core     RXC counter bit, 2 st.   loss after 512 clk_core cycles (9.3 us)
+in-band link and speed to clk_core     settled bus, 2 stages    changes only between frames
+speed clk_core to clk_tx               settled bus, 2 stages    taken only while the transmit MAC is idle
+TX running clk_tx to clk_core          level, 2 stages          quasi-static
+receive hold clk_core to clk_rx        asynchronous assert      released by the domain's own synchronizer
+host domain resets                     asynchronous assert      released by the domain's own synchronizer
+trace FIFO clk_core to clk_sdram       Gray code, 2 stages      routed skew below one destination period
+trace settings clk_core to clk_sdram   toggle handshake         one value in flight
+read-back FIFO clk_sdram to clk_core   Gray code, 2 stages      routed skew below one destination period
+host FIFOs clk_usb and clk_core        Gray code, 2 stages      routed skew below one destination period
+USB link reset to clk_core             level, 2 stages          held while either FIFO side is in reset
+TXC pattern clk_tx to clk_tx90         same PLL, related        timed as a 2 ns path
+=====================================  =======================  ==============================================
 
 3. Resets
 =========
