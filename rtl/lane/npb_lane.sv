@@ -1,0 +1,607 @@
+// ============================================================================
+// npb_lane.sv : parser lane with aggregator, buffer and commit
+// ============================================================================
+
+module npb_lane #(
+  parameter int LANE   = 0,
+  parameter int STAGES = npb_pkg::STAGES
+) (
+  input  logic                 clk,
+  input  logic                 rst_n,
+
+  // receive streams
+  input  logic [3:0]           rx_frame_ready,
+  input  logic [3:0]           rx_valid,
+  output logic [3:0]           rx_ready,
+  input  logic [3:0][127:0]    rx_data,
+  input  logic [3:0]           rx_sof,
+  input  logic [3:0]           rx_eof,
+  input  logic [3:0]           rx_abort,
+  input  logic [3:0]           port_is_tool,
+
+  // shadow table
+  input  logic                 shadow_wr_en,
+  input  logic [6:0]           shadow_wr_addr,
+  input  logic [31:0]          shadow_wr_data,
+  input  logic                 shadow_rd_en,
+  input  logic [6:0]           shadow_rd_addr,
+  output logic [31:0]          shadow_rd_data,
+  output logic                 shadow_rd_valid,
+  input  logic [11:0]          shadow_window,
+  input  npb_pkg::parse_config_t shadow_parse_config,
+  input  logic                 commit_req,
+  output logic                 commit_busy,
+  output logic [7:0]           generation,
+  output logic [11:0]          window_active,
+
+  // lookup requests
+  output logic                 lookup_valid,
+  input  logic                 lookup_ready,
+  output npb_pkg::lookup_t     lookup,
+
+  // packet buffer, egress side
+  input  logic                 pb_rd_en,
+  input  logic [8:0]           pb_rd_addr,
+  output logic [127:0]         pb_rd_data,
+  input  logic                 pb_release,
+  input  logic [7:0]           pb_release_words,
+
+  // counter events
+  output logic [3:0]           count_tool_drop,
+  output logic                 count_frame,
+  output logic                 count_too_deep,
+  output logic                 count_truncated,
+  output logic                 count_commit
+);
+
+  import npb_pkg::*;
+  import npb_lane_pkg::*;
+
+  localparam int FRAMES_MAX   = 16;
+  localparam int BUFFER_WORDS = 512;
+  localparam int SLOT_CYCLES  = 8;
+  localparam int BEATS_MIN    = 4;
+
+  // --------------------------------------------------------------------------
+  // Commit state
+  // --------------------------------------------------------------------------
+  logic          commit_pending, copying, clearing, hold;
+  logic [11:0]   window_next;
+  parse_config_t config_next, config_active;
+
+  // --------------------------------------------------------------------------
+  // Aggregator
+  // --------------------------------------------------------------------------
+  typedef enum logic [2:0] {
+    AGG_SELECT,
+    AGG_STATUS,
+    AGG_ADMIT,
+    AGG_DATA,
+    AGG_DRAIN,
+    AGG_TOOL
+  } agg_state_t;
+
+  typedef struct packed {
+    logic [2:0]  port;
+    logic [31:0] timestamp;
+    logic [63:0] digest;
+    logic        error;
+    logic [10:0] length;
+    logic [7:0]  generation;
+    logic [11:0] window;
+    logic [8:0]  buffer_addr;
+  } frame_info_t;
+
+  agg_state_t  state;
+  logic [1:0]  port, port_last;
+  logic [3:0]  slot_count;
+  logic [6:0]  beat, beat_last;
+  logic [7:0]  frame_words;
+  logic        cut, port_done;
+  logic [15:0] last_mask;
+  frame_info_t info;
+
+  logic [9:0]  used_words;
+  logic [8:0]  head;
+  logic [4:0]  outstanding;
+  logic [4:0]  in_flight;
+
+  // The status word is registered a cycle before the admission check, so
+  // that the check runs from registers and not from the port outputs. Its
+  // reserved bits are not used.
+  /* verilator lint_off UNUSEDSIGNAL */
+  rx_status_t  status;
+  /* verilator lint_on UNUSEDSIGNAL */
+  logic [7:0]  status_words;
+  logic [6:0]  status_beats;
+  logic        room, slot_open, admit, stray_word, tool_take;
+  logic        data_take, data_abort, data_early;
+  logic        info_push, info_pop, result_push;
+  logic [1:0]  next_port;
+  logic        any_ready;
+
+  assign status_words = 8'((12'(status.length) + 12'd15) >> 4);
+  assign status_beats = (status_words < 8'(BEATS_MIN)) ? 7'(BEATS_MIN) : status_words[6:0];
+  assign room         = 10'(status_words) <= 10'(BUFFER_WORDS) - used_words;
+  assign slot_open    = slot_count >= 4'(SLOT_CYCLES);
+
+  // a word other than a status word at the head of a port is dropped
+  assign stray_word = state == AGG_ADMIT && rx_valid[port] && !rx_sof[port];
+  assign tool_take   = state == AGG_ADMIT && rx_valid[port] && rx_sof[port] && !stray_word
+                       && port_is_tool[port] && slot_open && !hold;
+  assign admit       = state == AGG_ADMIT && rx_valid[port] && rx_sof[port] && !stray_word
+                       && !port_is_tool[port] && slot_open && !hold && room
+                       && outstanding < 5'(FRAMES_MAX);
+
+  // data beats: a missing or aborted beat cuts the frame, the rest reads as zero
+  assign data_take  = state == AGG_DATA && !cut && !port_done && rx_valid[port];
+  assign data_abort = data_take && rx_eof[port] && rx_abort[port];
+  assign data_early = data_take && rx_eof[port] && beat != beat_last;
+
+  // round robin over ports holding a frame
+  always_comb begin
+    next_port = port_last;
+    any_ready = 1'b0;
+    for (int i = 4; i >= 1; i--) begin
+      logic [1:0] candidate;
+      candidate = port_last + 2'(i);
+      if (rx_frame_ready[candidate] && rx_valid[candidate]) begin
+        next_port = candidate;
+        any_ready = 1'b1;
+      end
+    end
+  end
+
+  always_comb begin
+    rx_ready = '0;
+    case (state)
+      AGG_ADMIT:           rx_ready[port] = stray_word || tool_take || admit;
+      AGG_DATA:            rx_ready[port] = data_take;
+      AGG_DRAIN, AGG_TOOL: rx_ready[port] = rx_valid[port];
+      default:             rx_ready       = '0;
+    endcase
+  end
+
+  always_ff @(posedge clk or negedge rst_n)
+    if (!rst_n) begin
+      state       <= AGG_SELECT;
+      port        <= '0;
+      status      <= '0;
+      port_last   <= 2'd3;
+      slot_count  <= 4'(SLOT_CYCLES);
+      beat        <= '0;
+      beat_last   <= '0;
+      frame_words <= '0;
+      cut         <= 1'b0;
+      port_done   <= 1'b0;
+      last_mask   <= '0;
+      info        <= '0;
+      head        <= '0;
+    end else begin
+      if (!slot_open) slot_count <= slot_count + 4'd1;
+
+      case (state)
+        AGG_SELECT:
+          if (any_ready && !hold) begin
+            port  <= next_port;
+            state <= AGG_STATUS;
+          end
+
+        AGG_STATUS: begin
+          status <= rx_data[port];
+          if (rx_valid[port]) state <= AGG_ADMIT;
+          else                state <= AGG_SELECT;
+        end
+
+        AGG_ADMIT:
+          if (stray_word || !rx_valid[port] || hold) begin
+            state <= AGG_SELECT;
+          end else if (tool_take) begin
+            port_last  <= port;
+            slot_count <= 4'd1;
+            state      <= AGG_TOOL;
+          end else if (admit) begin
+            port_last   <= port;
+            slot_count  <= 4'd1;
+            beat        <= '0;
+            beat_last   <= status_beats - 7'd1;
+            frame_words <= status_words;
+            cut         <= 1'b0;
+            port_done   <= 1'b0;
+            for (int i = 0; i < 16; i++)
+              last_mask[15-i] <= (status.length[3:0] == 4'd0) || (4'(i) < status.length[3:0]);
+            info.port        <= 3'(4 * LANE) + 3'(port);
+            info.timestamp   <= status.timestamp;
+            info.digest      <= status.digest;
+            info.error       <= status.fcs_error || status.aborted;
+            info.length      <= status.length;
+            info.generation  <= generation;
+            info.window      <= window_active;
+            info.buffer_addr <= head;
+            head             <= head + 9'(status_words);
+            state            <= AGG_DATA;
+          end
+
+        AGG_DATA: begin
+          if (data_take && rx_eof[port]) port_done <= 1'b1;
+          if (!cut && (!data_take || data_abort || data_early)) begin
+            cut        <= 1'b1;
+            info.error <= 1'b1;
+          end
+          beat <= beat + 7'd1;
+          if (beat == beat_last) begin
+            if (!port_done && !(data_take && rx_eof[port])) begin
+              info.error <= 1'b1;
+              state      <= AGG_DRAIN;
+            end else begin
+              state <= AGG_SELECT;
+            end
+          end
+        end
+
+        AGG_DRAIN, AGG_TOOL:
+          if (rx_valid[port] && rx_eof[port]) state <= AGG_SELECT;
+
+        default: state <= AGG_SELECT;
+      endcase
+    end
+
+  assign info_push = (state == AGG_DATA && beat == beat_last && (port_done || (data_take && rx_eof[port])))
+                     || (state == AGG_DRAIN && rx_valid[port] && rx_eof[port]);
+
+  // --------------------------------------------------------------------------
+  // Beat into the buffer and the first stage
+  // --------------------------------------------------------------------------
+  beat_t        feed;
+  logic         feed_write;
+  logic [8:0]   feed_addr;
+  logic [127:0] beat_data;
+
+  always_comb begin
+    beat_data = data_take && !data_abort ? rx_data[port] : '0;
+    if (beat == beat_last)
+      for (int i = 0; i < 16; i++)
+        if (!last_mask[15-i]) beat_data[8*(15-i) +: 8] = 8'd0;
+  end
+
+  always_ff @(posedge clk or negedge rst_n)
+    if (!rst_n) begin
+      feed       <= '0;
+      feed_write <= 1'b0;
+      feed_addr  <= '0;
+    end else begin
+      feed                  <= '0;
+      feed_write            <= 1'b0;
+      if (state == AGG_DATA) begin
+        feed.info.valid     <= 1'b1;
+        feed.info.sof       <= beat == 7'd0;
+        feed.info.eof       <= beat == beat_last;
+        feed.info.index     <= beat;
+        feed.info.length    <= info.length;
+        feed.chain.decided  <= 1'b1;
+        feed.chain.code     <= {1'b0, config_active.first_protocol};
+        feed.data           <= beat_data;
+        feed_write          <= 8'(beat) < frame_words;
+        feed_addr           <= info.buffer_addr + 9'(beat);
+      end
+    end
+
+  npb_sram_2p #(.WIDTH(128), .DEPTH(BUFFER_WORDS)) u_buffer (
+    .wr_clk  (clk),
+    .wr_en   (feed_write),
+    .wr_addr (feed_addr),
+    .wr_data (feed.data),
+    .rd_clk  (clk),
+    .rd_en   (pb_rd_en),
+    .rd_addr (pb_rd_addr),
+    .rd_data (pb_rd_data)
+  );
+
+  always_ff @(posedge clk or negedge rst_n)
+    if (!rst_n) used_words <= '0;
+    else        used_words <= used_words + (admit ? 10'(status_words) : 10'd0)
+                                         - (pb_release ? 10'(pb_release_words) : 10'd0);
+
+  // --------------------------------------------------------------------------
+  // Header stages, crossbar, key
+  // --------------------------------------------------------------------------
+  logic         table_wr_en;
+  logic [3:0]   table_wr_addr;
+  descriptor_t  table_desc;
+  stage_entry_t stage_entry;
+  net_entry_t   net_entry;
+  port_entry_t  port_entry;
+
+  assign stage_entry.parse        = table_desc.parse;
+  assign stage_entry.is_network   = table_desc.extract.src_addr_valid && table_desc.extract.dst_addr_valid;
+  assign stage_entry.is_transport = table_desc.extract.src_port_valid || table_desc.extract.dst_port_valid;
+
+  always_comb begin
+    net_entry.proto_valid    = table_desc.extract.proto_valid;
+    net_entry.proto_offset   = table_desc.extract.proto_offset;
+    net_entry.proto_width_m1 = table_desc.extract.proto_width_m1;
+    net_entry.src_offset     = table_desc.extract.src_addr_offset;
+    net_entry.src_width      = table_desc.extract.src_addr_width;
+    net_entry.dst_offset     = table_desc.extract.dst_addr_offset;
+    net_entry.dst_width      = table_desc.extract.dst_addr_width;
+  end
+
+  always_comb begin
+    port_entry.src_valid    = table_desc.extract.src_port_valid;
+    port_entry.src_offset   = table_desc.extract.src_port_offset;
+    port_entry.src_width_m1 = table_desc.extract.src_port_width_m1;
+    port_entry.dst_valid    = table_desc.extract.dst_port_valid;
+    port_entry.dst_offset   = table_desc.extract.dst_port_offset;
+    port_entry.dst_width_m1 = table_desc.extract.dst_port_width_m1;
+  end
+
+  beat_t [STAGES:0] stage_beat;
+
+  assign stage_beat[0] = feed;
+
+  for (genvar k = 0; k < STAGES; k++) begin : g_stage
+    npb_lane_stage u_stage (
+      .clk           (clk),
+      .rst_n         (rst_n),
+      .table_wr_en   (table_wr_en),
+      .table_wr_addr (table_wr_addr),
+      .table_wr_data (stage_entry),
+      .config_active (config_active),
+      .in_beat       (stage_beat[k]),
+      .out_beat      (stage_beat[k+1])
+    );
+  end
+
+  logic         xbar_valid, key_valid;
+  xbar_result_t xbar_result;
+
+  // the key unit returns the fields with the hash, only the flags are kept
+  /* verilator lint_off UNUSEDSIGNAL */
+  xbar_result_t key_result;
+  /* verilator lint_on UNUSEDSIGNAL */
+  logic [31:0]  key_hash;
+
+  npb_lane_xbar u_xbar (
+    .clk           (clk),
+    .rst_n         (rst_n),
+    .table_wr_en   (table_wr_en),
+    .table_wr_addr (table_wr_addr),
+    .net_wr_data   (net_entry),
+    .port_wr_data  (port_entry),
+    .in_beat       (stage_beat[STAGES]),
+    .result_valid  (xbar_valid),
+    .result        (xbar_result)
+  );
+
+  npb_lane_key u_key (
+    .clk        (clk),
+    .rst_n      (rst_n),
+    .in_valid   (xbar_valid),
+    .in_result  (xbar_result),
+    .out_valid  (key_valid),
+    .out_result (key_result),
+    .out_hash   (key_hash)
+  );
+
+  // --------------------------------------------------------------------------
+  // Frame and result queues, lookup
+  // --------------------------------------------------------------------------
+  typedef struct packed {
+    logic [3:0]  header_count;
+    logic        too_deep;
+    logic        truncated;
+    logic [31:0] hash;
+  } frame_result_t;
+
+  frame_info_t   info_head;
+  frame_result_t result_in, result_head;
+  logic [3:0]    info_wr, info_rd, result_wr, result_rd;
+  logic [4:0]    info_level, result_level;
+
+  assign result_push = key_valid;
+  always_comb begin
+    result_in.header_count = key_result.header_count;
+    result_in.too_deep     = key_result.too_deep;
+    result_in.truncated    = key_result.truncated;
+    result_in.hash         = key_hash;
+  end
+
+  npb_lutram #(.WIDTH($bits(frame_info_t)), .DEPTH(FRAMES_MAX)) u_info_queue (
+    .clk     (clk),
+    .wr_en   (info_push),
+    .wr_addr (info_wr),
+    .wr_data (info),
+    .rd_addr (info_rd),
+    .rd_data (info_head)
+  );
+
+  npb_lutram #(.WIDTH($bits(frame_result_t)), .DEPTH(FRAMES_MAX)) u_result_queue (
+    .clk     (clk),
+    .wr_en   (result_push),
+    .wr_addr (result_wr),
+    .wr_data (result_in),
+    .rd_addr (result_rd),
+    .rd_data (result_head)
+  );
+
+  assign lookup_valid = info_level != 5'd0 && result_level != 5'd0;
+  assign info_pop     = lookup_valid && lookup_ready;
+
+  always_comb begin
+    lookup.port         = info_head.port;
+    lookup.timestamp    = info_head.timestamp;
+    lookup.digest       = info_head.digest;
+    lookup.error        = info_head.error;
+    lookup.length       = info_head.length;
+    lookup.header_count = result_head.header_count;
+    lookup.too_deep     = result_head.too_deep;
+    lookup.truncated    = result_head.truncated;
+    lookup.generation   = info_head.generation;
+    lookup.window       = info_head.window;
+    lookup.hash         = result_head.hash;
+    lookup.buffer_addr  = info_head.buffer_addr;
+  end
+
+  always_ff @(posedge clk or negedge rst_n)
+    if (!rst_n) begin
+      info_wr      <= '0;
+      info_rd      <= '0;
+      result_wr    <= '0;
+      result_rd    <= '0;
+      info_level   <= '0;
+      result_level <= '0;
+      outstanding  <= '0;
+      in_flight    <= '0;
+    end else begin
+      if (info_push)   info_wr   <= info_wr + 4'd1;
+      if (result_push) result_wr <= result_wr + 4'd1;
+      if (info_pop) begin
+        info_rd   <= info_rd + 4'd1;
+        result_rd <= result_rd + 4'd1;
+      end
+      info_level   <= info_level + 5'(info_push) - 5'(info_pop);
+      result_level <= result_level + 5'(result_push) - 5'(info_pop);
+      outstanding  <= outstanding + 5'(admit) - 5'(info_pop);
+      in_flight    <= in_flight + 5'(admit) - 5'(result_push);
+    end
+
+  // --------------------------------------------------------------------------
+  // Shadow table and commit copy
+  // --------------------------------------------------------------------------
+  logic        shadow_read;
+  logic [6:0]  shadow_read_addr;
+  logic        host_pending, host_issue;
+  logic [6:0]  host_addr;
+  logic [6:0]  copy_slot;
+  logic        copy_read_d;
+  logic [2:0]  copy_word_d;
+  logic [191:0] copy_words;
+  logic        copy_start;
+  logic [31:0] shadow_word;
+  logic [127:0] shadow_written;
+  logic        shadow_known;
+
+  assign hold       = commit_pending || clearing;
+  assign copy_start = commit_pending && !copying && !clearing && state == AGG_SELECT && in_flight == 5'd0;
+
+  // A read of the word being written in the same cycle is held one cycle,
+  // because the SRAM macro returns X for it.
+  assign host_issue = host_pending && !copying
+                      && !(shadow_wr_en && shadow_wr_addr == host_addr);
+
+  assign shadow_read      = copying ? copy_slot[2:0] != 3'd7 : host_issue;
+  assign shadow_read_addr = copying ? copy_slot : host_addr;
+
+  npb_sram_2p #(.WIDTH(32), .DEPTH(128)) u_shadow (
+    .wr_clk  (clk),
+    .wr_en   (shadow_wr_en),
+    .wr_addr (shadow_wr_addr),
+    .wr_data (shadow_wr_data),
+    .rd_clk  (clk),
+    .rd_en   (shadow_read),
+    .rd_addr (shadow_read_addr),
+    .rd_data (shadow_word)
+  );
+
+  // A word not written since reset reads as zero. The SRAM is not cleared,
+  // so that a host write in the first cycles after reset is never lost.
+  always_ff @(posedge clk or negedge rst_n)
+    if (!rst_n) begin
+      shadow_written <= '0;
+      shadow_known   <= 1'b0;
+    end else begin
+      if (shadow_wr_en) shadow_written[shadow_wr_addr] <= 1'b1;
+      if (shadow_read)  shadow_known <= shadow_written[shadow_read_addr];
+    end
+
+  assign shadow_rd_data = shadow_known ? shadow_word : 32'd0;
+
+  // after reset the stage and crossbar tables are cleared to zero
+  assign table_wr_en   = clearing || (copy_read_d && copy_word_d == 3'd6);
+  assign table_wr_addr = clearing ? copy_slot[3:0] : copy_slot[6:3];
+  assign table_desc    = clearing ? '0 : descriptor_t'({shadow_rd_data[23:0], copy_words});
+
+  always_ff @(posedge clk or negedge rst_n)
+    if (!rst_n) begin
+      host_pending    <= 1'b0;
+      host_addr       <= '0;
+      shadow_rd_valid <= 1'b0;
+      commit_pending  <= 1'b0;
+      copying         <= 1'b0;
+      clearing        <= 1'b1;
+      copy_slot       <= '0;
+      copy_read_d     <= 1'b0;
+      copy_word_d     <= '0;
+      copy_words      <= '0;
+      window_next     <= '0;
+      config_next     <= '0;
+      window_active   <= '0;
+      config_active   <= '0;
+      generation      <= '0;
+      count_commit    <= 1'b0;
+    end else begin
+      // host read-back
+      if (shadow_rd_en) begin
+        host_pending <= 1'b1;
+        host_addr    <= shadow_rd_addr;
+      end else if (host_issue) begin
+        host_pending <= 1'b0;
+      end
+      shadow_rd_valid <= host_issue;
+
+      // commit request
+      if (commit_req && !commit_pending) begin
+        commit_pending <= 1'b1;
+        window_next    <= shadow_window;
+        config_next    <= shadow_parse_config;
+      end
+
+      // copy: seven reads a protocol, the eighth slot writes every table
+      copy_read_d <= copying && copy_slot[2:0] != 3'd7;
+      copy_word_d <= copy_slot[2:0];
+      if (copy_read_d && copy_word_d != 3'd6)
+        copy_words[32*copy_word_d +: 32] <= shadow_rd_data;
+
+      count_commit <= 1'b0;
+      if (clearing) begin
+        copy_slot <= copy_slot + 7'd1;
+        if (copy_slot == 7'd15) begin
+          clearing  <= 1'b0;
+          copy_slot <= '0;
+        end
+      end else if (copy_start) begin
+        copying   <= 1'b1;
+        copy_slot <= '0;
+      end else if (copying) begin
+        copy_slot <= copy_slot + 7'd1;
+        if (copy_slot == 7'd127) begin
+          copying        <= 1'b0;
+          commit_pending <= 1'b0;
+          window_active  <= window_next;
+          config_active  <= config_next;
+          generation     <= generation + 8'd1;
+          count_commit   <= 1'b1;
+        end
+      end
+    end
+
+  assign commit_busy = commit_req || commit_pending || clearing;
+
+  // --------------------------------------------------------------------------
+  // Counter events
+  // --------------------------------------------------------------------------
+  always_ff @(posedge clk or negedge rst_n)
+    if (!rst_n) begin
+      count_tool_drop <= '0;
+      count_frame     <= 1'b0;
+      count_too_deep  <= 1'b0;
+      count_truncated <= 1'b0;
+    end else begin
+      count_tool_drop       <= '0;
+      count_tool_drop[port] <= tool_take;
+      count_frame           <= info_pop;
+      count_too_deep        <= info_pop && result_head.too_deep;
+      count_truncated       <= info_pop && result_head.truncated;
+    end
+
+endmodule

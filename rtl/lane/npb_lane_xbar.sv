@@ -1,0 +1,286 @@
+// ============================================================================
+// npb_lane_xbar.sv : key field extraction from marked beats
+// ============================================================================
+
+module npb_lane_xbar
+  import npb_pkg::*;
+  import npb_lane_pkg::*;
+(
+  input  logic         clk,
+  input  logic         rst_n,
+
+  input  logic         table_wr_en,
+  input  logic [3:0]   table_wr_addr,
+  input  net_entry_t   net_wr_data,
+  input  port_entry_t  port_wr_data,
+
+  input  beat_t        in_beat,
+
+  output logic         result_valid,
+  output xbar_result_t result
+);
+
+  // --------------------------------------------------------------------------
+  // Tables
+  // --------------------------------------------------------------------------
+  net_entry_t  net_rd;
+  port_entry_t port_rd;
+
+  npb_lutram #(.WIDTH($bits(net_entry_t)), .DEPTH(16)) u_net_table (
+    .clk     (clk),
+    .wr_en   (table_wr_en),
+    .wr_addr (table_wr_addr),
+    .wr_data (net_wr_data),
+    .rd_addr (in_beat.marks.net_protocol),
+    .rd_data (net_rd)
+  );
+
+  npb_lutram #(.WIDTH($bits(port_entry_t)), .DEPTH(16)) u_port_table (
+    .clk     (clk),
+    .wr_en   (table_wr_en),
+    .wr_addr (table_wr_addr),
+    .wr_data (port_wr_data),
+    .rd_addr (in_beat.marks.transport_protocol),
+    .rd_data (port_rd)
+  );
+
+  // --------------------------------------------------------------------------
+  // Levels: count network headers in the frame
+  // --------------------------------------------------------------------------
+  logic [1:0] net_count, count_before, count_after;
+  logic       net_mark, transport_mark, first_net, outer_transport;
+
+  assign net_mark       = in_beat.info.valid && in_beat.marks.net_valid;
+  assign transport_mark = in_beat.info.valid && in_beat.marks.transport_valid;
+  assign count_before   = in_beat.info.sof ? 2'd0 : net_count;
+  assign count_after    = (net_mark && count_before != 2'd3) ? count_before + 2'd1 : count_before;
+  assign first_net      = count_before == 2'd0;
+  assign outer_transport = count_after == 2'd1;
+
+  always_ff @(posedge clk or negedge rst_n)
+    if (!rst_n) net_count <= '0;
+    else if (in_beat.info.valid) net_count <= count_after;
+
+  // --------------------------------------------------------------------------
+  // Arms for the capture units
+  // --------------------------------------------------------------------------
+  logic signed [12:0] net_start, transport_start, clear_base;
+  logic signed [12:0] src_base, dst_base, proto_base, src_port_base, dst_port_base;
+  logic [4:0]         src_bytes, dst_bytes;
+  logic [9:0]         proto_last, src_port_last, dst_port_last;
+
+  assign net_start       = $signed({2'b00, in_beat.info.index, in_beat.marks.net_byte});
+  assign transport_start = $signed({2'b00, in_beat.info.index, in_beat.marks.transport_byte});
+
+  // Clears take effect one beat after the mark, so that a field of the previous
+  // level still finishing in the marked beat is not cut.
+  assign clear_base = $signed({2'b00, in_beat.info.index + 7'd1, 4'd0});
+
+  assign src_bytes = (net_rd.src_width[7]) ? 5'd16 : {1'b0, net_rd.src_width[6:3]};
+  assign dst_bytes = (net_rd.dst_width[7]) ? 5'd16 : {1'b0, net_rd.dst_width[6:3]};
+
+  assign src_base = net_start + 13'(net_rd.src_offset[8:3]) + 13'(src_bytes) - 13'sd16;
+  assign dst_base = net_start + 13'(net_rd.dst_offset[8:3]) + 13'(dst_bytes) - 13'sd16;
+
+  assign proto_last    = 10'(net_rd.proto_offset) + 10'(net_rd.proto_width_m1);
+  assign src_port_last = 10'(port_rd.src_offset) + 10'(port_rd.src_width_m1);
+  assign dst_port_last = 10'(port_rd.dst_offset) + 10'(port_rd.dst_width_m1);
+
+  assign proto_base    = net_start + 13'(proto_last[9:3]) - 13'sd1;
+  assign src_port_base = transport_start + 13'(src_port_last[9:3]) - 13'sd2;
+  assign dst_port_base = transport_start + 13'(dst_port_last[9:3]) - 13'sd2;
+
+  logic               proto_arm, sport_arm, dport_arm;
+  logic signed [12:0] proto_arm_base, sport_arm_base, dport_arm_base;
+  logic [4:0]         proto_arm_bytes, sport_arm_bytes, dport_arm_bytes;
+  logic               sport_arm_outer, dport_arm_outer;
+
+  always_comb begin
+    proto_arm       = net_mark;
+    proto_arm_base  = net_rd.proto_valid ? proto_base : clear_base;
+    proto_arm_bytes = net_rd.proto_valid ? 5'd2 : 5'd0;
+
+    sport_arm       = net_mark || transport_mark;
+    dport_arm       = net_mark || transport_mark;
+    sport_arm_base  = clear_base;
+    dport_arm_base  = clear_base;
+    sport_arm_bytes = 5'd0;
+    dport_arm_bytes = 5'd0;
+    sport_arm_outer = first_net;
+    dport_arm_outer = first_net;
+    if (transport_mark) begin
+      sport_arm_outer = outer_transport;
+      dport_arm_outer = outer_transport;
+      if (port_rd.src_valid) begin
+        sport_arm_base  = src_port_base;
+        sport_arm_bytes = 5'd3;
+      end
+      if (port_rd.dst_valid) begin
+        dport_arm_base  = dst_port_base;
+        dport_arm_bytes = 5'd3;
+      end
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Capture units
+  // --------------------------------------------------------------------------
+  logic       net_seen1;
+
+  // address units carry no bit-field meta, the crossbar reads no marks
+  // after tap 0
+  /* verilator lint_off UNUSEDSIGNAL */
+  beat_t      b1;
+  logic [2:0] src_shift [2], dst_shift [2];
+  logic [4:0] src_bits [2], dst_bits [2];
+  /* verilator lint_on UNUSEDSIGNAL */
+
+  always_ff @(posedge clk or negedge rst_n)
+    if (!rst_n) begin
+      b1        <= '0;
+      net_seen1 <= 1'b0;
+    end else begin
+      b1        <= in_beat;
+      net_seen1 <= count_after != 2'd0;
+    end
+
+  logic [127:0] src_latest, src_outer, dst_latest, dst_outer;
+  logic [15:0]  proto_latest, proto_outer;
+  logic [23:0]  sport_latest, sport_outer, dport_latest, dport_outer;
+  logic [2:0]   proto_latest_shift, proto_outer_shift;
+  logic [2:0]   sport_latest_shift, sport_outer_shift, dport_latest_shift, dport_outer_shift;
+  logic [4:0]   proto_latest_bits, proto_outer_bits;
+  logic [4:0]   sport_latest_bits, sport_outer_bits, dport_latest_bits, dport_outer_bits;
+
+  npb_lane_capture #(.BYTES(16)) u_src (
+    .clk, .rst_n,
+    .arm_valid (net_mark), .arm_base (src_base), .arm_bytes (src_bytes), .arm_outer (first_net),
+    .arm_shift (3'd0), .arm_bits (5'd0),
+    .next_valid (in_beat.info.valid), .next_eof (in_beat.info.eof), .next_index (in_beat.info.index),
+    .beat_valid (b1.info.valid), .beat_eof (b1.info.eof), .beat_index (b1.info.index),
+    .beat_data (b1.data),
+    .latest (src_latest), .outer (src_outer),
+    .latest_shift (src_shift[0]), .outer_shift (src_shift[1]),
+    .latest_bits (src_bits[0]), .outer_bits (src_bits[1])
+  );
+
+  npb_lane_capture #(.BYTES(16)) u_dst (
+    .clk, .rst_n,
+    .arm_valid (net_mark), .arm_base (dst_base), .arm_bytes (dst_bytes), .arm_outer (first_net),
+    .arm_shift (3'd0), .arm_bits (5'd0),
+    .next_valid (in_beat.info.valid), .next_eof (in_beat.info.eof), .next_index (in_beat.info.index),
+    .beat_valid (b1.info.valid), .beat_eof (b1.info.eof), .beat_index (b1.info.index),
+    .beat_data (b1.data),
+    .latest (dst_latest), .outer (dst_outer),
+    .latest_shift (dst_shift[0]), .outer_shift (dst_shift[1]),
+    .latest_bits (dst_bits[0]), .outer_bits (dst_bits[1])
+  );
+
+  npb_lane_capture #(.BYTES(2)) u_proto (
+    .clk, .rst_n,
+    .arm_valid (proto_arm), .arm_base (proto_arm_base), .arm_bytes (proto_arm_bytes),
+    .arm_outer (first_net),
+    .arm_shift (3'd7 - proto_last[2:0]), .arm_bits (5'(net_rd.proto_width_m1) + 5'd1),
+    .next_valid (in_beat.info.valid), .next_eof (in_beat.info.eof), .next_index (in_beat.info.index),
+    .beat_valid (b1.info.valid), .beat_eof (b1.info.eof), .beat_index (b1.info.index),
+    .beat_data (b1.data),
+    .latest (proto_latest), .outer (proto_outer),
+    .latest_shift (proto_latest_shift), .outer_shift (proto_outer_shift),
+    .latest_bits (proto_latest_bits), .outer_bits (proto_outer_bits)
+  );
+
+  npb_lane_capture #(.BYTES(3)) u_src_port (
+    .clk, .rst_n,
+    .arm_valid (sport_arm), .arm_base (sport_arm_base), .arm_bytes (sport_arm_bytes),
+    .arm_outer (sport_arm_outer),
+    .arm_shift (3'd7 - src_port_last[2:0]), .arm_bits (5'(port_rd.src_width_m1) + 5'd1),
+    .next_valid (in_beat.info.valid), .next_eof (in_beat.info.eof), .next_index (in_beat.info.index),
+    .beat_valid (b1.info.valid), .beat_eof (b1.info.eof), .beat_index (b1.info.index),
+    .beat_data (b1.data),
+    .latest (sport_latest), .outer (sport_outer),
+    .latest_shift (sport_latest_shift), .outer_shift (sport_outer_shift),
+    .latest_bits (sport_latest_bits), .outer_bits (sport_outer_bits)
+  );
+
+  npb_lane_capture #(.BYTES(3)) u_dst_port (
+    .clk, .rst_n,
+    .arm_valid (dport_arm), .arm_base (dport_arm_base), .arm_bytes (dport_arm_bytes),
+    .arm_outer (dport_arm_outer),
+    .arm_shift (3'd7 - dst_port_last[2:0]), .arm_bits (5'(port_rd.dst_width_m1) + 5'd1),
+    .next_valid (in_beat.info.valid), .next_eof (in_beat.info.eof), .next_index (in_beat.info.index),
+    .beat_valid (b1.info.valid), .beat_eof (b1.info.eof), .beat_index (b1.info.index),
+    .beat_data (b1.data),
+    .latest (dport_latest), .outer (dport_outer),
+    .latest_shift (dport_latest_shift), .outer_shift (dport_outer_shift),
+    .latest_bits (dport_latest_bits), .outer_bits (dport_outer_bits)
+  );
+
+  // --------------------------------------------------------------------------
+  // Frame end: pick the level, cut the bit fields
+  // --------------------------------------------------------------------------
+  logic   done;
+  logic   final_net;
+
+  // offset, code and link bits of the final chain state are not needed
+  /* verilator lint_off UNUSEDSIGNAL */
+  chain_t final_chain;
+  /* verilator lint_on UNUSEDSIGNAL */
+
+  always_ff @(posedge clk or negedge rst_n)
+    if (!rst_n) begin
+      done        <= 1'b0;
+      final_chain <= '0;
+      final_net   <= 1'b0;
+    end else begin
+      done <= b1.info.valid && b1.info.eof;
+      if (b1.info.valid && b1.info.eof) begin
+        final_chain <= b1.chain;
+        final_net   <= net_seen1;
+      end
+    end
+
+  function automatic logic [15:0] cut(input logic [23:0] raw, input logic [2:0] shift,
+                                      input logic [4:0] bits);
+    cut = 16'(raw >> shift) & 16'((32'd1 << bits) - 32'd1);
+  endfunction
+
+  logic        use_outer, too_deep;
+
+  // a protocol field is at most eight bits wide
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic [15:0] proto_cut;
+  /* verilator lint_on UNUSEDSIGNAL */
+
+  assign proto_cut = use_outer ? cut({8'd0, proto_outer}, proto_outer_shift, proto_outer_bits)
+                               : cut({8'd0, proto_latest}, proto_latest_shift, proto_latest_bits);
+
+  assign too_deep  = final_chain.decided && !final_chain.ended;
+  assign use_outer = too_deep || final_chain.truncated;
+
+  always_ff @(posedge clk or negedge rst_n)
+    if (!rst_n) begin
+      result_valid <= 1'b0;
+      result       <= '0;
+    end else begin
+      result_valid        <= done;
+      result.header_count <= final_chain.count;
+      result.too_deep     <= too_deep;
+      result.truncated    <= final_chain.truncated;
+      if (!final_net) begin
+        result.fields <= '0;
+      end else if (use_outer) begin
+        result.fields.src_addr <= src_outer;
+        result.fields.dst_addr <= dst_outer;
+        result.fields.proto    <= proto_cut[7:0];
+        result.fields.src_port <= cut(sport_outer, sport_outer_shift, sport_outer_bits);
+        result.fields.dst_port <= cut(dport_outer, dport_outer_shift, dport_outer_bits);
+      end else begin
+        result.fields.src_addr <= src_latest;
+        result.fields.dst_addr <= dst_latest;
+        result.fields.proto    <= proto_cut[7:0];
+        result.fields.src_port <= cut(sport_latest, sport_latest_shift, sport_latest_bits);
+        result.fields.dst_port <= cut(dport_latest, dport_latest_shift, dport_latest_bits);
+      end
+    end
+
+endmodule

@@ -1,0 +1,1034 @@
+// ============================================================================
+// tb_lane.sv : parser lane testbench with a frame-level model
+// ============================================================================
+
+`timescale 1ns/1ps
+
+module tb_lane;
+  import npb_pkg::*;
+
+  localparam int LANE       = 1;
+  localparam int FRAMES     = 400;
+  localparam int PORT_WORDS = 16384;
+
+  // protocol identifiers of the test table
+  localparam int P_ETH   = 0;
+  localparam int P_CTAG  = 1;
+  localparam int P_STAG  = 2;
+  localparam int P_IPV4  = 3;
+  localparam int P_IPV6  = 4;
+  localparam int P_UDP   = 5;
+  localparam int P_TCP   = 6;
+  localparam int P_GRE   = 7;
+  localparam int P_VXLAN = 8;
+  localparam int P_GTP   = 9;
+  localparam int P_GTPOPT = 10;
+  localparam int P_GTPEXT = 11;
+  localparam int P_ZERO  = 12;
+  localparam int P_SHIM  = 13;
+
+  logic clk = 1'b0;
+  logic rst_n = 1'b0;
+  always #9 clk = ~clk;
+
+  int passed = 0;
+  int failed = 0;
+
+  task automatic check(input logic ok, input string what);
+    if (ok) passed++;
+    else begin
+      failed++;
+      $display("FAIL %0t: %s", $time, what);
+    end
+  endtask
+
+  // --------------------------------------------------------------------------
+  // DUT
+  // --------------------------------------------------------------------------
+  logic [3:0]        rx_frame_ready, rx_valid, rx_ready, rx_sof, rx_eof, rx_abort;
+  logic [3:0][127:0] rx_data;
+  logic [3:0]        port_is_tool = '0;
+  logic              shadow_wr_en = 1'b0;
+  logic [6:0]        shadow_wr_addr = '0;
+  logic [31:0]       shadow_wr_data = '0;
+  logic              shadow_rd_en = 1'b0;
+  logic [6:0]        shadow_rd_addr = '0;
+  logic [31:0]       shadow_rd_data;
+  logic              shadow_rd_valid;
+  logic [11:0]       shadow_window = '0;
+  parse_config_t     shadow_parse_config = '0;
+  logic              commit_req = 1'b0;
+  logic              commit_busy;
+  logic [7:0]        generation;
+  logic [11:0]       window_active;
+  logic              lookup_valid;
+  logic              lookup_ready = 1'b1;
+  lookup_t           lookup;
+  logic              pb_rd_en = 1'b0;
+  logic [8:0]        pb_rd_addr = '0;
+  logic [127:0]      pb_rd_data;
+  logic              pb_release = 1'b0;
+  logic [7:0]        pb_release_words = '0;
+  logic [3:0]        count_tool_drop;
+  logic              count_frame, count_too_deep, count_truncated, count_commit;
+
+  npb_lane #(.LANE(LANE)) dut (.*);
+
+  // --------------------------------------------------------------------------
+  // Frames
+  // --------------------------------------------------------------------------
+  logic [7:0]  frame_byte [FRAMES][2048];
+  int          frame_length [FRAMES];
+  int          frame_port [FRAMES];
+  logic        frame_fcs [FRAMES];
+  logic        frame_aborted [FRAMES];
+  int          frame_cut [FRAMES];
+  logic [63:0] frame_digest [FRAMES];
+  int          frame_total = 0;
+  int          cur = 0;
+  int          pos = 0;
+
+  task automatic begin_frame(input int port);
+    cur = frame_total;
+    frame_total++;
+    pos = 0;
+    frame_port[cur]    = port;
+    frame_fcs[cur]     = 1'b0;
+    frame_aborted[cur] = 1'b0;
+    frame_cut[cur]     = -1;
+    frame_digest[cur]  = {$urandom, $urandom};
+    for (int i = 0; i < 2048; i++) frame_byte[cur][i] = 8'(i * 7 + 3);
+  endtask
+
+  task automatic put8(input int value);
+    frame_byte[cur][pos] = value[7:0];
+    pos++;
+  endtask
+
+  task automatic put16(input int value);
+    put8(value >> 8);
+    put8(value);
+  endtask
+
+  task automatic put32(input logic [31:0] value);
+    put16(value[31:16]);
+    put16(value[15:0]);
+  endtask
+
+  task automatic put_bytes(input logic [127:0] value, input int count);
+    for (int i = count - 1; i >= 0; i--) put8(value[8*i +: 8]);
+  endtask
+
+  task automatic eth(input int ethertype);
+    put32(32'h02000000); put16(16'h0001);
+    put32(32'h02000000); put16(16'h0002);
+    put16(ethertype);
+  endtask
+
+  task automatic tag(input int ethertype);
+    put16(16'h0123);
+    put16(ethertype);
+  endtask
+
+  task automatic ipv4(input int proto, input logic [31:0] src, input logic [31:0] dst, input int ihl);
+    put8(8'h40 | ihl); put8(0); put16(100);
+    put32(32'h12340000);
+    put8(64); put8(proto); put16(0);
+    put32(src);
+    put32(dst);
+    for (int i = 5; i < ihl; i++) put32(32'h01010101);
+  endtask
+
+  task automatic ipv6(input int next, input logic [127:0] src, input logic [127:0] dst);
+    put32(32'h60000000); put16(100); put8(next); put8(64);
+    put_bytes(src, 16);
+    put_bytes(dst, 16);
+  endtask
+
+  task automatic udp(input int sport, input int dport);
+    put16(sport); put16(dport); put16(20); put16(0);
+  endtask
+
+  task automatic tcp(input int sport, input int dport, input int offset);
+    put16(sport); put16(dport); put32(1); put32(2);
+    put8(offset << 4); put8(8'h10); put16(1000); put32(0);
+    for (int i = 5; i < offset; i++) put32(32'h01010101);
+  endtask
+
+  task automatic end_frame(input int length);
+    frame_length[cur] = (length > pos) ? length : pos;
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Receive ports
+  // --------------------------------------------------------------------------
+  logic [130:0] port_word [4][PORT_WORDS];
+  int           port_wr [4]     = '{0, 0, 0, 0};
+  int           port_rd [4]     = '{0, 0, 0, 0};
+  int           port_pushed [4] = '{0, 0, 0, 0};
+  int           port_popped [4] = '{0, 0, 0, 0};
+  int           expect_id [4][1024];
+  int           expect_wr [4]   = '{0, 0, 0, 0};
+  int           expect_rd [4]   = '{0, 0, 0, 0};
+
+  for (genvar p = 0; p < 4; p++) begin : g_port
+    logic [130:0] head;
+    always @(port_rd[p] or port_wr[p]) head = port_word[p][port_rd[p] % PORT_WORDS];
+    assign rx_valid[p]       = port_rd[p] != port_wr[p];
+    assign rx_frame_ready[p] = port_pushed[p] != port_popped[p];
+    assign rx_sof[p]         = head[130];
+    assign rx_eof[p]         = head[129];
+    assign rx_abort[p]       = head[128];
+    assign rx_data[p]        = head[127:0];
+
+    always @(posedge clk)
+      if (rx_valid[p] && rx_ready[p]) begin
+        port_rd[p] <= port_rd[p] + 1;
+        if (head[130]) port_popped[p] <= port_popped[p] + 1;
+      end
+  end
+
+  task automatic push_word(input int p, input logic sof, input logic eof, input logic abort,
+                           input logic [127:0] data);
+    port_word[p][port_wr[p] % PORT_WORDS] = {sof, eof, abort, data};
+    port_wr[p]++;
+  endtask
+
+  // the whole frame is placed at once, as a committed frame in the RX FIFO
+  task automatic push_frame(input int f);
+    int p, words;
+    rx_status_t st;
+    logic [127:0] data;
+    p     = frame_port[f];
+    words = (frame_length[f] + 15) / 16;
+    st = '0;
+    st.length    = 11'(frame_length[f]);
+    st.fcs_error = frame_fcs[f];
+    st.aborted   = frame_aborted[f];
+    st.timestamp = 32'(f) + 32'h1000;
+    st.digest    = frame_digest[f];
+    @(negedge clk);
+    push_word(p, 1'b1, 1'b0, 1'b0, st);
+    for (int w = 0; w < words; w++) begin
+      if (frame_cut[f] == w) begin
+        push_word(p, 1'b0, 1'b1, 1'b1, {4{32'hdeadbeef}});
+        break;
+      end
+      for (int i = 0; i < 16; i++) data[127 - 8*i -: 8] = frame_byte[f][16*w + i];
+      push_word(p, 1'b0, w == words - 1, 1'b0, data);
+    end
+    if (!port_is_tool[p]) begin
+      expect_id[p][expect_wr[p] % 1024] = f;
+      expect_wr[p]++;
+    end
+    port_pushed[p]++;
+  endtask
+
+  // a frame announced before all its words are in, as a port that breaks its
+  // own rule would present it: the lane must cut it and drain the rest
+  task automatic push_frame_gap(input int f, input int split, input int delay);
+    int p, words;
+    rx_status_t st;
+    logic [127:0] data;
+    p     = frame_port[f];
+    words = (frame_length[f] + 15) / 16;
+    st = '0;
+    st.length    = 11'(frame_length[f]);
+    st.timestamp = 32'(f) + 32'h1000;
+    st.digest    = frame_digest[f];
+    frame_cut[f] = split;
+    @(negedge clk);
+    push_word(p, 1'b1, 1'b0, 1'b0, st);
+    for (int w = 0; w < words; w++) begin
+      if (w == split) begin
+        expect_id[p][expect_wr[p] % 1024] = f;
+        expect_wr[p]++;
+        port_pushed[p]++;
+        repeat (delay) @(negedge clk);
+      end
+      for (int i = 0; i < 16; i++) data[127 - 8*i -: 8] = frame_byte[f][16*w + i];
+      push_word(p, 1'b0, w == words - 1, 1'b0, data);
+    end
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Descriptor tables of each generation
+  // --------------------------------------------------------------------------
+  descriptor_t   table_of [8][16];
+  parse_config_t config_of [8];
+  logic [11:0]   window_of [8];
+
+  function automatic descriptor_t blank();
+    descriptor_t d;
+    d = '0;
+    d.parse.onward0.next    = NEXT_NONE;
+    d.parse.onward1.next    = NEXT_NONE;
+    d.parse.onward2.next    = NEXT_NONE;
+    d.parse.onward3.next    = NEXT_NONE;
+    d.parse.default_next    = NEXT_TERMINAL;
+    return d;
+  endfunction
+
+  function automatic onward_t way(input int value, input int next);
+    onward_t o;
+    o.value = 16'(value);
+    o.next  = 5'(next);
+    return o;
+  endfunction
+
+  task automatic build_table(input int g);
+    descriptor_t d;
+
+    // Ethernet
+    d = blank();
+    d.parse.len_base = 14; d.parse.next_offset = 12; d.parse.next_wide = 1'b1; d.parse.next_mask = 8'hff;
+    d.parse.onward0 = way(16'h8100, P_CTAG); d.parse.onward1 = way(16'h88a8, P_STAG);
+    d.parse.onward2 = way(16'h0800, P_IPV4); d.parse.onward3 = way(16'h86dd, P_IPV6);
+    table_of[g][P_ETH] = d;
+
+    // C-tag and S-tag
+    d = blank();
+    d.parse.len_base = 4; d.parse.next_offset = 2; d.parse.next_wide = 1'b1; d.parse.next_mask = 8'hff;
+    d.parse.onward0 = way(16'h8100, P_CTAG); d.parse.onward1 = way(16'h88a8, P_STAG);
+    d.parse.onward2 = way(16'h0800, P_IPV4); d.parse.onward3 = way(16'h86dd, P_IPV6);
+    table_of[g][P_CTAG] = d;
+    table_of[g][P_STAG] = d;
+
+    // IPv4, IHL in 32-bit words
+    d = blank();
+    d.parse.len_rule = LEN_SCALED; d.parse.len_offset = 0; d.parse.len_mask = 8'h0f; d.parse.len_lshift = 2;
+    d.parse.next_offset = 9; d.parse.next_mask = 8'hff;
+    d.parse.onward0 = way(17, P_UDP); d.parse.onward1 = way(6, P_TCP);
+    d.parse.onward2 = way(47, P_GRE); d.parse.onward3 = way(4, P_IPV4);
+    d.extract.src_addr_valid = 1'b1; d.extract.src_addr_offset = 96;  d.extract.src_addr_width = 32;
+    d.extract.dst_addr_valid = 1'b1; d.extract.dst_addr_offset = 128; d.extract.dst_addr_width = 32;
+    d.extract.proto_valid = 1'b1; d.extract.proto_offset = 72; d.extract.proto_width_m1 = 7;
+    table_of[g][P_IPV4] = d;
+
+    // IPv6
+    d = blank();
+    d.parse.len_base = 40; d.parse.next_offset = 6; d.parse.next_mask = 8'hff;
+    d.parse.onward0 = way(17, P_UDP); d.parse.onward1 = way(6, P_TCP);
+    d.parse.onward2 = way(47, P_GRE); d.parse.onward3 = way(4, P_IPV4);
+    d.extract.src_addr_valid = 1'b1; d.extract.src_addr_offset = 64;  d.extract.src_addr_width = 128;
+    d.extract.dst_addr_valid = 1'b1; d.extract.dst_addr_offset = 192; d.extract.dst_addr_width = 128;
+    d.extract.proto_valid = 1'b1; d.extract.proto_offset = 48; d.extract.proto_width_m1 = 7;
+    table_of[g][P_IPV6] = d;
+
+    // UDP, next protocol from the destination port
+    d = blank();
+    d.parse.len_base = 8; d.parse.next_offset = 2; d.parse.next_wide = 1'b1; d.parse.next_mask = 8'hff;
+    d.parse.onward0 = way(4789, P_VXLAN); d.parse.onward1 = way(2152, P_GTP);
+    d.parse.onward2 = way(6635, P_ZERO);  d.parse.onward3 = way(6636, P_SHIM);
+    d.extract.src_port_valid = 1'b1; d.extract.src_port_offset = 0;  d.extract.src_port_width_m1 = 15;
+    d.extract.dst_port_valid = 1'b1; d.extract.dst_port_offset = 16; d.extract.dst_port_width_m1 = 15;
+    table_of[g][P_UDP] = d;
+
+    // TCP, data offset in 32-bit words
+    d = blank();
+    d.parse.len_rule = LEN_SCALED; d.parse.len_offset = 12; d.parse.len_mask = 8'hf0;
+    d.parse.len_rshift = 4; d.parse.len_lshift = 2;
+    d.extract.src_port_valid = 1'b1; d.extract.src_port_offset = 0;  d.extract.src_port_width_m1 = 15;
+    d.extract.dst_port_valid = 1'b1; d.extract.dst_port_offset = 16; d.extract.dst_port_width_m1 = 15;
+    table_of[g][P_TCP] = d;
+
+    // GRE, four bytes for each of C, K and S
+    d = blank();
+    d.parse.len_rule = LEN_FLAG_COUNT; d.parse.len_base = 4; d.parse.len_mask = 8'hb0;
+    d.parse.next_offset = 2; d.parse.next_wide = 1'b1; d.parse.next_mask = 8'hff;
+    d.parse.onward0 = way(16'h0800, P_IPV4); d.parse.onward1 = way(16'h86dd, P_IPV6);
+    d.parse.onward2 = way(16'h6558, P_ETH);
+    table_of[g][P_GRE] = d;
+
+    // VXLAN
+    d = blank();
+    d.parse.len_base = 8; d.parse.default_next = 5'(P_ETH);
+    table_of[g][P_VXLAN] = d;
+
+    // GTP-U, optional fields when any of E, S, PN is set
+    d = blank();
+    d.parse.len_base = 8; d.parse.next_offset = 0; d.parse.next_mask = 8'h07;
+    d.parse.onward0 = way(0, NEXT_IP_BY_VERSION); d.parse.default_next = 5'(P_GTPOPT);
+    table_of[g][P_GTP] = d;
+
+    d = blank();
+    d.parse.len_base = 4; d.parse.next_offset = 3; d.parse.next_mask = 8'hff;
+    d.parse.onward0 = way(0, NEXT_IP_BY_VERSION); d.parse.default_next = 5'(P_GTPEXT);
+    table_of[g][P_GTPOPT] = d;
+
+    // GTP-U extension header, length in 32-bit words, next type in its last byte
+    d = blank();
+    d.parse.len_rule = LEN_SCALED; d.parse.len_mask = 8'hff; d.parse.len_lshift = 2;
+    d.parse.next_from_end = 1'b1; d.parse.next_offset = 0; d.parse.next_mask = 8'hff;
+    d.parse.onward0 = way(0, NEXT_IP_BY_VERSION); d.parse.default_next = 5'(P_GTPEXT);
+    table_of[g][P_GTPEXT] = d;
+
+    // zero-length version dispatch
+    d = blank();
+    d.parse.next_offset = 0; d.parse.next_mask = 8'hf0;
+    d.parse.onward0 = way(8'h40, P_IPV4); d.parse.onward1 = way(8'h60, P_IPV6);
+    table_of[g][P_ZERO] = d;
+
+    // shim: 4 or 12 bytes by its flag bit, 16-bit next field ending one byte
+    // before its end
+    d = blank();
+    d.parse.len_rule = LEN_FLAG_ANY; d.parse.len_base = 4; d.parse.len_offset = 1;
+    d.parse.len_mask = 8'h80; d.parse.len_lshift = 3;
+    d.parse.next_from_end = 1'b1; d.parse.next_offset = 1; d.parse.next_wide = 1'b1;
+    d.parse.next_mask = 8'hff;
+    d.parse.onward0 = way(16'h0800, P_IPV4); d.parse.onward1 = way(16'h86dd, P_IPV6);
+    table_of[g][P_SHIM] = d;
+
+    for (int p = P_SHIM + 1; p < 16; p++) table_of[g][p] = blank();
+
+    config_of[g] = {4'(P_IPV6), 4'(P_IPV4), 4'(P_ETH)};
+    window_of[g] = 12'd1000 + 12'(g);
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Model
+  // --------------------------------------------------------------------------
+  int           m_count;
+  logic         m_deep, m_trunc;
+  flow_fields_t m_fields;
+  logic [31:0]  m_hash;
+  int           hdr_offset [16];
+  int           hdr_protocol [16];
+  int           hdr_total;
+  logic [127:0] level_src [16], level_dst [16];
+  logic [7:0]   level_proto [16];
+  logic [15:0]  level_sport [16], level_dport [16];
+
+  function automatic logic [7:0] frame_at(input int f, input int i);
+    int limit;
+    limit = frame_length[f];
+    if (frame_cut[f] >= 0 && 16 * frame_cut[f] < limit) limit = 16 * frame_cut[f];
+    if (i < 0 || i >= limit) return 8'd0;
+    return frame_byte[f][i];
+  endfunction
+
+  function automatic logic [31:0] field_bits(input int f, input int bit_pos, input int width);
+    logic [31:0] value;
+    value = '0;
+    for (int i = 0; i < width; i++) begin
+      logic [7:0] b;
+      b     = frame_at(f, (bit_pos + i) >> 3);
+      value = {value[30:0], b[7 - ((bit_pos + i) & 7)]};
+    end
+    return value;
+  endfunction
+
+  function automatic logic [127:0] field_bytes(input int f, input int start, input int width_bits);
+    logic [127:0] value;
+    int count;
+    count = (width_bits >= 128) ? 16 : width_bits / 8;
+    value = '0;
+    for (int i = 0; i < count; i++) value = {value[119:0], frame_at(f, start + i)};
+    return value;
+  endfunction
+
+  function automatic logic [31:0] crc32(input logic [295:0] data);
+    logic [31:0] crc;
+    crc = 32'hffffffff;
+    for (int i = 0; i < 37; i++) begin
+      crc = crc ^ 32'(data[295 - 8*i -: 8]);
+      for (int b = 0; b < 8; b++) crc = crc[0] ? (crc >> 1) ^ 32'hedb88320 : crc >> 1;
+    end
+    return ~crc;
+  endfunction
+
+  task automatic model(input int f, input int g);
+    int           o, code, protocol, length, last, value, b, k;
+    logic         done;
+    descriptor_t  d;
+    int           levels, pick;
+    logic         prev_net;
+    logic [143:0] end_a, end_b, lo, hi;
+    parse_config_t c;
+    descriptor_t   dh;
+
+    c = config_of[g];
+    m_count = 0; m_deep = 1'b0; m_trunc = 1'b0; hdr_total = 0;
+    o = 0; code = c.first_protocol; done = 1'b0;
+    for (k = 0; k < STAGES && !done; k++) begin
+      protocol = code;
+      if (code == NEXT_IP_BY_VERSION) begin
+        b = frame_at(f, o) >> 4;
+        if (b == 4)      protocol = c.ipv4_protocol;
+        else if (b == 6) protocol = c.ipv6_protocol;
+        else             done = 1'b1;
+      end
+      if (!done) begin
+        d = table_of[g][protocol];
+        b = frame_at(f, o + d.parse.len_offset) & d.parse.len_mask;
+        case (d.parse.len_rule)
+          LEN_FIXED:      length = d.parse.len_base;
+          LEN_SCALED:     length = d.parse.len_base + ((b >> d.parse.len_rshift) << d.parse.len_lshift);
+          LEN_FLAG_COUNT: begin
+            length = d.parse.len_base;
+            for (int i = 0; i < 8; i++) length += 4 * ((b >> i) & 1);
+          end
+          default:        length = d.parse.len_base + ((b != 0) ? (1 << d.parse.len_lshift) : 0);
+        endcase
+        hdr_offset[hdr_total] = o; hdr_protocol[hdr_total] = protocol; hdr_total++;
+        m_count++;
+        if (o + length > frame_length[f]) begin
+          m_trunc = 1'b1;
+          done    = 1'b1;
+        end else begin
+          if (d.parse.next_from_end) last = o + length - 1 - d.parse.next_offset;
+          else                       last = o + d.parse.next_offset + d.parse.next_wide;
+          value = frame_at(f, last) & d.parse.next_mask;
+          if (d.parse.next_wide) value = value | (frame_at(f, last - 1) << 8);
+          if (d.parse.onward0.next != NEXT_NONE && d.parse.onward0.value == value)      code = d.parse.onward0.next;
+          else if (d.parse.onward1.next != NEXT_NONE && d.parse.onward1.value == value) code = d.parse.onward1.next;
+          else if (d.parse.onward2.next != NEXT_NONE && d.parse.onward2.value == value) code = d.parse.onward2.next;
+          else if (d.parse.onward3.next != NEXT_NONE && d.parse.onward3.value == value) code = d.parse.onward3.next;
+          else if (d.parse.default_next == NEXT_NONE)                                    code = NEXT_TERMINAL;
+          else                                                                            code = d.parse.default_next;
+          if (!(code < 16 || code == NEXT_IP_BY_VERSION)) done = 1'b1;
+          else begin
+            o = o + length;
+            if (k == STAGES - 1) m_deep = 1'b1;
+          end
+        end
+      end
+    end
+
+    // levels
+    levels = 0; prev_net = 1'b0;
+    for (int h = 0; h < hdr_total; h++) begin
+      extract_desc_t e;
+      logic net, transport;
+      dh = table_of[g][hdr_protocol[h]];
+      e  = dh.extract;
+      o = hdr_offset[h];
+      net       = e.src_addr_valid && e.dst_addr_valid;
+      transport = e.src_port_valid || e.dst_port_valid;
+      if (net) begin
+        level_src[levels]   = field_bytes(f, o + e.src_addr_offset / 8, e.src_addr_width);
+        level_dst[levels]   = field_bytes(f, o + e.dst_addr_offset / 8, e.dst_addr_width);
+        level_proto[levels] = e.proto_valid ? 8'(field_bits(f, 8 * o + e.proto_offset, e.proto_width_m1 + 1)) : 8'd0;
+        level_sport[levels] = '0;
+        level_dport[levels] = '0;
+        levels++;
+      end else if (transport && prev_net) begin
+        level_sport[levels-1] = e.src_port_valid ? 16'(field_bits(f, 8 * o + e.src_port_offset, e.src_port_width_m1 + 1)) : 16'd0;
+        level_dport[levels-1] = e.dst_port_valid ? 16'(field_bits(f, 8 * o + e.dst_port_offset, e.dst_port_width_m1 + 1)) : 16'd0;
+      end
+      prev_net = net;
+    end
+
+    m_fields = '0;
+    if (levels > 0) begin
+      pick = (m_deep || m_trunc) ? 0 : levels - 1;
+      m_fields.src_addr = level_src[pick];
+      m_fields.dst_addr = level_dst[pick];
+      m_fields.proto    = level_proto[pick];
+      m_fields.src_port = level_sport[pick];
+      m_fields.dst_port = level_dport[pick];
+    end
+
+    end_a = {m_fields.src_addr, m_fields.src_port};
+    end_b = {m_fields.dst_addr, m_fields.dst_port};
+    if (end_a <= end_b) begin lo = end_a; hi = end_b; end
+    else                begin lo = end_b; hi = end_a; end
+    m_hash = crc32({lo, hi, m_fields.proto});
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Host side
+  // --------------------------------------------------------------------------
+  int generation_model = 0;
+
+  task automatic write_table(input int g);
+    for (int p = 0; p < 16; p++)
+      for (int w = 0; w < 7; w++) begin
+        logic [223:0] wide;
+        wide = 224'(table_of[g][p]);
+        @(negedge clk);
+        shadow_wr_en   = 1'b1;
+        shadow_wr_addr = {4'(p), 3'(w)};
+        shadow_wr_data = wide[32*w +: 32];
+      end
+    @(negedge clk);
+    shadow_wr_en = 1'b0;
+    shadow_window       = window_of[g];
+    shadow_parse_config = config_of[g];
+  endtask
+
+  task automatic commit();
+    @(negedge clk);
+    commit_req = 1'b1;
+    @(negedge clk);
+    commit_req = 1'b0;
+    check(commit_busy, "commit_busy follows commit_req");
+    while (commit_busy) @(negedge clk);
+    generation_model++;
+    check(generation == 8'(generation_model), "generation steps by one");
+    check(window_active == window_of[generation_model], "window taken at commit");
+  endtask
+
+  task automatic read_back(input int p, input int w, input int g);
+    logic [223:0] wide;
+    wide = 224'(table_of[g][p]);
+    @(negedge clk);
+    shadow_rd_en   = 1'b1;
+    shadow_rd_addr = {4'(p), 3'(w)};
+    @(negedge clk);
+    shadow_rd_en = 1'b0;
+    while (!shadow_rd_valid) @(negedge clk);
+    check(shadow_rd_data == wide[32*w +: 32], $sformatf("shadow read-back p%0d w%0d", p, w));
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Lookups, egress side and counters
+  // --------------------------------------------------------------------------
+  lookup_t lookups [1024];
+  int      lookup_wr = 0;
+  int      lookup_rd = 0;
+  int      lookup_cycle [1024];
+  int      cycle = 0;
+  logic    stall_lookups = 1'b0;
+  int      counted_frames = 0, counted_deep = 0, counted_trunc = 0, counted_commits = 0;
+  int      counted_tool [4] = '{0, 0, 0, 0};
+  int      seen_deep = 0, seen_trunc = 0;
+  int      generation_seen [256];
+  int      old_seen, new_seen;
+  int      last_generation = 0;
+  int      admit_cycle [1024];
+  int      admit_total = 0;
+
+  always @(posedge clk) begin
+    cycle <= cycle + 1;
+    if (stall_lookups) lookup_ready <= ($urandom % 4) == 0;
+    else               lookup_ready <= 1'b1;
+    if (lookup_valid && lookup_ready) begin
+      lookups[lookup_wr % 1024]      <= lookup;
+      lookup_cycle[lookup_wr % 1024] <= cycle;
+      lookup_wr <= lookup_wr + 1;
+    end
+    if (count_frame)     counted_frames  <= counted_frames + 1;
+    if (count_too_deep)  counted_deep    <= counted_deep + 1;
+    if (count_truncated) counted_trunc   <= counted_trunc + 1;
+    if (count_commit)    counted_commits <= counted_commits + 1;
+    for (int p = 0; p < 4; p++) if (count_tool_drop[p]) counted_tool[p] <= counted_tool[p] + 1;
+    for (int p = 0; p < 4; p++)
+      if (rx_valid[p] && rx_ready[p] && rx_sof[p] && !port_is_tool[p]) begin
+        admit_cycle[admit_total % 1024] <= cycle;
+        admit_total <= admit_total + 1;
+      end
+  end
+
+  task automatic check_lookup();
+    lookup_t lk;
+    int p, f, words;
+    logic ok;
+    lk = lookups[lookup_rd % 1024];
+    lookup_rd++;
+    p = int'(lk.port) - 4 * LANE;
+    if (p < 0 || p > 3 || expect_rd[p] == expect_wr[p]) begin
+      check(1'b0, $sformatf("lookup from unexpected port %0d", lk.port));
+      return;
+    end
+    f = expect_id[p][expect_rd[p] % 1024];
+    expect_rd[p]++;
+
+    check(lk.timestamp == 32'(f) + 32'h1000, $sformatf("frame %0d in port order", f));
+    check(lk.digest == frame_digest[f], $sformatf("frame %0d digest", f));
+    check(lk.length == 11'(frame_length[f]), $sformatf("frame %0d length", f));
+    check(lk.error == (frame_fcs[f] || frame_aborted[f] || frame_cut[f] >= 0),
+          $sformatf("frame %0d error flag", f));
+    check(int'(lk.generation) >= last_generation, $sformatf("frame %0d generation never falls", f));
+    last_generation = lk.generation;
+    check(lk.window == window_of[lk.generation], $sformatf("frame %0d window", f));
+
+    model(f, lk.generation);
+    check(int'(lk.header_count) == m_count && lk.too_deep == m_deep && lk.truncated == m_trunc,
+          $sformatf("frame %0d chain: count %0d/%0d deep %0d/%0d trunc %0d/%0d", f,
+                    lk.header_count, m_count, lk.too_deep, m_deep, lk.truncated, m_trunc));
+    check(lk.hash == m_hash, $sformatf("frame %0d hash %h expected %h (fields %h)", f, lk.hash, m_hash, m_fields));
+    if (lk.hash != m_hash || int'(lk.header_count) != m_count)
+      for (int h = 0; h < hdr_total; h++) $display("  model header %0d: offset %0d protocol %0d", h, hdr_offset[h], hdr_protocol[h]);
+    generation_seen[lk.generation]++;
+    if (lk.too_deep)  seen_deep++;
+    if (lk.truncated) seen_trunc++;
+
+    // buffer contents, then release in lane order
+    words = (frame_length[f] + 15) / 16;
+    ok = 1'b1;
+    @(negedge clk);
+    for (int w = 0; w <= words; w++) begin
+      if (w > 0 && frame_cut[f] < 0)
+        for (int i = 0; i < 16; i++)
+          if (16 * (w - 1) + i < frame_length[f] && pb_rd_data[127 - 8*i -: 8] != frame_byte[f][16*(w-1) + i])
+            ok = 1'b0;
+      pb_rd_en   = w < words;
+      pb_rd_addr = lk.buffer_addr + 9'(w);
+      @(negedge clk);
+    end
+    pb_rd_en = 1'b0;
+    check(ok, $sformatf("frame %0d packet buffer contents", f));
+    pb_release       = 1'b1;
+    pb_release_words = 8'(words);
+    @(negedge clk);
+    pb_release = 1'b0;
+  endtask
+
+  task automatic drain(input int timeout);
+    int t;
+    t = 0;
+    while (t < timeout) begin
+      if (lookup_rd != lookup_wr) begin
+        check_lookup();
+        t = 0;
+      end else begin
+        @(negedge clk);
+        t++;
+      end
+    end
+  endtask
+
+  function automatic int pending_expect();
+    int n;
+    n = 0;
+    for (int p = 0; p < 4; p++) n += expect_wr[p] - expect_rd[p];
+    return n;
+  endfunction
+
+  // --------------------------------------------------------------------------
+  // Frame sets
+  // --------------------------------------------------------------------------
+  task automatic udp4_frame(input int port, input int sport, input int dport, input logic flip, input int length);
+    begin_frame(port);
+    eth(16'h0800);
+    if (!flip) ipv4(17, 32'h0a000001, 32'h0a000002, 5);
+    else       ipv4(17, 32'h0a000002, 32'h0a000001, 5);
+    if (!flip) udp(sport, dport); else udp(dport, sport);
+    end_frame(length);
+  endtask
+
+  task automatic vxlan_frame(input int port, input int outer_sport, input logic flip);
+    begin_frame(port);
+    eth(16'h0800);
+    ipv4(17, flip ? 32'hc0a80002 : 32'hc0a80001, flip ? 32'hc0a80001 : 32'hc0a80002, 5);
+    udp(outer_sport, 4789);
+    put32(32'h08000000); put32(32'h00012300);
+    eth(16'h0800);
+    ipv4(6, flip ? 32'h0b000009 : 32'h0b000008, flip ? 32'h0b000008 : 32'h0b000009, 5);
+    if (!flip) tcp(40000, 443, 5); else tcp(443, 40000, 5);
+    end_frame(100);
+  endtask
+
+  task automatic directed_frames();
+    logic [127:0] a6, b6;
+    a6 = 128'h20010db8000000000000000000000001;
+    b6 = 128'h20010db8000000000000000000000099;
+
+    // plain UDP, both directions
+    udp4_frame(0, 1234, 80, 1'b0, 64);
+    udp4_frame(1, 1234, 80, 1'b1, 64);
+
+    // S-tag, C-tag, IPv4 with options, TCP with options
+    begin_frame(2);
+    eth(16'h88a8); tag(16'h8100); tag(16'h0800);
+    ipv4(6, 32'h01020304, 32'h05060708, 7);
+    tcp(5555, 22, 8);
+    end_frame(120);
+
+    // IPv6 and TCP
+    begin_frame(3);
+    eth(16'h86dd); ipv6(6, a6, b6); tcp(1000, 2000, 5);
+    end_frame(100);
+
+    // GRE with C and K, inner IPv4 and UDP
+    begin_frame(0);
+    eth(16'h0800); ipv4(47, 32'h0a0a0a0a, 32'h0b0b0b0b, 5);
+    put16(16'ha000); put16(16'h0800); put32(32'h0); put32(32'h77);
+    ipv4(17, 32'h0c0c0c0c, 32'h0d0d0d0d, 5); udp(53, 5353);
+    end_frame(100);
+
+    // VXLAN, both directions with different outer source ports
+    vxlan_frame(1, 51000, 1'b0);
+    vxlan_frame(2, 62000, 1'b1);
+
+    // GTP-U with optional fields, one extension header, IP by version
+    begin_frame(3);
+    eth(16'h0800); ipv4(17, 32'h64000001, 32'h64000002, 5); udp(2152, 2152);
+    put8(8'h34); put8(8'hff); put16(40); put32(32'h1234);
+    put16(16'h0); put8(0); put8(8'h85);
+    put8(1); put8(8'h10); put8(8'h00); put8(8'h00);
+    ipv4(17, 32'hac100001, 32'hac100002, 5); udp(3000, 4000);
+    end_frame(120);
+
+    // GTP-U without optional fields, inner IPv6
+    begin_frame(0);
+    eth(16'h0800); ipv4(17, 32'h64000001, 32'h64000002, 5); udp(2152, 2152);
+    put8(8'h30); put8(8'hff); put16(40); put32(32'h1234);
+    ipv6(17, b6, a6); udp(7, 9);
+    end_frame(140);
+
+    // GTP-U, inner version nibble neither 4 nor 6
+    begin_frame(1);
+    eth(16'h0800); ipv4(17, 32'h64000001, 32'h64000002, 5); udp(2152, 2152);
+    put8(8'h30); put8(8'hff); put16(40); put32(32'h1234);
+    put32(32'h50000000);
+    end_frame(80);
+
+    // zero-length dispatch header
+    begin_frame(2);
+    eth(16'h0800); ipv4(17, 32'h0a000001, 32'h0a000003, 5); udp(999, 6635);
+    ipv6(17, a6, b6); udp(11, 12);
+    end_frame(130);
+
+    // shim with a 16-bit next field across a beat boundary
+    begin_frame(3);
+    eth(16'h86dd); ipv6(17, a6, b6); udp(999, 6636);
+    put8(8'h00); put8(8'h08); put8(8'h00); put8(8'h00);
+    ipv4(6, 32'h0e000001, 32'h0e000002, 5); tcp(80, 81, 5);
+    end_frame(140);
+
+    // shim with its flag set, twelve bytes
+    begin_frame(0);
+    eth(16'h0800); ipv4(17, 32'h0a000001, 32'h0a000004, 5); udp(999, 6636);
+    put8(8'h00); put8(8'h80); put16(0); put32(0); put8(0); put16(16'h86dd); put8(0);
+    ipv6(6, b6, a6); tcp(80, 81, 5);
+    end_frame(140);
+
+    // IPv4 in IPv4, inner header starting in the beat that ends the outer one
+    begin_frame(1);
+    eth(16'h0800); ipv4(4, 32'h01010101, 32'h02020202, 5);
+    ipv4(6, 32'h03030303, 32'h04040404, 5); tcp(100, 200, 5);
+    end_frame(100);
+
+    // eleven headers: too deep, key from the outer IPv4 level
+    begin_frame(2);
+    eth(16'h0800); ipv4(47, 32'h0a0a0a01, 32'h0a0a0a02, 5);
+    put16(16'h0000); put16(16'h6558);
+    eth(16'h8100);
+    for (int i = 0; i < 6; i++) tag(16'h8100);
+    tag(16'h0800);
+    ipv4(17, 32'h0a0b0c0d, 32'h0a0b0c0e, 5); udp(1, 2);
+    end_frame(140);
+
+    // truncated TCP: data offset runs past the frame end
+    begin_frame(3);
+    eth(16'h0800); ipv4(6, 32'h0a000001, 32'h0a000005, 5);
+    tcp(3333, 4444, 5);
+    frame_byte[cur][14 + 20 + 12] = 8'hf0;
+    end_frame(60);
+
+    // truncated IPv4: IHL of 15 in a 60-byte frame
+    begin_frame(0);
+    eth(16'h0800); ipv4(17, 32'h0a000001, 32'h0a000006, 5);
+    frame_byte[cur][14] = 8'h4f;
+    end_frame(60);
+
+    // non-IP frame
+    begin_frame(1);
+    eth(16'h88cc);
+    end_frame(60);
+
+    // bad FCS and aborted flags from the MAC
+    udp4_frame(2, 10, 20, 1'b0, 64);
+    frame_fcs[cur] = 1'b1;
+    udp4_frame(3, 11, 21, 1'b0, 90);
+    frame_aborted[cur] = 1'b1;
+
+    // cut by an abort beat after two data words
+    vxlan_frame(0, 1111, 1'b0);
+    frame_cut[cur] = 2;
+
+    // longest frame
+    udp4_frame(1, 7, 8, 1'b1, 1996);
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Sequence
+  // --------------------------------------------------------------------------
+  int first, total, hash_a, hash_b, spacing_ok, mark;
+
+  initial begin
+    // model CRC loop against the standard check value of "123456789"
+    begin
+      logic [31:0] crc;
+      crc = 32'hffffffff;
+      for (int i = 0; i < 9; i++) begin
+        crc = crc ^ 32'(8'h31 + i);
+        for (int b = 0; b < 8; b++) crc = crc[0] ? (crc >> 1) ^ 32'hedb88320 : crc >> 1;
+      end
+      check(~crc == 32'hcbf43926, "model CRC-32 check value");
+    end
+
+    build_table(1);
+    build_table(2);
+    // generation 2: VXLAN no longer followed, IPv4 protocol cut to its high
+    // nibble, so frames that mix the two tables give a wrong hash
+    begin
+      descriptor_t d;
+      d = table_of[2][P_UDP];
+      d.parse.onward0 = way(4789, NEXT_TERMINAL);
+      table_of[2][P_UDP] = d;
+      d = table_of[2][P_IPV4];
+      d.extract.proto_offset   = 72;
+      d.extract.proto_width_m1 = 3;
+      table_of[2][P_IPV4] = d;
+    end
+    for (int p = 0; p < 16; p++) table_of[3][p] = table_of[2][p];
+    config_of[3] = config_of[2];
+    window_of[3] = 12'd3437;
+    for (int g = 4; g < 8; g++) begin
+      for (int p = 0; p < 16; p++) table_of[g][p] = table_of[1][p];
+      config_of[g] = config_of[1];
+      window_of[g] = window_of[1];
+    end
+    for (int p = 0; p < 16; p++) table_of[0][p] = '0;
+    config_of[0] = '0;
+    window_of[0] = '0;
+
+    for (int g = 0; g < 256; g++) generation_seen[g] = 0;
+    repeat (5) @(negedge clk);
+    rst_n = 1'b1;
+    shadow_wr_en   = 1'b1;
+    shadow_wr_addr = 7'h7e;
+    shadow_wr_data = 32'h12345678;
+    @(negedge clk);
+    shadow_wr_en = 1'b0;
+    check(commit_busy, "tables cleared after reset");
+    repeat (200) @(negedge clk);
+    check(generation == 8'd0 && !commit_busy, "reset state");
+    read_back(5, 3, 0);
+    @(negedge clk);
+    shadow_rd_en   = 1'b1;
+    shadow_rd_addr = 7'h7e;
+    @(negedge clk);
+    shadow_rd_en = 1'b0;
+    while (!shadow_rd_valid) @(negedge clk);
+    check(shadow_rd_data == 32'h12345678, "shadow write in the first cycle after reset kept");
+
+    // frames before any commit see the all-zero table
+    udp4_frame(0, 1, 2, 1'b0, 64);
+    push_frame(cur);
+    drain(300);
+
+    write_table(1);
+    read_back(P_IPV4, 0, 1);
+    read_back(P_IPV4, 4, 1);
+    read_back(P_SHIM, 6, 1);
+    commit();
+
+    // directed frames
+    first = frame_total;
+    directed_frames();
+    for (int f = first; f < frame_total; f++) push_frame(f);
+    drain(500);
+    check(pending_expect() == 0, "every directed frame looked up");
+
+    // both directions of a flow give one hash
+    model(first, 1);     hash_a = m_hash;
+    model(first + 1, 1); hash_b = m_hash;
+    check(hash_a == hash_b, "UDP flow directions share a hash");
+    model(first + 5, 1); hash_a = m_hash;
+    model(first + 6, 1); hash_b = m_hash;
+    check(hash_a == hash_b, "VXLAN flow directions share a hash");
+
+    // back-to-back 64-byte frames on all four ports
+    mark  = admit_total;
+    first = frame_total;
+    for (int i = 0; i < 64; i++) udp4_frame(i % 4, 1000 + i, 2000, i[0], 64);
+    for (int f = first; f < frame_total; f++) push_frame(f);
+    drain(300);
+    spacing_ok = 1;
+    for (int i = mark + 8; i < mark + 64; i++)
+      if (admit_cycle[i % 1024] - admit_cycle[(i - 1) % 1024] != 8) spacing_ok = 0;
+    check(spacing_ok == 1, "64-byte frames admitted one per eight cycles");
+    check(pending_expect() == 0, "every 64-byte frame looked up");
+
+    // lookup stalls
+    stall_lookups = 1'b1;
+    first = frame_total;
+    for (int i = 0; i < 40; i++) udp4_frame(i % 4, 3000 + i, 53, 1'b0, 64 + 13 * i);
+    for (int f = first; f < frame_total; f++) push_frame(f);
+    drain(600);
+    stall_lookups = 1'b0;
+    check(pending_expect() == 0, "every frame looked up under lookup stalls");
+
+    // commit in mid-stream: frames in flight keep the old table
+    write_table(2);
+    old_seen = generation_seen[1];
+    new_seen = generation_seen[2];
+    first = frame_total;
+    for (int i = 0; i < 24; i++) vxlan_frame(i % 4, 100 + i, i[1]);
+    for (int i = 0; i < 24; i++) begin
+      push_frame(first + i);
+      if (i == 6) fork commit(); join_none
+    end
+    drain(800);
+    check(pending_expect() == 0, "no frame lost across the commit");
+    check(last_generation == 2, "frames after the commit use the new table");
+    check(generation_seen[1] > old_seen && generation_seen[2] - new_seen > 0 &&
+          generation_seen[1] - old_seen + generation_seen[2] - new_seen == 24,
+          $sformatf("commit splits the stream: %0d old, %0d new", generation_seen[1] - old_seen,
+                    generation_seen[2] - new_seen));
+
+    // a second commit behind a long frame on every port
+    write_table(3);
+    first = frame_total;
+    for (int i = 0; i < 4; i++) udp4_frame(i, 50 + i, 4789, 1'b0, 1996);
+    for (int i = 0; i < 8; i++) udp4_frame(i % 4, 60 + i, 60, 1'b0, 64);
+    for (int f = first; f < first + 4; f++) push_frame(f);
+    fork commit(); join_none
+    for (int f = first + 4; f < frame_total; f++) push_frame(f);
+    drain(1500);
+    check(pending_expect() == 0, "no frame lost behind long frames");
+
+    // receive gap inside a frame
+    first = frame_total;
+    vxlan_frame(1, 4242, 1'b0);
+    udp4_frame(1, 5, 6, 1'b0, 64);
+    push_frame_gap(first, 3, 30);
+    push_frame(first + 1);
+    drain(300);
+    check(pending_expect() == 0 && port_rd[1] == port_wr[1], "frame with a receive gap cut and drained");
+
+    // lone words at the head of a port are dropped
+    first = frame_total;
+    udp4_frame(3, 77, 78, 1'b0, 64);
+    @(negedge clk);
+    push_word(3, 1'b0, 1'b1, 1'b1, '0);
+    push_word(3, 1'b0, 1'b0, 1'b0, '1);
+    push_frame(first);
+    drain(300);
+    check(pending_expect() == 0 && port_rd[3] == port_wr[3], "lone words dropped");
+
+    // tool port frames are read and dropped
+    port_is_tool[2] = 1'b1;
+    first = frame_total;
+    for (int i = 0; i < 6; i++) udp4_frame(2, 5, 6, 1'b0, 64);
+    udp4_frame(1, 5, 6, 1'b0, 64);
+    for (int f = first; f < frame_total; f++) push_frame(f);
+    drain(300);
+    check(counted_tool[2] == 6, $sformatf("tool port drops counted (%0d)", counted_tool[2]));
+    check(port_rd[2] == port_wr[2], "tool port frames fully read");
+    port_is_tool[2] = 1'b0;
+
+    // counters
+    total = lookup_wr;
+    check(counted_frames == total, $sformatf("frame counter %0d of %0d", counted_frames, total));
+    check(counted_deep == seen_deep && seen_deep > 0, "too-deep counter");
+    check(counted_trunc == seen_trunc && seen_trunc > 0, "truncated counter");
+    check(counted_commits == generation_model, "commit counter");
+    check(dut.used_words == 10'd0, "packet buffer empty at the end");
+
+    $display("tb_lane: %0d passed, %0d failed", passed, failed);
+    if (failed > 0) $fatal(1, "tb_lane failed");
+    $finish;
+  end
+
+  initial begin
+    #20ms;
+    $display("tb_lane: %0d passed, %0d failed", passed, failed + 1);
+    $fatal(1, "tb_lane timed out");
+  end
+
+endmodule

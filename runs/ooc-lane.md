@@ -1,0 +1,79 @@
+# Out-of-context run: parser lane
+
+## 1. Commands
+
+Each unit was synthesized alone and placed and routed out of context at 73 MHz, which is the 55 MHz core clock with a third in hand. The FPGA side of the wrappers was used.
+
+```
+yosys -p "read_slang rtl/core/npb_pkg.sv rtl/lane/npb_lane_pkg.sv \
+            rtl/wrap/fpga/npb_lutram.sv rtl/wrap/fpga/npb_sram_2p.sv \
+            rtl/lane/npb_lane_stage.sv rtl/lane/npb_lane_capture.sv \
+            rtl/lane/npb_lane_xbar.sv rtl/lane/npb_lane_key.sv \
+            rtl/lane/npb_lane.sv --top npb_lane; \
+          synth_ecp5 -nowidelut -top npb_lane -json lane.json; stat"
+nextpnr-ecp5 --85k --package CABGA554 --speed 7 --json lane.json \
+  --out-of-context --freq 73 --placer static --threads 1
+```
+
+The same two commands were run with the top set to `npb_lane_stage`, `npb_lane_xbar` and `npb_lane_key`, and once for `npb_lane` with `-G STAGES=1` added to `read_slang`. The stage was run before the lane.
+
+## 2. Results
+
+The figures below are taken from the nextpnr utilisation and timing reports. LUT is the TRELLIS_COMB count, which includes the carry cells and the LUTs of the distributed RAM.
+
+| Unit                        | LUT    | FF     | RAMW | DP16KD | Fmax (MHz)    | Budget LUT |
+|-----------------------------|--------|--------|------|--------|---------------|------------|
+| npb_lane_stage, one stage   | 1,138  | 1,558  | 35   | 0      | 94.0          | 550        |
+| npb_lane_xbar               | 3,505  | 1,391  | 19   | 0      | 99.8          | 4,000      |
+| npb_lane_key                | 1,179  | 676    | 0    | 0      | 98.2          | 1,500      |
+| npb_lane, one stage         | 7,353  | 4,192  | 97   | 5      | 83.7          |            |
+| npb_lane, ten stages        | 17,689 | 18,138 | 414  | 5      | 80.9, placed  | 11,000     |
+
+The lane budget is the sum of the parser lane (5,500), crossbar (4,000) and key (1,500) rows of the requirements. Taking the crossbar and key out of the ten-stage lane leaves about 13,000 LUTs for the parser lane proper, against 6,100 derived in the architecture. The lane uses 5 block RAMs against 6, four for the packet buffer and one for the descriptor shadow.
+
+The synthesized ten-stage lane contains 12,653 LUT4, 951 CCU2C, 414 DPR16X4, 5 DP16KD and 18,138 flip-flops. Most of the flip-flops are the seven beat registers of each stage, which carry 128 data bits and about 60 bits of frame and chain state.
+
+The ten-stage lane was placed but not routed. The placer's estimate was 80.85 MHz. The router was stopped 45 minutes after the run started, at iteration 156,000 with 1,574 wires still overused, and the overuse was falling by only a few hundred every 2,000 iterations. The likely cause is that the static placer packs the 128-bit beat pipelines of all ten stages into one small region, but the congestion map was not examined. Routed timing of the full lane must be taken from the whole design, where each lane has half of the die.
+
+```
+Info: Max frequency for clock 'clk': 80.85 MHz (PASS at 73.00 MHz)
+Info:     156000 |    39498     115239 |  427   573 |      1574|     171.17    2229.16|
+```
+
+## 3. Timing fixes
+
+The first runs failed at 73 MHz in the key unit and the crossbar, and the stage had little margin. The table below shows each unit before and after its fix.
+
+| Unit   | Before     | After      | Cause                                                | Fix                                                       |
+|--------|------------|------------|------------------------------------------------------|-----------------------------------------------------------|
+| key    | 51.3 MHz   | 98.2 MHz   | CRC written as a bit-serial loop, 20 LUT levels      | one XOR per output bit over a constant mask               |
+| xbar   | 69.5 MHz   | 99.8 MHz   | promotion compare in front of the 128-bit rotator    | promotion decided one cycle early from the next beat      |
+| stage  | 76.1 MHz   | 94.0 MHz   | table read, length byte and length rule in one tap   | length rule moved to tap 2, next to the offset adders     |
+
+The key path before the fix ran through the unrolled CRC loop.
+
+```
+Info: clk-to-q 0.46 0.46 Source swap_now_LUT4_Z_D_LUT4_Z_1_D_TRELLIS_FF_Q.Q
+Info: logic 0.21 3.41 Source crc_next_LUT4_Z_15_D_LUT4_Z_B_...
+Info: logic 0.21 18.42 Source crc_next_LUT4_Z_6_D_LUT4_Z.F
+ERROR: Max frequency for clock 'clk': 51.25 MHz (FAIL at 73.00 MHz)
+```
+
+The first crossbar also compared the beat number of every byte with its own adder, which gave 930 CCU2C cells. Rewriting the capture unit as a four-level byte rotator with two shared compares brought this to 186. The aggregator was also changed to register the status word a cycle before the admission check, so that no path runs from the port data through the admission arithmetic back to rx_ready. The one-stage lane now fails first on the path from the last stage into the crossbar arm logic (11.95 ns).
+
+## 4. Stage size
+
+One stage costs about twice the 550 LUTs derived in the architecture, and the ten stages take most of the lane. The synthesized stage contains 758 LUT4, 64 CCU2C and 35 DPR16X4 cells. Knocking out one selector at a time gave the shares below.
+
+| Part                                   | LUT4 |
+|----------------------------------------|------|
+| version nibble, 16-to-1                | 57   |
+| length byte, 16-to-1                   | 97   |
+| next field, two bytes from 17          | 225  |
+| length rule, compares, chain state     | 379  |
+
+Synthesis with `-nowidelut` maps a 16-to-1 byte multiplexer to about 13 LUT4 a bit, where the architecture assumed about 8. The parse part of a descriptor in the data formats is 134 bits, so the two stage tables need 35 DPR16X4 cells against the 30 assumed. A one-hot AND-OR form of the multiplexer was tried and came out larger (112 against 104 LUT4 for one byte), and the wide-LUT mapping gave more LUT4 in total. The parser lane target is therefore not met and stays in the known issues.
+
+## 5. Not checked
+
+Only the static placer on one seed was run, and only out of context. The ten-stage lane did not finish routing. The eleven-stage build was linted but not synthesized.
