@@ -274,8 +274,8 @@ agree.
 
 * Bytes past the end of the frame read as zero, so a length field past the
   end can give a short header that is not truncated.
-* A truncated header counts in the header count, ends the chain and gives no
-  key fields.
+* A truncated header counts in the header count and ends the chain, and it
+  still takes part in the key levels with its missing bytes read as zero.
 * A next field counted back from the end of a header that is shorter than
   the field reads the previous header's bytes.
 * A header with both addresses and a port opens a level and fills its own

@@ -331,9 +331,9 @@ void check_parser() {
   Bytes longer = tcp_frame(1, 2, 3, 4);
   longer[14] = 0x4F;
   ParseResult cut = parse(longer, table);
-  expect(cut.truncated && cut.header_count == 2 && !cut.has_network &&
-             flow_hash(cut.key) == flow_hash(FlowFields()),
-         "truncated IPv4 header");
+  expect(cut.truncated && cut.header_count == 2 && cut.has_network &&
+             cut.key == cut.outer && cut.key.src_port == 0,
+         "truncated IPv4 header keys on its own addresses");
 
   // 8-bit next field never matches a value above 255
   Descriptor d = terminal_descriptor();

@@ -134,24 +134,21 @@ ParseResult parse(const Bytes& frame, const Table& table, unsigned stages) {
     header.length   = header_length(d, frame, offset);
     result.header_count++;
 
-    // truncated header ends the chain without fields
-    if (uint64_t(offset) + header.length > frame.size()) {
-      header.truncated = true;
-      result.truncated = true;
-      result.end       = ChainEnd::TRUNCATED;
-      result.headers.push_back(header);
-      break;
+    // A truncated header ends the chain but still takes part in the key
+    // levels, its bytes past the frame end reading as zero.
+    header.truncated = uint64_t(offset) + header.length > frame.size();
+    if (!header.truncated) {
+      header.next_value = next_field(d, frame, offset, header.length);
+      header.next_code  = next_code(d, header.next_value);
     }
-
-    header.next_value = next_field(d, frame, offset, header.length);
-    header.next_code  = next_code(d, header.next_value);
     result.headers.push_back(header);
 
     // key levels
     // A transport header that leads on to a further header is a tunnel, whose
     // ports one end picks freely, so only a chain-ending one gives ports.
     int  index     = int(result.headers.size()) - 1;
-    bool ends_here = header.next_code >= PROTOCOLS && header.next_code != NEXT_IP_BY_VERSION;
+    bool ends_here = header.truncated ||
+                     (header.next_code >= PROTOCOLS && header.next_code != NEXT_IP_BY_VERSION);
     if (d.is_network()) {
       open_level(result.latest, d, frame, offset);
       result.latest_level = index;
@@ -171,6 +168,12 @@ ParseResult parse(const Bytes& frame, const Table& table, unsigned stages) {
     }
     if (result.has_network && result.latest_level == result.outer_level)
       result.outer = result.latest;
+
+    if (header.truncated) {
+      result.truncated = true;
+      result.end       = ChainEnd::TRUNCATED;
+      break;
+    }
 
     // next protocol
     offset += header.length;
