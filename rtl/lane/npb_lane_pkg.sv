@@ -24,6 +24,8 @@ package npb_lane_pkg;
     logic        prev_net;
     logic [3:0]  count;
     logic        truncated;
+    logic        latest_tunnel;
+    logic        outer_tunnel;
   } chain_t;
 
   // header starts seen in this beat, for the crossbar

@@ -332,6 +332,7 @@ module npb_lane_stage
   // --------------------------------------------------------------------------
   logic [15:0] field6;
   logic [4:0]  code6;
+  logic        leads6, tunnel6;
   chain_t      chain6, chain_out;
 
   assign field6 = {s6.value[15:8], s6.value[7:0] & next_rd.next_mask};
@@ -345,6 +346,12 @@ module npb_lane_stage
     else if (next_rd.default_next == NEXT_NONE)                                     code6 = NEXT_TERMINAL;
     else                                                                             code6 = next_rd.default_next;
   end
+
+  // A transport header that leads on is a tunnel, whose source port one end
+  // picks freely, so its level keys without ports. Only a transport header
+  // directly after a network header carries the ports of a level.
+  assign leads6  = code6 < 5'd16 || code6 == NEXT_IP_BY_VERSION;
+  assign tunnel6 = s6.is_transport && chain6.prev_net && leads6;
 
   always_comb begin
     chain_out = chain6;
@@ -364,7 +371,12 @@ module npb_lane_stage
         chain_out.offset   = s6.next_offset[10:0];
         chain_out.code     = code6;
         chain_out.prev_net = s6.is_network;
-        chain_out.ended    = !(code6 < 5'd16 || code6 == NEXT_IP_BY_VERSION);
+        chain_out.ended    = !leads6;
+
+        // the outer flag can stay set, because the outer level has ports only
+        // when its transport header ends the chain
+        chain_out.latest_tunnel = tunnel6 || (chain6.latest_tunnel && !s6.is_network);
+        chain_out.outer_tunnel  = tunnel6 || chain6.outer_tunnel;
       end
     end
   end

@@ -244,7 +244,7 @@ module npb_lane_xbar
     cut = 16'(raw >> shift) & 16'((32'd1 << bits) - 32'd1);
   endfunction
 
-  logic        use_outer, too_deep;
+  logic        use_outer, too_deep, no_ports;
 
   // a protocol field is at most eight bits wide
   /* verilator lint_off UNUSEDSIGNAL */
@@ -256,6 +256,7 @@ module npb_lane_xbar
 
   assign too_deep  = final_chain.decided && !final_chain.ended;
   assign use_outer = too_deep || final_chain.truncated;
+  assign no_ports  = use_outer ? final_chain.outer_tunnel : final_chain.latest_tunnel;
 
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n) begin
@@ -272,14 +273,14 @@ module npb_lane_xbar
         result.fields.src_addr <= src_outer;
         result.fields.dst_addr <= dst_outer;
         result.fields.proto    <= proto_cut[7:0];
-        result.fields.src_port <= cut(sport_outer, sport_outer_shift, sport_outer_bits);
-        result.fields.dst_port <= cut(dport_outer, dport_outer_shift, dport_outer_bits);
+        result.fields.src_port <= no_ports ? 16'd0 : cut(sport_outer, sport_outer_shift, sport_outer_bits);
+        result.fields.dst_port <= no_ports ? 16'd0 : cut(dport_outer, dport_outer_shift, dport_outer_bits);
       end else begin
         result.fields.src_addr <= src_latest;
         result.fields.dst_addr <= dst_latest;
         result.fields.proto    <= proto_cut[7:0];
-        result.fields.src_port <= cut(sport_latest, sport_latest_shift, sport_latest_bits);
-        result.fields.dst_port <= cut(dport_latest, dport_latest_shift, dport_latest_bits);
+        result.fields.src_port <= no_ports ? 16'd0 : cut(sport_latest, sport_latest_shift, sport_latest_bits);
+        result.fields.dst_port <= no_ports ? 16'd0 : cut(dport_latest, dport_latest_shift, dport_latest_bits);
       end
     end
 

@@ -84,6 +84,7 @@ module tb_lane;
   logic        frame_aborted [FRAMES];
   int          frame_cut [FRAMES];
   logic [63:0] frame_digest [FRAMES];
+  logic [31:0] lane_hash [FRAMES];
   int          frame_total = 0;
   int          cur = 0;
   int          pos = 0;
@@ -394,6 +395,7 @@ module tb_lane;
   logic [31:0]  m_hash;
   int           hdr_offset [16];
   int           hdr_protocol [16];
+  logic         hdr_leads [16];
   int           hdr_total;
   logic [127:0] level_src [16], level_dst [16];
   logic [7:0]   level_proto [16];
@@ -470,7 +472,8 @@ module tb_lane;
           end
           default:        length = d.parse.len_base + ((b != 0) ? (1 << d.parse.len_lshift) : 0);
         endcase
-        hdr_offset[hdr_total] = o; hdr_protocol[hdr_total] = protocol; hdr_total++;
+        hdr_offset[hdr_total] = o; hdr_protocol[hdr_total] = protocol; hdr_leads[hdr_total] = 1'b0;
+        hdr_total++;
         m_count++;
         if (o + length > frame_length[f]) begin
           m_trunc = 1'b1;
@@ -488,6 +491,7 @@ module tb_lane;
           else                                                                            code = d.parse.default_next;
           if (!(code < 16 || code == NEXT_IP_BY_VERSION)) done = 1'b1;
           else begin
+            hdr_leads[hdr_total-1] = 1'b1;
             o = o + length;
             if (k == STAGES - 1) m_deep = 1'b1;
           end
@@ -495,7 +499,7 @@ module tb_lane;
       end
     end
 
-    // levels
+    // levels, ports only from a transport header that ends the chain
     levels = 0; prev_net = 1'b0;
     for (int h = 0; h < hdr_total; h++) begin
       extract_desc_t e;
@@ -512,7 +516,7 @@ module tb_lane;
         level_sport[levels] = '0;
         level_dport[levels] = '0;
         levels++;
-      end else if (transport && prev_net) begin
+      end else if (transport && prev_net && !hdr_leads[h]) begin
         level_sport[levels-1] = e.src_port_valid ? 16'(field_bits(f, 8 * o + e.src_port_offset, e.src_port_width_m1 + 1)) : 16'd0;
         level_dport[levels-1] = e.dst_port_valid ? 16'(field_bits(f, 8 * o + e.dst_port_offset, e.dst_port_width_m1 + 1)) : 16'd0;
       end
@@ -648,6 +652,7 @@ module tb_lane;
           $sformatf("frame %0d chain: count %0d/%0d deep %0d/%0d trunc %0d/%0d", f,
                     lk.header_count, m_count, lk.too_deep, m_deep, lk.truncated, m_trunc));
     check(lk.hash == m_hash, $sformatf("frame %0d hash %h expected %h (fields %h)", f, lk.hash, m_hash, m_fields));
+    lane_hash[f] = lk.hash;
     if (lk.hash != m_hash || int'(lk.header_count) != m_count)
       for (int h = 0; h < hdr_total; h++) $display("  model header %0d: offset %0d protocol %0d", h, hdr_offset[h], hdr_protocol[h]);
     generation_seen[lk.generation]++;
@@ -719,6 +724,38 @@ module tb_lane;
     if (!flip) tcp(40000, 443, 5); else tcp(443, 40000, 5);
     end_frame(100);
   endtask
+
+  // tunnels too deep for the stages, keyed on the outer level
+  task automatic vxlan_deep_frame(input int port, input int outer_sport, input logic flip);
+    begin_frame(port);
+    eth(16'h0800);
+    ipv4(17, flip ? 32'hc0a80102 : 32'hc0a80101, flip ? 32'hc0a80101 : 32'hc0a80102, 5);
+    udp(outer_sport, 4789);
+    put32(32'h08000000); put32(32'h00045600);
+    eth(16'h8100);
+    for (int i = 0; i < 5; i++) tag(16'h8100);
+    tag(16'h0800);
+    ipv4(6, flip ? 32'h0b000019 : 32'h0b000018, flip ? 32'h0b000018 : 32'h0b000019, 5);
+    if (!flip) tcp(40001, 443, 5); else tcp(443, 40001, 5);
+    end_frame(140);
+  endtask
+
+  task automatic gtp_deep_frame(input int port, input int outer_sport, input logic flip);
+    begin_frame(port);
+    eth(16'h0800);
+    ipv4(17, flip ? 32'h64000102 : 32'h64000101, flip ? 32'h64000101 : 32'h64000102, 5);
+    udp(outer_sport, 2152);
+    put8(8'h34); put8(8'hff); put16(60); put32(32'h5678);
+    put16(16'h0); put8(0); put8(8'h85);
+    for (int i = 0; i < 6; i++) begin
+      put8(1); put8(8'h10); put8(8'h00); put8(i == 5 ? 8'h00 : 8'h85);
+    end
+    ipv4(17, flip ? 32'hac100102 : 32'hac100101, flip ? 32'hac100101 : 32'hac100102, 5);
+    if (!flip) udp(2000, 3000); else udp(3000, 2000);
+    end_frame(120);
+  endtask
+
+  int vxlan_deep [2], gtp_deep [2], dns_frame, trunc_tcp_frame, short_tcp_frame;
 
   task automatic directed_frames();
     logic [127:0] a6, b6;
@@ -841,6 +878,36 @@ module tb_lane;
 
     // longest frame
     udp4_frame(1, 7, 8, 1'b1, 1996);
+
+    // too deep behind VXLAN and GTP-U, outer source ports differing
+    vxlan_deep_frame(2, 51001, 1'b0);
+    vxlan_deep[0] = cur;
+    vxlan_deep_frame(3, 62002, 1'b1);
+    vxlan_deep[1] = cur;
+    gtp_deep_frame(0, 30000, 1'b0);
+    gtp_deep[0] = cur;
+    gtp_deep_frame(1, 41000, 1'b1);
+    gtp_deep[1] = cur;
+
+    // UDP ending the chain keeps its ports
+    udp4_frame(2, 40000, 53, 1'b0, 64);
+    dns_frame = cur;
+
+    // truncated TCP after IPv4 keeps its ports
+    begin_frame(3);
+    eth(16'h0800); ipv4(6, 32'h0a000011, 32'h0a000012, 5);
+    tcp(5001, 80, 5);
+    frame_byte[cur][14 + 20 + 12] = 8'hf0;
+    end_frame(70);
+    trunc_tcp_frame = cur;
+
+    // frame ending inside the TCP ports: a zero-length header whose
+    // destination port lies past the last beat and reads as zero
+    begin_frame(0);
+    eth(16'h0800); ipv4(6, 32'h0a000021, 32'h0a000022, 12);
+    put16(7777);
+    end_frame(64);
+    short_tcp_frame = cur;
   endtask
 
   // --------------------------------------------------------------------------
@@ -931,6 +998,27 @@ module tb_lane;
     model(first + 5, 1); hash_a = m_hash;
     model(first + 6, 1); hash_b = m_hash;
     check(hash_a == hash_b, "VXLAN flow directions share a hash");
+
+    // tunnel levels key without ports, chain-ending transport keeps them
+    check(lane_hash[vxlan_deep[0]] == lane_hash[vxlan_deep[1]], "too-deep VXLAN directions share a hash");
+    check(lane_hash[gtp_deep[0]] == lane_hash[gtp_deep[1]], "too-deep GTP-U directions share a hash");
+    for (int i = 0; i < 2; i++) begin
+      model(vxlan_deep[i], 1);
+      check(m_deep && m_fields.proto == 8'd17 && m_fields.src_port == 16'd0 && m_fields.dst_port == 16'd0,
+            $sformatf("too-deep VXLAN frame %0d keyed on outer addresses alone", i));
+      model(gtp_deep[i], 1);
+      check(m_deep && m_fields.proto == 8'd17 && m_fields.src_port == 16'd0 && m_fields.dst_port == 16'd0,
+            $sformatf("too-deep GTP-U frame %0d keyed on outer addresses alone", i));
+    end
+    model(dns_frame, 1);
+    check(!m_deep && !m_trunc && m_fields.src_port == 16'd40000 && m_fields.dst_port == 16'd53,
+          "UDP to port 53 keeps its ports");
+    model(trunc_tcp_frame, 1);
+    check(m_trunc && m_fields.src_port == 16'd5001 && m_fields.dst_port == 16'd80,
+          "truncated TCP keeps its ports");
+    model(short_tcp_frame, 1);
+    check(!m_trunc && m_fields.src_port == 16'd7777 && m_fields.dst_port == 16'd0,
+          "TCP cut inside its ports reads zero");
 
     // back-to-back 64-byte frames on all four ports
     mark  = admit_total;

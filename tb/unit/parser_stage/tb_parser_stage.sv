@@ -200,6 +200,27 @@ module tb_parser_stage;
           $sformatf("%s: count %0d truncated %0d", name, result.count, result.truncated));
   endtask
 
+  // tunnel flags of a transport header, given the chain state it arrives with
+  task automatic run_tunnel(input string name, input int length, input int offset, input int code,
+                            input logic prev_net, input logic latest_in, input logic outer_in,
+                            input logic end_ended, input logic end_latest, input logic end_outer);
+    chain_t c;
+    c = '0;
+    c.decided       = 1'b1;
+    c.offset        = 11'(offset);
+    c.code          = 5'(code);
+    c.count         = 4'd2;
+    c.prev_net      = prev_net;
+    c.latest_tunnel = latest_in;
+    c.outer_tunnel  = outer_in;
+    send(length, c, 0);
+    repeat (10) @(negedge clk);
+    check(result.decided && result.ended == end_ended && result.latest_tunnel == end_latest
+          && result.outer_tunnel == end_outer,
+          $sformatf("%s: ended %0d latest %0d outer %0d", name, result.ended,
+                    result.latest_tunnel, result.outer_tunnel));
+  endtask
+
   initial begin
     repeat (3) @(negedge clk);
     rst_n = 1'b1;
@@ -291,6 +312,34 @@ module tb_parser_stage;
       repeat (10) @(negedge clk);
       check(result.decided && result.ended && result.count == 4'd4 && result.truncated, "ended chain passes");
     end
+
+    // UDP after a network header leading on to GTP-U is a tunnel
+    clear_frame();
+    frame[36] = 8'h08; frame[37] = 8'h68;
+    run_tunnel("udp tunnel", 80, 34, P_UDP, 1, 0, 0, 0, 1, 1);
+
+    // UDP ending the chain, or not after a network header, is no tunnel
+    clear_frame();
+    frame[36] = 8'h00; frame[37] = 8'd53;
+    run_tunnel("udp last", 80, 34, P_UDP, 1, 0, 0, 1, 0, 0);
+    clear_frame();
+    frame[36] = 8'h08; frame[37] = 8'h68;
+    run_tunnel("udp after udp", 80, 34, P_UDP, 0, 0, 0, 0, 0, 0);
+
+    // truncated UDP ends the chain and keeps its ports
+    clear_frame();
+    frame[56] = 8'h08; frame[57] = 8'h68;
+    run_tunnel("udp truncated", 60, 54, P_UDP, 1, 0, 0, 1, 0, 0);
+
+    // a network header opens a new level, the outer flag stays
+    clear_frame();
+    frame[14] = 8'h45; frame[23] = 8'd47;
+    run_tunnel("new level", 64, 14, P_IPV4, 0, 1, 1, 0, 0, 1);
+
+    // a header that is neither keeps both flags
+    clear_frame();
+    frame[34] = 8'h00; frame[36] = 8'h08; frame[37] = 8'h00;
+    run_tunnel("gre between", 80, 34, P_GRE, 0, 1, 1, 0, 1, 1);
 
     // back-to-back frames one idle beat apart keep their own state
     begin

@@ -77,3 +77,27 @@ Synthesis with `-nowidelut` maps a 16-to-1 byte multiplexer to about 13 LUT4 a b
 ## 5. Not checked
 
 Only the static placer on one seed was run, and only out of context. The ten-stage lane did not finish routing. The eleven-stage build was linted but not synthesized.
+
+## 6. Tunnel levels without ports
+
+A transport header now gives its level ports only when it ends the chain. Two bits were added to the chain state (`latest_tunnel`, `outer_tunnel`). Tap 6 of the stage that resolves a transport header directly after a network header sets them when the next code leads on, and the crossbar clears the ports of the chosen level at frame end. The commands of section 1 were run again for the stage, the crossbar and the one-stage lane. The ten-stage lane was synthesized and placed with `--no-route` added, so its figure is again the placer's estimate.
+
+The table below compares the figures with those of section 2.
+
+| Unit                        | LUT before | LUT after | FF before | FF after | Fmax before (MHz) | Fmax after (MHz) |
+|-----------------------------|------------|-----------|-----------|----------|-------------------|------------------|
+| npb_lane_stage, one stage   | 1,138      | 1,143     | 1,558     | 1,577    | 94.0              | 103.2            |
+| npb_lane_xbar               | 3,505      | 3,587     | 1,391     | 1,395    | 99.8              | 104.1            |
+| npb_lane, one stage         | 7,353      | 7,343     | 4,192     | 4,192    | 83.7              | 88.3             |
+| npb_lane, ten stages        | 17,689     | 17,724    | 18,138    | 18,304   | 80.9, placed      | 80.1, placed     |
+
+RAMW and DP16KD counts are unchanged. The flip-flops added in each stage are the two new bits in its seven beat registers. The ten-stage lane now contains 12,688 LUT4, 951 CCU2C, 414 DPR16X4, 5 DP16KD and 18,304 flip-flops.
+
+```
+Info: Max frequency for clock 'clk': 103.19 MHz (PASS at 73.00 MHz)
+Info: Max frequency for clock 'clk': 104.14 MHz (PASS at 73.00 MHz)
+Info: Max frequency for clock 'clk': 88.27 MHz (PASS at 73.00 MHz)
+Info: Max frequency for clock 'clk': 80.12 MHz (PASS at 73.00 MHz)
+```
+
+Neither bit lies on a critical path. The stage still ends on the offset adders into the truncation compare (9.69 ns), and the one-stage lane on the path from the stage into the crossbar net table (11.33 ns, 4.32 ns logic and 7.01 ns routing). The rise in stage and one-stage lane Fmax comes from a different placement of the same paths, not from the change. As before, the ten-stage lane was not routed and only one seed of the static placer was run.
