@@ -11,8 +11,9 @@ LPF        := constraints/npb_pins.lpf constraints/npb_clocks.lpf
 
 PKG        := rtl/core/npb_pkg.sv
 UNIT_DIRS  := rtl/common rtl/port rtl/lane rtl/dedup rtl/select rtl/egress rtl/host rtl/trace
-CORE_SRC    = $(PKG) $(sort $(wildcard rtl/wrap/$(1)/*.sv)) \
-              $(foreach d,$(UNIT_DIRS),$(sort $(wildcard $(d)/*.sv))) \
+UNIT_PKGS  := $(foreach d,$(UNIT_DIRS),$(sort $(wildcard $(d)/*_pkg.sv)))
+CORE_SRC    = $(PKG) $(UNIT_PKGS) $(sort $(wildcard rtl/wrap/$(1)/*.sv)) \
+              $(filter-out $(UNIT_PKGS),$(foreach d,$(UNIT_DIRS),$(sort $(wildcard $(d)/*.sv)))) \
               $(filter-out $(PKG),$(sort $(wildcard rtl/core/*.sv)))
 TOP_SRC     = $(call CORE_SRC,$(1)) rtl/fpga/npb_top.sv
 UNITS      := $(notdir $(wildcard tb/unit/*))
@@ -88,3 +89,6 @@ ci: lint model-test unit sim synth pack mutation
 
 clean:
 	rm -rf $(BUILD)/*
+
+sources:
+	@echo $(call TOP_SRC,$(SIDE))

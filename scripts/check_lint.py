@@ -26,12 +26,11 @@ def judge(path):
     except OSError as error:
         print(f"check_lint: cannot read {path}: {error}")
         return False
-    if "Verilator" not in text and "%Error" not in text and "%Warning" not in text:
-        # a clean lint prints nothing; a silent empty log is accepted only
-        # when the file exists and Verilator wrote no error
-        pass
     ok = True
     for line in text.splitlines():
+        # Verilator's own closing line after warnings is not a finding
+        if re.match(r"%Error: Exiting due to \d+ warning", line):
+            continue
         if line.startswith("%Error"):
             print(f"{path}: {line}")
             ok = False
