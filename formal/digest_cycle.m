@@ -9,13 +9,15 @@ const
   WRAP       : 8;                      -- stamp range
   WINDOW_MAX : 2;
   Q_UNITS    : 1;
-  SCRUB_AGE  : WINDOW_MAX + Q_UNITS;
-  SWEEP_GAP  : WRAP - WINDOW_MAX - 2 * Q_UNITS - 1;   -- most units between visits
+  SCRUB_AGE  : WINDOW_MAX + 2 * Q_UNITS;
+  SWEEP_GAP  : WRAP - SCRUB_AGE - Q_UNITS - 1;   -- most units between visits
   BANKS      : 2;
   WAYS       : 1;
   TAGS       : 1;
   LANES      : 2;
-  PASS_LIMIT : 2;                      -- grants to others while the scrubber waits
+  PATIENCE   : 1;                      -- cycles before the scrubber blocks lookups (4 built)
+  HOLD       : 3;                      -- cycles a bank stays held after its grant
+  WAIT_LIMIT : PATIENCE + HOLD;
   SCRUBBER   : LANES;
 
 -- ----------------------------------------------------------------------------
@@ -28,9 +30,9 @@ type
   tag_t     : 0..TAGS;                 -- 0 is an invalid entry
   lane_t    : 0..LANES-1;
   owner_t   : 0..SCRUBBER;
-  age_t     : 0..WINDOW_MAX + Q_UNITS;
+  age_t     : 0..WINDOW_MAX + 2 * Q_UNITS;
   window_t  : 0..WINDOW_MAX;
-  pass_t    : 0..PASS_LIMIT;
+  wait_t    : 0..WAIT_LIMIT;
   place_t   : enum { NOWHERE, INTO_A, INTO_B };
 
   entry_t : record
@@ -87,10 +89,11 @@ var
   requests    : array[owner_t] of request_t;
   ahead       : array[owner_t] of array[owner_t] of boolean;
   scrub_bank  : bank_t;
-  scrub_pass  : pass_t;
+  scrub_wait  : wait_t;
 
-  stage1      : stage_t;
-  stage2      : result_t;
+  stage1      : stage_t;                -- words out of the macros
+  stage2      : stage_t;                -- bucket A compared, word B muxed
+  stage3      : result_t;               -- decision and write-back
 
 -- ----------------------------------------------------------------------------
 -- Age rules, stamps kept relative to the current stamp 0
@@ -105,6 +108,14 @@ var d: stamp_t;
 begin
   d := age_of(s, e);
   return d <= window | d >= WRAP - Q_UNITS;
+end;
+
+-- not free: live, or left the window no more than Q ago
+function occupied(s: stamp_t; e: stamp_t): boolean;
+var d: stamp_t;
+begin
+  d := age_of(s, e);
+  return d <= window + Q_UNITS | d >= WRAP - Q_UNITS;
 end;
 
 function offset_of(s: stamp_t): stamp_t;
@@ -127,16 +138,10 @@ begin
   free_a := 0;
   free_b := 0;
   for w: way_t do
-    if a[w].tag != 0 & live(s, a[w].stamp) then
-      if a[w].tag = tag then copy := true; end;
-    else
-      free_a := free_a + 1;
-    end;
-    if b[w].tag != 0 & live(s, b[w].stamp) then
-      if b[w].tag = tag then copy := true; end;
-    else
-      free_b := free_b + 1;
-    end;
+    if a[w].tag != 0 & live(s, a[w].stamp) & a[w].tag = tag then copy := true; end;
+    if b[w].tag != 0 & live(s, b[w].stamp) & b[w].tag = tag then copy := true; end;
+    if a[w].tag = 0 | !occupied(s, a[w].stamp) then free_a := free_a + 1; end;
+    if b[w].tag = 0 | !occupied(s, b[w].stamp) then free_b := free_b + 1; end;
   end;
   if copy | bad then return; end;
 
@@ -144,13 +149,13 @@ begin
     place := INTO_A;
     found := false;
     for w: way_t do
-      if !found & (a[w].tag = 0 | !live(s, a[w].stamp)) then way := w; found := true; end;
+      if !found & (a[w].tag = 0 | !occupied(s, a[w].stamp)) then way := w; found := true; end;
     end;
   elsif free_b > 0 then
     place := INTO_B;
     found := false;
     for w: way_t do
-      if !found & (b[w].tag = 0 | !live(s, b[w].stamp)) then way := w; found := true; end;
+      if !found & (b[w].tag = 0 | !occupied(s, b[w].stamp)) then way := w; found := true; end;
     end;
   else
     place := INTO_A;
@@ -178,16 +183,10 @@ begin
   free_a := 0;
   free_b := 0;
   for w: way_t do
-    if a[w].tag != 0 & a[w].age <= window + o then
-      if a[w].tag = tag then copy := true; end;
-    else
-      free_a := free_a + 1;
-    end;
-    if b[w].tag != 0 & b[w].age <= window + o then
-      if b[w].tag = tag then copy := true; end;
-    else
-      free_b := free_b + 1;
-    end;
+    if a[w].tag != 0 & a[w].age <= window + o & a[w].tag = tag then copy := true; end;
+    if b[w].tag != 0 & b[w].age <= window + o & b[w].tag = tag then copy := true; end;
+    if a[w].tag = 0 | a[w].age > window + Q_UNITS + o then free_a := free_a + 1; end;
+    if b[w].tag = 0 | b[w].age > window + Q_UNITS + o then free_b := free_b + 1; end;
   end;
   if copy | bad then return; end;
 
@@ -195,13 +194,13 @@ begin
     place := INTO_A;
     found := false;
     for w: way_t do
-      if !found & (a[w].tag = 0 | a[w].age > window + o) then way := w; found := true; end;
+      if !found & (a[w].tag = 0 | a[w].age > window + Q_UNITS + o) then way := w; found := true; end;
     end;
   elsif free_b > 0 then
     place := INTO_B;
     found := false;
     for w: way_t do
-      if !found & (b[w].tag = 0 | b[w].age > window + o) then way := w; found := true; end;
+      if !found & (b[w].tag = 0 | b[w].age > window + Q_UNITS + o) then way := w; found := true; end;
     end;
   else
     place := INTO_A;
@@ -223,26 +222,30 @@ begin
   return true;
 end;
 
-function held(b: bank_t): boolean;
+function stage_uses(valid: boolean; o: owner_t; bank: bank_t; b: bank_t): boolean;
 begin
-  return (stage1.valid & (stage1.owner != SCRUBBER | stage1.bank_a = b))
-       | (stage2.valid & (stage2.owner != SCRUBBER | stage2.bank = b));
+  return valid & (o != SCRUBBER | bank = b);
 end;
 
--- same-cycle order: older stamp, then port, scrubber last
-function before(x: owner_t; y: owner_t): boolean;
+function held(b: bank_t): boolean;
 begin
-  if x = SCRUBBER then return false; end;
-  if y = SCRUBBER then return true; end;
+  return stage_uses(stage1.valid, stage1.owner, stage1.bank_a, b)
+       | stage_uses(stage2.valid, stage2.owner, stage2.bank_a, b)
+       | stage_uses(stage3.valid, stage3.owner, stage3.bank, b);
+end;
+
+-- same-cycle order of the lanes: older stamp, then port
+function before(x: lane_t; y: lane_t): boolean;
+begin
   if requests[x].stamp != requests[y].stamp then
     return offset_of(requests[x].stamp) > offset_of(requests[y].stamp);
   end;
   return x < y;
 end;
 
-procedure enqueue(y: owner_t);
+procedure enqueue(y: lane_t);
 begin
-  for x: owner_t do
+  for x: lane_t do
     if x != y & requests[x].valid then
       if requests[x].fresh then
         ahead[x][y] := before(x, y);
@@ -257,7 +260,7 @@ end;
 
 procedure forget(y: owner_t);
 begin
-  if y = SCRUBBER then undefine scrub_pass; end;
+  if y = SCRUBBER then undefine scrub_wait; end;
   undefine requests[y];
   requests[y].valid := false;
   for x: owner_t do
@@ -266,18 +269,11 @@ begin
   end;
 end;
 
-function conflicts(x: owner_t; y: owner_t): boolean;
-begin
-  return exists b: bank_t do uses(x, b) & uses(y, b) end;
-end;
-
-function grantable(y: owner_t): boolean;
+-- the lane at the head of the arrival order
+function first_lane(y: lane_t): boolean;
 begin
   if !requests[y].valid then return false; end;
-  if exists b: bank_t do uses(y, b) & held(b) end then return false; end;
-  return !(exists x: owner_t do
-             x != y & requests[x].valid & ahead[x][y] & conflicts(x, y)
-           end);
+  return !(exists x: lane_t do x != y & requests[x].valid & ahead[x][y] end);
 end;
 
 -- ----------------------------------------------------------------------------
@@ -300,11 +296,13 @@ ruleset w: WINDOW_MAX..WINDOW_MAX do
     undefine ahead;
     for o: owner_t do requests[o].valid := false; end;
     scrub_bank := 0;
-    undefine scrub_pass;
+    undefine scrub_wait;
     undefine stage1;
     undefine stage2;
+    undefine stage3;
     stage1.valid := false;
     stage2.valid := false;
+    stage3.valid := false;
   end;
 end;
 
@@ -326,28 +324,46 @@ ruleset l: lane_t; a: bank_t; tag: 1..TAGS; o: 0..Q_UNITS; bad: boolean do
   end;
 end;
 
+-- The scrubber period is left free, which covers every SCRUB_PERIOD.
 rule "scrub request"
   !requests[SCRUBBER].valid
   & !(stage1.valid & stage1.owner = SCRUBBER)
   & !(stage2.valid & stage2.owner = SCRUBBER)
+  & !(stage3.valid & stage3.owner = SCRUBBER)
 ==>
 begin
   requests[SCRUBBER].valid  := true;
-  requests[SCRUBBER].fresh  := true;
   requests[SCRUBBER].bank_a := scrub_bank;
-  scrub_pass := 0;
-  enqueue(SCRUBBER);
+  scrub_wait := 0;
 end;
 
 -- ----------------------------------------------------------------------------
 -- Stamp tick, every stored stamp moves one unit back
 -- ----------------------------------------------------------------------------
+procedure age_stage(var stage: stage_t);
+begin
+  if stage.valid then
+    for v: way_t do
+      if stage.data_a[v].tag != 0 then
+        stage.data_a[v].stamp := (stage.data_a[v].stamp + WRAP - 1) % WRAP;
+      end;
+      if stage.owner != SCRUBBER & stage.data_b[v].tag != 0 then
+        stage.data_b[v].stamp := (stage.data_b[v].stamp + WRAP - 1) % WRAP;
+      end;
+    end;
+    if stage.owner != SCRUBBER then
+      stage.stamp := (stage.stamp + WRAP - 1) % WRAP;
+    end;
+  end;
+end;
+
 rule "tick"
-  -- lookups reach the table within Q of their stamp
+  -- lookups reach their decision within Q of their stamp
   (forall l: lane_t do
      requests[l].valid -> offset_of(requests[l].stamp) < Q_UNITS
    end)
   & !(stage1.valid & stage1.owner != SCRUBBER & offset_of(stage1.stamp) >= Q_UNITS)
+  & !(stage2.valid & stage2.owner != SCRUBBER & offset_of(stage2.stamp) >= Q_UNITS)
   -- the scrubber sweep is quick enough
   & (forall b: bank_t do since_visit[b] < SWEEP_GAP end)
 ==>
@@ -357,8 +373,9 @@ begin
       if table[b][v].tag != 0 then
         table[b][v].stamp := (table[b][v].stamp + WRAP - 1) % WRAP;
       end;
+      -- kept until it is free for every lookup that can still arrive
       if shadow[b][v].tag != 0 then
-        if shadow[b][v].age >= window + Q_UNITS then
+        if shadow[b][v].age >= window + 2 * Q_UNITS then
           shadow[b][v].tag := 0;
           undefine shadow[b][v].age;
         else
@@ -369,34 +386,23 @@ begin
     since_visit[b] := since_visit[b] + 1;
   end;
 
-  for v: way_t do
-    if stage1.valid then
-      if stage1.data_a[v].tag != 0 then
-        stage1.data_a[v].stamp := (stage1.data_a[v].stamp + WRAP - 1) % WRAP;
-      end;
-      if stage1.owner != SCRUBBER then
-        if stage1.data_b[v].tag != 0 then
-          stage1.data_b[v].stamp := (stage1.data_b[v].stamp + WRAP - 1) % WRAP;
-        end;
+  age_stage(stage1);
+  age_stage(stage2);
+  if stage3.valid & stage3.owner = SCRUBBER then
+    for v: way_t do
+      if stage3.bucket[v].tag != 0 then
+        stage3.bucket[v].stamp := (stage3.bucket[v].stamp + WRAP - 1) % WRAP;
       end;
     end;
-    if stage2.valid & stage2.owner = SCRUBBER then
-      if stage2.bucket[v].tag != 0 then
-        stage2.bucket[v].stamp := (stage2.bucket[v].stamp + WRAP - 1) % WRAP;
-      end;
-    end;
+  end;
+  if stage3.valid & stage3.owner != SCRUBBER & stage3.write then
+    stage3.entry.stamp := (stage3.entry.stamp + WRAP - 1) % WRAP;
   end;
 
   for l: lane_t do
     if requests[l].valid then
       requests[l].stamp := (requests[l].stamp + WRAP - 1) % WRAP;
     end;
-  end;
-  if stage1.valid & stage1.owner != SCRUBBER then
-    stage1.stamp := (stage1.stamp + WRAP - 1) % WRAP;
-  end;
-  if stage2.valid & stage2.owner != SCRUBBER & stage2.write then
-    stage2.entry.stamp := (stage2.entry.stamp + WRAP - 1) % WRAP;
   end;
 end;
 
@@ -406,33 +412,51 @@ end;
 rule "clock"
   true
 ==>
-var winner: owner_t; found: boolean; next1: stage_t; next2: result_t;
+var winner: owner_t; found: boolean; pick: lane_t; picked: boolean;
+    urgent: boolean; scrub_turn: boolean; next1: stage_t; next3: result_t;
     copy: boolean; place: place_t; way: way_t; evicted: boolean;
     shadow_copy: boolean; shadow_place: place_t; shadow_way: way_t;
     shadow_evicted: boolean; bank_b: bank_t; o: stamp_t;
 begin
-  -- arbitration, at most one grant because every lookup takes both banks
-  found := false;
-  for y: owner_t do
-    if !found & grantable(y) then winner := y; found := true; end;
+  -- Arbitration as built: the first lane in arrival order or nobody, so a
+  -- lane never overtakes another. The scrubber takes cycles with no lane
+  -- waiting, and after PATIENCE cycles it stops the lanes until its bank is
+  -- idle.
+  picked := false;
+  for y: lane_t do
+    if !picked & first_lane(y) then pick := y; picked := true; end;
   end;
-  if found then
-    for x: owner_t do
-      if x != winner & requests[x].valid & conflicts(x, winner) then
+  urgent := requests[SCRUBBER].valid & scrub_wait >= PATIENCE;
+  scrub_turn := urgent | !picked;
+  found := false;
+  if picked & !urgent & !held(0) & !held(1) then
+    winner := pick;
+    found := true;
+  elsif requests[SCRUBBER].valid & scrub_turn & !held(scrub_bank) then
+    winner := SCRUBBER;
+    found := true;
+  end;
+  if found & winner != SCRUBBER then
+    for x: lane_t do
+      if x != winner & requests[x].valid then
         assert !ahead[x][winner] "order: granted past an earlier request";
       end;
     end;
   end;
+  if requests[SCRUBBER].valid & !(found & winner = SCRUBBER) then
+    assert scrub_wait < WAIT_LIMIT "progress: scrubber waits too long";
+    scrub_wait := scrub_wait + 1;
+  end;
 
-  -- paired read of the granted buckets, one cycle of latency
+  -- both buckets read at the grant, words held by the macros
   undefine next1;
   next1.valid := false;
   if found then
     next1.valid  := true;
     next1.owner  := winner;
     next1.bank_a := requests[winner].bank_a;
-    if stage2.valid & stage2.write then
-      assert !uses(winner, stage2.bank) "hazard: read of a bucket in its write cycle";
+    if stage3.valid & stage3.write then
+      assert !uses(winner, stage3.bank) "hazard: read of a bucket in its write cycle";
     end;
     next1.data_a := table[next1.bank_a];
     if winner != SCRUBBER then
@@ -441,72 +465,69 @@ begin
       next1.bad    := requests[winner].bad;
       next1.data_b := table[1 - next1.bank_a];
     end;
-    if winner != SCRUBBER & requests[SCRUBBER].valid then
-      assert scrub_pass < PASS_LIMIT "progress: scrubber passed over too often";
-      scrub_pass := scrub_pass + 1;
-    end;
     forget(winner);
   end;
 
-  -- decision on last cycle's read
-  undefine next2;
-  next2.valid := false;
-  if stage1.valid then
-    next2.valid := true;
-    next2.owner := stage1.owner;
-    if stage1.owner = SCRUBBER then
-      assert stage1.data_a = table[stage1.bank_a] "data: scrub read is stale";
-      next2.bank   := stage1.bank_a;
-      next2.write  := true;
-      next2.bucket := stage1.data_a;
+  -- decision on the words read two cycles ago
+  undefine next3;
+  next3.valid := false;
+  if stage2.valid then
+    next3.valid := true;
+    next3.owner := stage2.owner;
+    if stage2.owner = SCRUBBER then
+      assert stage2.data_a = table[stage2.bank_a] "data: scrub read is stale";
+      next3.bank   := stage2.bank_a;
+      next3.write  := true;
+      next3.bucket := stage2.data_a;
       for v: way_t do
-        if next2.bucket[v].tag != 0 & age_of(0, next2.bucket[v].stamp) > SCRUB_AGE then
-          next2.bucket[v].tag := 0;
-          undefine next2.bucket[v].stamp;
+        if next3.bucket[v].tag != 0 & age_of(0, next3.bucket[v].stamp) > SCRUB_AGE then
+          next3.bucket[v].tag := 0;
+          undefine next3.bucket[v].stamp;
         end;
       end;
-      since_visit[stage1.bank_a] := 0;
+      since_visit[stage2.bank_a] := 0;
       scrub_bank := 1 - scrub_bank;
     else
-      bank_b := 1 - stage1.bank_a;
-      assert stage1.data_a = table[stage1.bank_a] & stage1.data_b = table[bank_b]
+      bank_b := 1 - stage2.bank_a;
+      assert stage2.data_a = table[stage2.bank_a] & stage2.data_b = table[bank_b]
         "data: lookup read is stale";
-      judge(stage1.data_a, stage1.data_b, stage1.tag, stage1.stamp, stage1.bad,
+      judge(stage2.data_a, stage2.data_b, stage2.tag, stage2.stamp, stage2.bad,
             copy, place, way, evicted);
-      o := offset_of(stage1.stamp);
-      judge_shadow(shadow[stage1.bank_a], shadow[bank_b], stage1.tag, o, stage1.bad,
+      o := offset_of(stage2.stamp);
+      judge_shadow(shadow[stage2.bank_a], shadow[bank_b], stage2.tag, o, stage2.bad,
                    shadow_copy, shadow_place, shadow_way, shadow_evicted);
       assert copy = shadow_copy & place = shadow_place & evicted = shadow_evicted
         "reference: verdict differs from the unscrubbed table";
       if place != NOWHERE then
         assert way = shadow_way "reference: insertion way differs from the unscrubbed table";
       end;
-      next2.write := place != NOWHERE;
-      if place = INTO_A then next2.bank := stage1.bank_a; end;
-      if place = INTO_B then next2.bank := bank_b; end;
+      next3.write := place != NOWHERE;
+      if place = INTO_A then next3.bank := stage2.bank_a; end;
+      if place = INTO_B then next3.bank := bank_b; end;
       if place != NOWHERE then
-        next2.way         := way;
-        next2.entry.tag   := stage1.tag;
-        next2.entry.stamp := stage1.stamp;
-        shadow[next2.bank][way].tag := stage1.tag;
-        shadow[next2.bank][way].age := o;
+        next3.way         := way;
+        next3.entry.tag   := stage2.tag;
+        next3.entry.stamp := stage2.stamp;
+        shadow[next3.bank][way].tag := stage2.tag;
+        shadow[next3.bank][way].age := o;
       end;
     end;
   end;
 
   -- write-back, the verdict leaves in grant order
-  if stage2.valid then
-    if stage2.owner = SCRUBBER then
-      table[stage2.bank] := stage2.bucket;
-    elsif stage2.write then
-      table[stage2.bank][stage2.way] := stage2.entry;
+  if stage3.valid then
+    if stage3.owner = SCRUBBER then
+      table[stage3.bank] := stage3.bucket;
+    elsif stage3.write then
+      table[stage3.bank][stage3.way] := stage3.entry;
     end;
   end;
 
-  stage2 := next2;
+  stage3 := next3;
+  stage2 := stage1;
   stage1 := next1;
 
-  for x: owner_t do
+  for x: lane_t do
     if requests[x].valid then requests[x].fresh := false; end;
   end;
 end;
@@ -517,7 +538,7 @@ end;
 invariant "data: live entries agree with the unscrubbed table"
   forall b: bank_t do
     forall v: way_t do
-      (shadow[b][v].tag != 0 & !(stage2.valid & stage2.write & stage2.bank = b))
+      (shadow[b][v].tag != 0 & !(stage3.valid & stage3.write & stage3.bank = b))
       -> (table[b][v].tag = shadow[b][v].tag
           & offset_of(table[b][v].stamp) = shadow[b][v].age)
     end
@@ -525,11 +546,14 @@ invariant "data: live entries agree with the unscrubbed table"
 
 invariant "ownership: one owner a bank"
   forall b: bank_t do
-    !(stage1.valid & stage2.valid
-      & (stage1.owner != SCRUBBER | stage1.bank_a = b)
-      & (stage2.owner != SCRUBBER | stage2.bank = b))
+    !(stage_uses(stage1.valid, stage1.owner, stage1.bank_a, b)
+      & stage_uses(stage2.valid, stage2.owner, stage2.bank_a, b))
+    & !(stage_uses(stage1.valid, stage1.owner, stage1.bank_a, b)
+        & stage_uses(stage3.valid, stage3.owner, stage3.bank, b))
+    & !(stage_uses(stage2.valid, stage2.owner, stage2.bank_a, b)
+        & stage_uses(stage3.valid, stage3.owner, stage3.bank, b))
   end;
 
 liveness "progress: everything drains"
   forall o: owner_t do !requests[o].valid end
-  & !stage1.valid & !stage2.valid;
+  & !stage1.valid & !stage2.valid & !stage3.valid;

@@ -44,14 +44,16 @@ digest_messages@m_lost_write@s/if write_msg\[b\]\.change then banks\[b\]\.data :
 digest_messages@m_lost_write_unseen@s/if write_msg\[b\]\.change then banks\[b\]\.data := write_msg\[b\]\.tag; end;/banks[b].data := banks[b].data;/;s/!arbiter_busy\[b\] -> banks\[b\]\.data = reference\[b\]/true/@data: verdict differs from the serial grant order
 digest_messages@m_lane_overlap@s/^    lane_waiting\[l\] := true;/    lane_waiting[l] := false;/@order: lane order broken at the output
 digest_messages@m_stuck_scrub@s/^    scrub_held := false;$/    scrub_held := true;/@deadlock
-digest_cycle@c_scrub_without_q@s/^  SCRUB_AGE  : WINDOW_MAX + Q_UNITS;/  SCRUB_AGE  : WINDOW_MAX;/@data: live entries agree with the unscrubbed table
-digest_cycle@c_slow_sweep@s/^  SWEEP_GAP  : WRAP - WINDOW_MAX - 2 \* Q_UNITS - 1;/  SWEEP_GAP  : WRAP - WINDOW_MAX - 2 * Q_UNITS;/@reference:
+digest_cycle@c_scrub_without_q@s/^  SCRUB_AGE  : WINDOW_MAX + 2 \* Q_UNITS;/  SCRUB_AGE  : WINDOW_MAX;/@data: live entries agree with the unscrubbed table
+digest_cycle@c_scrub_one_q@s/^  SCRUB_AGE  : WINDOW_MAX + 2 \* Q_UNITS;/  SCRUB_AGE  : WINDOW_MAX + Q_UNITS;/@data: live entries agree with the unscrubbed table
+digest_cycle@c_slow_sweep@s/^  SWEEP_GAP  : WRAP - SCRUB_AGE - Q_UNITS - 1;/  SWEEP_GAP  : WRAP - SCRUB_AGE - Q_UNITS;/@reference:
 digest_cycle@c_no_q_newer@s/return d <= window | d >= WRAP - Q_UNITS;/return d <= window;/@reference: verdict differs
-digest_cycle@c_release_at_write@s/| (stage2.valid \& (stage2.owner != SCRUBBER | stage2.bank = b));/| false;/@hazard: read of a bucket in its write cycle
-digest_cycle@c_release_at_decide@s/return (stage1.valid \& (stage1.owner != SCRUBBER | stage1.bank_a = b))/return false/@ownership: one owner a bank
-digest_cycle@c_no_age_order@s/x != y \& requests\[x\].valid \& ahead\[x\]\[y\] \& conflicts(x, y)/false/@order: granted past an earlier request
-digest_cycle@c_scrub_yields@s/^        ahead\[x\]\[y\] := true;/        ahead[x][y] := x != SCRUBBER;/;s/^        ahead\[y\]\[x\] := false;/        ahead[y][x] := x = SCRUBBER;/@progress: scrubber passed over too often
-digest_cycle@c_lost_write@s/      table\[stage2.bank\]\[stage2.way\] := stage2.entry;/      table[stage2.bank] := table[stage2.bank];/@data: live entries agree with the unscrubbed table
+digest_cycle@c_free_past_window@s/return d <= window + Q_UNITS | d >= WRAP - Q_UNITS;/return d <= window | d >= WRAP - Q_UNITS;/@reference: verdict differs
+digest_cycle@c_release_at_write@s/       | stage_uses(stage3.valid, stage3.owner, stage3.bank, b);/       | false;/@hazard: read of a bucket in its write cycle
+digest_cycle@c_release_at_decide@s/       | stage_uses(stage2.valid, stage2.owner, stage2.bank_a, b)$/       | false/@ownership: one owner a bank
+digest_cycle@c_no_age_order@s/return !(exists x: lane_t do x != y \& requests\[x\].valid \& ahead\[x\]\[y\] end);/return true;/@order: granted past an earlier request
+digest_cycle@c_scrub_yields@s/if picked \& !urgent \& !held(0)/if picked \& !held(0)/@progress: scrubber waits too long
+digest_cycle@c_lost_write@s/      table\[stage3.bank\]\[stage3.way\] := stage3.entry;/      table[stage3.bank] := table[stage3.bank];/@data: live entries agree with the unscrubbed table
 digest_cycle@c_lane1_starved@s/  if !requests\[y\].valid then return false; end;/  if !requests[y].valid | y = 1 then return false; end;/;s/assert !ahead\[x\]\[winner\]/assert true/@liveness property "progress: everything drains" violated
 egress_order@e_no_head_check@s/    \& tool_fifo\[commands\[l\]\[0\].tool\]\[0\] = l/    \& true/@order: frame written ahead of an earlier one
 egress_order@e_tail_check@s/    \& tool_fifo\[commands\[l\]\[0\].tool\]\[0\] = l/    \& tool_fifo[commands[l][0].tool][tool_cnt[commands[l][0].tool] - 1] = l/@order: frame written ahead of an earlier one

@@ -692,8 +692,8 @@ static void test_depth() {
   check_equal(result.header_count, STAGES, "eleven headers count ten");
   check(result.key.src_addr == right_aligned(OUTER_A) && result.key.dst_addr == right_aligned(OUTER_B),
         "too deep key from the outermost network header");
-  check(result.key.src_port == 2152 && result.key.dst_port == 2152 && result.key.proto == 17,
-        "too deep key ports from the outer UDP");
+  check(result.key.src_port == 0 && result.key.dst_port == 0 && result.key.proto == 17,
+        "too deep key has no ports behind the outer UDP tunnel");
 
   result = parse(eleven_header_frame(2152), table, STAGES + 1);
   check(!result.too_deep, "eleven stages walk eleven headers");
@@ -708,8 +708,9 @@ static void test_depth() {
   result = parse(cut, table);
   check(result.truncated, "truncated flag");
   check(result.end == ChainEnd::TRUNCATED, "truncated end");
-  check(result.key.src_addr == right_aligned(OUTER_A) && result.key.src_port == 40000,
-        "truncated key from the outermost level");
+  check(result.key.src_addr == right_aligned(OUTER_A) && result.key.src_port == 0 &&
+            result.key.dst_port == 0,
+        "truncated key from the outermost level, tunnel ports zero");
 }
 
 // ----------------------------------------------------------------------------
@@ -735,8 +736,9 @@ static void test_key_levels() {
   ParseResult deep_forward = parse(eleven_header_frame(50000), table);
   ParseResult deep_other = parse(eleven_header_frame(50001), table);
   check(deep_forward.too_deep, "deep frame too deep");
-  check(deep_forward.key.src_port == 50000, "deep key takes the outer ports");
-  check(flow_hash(deep_forward.key) != flow_hash(deep_other.key), "outer port changes deep key");
+  check(deep_forward.key.src_port == 0 && deep_forward.key.dst_port == 0,
+        "deep key takes no tunnel ports");
+  check_equal(flow_hash(deep_forward.key), flow_hash(deep_other.key), "outer port leaves deep key");
 }
 
 static void test_hash() {
@@ -882,7 +884,7 @@ static void test_digest_fields() {
   fields = digest_fields(0xFFFFFFFFFFFFFFFFull);
   check_equal(fields.tag, 0x7FFFFF, "tag is 23 bits");
 
-  check_equal(SCRUB_AGE, 3609, "SCRUB_AGE is WINDOW_MAX + Q_UNITS");
+  check_equal(SCRUB_AGE, 3781, "SCRUB_AGE is WINDOW_MAX + 2 Q_UNITS");
   check_equal(WINDOW_MAX, 3437, "WINDOW_MAX");
   check_equal(Q_UNITS, 172, "Q_UNITS");
   check_equal(stamp_of(0xFFFFFFE0u), 0x1FFF, "stamp is ts[17:5]");
@@ -899,7 +901,7 @@ static void test_age_rules() {
   check(entry_live(entry, 1000, window), "age 0 live");
   check(entry_live(entry, 1100, window), "age W live");
   check(!entry_live(entry, 1101, window), "age W + 1 not live");
-  check(entry_free(entry, 1101, window), "age W + 1 free");
+  check(!entry_free(entry, 1101, window), "age W + 1 not free");
   check(!entry_free(entry, 1100, window), "age W not free");
 
   uint16_t newest = static_cast<uint16_t>(1000 - Q_UNITS);
@@ -941,8 +943,9 @@ static void test_lookup() {
 
   LookupResult late = table.lookup(digest, 1101, window, false);
   check(!late.copy && late.inserted && !late.evicted, "age W + 1 forwarded");
-  check(late.bank == 2 && late.way == 0, "expired way reused");
-  check_equal(table.valid_entries(), 1, "expired way overwritten");
+  check(late.bank == 3 && late.bucket == 20 && late.way == 0,
+        "way just past the window kept, bucket B taken");
+  check_equal(table.valid_entries(), 2, "way just past the window not overwritten");
 
   // an entry stored by a frame that ended later
   DigestTable newer;
@@ -994,8 +997,8 @@ static void test_placement() {
     expired.set_entry(bank_b, 40, way, {200 + way, 990});
   }
   result = expired.lookup(digest, now, window, false);
-  check(result.inserted && !result.evicted && result.bank == 1 && result.way == 2,
-        "expired way of A reused without eviction");
+  check(result.inserted && result.evicted && result.bank == 1 && result.way == 2,
+        "way of A within W + Q is evicted as the oldest");
 
   // both full: the oldest way of A is evicted, a Q-newer way counts as young
   DigestTable full;
@@ -1015,7 +1018,7 @@ static void test_scrub_and_wrap() {
   table.set_entry(0, 5, 0, {9, 0});
   check_equal(table.scrub(SCRUB_AGE), 0, "entry at SCRUB_AGE kept");
   check_equal(table.scrub(3609), 0, "entry at age 3609 kept");
-  check_equal(table.scrub(3610), 1, "entry at age 3610 cleared");
+  check_equal(table.scrub(3782), 1, "entry at age 3782 cleared");
   check_equal(table.entry(0, 5, 0).tag, 0, "cleared entry invalid");
 
   // the stored entry would wrap back into the Q-newer range
@@ -1049,6 +1052,123 @@ static void test_scrub_and_wrap() {
                     window, false);
   check(edge.lookup_timed(digest, uint32_t(1000 + WINDOW_MAX) << STAMP_SHIFT, window, false).copy,
         "Q-late copy at the window edge survives the scrubber");
+}
+
+// ----------------------------------------------------------------------------
+// Free ways and evictions
+// ----------------------------------------------------------------------------
+static void test_free_ways() {
+  const uint16_t window = 100;
+  const uint16_t stored = 1000;
+  DigestEntry entry{42, stored};
+  auto at = [&](unsigned age) { return static_cast<uint16_t>((stored + age) % STAMP_MODULUS); };
+
+  check(!entry_free(entry, at(window + Q_UNITS), window), "age W + Q not free");
+  check(!entry_live(entry, at(window + Q_UNITS), window), "age W + Q not live");
+  check(entry_free(entry, at(window + Q_UNITS + 1), window), "age W + Q + 1 free");
+  check(entry_free(entry, at(STAMP_MODULUS - Q_UNITS - 1), window), "age 8192 - Q - 1 free");
+  check(!entry_free(entry, at(STAMP_MODULUS - Q_UNITS), window), "age 8192 - Q not free");
+  check(entry_live(entry, at(STAMP_MODULUS - Q_UNITS), window), "age 8192 - Q live");
+  check(!entry_free(entry, at(STAMP_MODULUS - 1), window), "age 8191 not free");
+  check(entry_free(entry, at(WINDOW_MAX + Q_UNITS + 1), WINDOW_MAX), "WINDOW_MAX + Q + 1 free");
+  check(!entry_free(entry, at(WINDOW_MAX + Q_UNITS), WINDOW_MAX), "WINDOW_MAX + Q not free");
+  check(entry_free(entry, at(SCRUB_AGE + 1), WINDOW_MAX), "past SCRUB_AGE free at WINDOW_MAX");
+
+  // every way of both buckets just past the window: the insertion evicts
+  uint64_t digest = digest_of(4, 1, 60, 61, 0x4444);
+  unsigned bank_b = 4 ^ 1;
+  const uint16_t now = 2000;
+  DigestTable held;
+  for (unsigned way = 0; way < WAYS; ++way) {
+    held.set_entry(4, 60, way, {300 + way, static_cast<uint16_t>(now - window - 1 - way)});
+    held.set_entry(bank_b, 61, way, {400 + way, static_cast<uint16_t>(now - window - Q_UNITS)});
+  }
+  DigestTable kept = held;
+  LookupResult result = kept.lookup(digest, now, window, false);
+  check(!result.copy && result.inserted, "ways within W + Q: inserted");
+  check(result.evicted, "overwriting a way within W + Q is an eviction");
+  check(result.bank == 4 && result.bucket == 60 && result.way == 3, "oldest way of A evicted");
+
+  // one way of B at exactly W + Q + 1 is free and taken without eviction
+  DigestTable one_free = held;
+  one_free.set_entry(bank_b, 61, 2, {402, static_cast<uint16_t>(now - window - Q_UNITS - 1)});
+  result = one_free.lookup(digest, now, window, false);
+  check(result.inserted && !result.evicted, "way at W + Q + 1 reused without eviction");
+  check(result.bank == bank_b && result.bucket == 61 && result.way == 2, "free way of B taken");
+
+  // a way 8192 - Q - 1 old is free, 8192 - Q old is live and matches
+  DigestTable far;
+  far.set_entry(4, 60, 0, {0x4444, static_cast<uint16_t>(now + Q_UNITS + 1)});
+  result = far.lookup(digest, now, window, false);
+  check(!result.copy && result.inserted && !result.evicted && result.bank == 4 && result.way == 0,
+        "way 8192 - Q - 1 old is free and reused");
+  DigestTable newer;
+  newer.set_entry(4, 60, 0, {0x4444, static_cast<uint16_t>(now + Q_UNITS)});
+  check(newer.lookup(digest, now, window, false).copy, "way 8192 - Q old matches");
+
+  // an error frame never evicts because it never inserts
+  DigestTable errors = held;
+  result = errors.lookup(digest, now, window, true);
+  check(!result.inserted && !result.evicted, "error frame neither inserts nor evicts");
+}
+
+// ----------------------------------------------------------------------------
+// Tunnel ports
+// ----------------------------------------------------------------------------
+static Bytes vxlan_deep(Address4 outer_source, Address4 outer_destination, unsigned outer_port) {
+  Bytes inner = ipv4(1, HOST_C, HOST_D, icmp(payload(16)));
+  Bytes third = ipv4(47, HOST_A, HOST_B, gre(0x0800, inner));
+  Bytes second = ipv4(47, HOST_A, HOST_B, gre(0x0800, third));
+  Bytes tunnel = udp(outer_port, 4789, vxlan(ethernet_inner(0x0800, second)));
+  return ethernet(0x0800, ipv4(17, outer_source, outer_destination, tunnel),
+                  {{0x8100, 5}});
+}
+
+static void test_tunnel_ports() {
+  Table table = default_table();
+
+  // too deep behind VXLAN, two directions with their own outer source ports
+  ParseResult forward = parse(vxlan_deep(OUTER_A, OUTER_B, 49152), table);
+  ParseResult reverse = parse(vxlan_deep(OUTER_B, OUTER_A, 61000), table);
+  check(forward.too_deep && reverse.too_deep, "VXLAN deep frames too deep");
+  check(forward.key.src_addr == right_aligned(OUTER_A) && forward.key.proto == 17,
+        "VXLAN deep key from the outer level");
+  check(forward.key.src_port == 0 && forward.key.dst_port == 0, "VXLAN deep key has no ports");
+  check(key_bytes(forward.key) == key_bytes(reverse.key), "VXLAN deep both ways one key");
+  check_equal(flow_hash(forward.key), flow_hash(reverse.key), "VXLAN deep both ways one hash");
+
+  // plain UDP as the last header keeps its ports
+  Bytes query = ethernet(0x0800, ipv4(17, HOST_A, HOST_B, udp(40001, 53, payload(30))));
+  Bytes answer = ethernet(0x0800, ipv4(17, HOST_B, HOST_A, udp(53, 40001, payload(30))));
+  ParseResult result = parse(query, table);
+  check_chain(result, {PROTO_ETHERNET, PROTO_IPV4, PROTO_UDP}, "UDP 53");
+  check(result.key.src_port == 40001 && result.key.dst_port == 53, "UDP 53 keeps its ports");
+  check_equal(flow_hash(result.key), flow_hash(parse(answer, table).key), "UDP 53 both ways one hash");
+  Bytes other = ethernet(0x0800, ipv4(17, HOST_A, HOST_B, udp(40002, 53, payload(30))));
+  check(flow_hash(result.key) != flow_hash(parse(other, table).key), "UDP 53 source port keys");
+
+  // a reserved next code ends the chain, so the ports stay
+  Table reserved = table;
+  reserved.descriptors[PROTO_UDP].onward[3] = {53, 20};
+  result = parse(query, reserved);
+  check_chain(result, {PROTO_ETHERNET, PROTO_IPV4, PROTO_UDP}, "UDP 53 reserved next code");
+  check(result.key.src_port == 40001 && result.key.dst_port == 53,
+        "UDP with a reserved next code keeps its ports");
+
+  // IP_BY_VERSION leads on, so the ports go
+  Table by_version = table;
+  by_version.descriptors[PROTO_UDP].onward[3] = {53, NEXT_IP_BY_VERSION};
+  Bytes carried = ethernet(0x0800, ipv4(17, OUTER_A, OUTER_B,
+                                        udp(40001, 53, ipv4(1, HOST_C, HOST_D, icmp(payload(8))))));
+  result = parse(carried, by_version);
+  check_chain(result, {PROTO_ETHERNET, PROTO_IPV4, PROTO_UDP, PROTO_IPV4}, "UDP to IP_BY_VERSION");
+  check(result.key.src_addr == right_aligned(HOST_C) && result.key.src_port == 0,
+        "UDP to IP_BY_VERSION keys on the inner level");
+  Bytes cut(carried.begin(), carried.begin() + 14 + 20 + 8 + 10);
+  result = parse(cut, by_version);
+  check(result.truncated && result.key.src_addr == right_aligned(OUTER_A) &&
+            result.key.src_port == 0 && result.key.dst_port == 0,
+        "truncated behind UDP to IP_BY_VERSION has no ports");
 }
 
 // ----------------------------------------------------------------------------
@@ -1133,6 +1253,8 @@ int main() {
   run("lookup", test_lookup);
   run("placement", test_placement);
   run("scrub and wrap", test_scrub_and_wrap);
+  run("free ways", test_free_ways);
+  run("tunnel ports", test_tunnel_ports);
   run("trace record", test_trace_record);
 
   std::printf("model_tests: %u passed, %u failed\n", passed, failed);

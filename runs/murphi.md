@@ -273,3 +273,155 @@ clears a bucket without looking at its age. Liveness is checked as "every
 state can reach an idle state", which is weaker than fairness of every
 requester. The counterexample sequences of section 4 were derived from the
 model traces and have not been replayed on RTL, which does not exist yet.
+
+## 7. Rules revised
+
+Two rules of the data formats (section 1.2) changed after the runs above, and
+the cycle model was brought to the digest table RTL as built. A way is now
+free only when it is invalid or its age satisfies `W + Q_UNITS < d < 8192 -
+Q_UNITS`, because an entry that has just left the window can still be matched
+by a copy that ended earlier and is up to Q late. An insertion over a way that
+is not free is an eviction. SCRUB_AGE grows to WINDOW_MAX + 2 Q_UNITS (3781
+units), and a full sweep must take less than `8192 - SCRUB_AGE - Q_UNITS` units
+(4239 units, 2.466 ms), so two visits of one bucket are at most 4238 units
+apart. The decisions of sections 4.2 and 4.3 (SCRUB_AGE = WINDOW_MAX + Q_UNITS
+and 4410 units between visits) are replaced by these. The tunnel rule for
+transport ports has no part in the models.
+
+### 7.1 Changes to digest_cycle
+
+The model scales the rules in the same proportion as before (wrap 8, W = 2,
+Q = 1). The changes are listed below.
+
+| Item                     | Before                           | Now                                                        |
+|--------------------------|----------------------------------|------------------------------------------------------------|
+| free way                 | invalid or not live              | invalid, or `W + Q < d < WRAP - Q`                          |
+| SCRUB_AGE                | W + Q = 3                        | W + 2Q = 4                                                 |
+| units between visits     | WRAP - W - 2Q - 1 = 3            | WRAP - SCRUB_AGE - Q - 1 = 2                               |
+| shadow entry kept        | to age W + Q                     | to age W + 2Q, free when older than W + Q plus the lateness |
+| bank hold                | grant, decide, write (3 cycles)  | read, word A, compare A, compare B and write (4 cycles)    |
+| arbiter                  | arrival order with reservation   | first lane in arrival order or nobody, as built            |
+| scrubber                 | queued like a lane, passed over at most twice | idle cycles, then stops the lanes after PATIENCE cycles |
+| progress check           | scrubber passed over at most twice | scrubber waits at most PATIENCE + 3 cycles               |
+
+The scrubber still never changes a verdict. It clears an entry only when its
+age from the current stamp exceeds W + 2Q, and every lookup that can still
+arrive is at most Q late, so for that lookup the entry is older than W + Q. It
+is neither live nor occupied, and an invalid way and a free way are chosen
+alike. The shadow table, which is never scrubbed, agrees with every verdict,
+insertion way and eviction flag of the scrubbed table.
+
+The differences that remain between the model and the RTL are listed in
+formal/README.md, section 4. The main one is PATIENCE, which is 1 in the model
+against 4 in the RTL. With 4 the model ran 237 s (8,433,766 states) and with 2
+it ran 187 s (6,073,990 states), both too close to the 300 s limit. PATIENCE
+only delays the scrubber, and the stamp reasoning does not depend on it,
+because a tick may fall between any two cycles. The message model keeps its
+reservation arbiter, which grants a disjoint request past a blocked one. The
+RTL never does that, so that freedom of the message model is not used by the
+design.
+
+### 7.2 Results
+
+The three models were run by `make model BUILD=/var/cache/tarim-npb/rules2/mk`
+from the repository root. The results are listed below.
+
+| Model           | States    | Rules fired | Time  | Result         |
+|-----------------|-----------|-------------|-------|----------------|
+| digest_messages | 1,796,916 | 7,395,483   | 46 s  | no error found |
+| digest_cycle    | 4,894,102 | 10,892,398  | 123 s | no error found |
+| egress_order    | 1,007     | 2,424       | 0 s   | no error found |
+
+The states of digest_cycle are explored in about 24 s, and the rest is the
+liveness pass. The verifier lines are given below.
+
+```
+digest_messages:   1796916 states, 7395483 rules fired in 46s.
+digest_cycle:      4894102 states, 10892398 rules fired in 123s.
+egress_order:      1007 states, 2424 rules fired in 0s.
+```
+
+### 7.3 Planted faults
+
+`formal/mutants.sh /var/cache/tarim-npb/rules2/mutants` was run with the
+faults below changed or added. The other faults are those of section 5.
+
+| Fault               | Planted fault                                         | Check that fired                                   |
+|---------------------|-------------------------------------------------------|----------------------------------------------------|
+| c_scrub_without_q   | SCRUB_AGE = WINDOW_MAX                                | data: live entries agree with the unscrubbed table |
+| c_scrub_one_q       | SCRUB_AGE = WINDOW_MAX + Q (the rule before revision) | data: live entries agree with the unscrubbed table |
+| c_slow_sweep        | one unit more between visits                          | reference: verdict differs                         |
+| c_free_past_window  | a way free as soon as it leaves the window            | reference: verdict differs                         |
+| c_release_at_write  | bank free in its write-back cycle                     | hazard: read of a bucket in its write cycle        |
+| c_release_at_decide | bank free while its compare A stage runs              | ownership: one owner a bank                        |
+| c_no_age_order      | any waiting lane may be picked                        | order: granted past an earlier request             |
+| c_scrub_yields      | a waiting scrubber never stops the lanes              | progress: scrubber waits too long                  |
+| c_lost_write        | insertion not written                                 | data: live entries agree with the unscrubbed table |
+| c_lane1_starved     | lane 1 never picked, order check removed              | liveness: everything drains                        |
+
+Every fault was caught, and the two new faults were seen to fail on the
+checks named. The summary line of the run is given below.
+
+```
+mutants: 23 caught, 0 missed
+```
+
+### 7.4 Replay on the RTL
+
+The counterexamples of section 4 are replayed on npb_digest_table by the
+testbench tb/unit/digest_replay, with the stamps and windows of the design
+(W = WINDOW_MAX or 100 units, Q = 172 units) and checked against the revised
+rules. Model banks 0 and 1 map onto real banks, the bucket onto one real
+bucket pair, and each case starts five cycles after a scrub grant, so that the
+scrubber holds no bank and asks for none during the first seven cycles, as in
+the model traces. A scrubber visit at a given stamp is made by holding the
+time input at that stamp until the scrubber reads the bucket. The cases are
+listed below.
+
+| Case                            | From | Expected                                                                       |
+|---------------------------------|------|--------------------------------------------------------------------------------|
+| Q-newer entry live              | 4.1  | copies one unit older on both lanes match, lane 0 first by port, read after the write |
+| exactly Q newer                 | 4.1  | a copy Q older matches, Q + 1 older is a new frame                             |
+| scrubber keeps age SCRUB_AGE    | 4.2  | kept at 3781, a Q-late lookup then finds age W + Q occupied and evicts it       |
+| scrubber clears past SCRUB_AGE  | 4.2  | kept at 3781, cleared at 3782                                                   |
+| way just past the window kept   | R16  | a frame one unit past the edge takes another way, the Q-late copy still matches |
+| way past W + Q reused           | R16  | age W + Q occupied (evicted), age W + Q + 1 free (no eviction)                  |
+| sweep bound                     | 4.3  | error frames never insert, the second visit at 8019 clears, stamp 8020 forwarded |
+| sweep bound missed              | 4.3  | with no second visit the entry gives a false copy at 8020                       |
+| bank held through write-back    | 4.4  | second lookup granted four cycles after the first and finds the entry            |
+| no overtaking                   | 4.5  | L3 with idle banks waits behind L2, trace order L1, L2, L3                       |
+| lane order                      | 4.6  | a lane's requests leave in its own order                                         |
+| arrival before stamp            | 4.5  | a waiting request goes before an older stamp that arrives later                 |
+| same cycle across the wrap      | 4.7  | timestamps compared by difference across the 32-bit wrap                        |
+
+The case "sweep bound missed" shows the wrong verdict that the sweep bound
+prevents, and it expects that false copy. Every bank read is also checked
+against the writes of its cycle. The runs are listed below.
+
+| Command                                                             | Result                                  |
+|---------------------------------------------------------------------|-----------------------------------------|
+| `scripts/run_unit.sh digest_replay verilator asic <dir>`            | `tb_digest_replay: 132 passed, 0 failed` |
+| `scripts/run_unit.sh digest_replay verilator fpga <dir>`            | `tb_digest_replay: 132 passed, 0 failed` |
+| `scripts/run_unit.sh digest_replay icarus asic <dir>`               | `tb_digest_replay: 132 passed, 0 failed` |
+| `scripts/run_unit.sh digest_replay icarus fpga <dir>`               | `tb_digest_replay: 132 passed, 0 failed` |
+
+The testbench was run once against copies of the RTL with a planted fault
+each. The results are listed below.
+
+| Fault in the copy                                    | Failed | Cases that failed                                          |
+|------------------------------------------------------|--------|------------------------------------------------------------|
+| bank hold of 3 cycles instead of 4                   | 17     | copies missed, bank read in its write cycle                |
+| a way free as soon as it leaves the window           | 3      | eviction flags, Q-late copy at the window edge             |
+| SCRUB_AGE = WINDOW_MAX + Q                           | 6      | entry cleared at age 3781, eviction flag, sweep cases      |
+| same-cycle order without the wrap-aware difference   | 2      | same cycle across the wrap                                 |
+| a waiting lane loses its place to a later arrival    | 2      | arrival before stamp                                       |
+| no port tie-break                                    | 0      | equivalent, because lane 0 ports are always below lane 1's |
+
+### 7.5 Not checked
+
+The models still have one way and one tag, so eviction among several ways and
+the choice of the oldest way are covered only by the reference model tests
+and the unit testbenches. The cycle model runs with PATIENCE = 1, and the
+RTL's no-grant cycle after a lookup is not modelled. The replay testbench
+drives the sequences at the design sizes but starts each case at a chosen
+scrubber phase, and it does not check the Q_LATE counter.
