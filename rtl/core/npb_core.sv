@@ -130,6 +130,7 @@ module npb_core
   logic                resp_valid;
   logic                resp_ready;
   logic [7:0]          resp_data;
+  logic                usb_link_reset;
 
   assign live_mask = port_mode & link_up & health;
 
@@ -155,7 +156,8 @@ module npb_core
     .req_data     (req_data),
     .resp_valid   (resp_valid),
     .resp_ready   (resp_ready),
-    .resp_data    (resp_data)
+    .resp_data    (resp_data),
+    .link_reset   (usb_link_reset)
   );
 
   npb_host u_host (
@@ -167,6 +169,7 @@ module npb_core
     .resp_valid            (resp_valid),
     .resp_ready            (resp_ready),
     .resp_data             (resp_data),
+    .link_reset            (usb_link_reset),
     .timestamp             (timestamp),
     .port_mode             (port_mode),
     .health                (health),
@@ -300,47 +303,57 @@ module npb_core
   logic [LANES-1:0]        lane_too_deep;
   logic [LANES-1:0]        lane_truncated;
   logic [LANES-1:0]        lane_commit;
+  // Lane 1 holds the same shadow table, so its read port is left unread.
+  /* verilator lint_off UNUSEDSIGNAL */
   logic [LANES-1:0][31:0]  lane_shadow_rd_data;
   logic [LANES-1:0]        lane_shadow_rd_valid;
+  /* verilator lint_on UNUSEDSIGNAL */
 
-  for (genvar l = 0; l < LANES; l++) begin : g_lane
-    npb_lane #(.LANE(l), .STAGES(STAGE_COUNT)) u_lane (
+  for (genvar lane = 0; lane < LANES; lane++) begin : g_lane
+    logic shadow_read;
+
+    // Only lane 0 answers host reads of the shadow table. The select is made
+    // here and not in the port list, because Icarus then fails to elaborate
+    // every genvar-indexed output of the instance.
+    assign shadow_read = (lane == 0) && shadow_rd_en;
+
+    npb_lane #(.LANE(lane), .STAGES(STAGE_COUNT)) u_lane (
       .clk                 (clk_core),
       .rst_n               (core_rst_n),
-      .rx_frame_ready      (rx_frame_ready[4*l +: 4]),
-      .rx_valid            (rx_valid[4*l +: 4]),
-      .rx_ready            (rx_ready[4*l +: 4]),
-      .rx_data             (rx_data[4*l +: 4]),
-      .rx_sof              (rx_sof[4*l +: 4]),
-      .rx_eof              (rx_eof[4*l +: 4]),
-      .rx_abort            (rx_abort[4*l +: 4]),
-      .port_is_tool        (port_mode[4*l +: 4]),
+      .rx_frame_ready      (rx_frame_ready[4*lane +: 4]),
+      .rx_valid            (rx_valid[4*lane +: 4]),
+      .rx_ready            (rx_ready[4*lane +: 4]),
+      .rx_data             (rx_data[4*lane +: 4]),
+      .rx_sof              (rx_sof[4*lane +: 4]),
+      .rx_eof              (rx_eof[4*lane +: 4]),
+      .rx_abort            (rx_abort[4*lane +: 4]),
+      .port_is_tool        (port_mode[4*lane +: 4]),
       .shadow_wr_en        (shadow_wr_en),
       .shadow_wr_addr      (shadow_wr_addr),
       .shadow_wr_data      (shadow_wr_data),
-      .shadow_rd_en        (shadow_rd_en && l == 0),
+      .shadow_rd_en        (shadow_read),
       .shadow_rd_addr      (shadow_rd_addr),
-      .shadow_rd_data      (lane_shadow_rd_data[l]),
-      .shadow_rd_valid     (lane_shadow_rd_valid[l]),
+      .shadow_rd_data      (lane_shadow_rd_data[lane]),
+      .shadow_rd_valid     (lane_shadow_rd_valid[lane]),
       .shadow_window       (shadow_window),
       .shadow_parse_config (shadow_parse_config),
       .commit_req          (commit_req),
-      .commit_busy         (commit_busy[l]),
-      .generation          (generation[l]),
-      .window_active       (window_active[l]),
-      .lookup_valid        (lookup_valid[l]),
-      .lookup_ready        (lookup_ready[l]),
-      .lookup              (lookup[l]),
-      .pb_rd_en            (pb_rd_en[l]),
-      .pb_rd_addr          (pb_rd_addr[l]),
-      .pb_rd_data          (pb_rd_data[l]),
-      .pb_release          (pb_release[l]),
-      .pb_release_words    (pb_release_words[l]),
-      .count_tool_drop     (lane_tool_drop[l]),
-      .count_frame         (lane_frame[l]),
-      .count_too_deep      (lane_too_deep[l]),
-      .count_truncated     (lane_truncated[l]),
-      .count_commit        (lane_commit[l])
+      .commit_busy         (commit_busy[lane]),
+      .generation          (generation[lane]),
+      .window_active       (window_active[lane]),
+      .lookup_valid        (lookup_valid[lane]),
+      .lookup_ready        (lookup_ready[lane]),
+      .lookup              (lookup[lane]),
+      .pb_rd_en            (pb_rd_en[lane]),
+      .pb_rd_addr          (pb_rd_addr[lane]),
+      .pb_rd_data          (pb_rd_data[lane]),
+      .pb_release          (pb_release[lane]),
+      .pb_release_words    (pb_release_words[lane]),
+      .count_tool_drop     (lane_tool_drop[lane]),
+      .count_frame         (lane_frame[lane]),
+      .count_too_deep      (lane_too_deep[lane]),
+      .count_truncated     (lane_truncated[lane]),
+      .count_commit        (lane_commit[lane])
     );
   end
 
@@ -475,26 +488,33 @@ module npb_core
   // --------------------------------------------------------------------------
   // Counter events
   // --------------------------------------------------------------------------
-  always_comb begin
-    count_inc = '0;
-    for (int p = 0; p < PORTS; p++) begin
-      count_inc[PORT_COUNTERS*p +: PORT_COUNTERS] = port_count_inc[p];
-      count_inc[PORT_COUNTERS*p + CNT_RX_TOOL_DROP] = lane_tool_drop[p/4][p%4];
-      count_inc[PORT_COUNTERS*p + CNT_TX_DROP_FULL] = count_tx_drop_full[p];
-      count_inc[PORT_COUNTERS*p + CNT_TX_DROP_RST]  = count_tx_drop_reset[p];
+  logic [PORTS-1:0] tool_drop;
+
+  assign tool_drop = lane_tool_drop;
+
+  for (genvar port = 0; port < PORTS; port++) begin : g_port_count
+    logic [PORT_COUNTERS-1:0] events;
+
+    always_comb begin
+      events                   = port_count_inc[port];
+      events[CNT_RX_TOOL_DROP] = tool_drop[port];
+      events[CNT_TX_DROP_FULL] = count_tx_drop_full[port];
+      events[CNT_TX_DROP_RST]  = count_tx_drop_reset[port];
     end
-    for (int l = 0; l < LANES; l++) begin
-      count_inc[CNT_LANE_FRAMES + l] = lane_frame[l];
-      count_inc[CNT_TOO_DEEP + l]    = lane_too_deep[l];
-      count_inc[CNT_TRUNCATED + l]   = lane_truncated[l];
-      count_inc[CNT_COMMITS + l]     = lane_commit[l];
-    end
-    count_inc[CNT_COPIES]      = count_copy;
-    count_inc[CNT_EVICTIONS]   = count_evict;
-    count_inc[CNT_NO_LIVE]     = count_no_live;
-    count_inc[CNT_TRACE_DROP]  = count_trace_drop;
-    count_inc[CNT_Q_LATE]      = count_q_late;
-    count_inc[CNT_SCRUB_CLEAR] = count_scrub_clear;
+
+    assign count_inc[PORT_COUNTERS*port +: PORT_COUNTERS] = events;
   end
+
+  assign count_inc[CNT_LANE_FRAMES +: LANES] = lane_frame;
+  assign count_inc[CNT_TOO_DEEP +: LANES]    = lane_too_deep;
+  assign count_inc[CNT_TRUNCATED +: LANES]   = lane_truncated;
+  assign count_inc[CNT_COMMITS +: LANES]     = lane_commit;
+  assign count_inc[CNT_COPIES]               = count_copy;
+  assign count_inc[CNT_EVICTIONS]            = count_evict;
+  assign count_inc[CNT_NO_LIVE]              = count_no_live;
+  assign count_inc[CNT_TRACE_DROP]           = count_trace_drop;
+  assign count_inc[CNT_Q_LATE]               = count_q_late;
+  assign count_inc[CNT_SCRUB_CLEAR]          = count_scrub_clear;
+  assign count_inc[COUNTERS-2 +: 2]          = '0;
 
 endmodule

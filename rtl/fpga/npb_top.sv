@@ -3,9 +3,8 @@
 // ============================================================================
 
 module npb_top #(
-  parameter int    STAGE_COUNT   = npb_pkg::STAGES,
-  parameter string RX_DELAY_MODE = "USER_DEFINED",
-  parameter int    RX_DELAY_TAPS = 0
+  parameter int STAGE_COUNT   = npb_pkg::STAGES,
+  parameter int RX_DELAY_TAPS = 0
 ) (
   input  wire        clk_ref,
   input  wire        ext_reset_n,
@@ -143,7 +142,7 @@ module npb_top #(
 
       assign pin = (b < 4) ? rgmii_rxd[4*p + b] : rgmii_rx_ctl[p];
 
-      DELAYG #(.DEL_MODE(RX_DELAY_MODE), .DEL_VALUE(RX_DELAY_TAPS)) u_delay (
+      DELAYG #(.DEL_MODE("USER_DEFINED"), .DEL_VALUE(RX_DELAY_TAPS)) u_delay (
         .A (pin),
         .Z (delayed)
       );
@@ -216,40 +215,54 @@ module npb_top #(
 
   ODDRX1F u_oddr_sdram_clk (.D0(1'b1), .D1(1'b0), .SCLK(clk_sdram_ps), .RST(1'b0), .Q(sdram_clk));
 
-  (* syn_useioff = 1 *) logic [12:0] io_sdram_a;
-  (* syn_useioff = 1 *) logic [1:0]  io_sdram_ba;
-  (* syn_useioff = 1 *) logic        io_sdram_cs_n;
-  (* syn_useioff = 1 *) logic        io_sdram_ras_n;
-  (* syn_useioff = 1 *) logic        io_sdram_cas_n;
-  (* syn_useioff = 1 *) logic        io_sdram_we_n;
-  (* syn_useioff = 1 *) logic        io_sdram_cke;
-  (* syn_useioff = 1 *) logic [3:0]  io_sdram_dqm;
-  (* syn_useioff = 1 *) logic [31:0] io_sdram_dq_out;
-  (* syn_useioff = 1 *) logic [31:0] io_sdram_dq_oe;
-  (* syn_useioff = 1 *) logic [31:0] io_sdram_dq_in;
+  // Output registers, one kept process per pin. Yosys would otherwise merge
+  // flops that always carry the same value (the four DQM bits) into one, which
+  // cannot sit in several I/O cells. They reset to a deselected NOP with CKE
+  // low, so the parts see no command decoded from power-up values before the
+  // controller runs.
+  localparam int SDRAM_OUTS = 13 + 2 + 5 + 4 + 32;
 
-  always_ff @(posedge clk_sdram) begin
-    io_sdram_a      <= core_sdram_a;
-    io_sdram_ba     <= core_sdram_ba;
-    io_sdram_cs_n   <= core_sdram_cs_n;
-    io_sdram_ras_n  <= core_sdram_ras_n;
-    io_sdram_cas_n  <= core_sdram_cas_n;
-    io_sdram_we_n   <= core_sdram_we_n;
-    io_sdram_cke    <= core_sdram_cke;
-    io_sdram_dqm    <= core_sdram_dqm;
-    io_sdram_dq_out <= core_sdram_dq_out;
-    io_sdram_dq_oe  <= {32{core_sdram_dq_oe}};
-    io_sdram_dq_in  <= sdram_dq;
+  localparam logic [SDRAM_OUTS-1:0] SDRAM_IDLE = {13'd0, 2'd0, 4'b1111, 1'b0, 4'hF, 32'd0};
+
+  logic [SDRAM_OUTS-1:0] core_sdram_out;
+  logic [SDRAM_OUTS-1:0] io_sdram_out;
+  logic [31:0]           io_sdram_dq_out;
+  logic [31:0]           io_sdram_dq_oe;
+
+  assign core_sdram_out = {core_sdram_a, core_sdram_ba, core_sdram_cs_n, core_sdram_ras_n,
+                           core_sdram_cas_n, core_sdram_we_n, core_sdram_cke, core_sdram_dqm,
+                           core_sdram_dq_out};
+
+  for (genvar b = 0; b < SDRAM_OUTS; b++) begin : g_sdram_out
+    (* syn_useioff = 1 *) logic io_bit;
+
+    (* keep *)
+    always_ff @(posedge clk_sdram or negedge sdram_rst_n)
+      if (!sdram_rst_n) io_bit <= SDRAM_IDLE[b];
+      else              io_bit <= core_sdram_out[b];
+
+    assign io_sdram_out[b] = io_bit;
   end
 
-  assign sdram_a     = io_sdram_a;
-  assign sdram_ba    = io_sdram_ba;
-  assign sdram_cs_n  = io_sdram_cs_n;
-  assign sdram_ras_n = io_sdram_ras_n;
-  assign sdram_cas_n = io_sdram_cas_n;
-  assign sdram_we_n  = io_sdram_we_n;
-  assign sdram_cke   = io_sdram_cke;
-  assign sdram_dqm   = io_sdram_dqm;
+  assign {sdram_a, sdram_ba, sdram_cs_n, sdram_ras_n, sdram_cas_n, sdram_we_n, sdram_cke, sdram_dqm,
+          io_sdram_dq_out} = io_sdram_out;
+
+  // The output enables stay in the fabric, one flop per pin, because the
+  // tristate control of the I/O cell is inverted and nextpnr cannot take a flop
+  // through the inverter into the cell.
+  for (genvar b = 0; b < 32; b++) begin : g_sdram_oe
+    (* keep *)
+    always_ff @(posedge clk_sdram or negedge sdram_rst_n)
+      if (!sdram_rst_n) io_sdram_dq_oe[b] <= 1'b0;
+      else              io_sdram_dq_oe[b] <= core_sdram_dq_oe;
+  end
+
+  // input registers, on the same reset as the outputs that share their cells
+  (* syn_useioff = 1 *) logic [31:0] io_sdram_dq_in;
+
+  always_ff @(posedge clk_sdram or negedge sdram_rst_n)
+    if (!sdram_rst_n) io_sdram_dq_in <= '0;
+    else              io_sdram_dq_in <= sdram_dq;
 
   for (genvar b = 0; b < 32; b++) begin : g_dq
     assign sdram_dq[b] = io_sdram_dq_oe[b] ? io_sdram_dq_out[b] : 1'bz;
@@ -265,18 +278,9 @@ module npb_top #(
   logic       core_usb_oe_n;
   logic       core_usb_siwu_n;
 
-  (* syn_useioff = 1 *) logic [7:0] io_usb_data_in;
-  (* syn_useioff = 1 *) logic       io_usb_rxf_n;
-  (* syn_useioff = 1 *) logic       io_usb_txe_n;
-
-  // The bridge unit registers its outputs, and those registers drive the
-  // pins directly. The inputs get one I/O register here.
-  always_ff @(posedge usb_clk) begin
-    io_usb_data_in <= usb_data;
-    io_usb_rxf_n   <= usb_rxf_n;
-    io_usb_txe_n   <= usb_txe_n;
-  end
-
+  // The bridge registers its outputs and its received byte, and it samples
+  // RXF# and TXE# in the same cycle as the chip. An input register here would
+  // make it take each byte twice, so the inputs go to the bridge directly.
   for (genvar b = 0; b < 8; b++) begin : g_usb_data
     assign usb_data[b] = core_usb_data_oe ? core_usb_data_out[b] : 1'bz;
   end
@@ -321,11 +325,11 @@ module npb_top #(
     .sdram_dq_out     (core_sdram_dq_out),
     .sdram_dq_oe      (core_sdram_dq_oe),
     .sdram_dq_in      (io_sdram_dq_in),
-    .usb_data_in      (io_usb_data_in),
+    .usb_data_in      (usb_data),
     .usb_data_out     (core_usb_data_out),
     .usb_data_oe      (core_usb_data_oe),
-    .usb_rxf_n        (io_usb_rxf_n),
-    .usb_txe_n        (io_usb_txe_n),
+    .usb_rxf_n        (usb_rxf_n),
+    .usb_txe_n        (usb_txe_n),
     .usb_rd_n         (core_usb_rd_n),
     .usb_wr_n         (core_usb_wr_n),
     .usb_oe_n         (core_usb_oe_n),

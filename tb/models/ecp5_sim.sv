@@ -57,34 +57,76 @@ module EHXPLLL #(
     edges = edges + 1;
   end
 
-  task automatic run_output(ref logic clk, input int divide, input int cphase, input int fphase);
-    realtime half;
+  function automatic realtime half_period(input int divide);
+    return vco_period * divide / 2.0;
+  endfunction
+
+  // phase against CLKOP, in VCO periods and eighths of one
+  function automatic realtime start_offset(input int divide, input int cphase, input int fphase);
     realtime offset;
-    half   = vco_period * divide / 2.0;
     offset = vco_period * ((cphase - CLKOP_CPHASE) + (fphase - CLKOP_FPHASE) / 8.0);
-    while (offset < 0) offset = offset + 2.0 * half;
-    #(offset);
-    forever begin
-      clk = 1'b1;
-      #(half);
-      clk = 1'b0;
-      #(half);
-    end
-  endtask
+    while (offset < 0) offset = offset + 2.0 * half_period(divide);
+    return offset;
+  endfunction
+
+  bit started = 1'b0;
 
   initial begin
     wait (edges >= 4);
     vco_period = input_period * CLKI_DIV / (CLKFB_DIV * CLKOP_DIV);
-    fork
-      run_output(CLKOP, CLKOP_DIV, CLKOP_CPHASE, CLKOP_FPHASE);
-      if (CLKOS_ENABLE == "ENABLED")  run_output(CLKOS,  CLKOS_DIV,  CLKOS_CPHASE,  CLKOS_FPHASE);
-      if (CLKOS2_ENABLE == "ENABLED") run_output(CLKOS2, CLKOS2_DIV, CLKOS2_CPHASE, CLKOS2_FPHASE);
-      if (CLKOS3_ENABLE == "ENABLED") run_output(CLKOS3, CLKOS3_DIV, CLKOS3_CPHASE, CLKOS3_FPHASE);
-      begin
-        #(input_period * 20);
-        LOCK = 1'b1;
+    started    = 1'b1;
+    #(input_period * 20);
+    LOCK = 1'b1;
+  end
+
+  // one process per output, no ref arguments so that Icarus takes it
+  initial begin
+    wait (started);
+    forever begin
+      CLKOP = 1'b1;
+      #(half_period(CLKOP_DIV));
+      CLKOP = 1'b0;
+      #(half_period(CLKOP_DIV));
+    end
+  end
+
+  initial begin
+    wait (started);
+    if (CLKOS_ENABLE == "ENABLED") begin
+      #(start_offset(CLKOS_DIV, CLKOS_CPHASE, CLKOS_FPHASE));
+      forever begin
+        CLKOS = 1'b1;
+        #(half_period(CLKOS_DIV));
+        CLKOS = 1'b0;
+        #(half_period(CLKOS_DIV));
       end
-    join
+    end
+  end
+
+  initial begin
+    wait (started);
+    if (CLKOS2_ENABLE == "ENABLED") begin
+      #(start_offset(CLKOS2_DIV, CLKOS2_CPHASE, CLKOS2_FPHASE));
+      forever begin
+        CLKOS2 = 1'b1;
+        #(half_period(CLKOS2_DIV));
+        CLKOS2 = 1'b0;
+        #(half_period(CLKOS2_DIV));
+      end
+    end
+  end
+
+  initial begin
+    wait (started);
+    if (CLKOS3_ENABLE == "ENABLED") begin
+      #(start_offset(CLKOS3_DIV, CLKOS3_CPHASE, CLKOS3_FPHASE));
+      forever begin
+        CLKOS3 = 1'b1;
+        #(half_period(CLKOS3_DIV));
+        CLKOS3 = 1'b0;
+        #(half_period(CLKOS3_DIV));
+      end
+    end
   end
 
 endmodule
