@@ -85,7 +85,8 @@ release:
 model:
 	$(MAKE) -f formal/model.mk BUILD=$(abspath $(BUILD))/murphi model
 
-ci: lint model-test unit sim synth pack mutation
+ci:
+	scripts/ci.sh $(BUILD)
 
 clean:
 	rm -rf $(BUILD)/*
