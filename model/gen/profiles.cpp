@@ -277,9 +277,8 @@ std::vector<Flow> mixed_flows(Random& r) {
   return flows;
 }
 
-// A too-deep frame is keyed on its outer level. Behind a UDP tunnel that
-// level holds the tunnel's own port pair, (s, 4789) one way and (s', 4789)
-// the other, so the two directions differ.
+// A too-deep frame is keyed on its outer level, with zero ports behind a UDP
+// tunnel. Those flows are left out of the direction check.
 bool symmetric(const Flow& f) {
   Built forward = build(f, false, 0, 0, true);
   return !(forward.too_deep && (f.encap == Encap::VXLAN || f.encap == Encap::GENEVE ||
@@ -339,7 +338,8 @@ uint64_t runt_and_oversize(Case& c, uint64_t t, int port) {
   return p.end_ns;
 }
 
-// Headers that run past the frame end, keyed on the outer level
+// Headers that run past the frame end, keyed on the outer level. Its UDP
+// header leads on to VXLAN, so the ports are zero.
 uint64_t truncated(Case& c, uint64_t t, int port) {
   c.stim.comment(t, "truncated headers");
   Flow f = make_flow(c.random, 990, Encap::VXLAN, IP_TCP, true, false);
@@ -349,7 +349,7 @@ uint64_t truncated(Case& c, uint64_t t, int port) {
     Bytes bytes(whole.bytes.begin(), whole.bytes.begin() + cut);
     npb::ParseResult r = npb::parse(bytes, c.base);
     ++c.checked;
-    npb::FlowFields outer = fields(f.outer_a, f.outer_b, IP_UDP, f.outer_sport_ab, UDP_VXLAN);
+    npb::FlowFields outer = fields(f.outer_a, f.outer_b, IP_UDP, 0, 0);
     if (!r.truncated || !(r.key == outer))
       c.fail(text("truncated frame of %zu bytes: truncated %d key %s", cut, r.truncated,
                   hex_fields(r.key).c_str()));
@@ -779,6 +779,104 @@ void commit(Case& c) {
   c.finish(c.stim.last_time() + 40 * US);
 }
 
+// ----------------------------------------------------------------------------
+// resets: each domain reset alone in mid-traffic
+// ----------------------------------------------------------------------------
+
+// Register accesses sent straight after a reset ends
+void first_accesses(Case& c, uint64_t t) {
+  c.stim.write(t, REG_REJOIN_US, 20);
+  c.stim.read(t, REG_REJOIN_US, 0xFFFF, 20);
+  c.stim.read(t, REG_ID, 0xFFFFFFFF, ID_VALUE);
+  c.stim.read(t, REG_LINK, 0, 0);
+}
+
+void resets(Case& c) {
+  uint64_t t0 = c.setup(npb::default_table(859), TOOLS_4321, WEIGHTS_4321, 20);
+  uint64_t span = (c.options.duration_us ? c.options.duration_us : 520) * US;
+  std::vector<Flow> flows = mixed_flows(c.random);
+  const int network[] = {0, 1, 4, 5};
+
+  uint64_t rx1_at   = t0 + span * 15 / 100;
+  uint64_t rx5_at   = t0 + span * 33 / 100;
+  uint64_t tx_at    = t0 + span * 51 / 100;
+  uint64_t sdram_at = t0 + span * 69 / 100;
+  uint64_t drop_at  = t0 + span * 85 / 100;
+
+  // Directed frames are placed first, so the background fills around them.
+  // A long frame on port 1 ends just before the reset write is sent, so the
+  // reset lands while the lane reads it from the RX FIFO.
+  Built long_one = build(flows[1], false, 9000, 1400);
+  Built long_five = build(flows[2], true, 9001, 1400);
+  Built long_zero = build(flows[3], false, 9002, 1400);
+  uint64_t long_ns = c.stim.wire_ns(1, long_one.bytes.size());
+  c.stim.comment(rx1_at - 600 - long_ns, "frame read by the lane at the rx1 reset");
+  c.send(1, rx1_at - 600 - long_ns, long_one);
+  c.stim.comment(rx5_at - long_ns / 2, "frame on the wire at the rx5 reset");
+  c.send(5, rx5_at - long_ns / 2, long_five);
+  c.stim.comment(drop_at - long_ns / 2, "port 0 loses its clock in this frame");
+  Placed cut = c.send(0, drop_at - long_ns / 2, long_zero);
+
+  // background on every network port at about 45% of line rate, with copies
+  uint32_t sequence = 0;
+  for (int port : network) {
+    uint64_t t = t0 + c.random.range(0, 2 * US);
+    while (t < t0 + span) {
+      const Flow& f = flows[c.random.below(flows.size())];
+      bool reverse = port >= 4;
+      Built b = build(f, reverse, sequence++, random_payload(c.random));
+      Placed p = c.send(port, t, b);
+      if (c.random.chance(0.1)) {
+        int other = network[c.random.below(4)];
+        if (other != port) c.send(other, p.end_ns + c.random.range(1 * US, 30 * US), b);
+      }
+      t = p.start_ns + (p.end_ns - p.start_ns + 96) * 100 / 45;
+    }
+  }
+
+  // receive resets, each followed at once by host accesses
+  c.stim.domain_reset(rx1_at, "rx1");
+  first_accesses(c, rx1_at);
+  c.stim.read(rx1_at + 40 * US, REG_LINK, 0x0202, 0x0002);
+  c.stim.domain_reset(rx5_at, "rx5");
+  first_accesses(c, rx5_at);
+  c.stim.read(rx5_at + 40 * US, REG_LINK, 0x2020, 0x0020);
+
+  // transmit domain held for 3 us
+  c.stim.comment(tx_at, "transmit domain reset");
+  c.stim.write(tx_at, REG_DOMAIN_RESET, 0x100);
+  c.stim.write(tx_at + 3 * US, REG_DOMAIN_RESET, 0);
+  first_accesses(c, tx_at + 3 * US);
+  c.stim.read(tx_at + 13 * US, REG_LINK, 1u << 16, 0);
+
+  // SDRAM domain, then a read-back access straight after and once the
+  // SDRAM has been initialized again (100 us)
+  c.stim.domain_reset(sdram_at, "sdram");
+  c.stim.write(sdram_at, REG_TRACE_READ_INDEX, 0);
+  c.stim.read(sdram_at, REG_TRACE_READ_DATA, 0, 0);
+  c.stim.read(sdram_at, REG_TRACE_STATUS, 0, 0);
+  first_accesses(c, sdram_at);
+  c.stim.read(sdram_at + 130 * US, REG_LINK, 1u << 17, 0);
+  c.stim.read(sdram_at + 130 * US, REG_TRACE_READ_DATA, 0, 0);
+
+  // network link lost in mid-frame and back 15 us later
+  uint64_t back = (cut.start_ns + cut.end_ns) / 2 + 15 * US;
+  c.stim.link(0, (cut.start_ns + cut.end_ns) / 2, false);
+  c.stim.link(0, back, true);
+  c.stim.read(back + 40 * US, REG_LINK, 0x0101, 0x0001);
+
+  // Only a frame cut in the lane counts as aborted, which happens once on
+  // port 1. The frames on the wire at the rx5 reset and the drop are lost.
+  uint64_t counted = c.stim.last_time() + 20 * US;
+  auto counter = [](int port, int event) { return REG_COUNTER_BASE + 2 * (16 * port + event); };
+  c.stim.read(counted, counter(1, CNT_RX_ABORTED), 0xFFFFFFFF, 1);
+  c.stim.read(counted, counter(5, CNT_RX_ABORTED), 0xFFFFFFFF, 0);
+  c.stim.read(counted, counter(0, CNT_RX_ABORTED), 0xFFFFFFFF, 0);
+  c.stim.read(counted, counter(0, CNT_LINK_DOWN), 0xFFFFFFFF, 1);
+
+  c.finish(c.stim.last_time() + 40 * US);
+}
+
 }  // namespace
 
 const std::vector<ProfileEntry>& profiles() {
@@ -792,6 +890,7 @@ const std::vector<ProfileEntry>& profiles() {
       {"r8", r8, "bad frames followed by their good copies"},
       {"r9", r9, "window changes in mid-stream"},
       {"commit", commit, "commits behind 2000-byte frames, hold-off, shadow write stall"},
+      {"resets", resets, "rx, tx and SDRAM domain resets and a link drop in mid-traffic"},
   };
   return list;
 }

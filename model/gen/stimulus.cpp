@@ -114,6 +114,13 @@ void Stimulus::commit(uint64_t time_ns) {
   add(t, format("C %llu", (unsigned long long)t));
 }
 
+// The testbench sets and clears the DOMAIN_RESET bit, two host writes.
+void Stimulus::domain_reset(uint64_t time_ns, const std::string& domain) {
+  uint64_t t = host_time(time_ns);
+  add(t, format("D %llu %s", (unsigned long long)t, domain.c_str()));
+  host_words_ += 2;
+}
+
 void Stimulus::end(uint64_t time_ns) {
   add(std::max(time_ns, last_time()), "");
 }

@@ -19,14 +19,23 @@ constexpr uint32_t FLAG_RX_ER = 2;
 // ----------------------------------------------------------------------------
 // Register addresses
 // ----------------------------------------------------------------------------
-constexpr uint32_t REG_ID            = 0x000000;
-constexpr uint32_t REG_COMMIT        = 0x000002;
-constexpr uint32_t REG_PORT_MODE     = 0x000004;
-constexpr uint32_t REG_HEALTH        = 0x000005;
-constexpr uint32_t REG_LIVE          = 0x000007;
-constexpr uint32_t REG_WINDOW_ACTIVE = 0x000009;
-constexpr uint32_t REG_REJOIN_US     = 0x00000C;
-constexpr uint32_t ID_VALUE          = 0x4E504231;
+constexpr uint32_t REG_ID               = 0x000000;
+constexpr uint32_t REG_COMMIT           = 0x000002;
+constexpr uint32_t REG_PORT_MODE        = 0x000004;
+constexpr uint32_t REG_HEALTH           = 0x000005;
+constexpr uint32_t REG_LINK             = 0x000006;
+constexpr uint32_t REG_LIVE             = 0x000007;
+constexpr uint32_t REG_WINDOW_ACTIVE    = 0x000009;
+constexpr uint32_t REG_DOMAIN_RESET     = 0x00000B;
+constexpr uint32_t REG_REJOIN_US        = 0x00000C;
+constexpr uint32_t REG_TRACE_STATUS     = 0x000014;
+constexpr uint32_t REG_TRACE_READ_INDEX = 0x000015;
+constexpr uint32_t REG_TRACE_READ_DATA  = 0x000016;
+constexpr uint32_t REG_COUNTER_BASE     = 0x002000;   // + 2 * counter, low word
+constexpr uint32_t ID_VALUE             = 0x4E504231;
+
+constexpr int CNT_RX_ABORTED = 6;
+constexpr int CNT_LINK_DOWN  = 12;
 
 // ----------------------------------------------------------------------------
 // Frame placed on a port: at its time or in the first later gap that holds
@@ -52,6 +61,7 @@ class Stimulus {
   void write(uint64_t time_ns, uint32_t address, uint32_t data);
   void read(uint64_t time_ns, uint32_t address, uint32_t mask, uint32_t expect);
   void commit(uint64_t time_ns);
+  void domain_reset(uint64_t time_ns, const std::string& domain);
   void end(uint64_t time_ns);
   void comment(uint64_t time_ns, const std::string& text);
 

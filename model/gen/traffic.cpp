@@ -309,7 +309,9 @@ Built build(const Flow& f, bool reverse, uint32_t sequence, size_t payload_lengt
   built.key_known = true;
   if (level >= 0) {
     built.key = stack[level].fields;
-    if (size_t(level) + 1 < reach && stack[level + 1].kind == Kind::TRANSPORT) {
+    // A transport header that leads on to a further header gives no ports.
+    if (size_t(level) + 1 < reach && stack[level + 1].kind == Kind::TRANSPORT &&
+        size_t(level) + 2 >= walked) {
       built.key.src_port = stack[level + 1].sport;
       built.key.dst_port = stack[level + 1].dport;
     }

@@ -22,10 +22,24 @@ constexpr uint64_t FOREVER = std::numeric_limits<uint64_t>::max();
 // timing, so any event within this distance of a frame may have met it.
 constexpr uint64_t HOST_SLACK_NS = 20000;
 
+// A frame is looked up within Q of its end, so a receive reset or a link
+// drop can still take frames that ended up to Q before it.
+constexpr uint64_t Q_NS = uint64_t(Q_UNITS) * 32 * 1000 / 55;
+
+uint64_t earlier(uint64_t time, uint64_t span) { return time > span ? time - span : 0; }
+
+// End-of-frame time of a record, ns after the core reset (55 MHz counts)
+uint64_t stamp_ns(const TraceRecord& record) { return uint64_t(record.timestamp) * 1000 / 55; }
+
 struct Interval {
-  uint64_t begin = 0;
-  uint64_t end   = 0;
+  uint64_t begin   = 0;
+  uint64_t end     = 0;
+  uint64_t cut_end = 0;       // last time at which the reset or drop can cut a frame
+  uint64_t release = 0;       // earliest end of the hold
   bool meets(uint64_t a, uint64_t b) const { return a <= end && b >= begin; }
+  bool cuts(uint64_t a, uint64_t b, uint64_t stamped) const {
+    return a <= cut_end && b >= begin && stamped < release;
+  }
 };
 
 struct FrameState {
@@ -70,6 +84,7 @@ class Checker {
   void schedule_frames();
   bool port_possibly_tool(unsigned port, uint64_t begin, uint64_t end, bool& surely) const;
   bool port_interrupted(unsigned port, uint64_t begin, uint64_t end) const;
+  bool port_cut(unsigned port, uint64_t begin, uint64_t end, uint64_t stamped) const;
   FrameState* match(const TraceRecord& record);
   FrameState* match_aborted(const TraceRecord& record);
   void check_record(size_t index, const TraceRecord& record);
@@ -98,6 +113,7 @@ class Checker {
   std::array<std::vector<std::pair<size_t, const Bytes*>>, PORTS> forwarded_;
   std::map<std::string, uint64_t> excused_;
   uint64_t aborted_matches_ = 0;
+  uint64_t cut_good_frames_ = 0;
   uint64_t ambiguous_buckets_ = 0;
 };
 
@@ -132,8 +148,9 @@ void Checker::replay_host() {
       host_.commit();
     } else if (e.kind == 'D') {
       if (e.domain.compare(0, 2, "rx") == 0)
-        interrupted_[e.port].push_back(
-            {clock, saturate_add(clock, HOST_SLACK_NS + rejoin_ns())});
+        interrupted_[e.port].push_back({earlier(clock, Q_NS),
+                                        saturate_add(clock, HOST_SLACK_NS + rejoin_ns()),
+                                        clock + HOST_SLACK_NS, clock + rejoin_ns()});
     } else if (e.kind == 'W') {
       uint32_t address = e.address & 0xFFFFFF;
       uint8_t  resets_before = host_.domain_reset();
@@ -151,8 +168,9 @@ void Checker::replay_host() {
           if (!before && after)
             reset_since[p] = clock;
           if (before && !after) {
-            interrupted_[p].push_back(
-                {reset_since[p], saturate_add(clock, HOST_SLACK_NS + rejoin_ns())});
+            interrupted_[p].push_back({earlier(reset_since[p], Q_NS),
+                                       saturate_add(clock, HOST_SLACK_NS + rejoin_ns()),
+                                       reset_since[p] + HOST_SLACK_NS, clock + rejoin_ns()});
             reset_since[p] = FOREVER;
           }
         }
@@ -163,7 +181,8 @@ void Checker::replay_host() {
     base_buckets_ = host_.buckets();
   for (unsigned p = 0; p < PORTS; ++p)
     if (reset_since[p] != FOREVER)
-      interrupted_[p].push_back({reset_since[p], FOREVER});
+      interrupted_[p].push_back(
+          {earlier(reset_since[p], Q_NS), FOREVER, reset_since[p] + HOST_SLACK_NS, FOREVER});
 
   // link drops, with the rejoin time after the clock returns
   std::array<uint64_t, PORTS> down_since;
@@ -174,14 +193,17 @@ void Checker::replay_host() {
     if (!e.value && down_since[e.port] == FOREVER)
       down_since[e.port] = e.time_ns;
     if (e.value && down_since[e.port] != FOREVER) {
-      interrupted_[e.port].push_back(
-          {down_since[e.port], saturate_add(e.time_ns, HOST_SLACK_NS + rejoin_ns())});
+      interrupted_[e.port].push_back({earlier(down_since[e.port], Q_NS),
+                                      saturate_add(e.time_ns, HOST_SLACK_NS + rejoin_ns()),
+                                      down_since[e.port] + HOST_SLACK_NS,
+                                      e.time_ns + rejoin_ns()});
       down_since[e.port] = FOREVER;
     }
   }
   for (unsigned p = 0; p < PORTS; ++p)
     if (down_since[p] != FOREVER)
-      interrupted_[p].push_back({down_since[p], FOREVER});
+      interrupted_[p].push_back(
+          {earlier(down_since[p], Q_NS), FOREVER, down_since[p] + HOST_SLACK_NS, FOREVER});
 }
 
 // ----------------------------------------------------------------------------
@@ -244,6 +266,17 @@ bool Checker::port_interrupted(unsigned port, uint64_t begin, uint64_t end) cons
   return false;
 }
 
+// A frame that is on the wire when the port is released must be ignored by
+// the MAC, so an error record written after the earliest release is refused.
+// The record's timestamp counts from the core reset, which ends after time 0,
+// so it never reads later than the testbench time.
+bool Checker::port_cut(unsigned port, uint64_t begin, uint64_t end, uint64_t stamped) const {
+  for (const Interval& interval : interrupted_[port])
+    if (interval.cuts(begin, end, stamped))
+      return true;
+  return false;
+}
+
 // ----------------------------------------------------------------------------
 // Record matching
 // ----------------------------------------------------------------------------
@@ -261,14 +294,15 @@ FrameState* Checker::match(const TraceRecord& record) {
   return nullptr;
 }
 
-// A frame cut by RX_ER or a lost clock can reach the lane with any length.
+// A frame cut by RX_ER, a receive reset or a lost clock can reach the lane
+// with any length.
 FrameState* Checker::match_aborted(const TraceRecord& record) {
   for (size_t index : port_frames_[record.ingress_port]) {
     FrameState& f = frames_[index];
     if (f.matched || !f.eligible)
       continue;
     if ((f.event->flags & FLAG_RX_ER) ||
-        port_interrupted(record.ingress_port, f.start, f.end))
+        port_cut(record.ingress_port, f.start, f.end, stamp_ns(record)))
       return &f;
   }
   return nullptr;
@@ -306,6 +340,15 @@ void Checker::check_record(size_t index, const TraceRecord& record) {
   if (!frame && record.error) {
     frame   = match_aborted(record);
     aborted = frame != nullptr;
+  }
+
+  // A good frame whose status word was written before a receive reset, and
+  // which the lane was still reading, keeps its length and digest but comes
+  // out with the error flag.
+  if (frame && !aborted && record.error && frame->event->flags == 0 &&
+      port_cut(port, frame->start, frame->end, stamp_ns(record))) {
+    aborted = true;
+    cut_good_frames_++;
   }
   if (!frame) {
     miss(format("record_unmatched record=%zu port=%u length=%u digest_low=%04x %s", index,
@@ -447,6 +490,9 @@ CheckResult Checker::run(const std::vector<TraceRecord>& trace, const std::vecto
   if (aborted_matches_)
     result_.notes.push_back(
         format("NOTE aborted_records %llu", (unsigned long long)aborted_matches_));
+  if (cut_good_frames_)
+    result_.notes.push_back(
+        format("NOTE cut_after_end %llu", (unsigned long long)cut_good_frames_));
   if (ambiguous_buckets_)
     result_.notes.push_back(
         format("NOTE rewritten_bucket_selections %llu", (unsigned long long)ambiguous_buckets_));

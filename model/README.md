@@ -81,6 +81,7 @@ fails or any file or line cannot be parsed.
 | `MISS empty ...`                       | nothing to check                                             |
 | `NOTE excused <reason> <count>`        | frames without a record for a reason of section 6            |
 | `NOTE aborted_records <count>`         | error records matched to cut frames (section 6)              |
+| `NOTE cut_after_end <count>`           | of those, frames cut in the lane after they ended            |
 | `NOTE rewritten_bucket_selections <n>` | selections accepted from a rewritten bucket (section 6)      |
 | `NOTE egress_dropped <count>`          | forwarded frames missing from `tx.txt`                       |
 | `npb_check: N passed, M failed`        | N matched records and frames, M failures                     |
@@ -178,11 +179,15 @@ choices in ascending order, and with every weight 0 each entry lists ports
 
 A record is matched to the earliest unmatched frame of its ingress port with
 the same length and digest_low. Frames shorter than 60 or longer than 1,996
-bytes never take part. A record with the error flag that matches no frame is
-taken as a cut frame and matched to the earliest unmatched frame of its port
-that had RX_ER or overlapped a link drop or domain reset. For such a record
-only the lane, forwarded (0), reserved bits and the tool-port selection
-against its own hash are checked.
+bytes never take part. A record with the error flag is taken as a cut frame
+in the two cases below. For such a record only the lane, forwarded (0),
+reserved bits and the tool-port selection against its own hash are checked.
+
+1. It matches no frame. It is then matched to the earliest unmatched frame of
+   its port that had RX_ER, or that the interruption of section 6.1 cuts.
+2. It matches a frame without error flags that the interruption cuts. This is
+   a frame whose status word was written before the reset and whose data the
+   lane was still reading, so the record keeps the length and digest.
 
 Each lane's generation must step forward modulo 256 by less than 128 from the
 previous record of that lane, and generation g is the shadow table at the
@@ -198,8 +203,8 @@ gap, at 1000 Mb/s until an `S` event changes it.
 |--------------------------------------------|------------------------------------------------------------------|
 | Bucket written after the first frame time  | any value the entry held may select the port                     |
 | PORT_MODE change                           | a mode held within 20 us of the frame counts                     |
-| Link down (`L p 0`)                        | frames from the drop to the return plus REJOIN_US plus 20 us     |
-| Domain reset (`D rxp` or DOMAIN_RESET)     | frames from the reset to its end plus REJOIN_US plus 20 us       |
+| Link down (`L p 0`)                        | as section 6.1                                                   |
+| Domain reset (`D rxp` or DOMAIN_RESET)     | as section 6.1                                                   |
 
 A frame without a record is excused only when its port may have been a tool
 port or was interrupted as above. A record is refused when its port was a
@@ -207,6 +212,27 @@ tool port for the whole allowance. Transmitted frames of each port must
 appear in the order of that port's forwarded records, byte for byte. A
 forwarded frame missing from `tx.txt` is counted as an egress drop, and any
 other difference fails.
+
+6.1 Receive interruptions
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A receive reset (`D rxp`, or DOMAIN_RESET bit p set) and a link drop
+(`L p 0`) interrupt port p. Every lookup comes within Q (100.07 us) of its
+frame's end, so a frame that ended up to Q before the interruption can still
+be in the RX FIFO or in the lane and be lost or cut. The table below gives the
+times that the checker uses, with t the reset or drop, r the release (the
+clear of DOMAIN_RESET, the `D` event itself, or the return of the clock) and
+R the largest REJOIN_US written.
+
+| Use                                      | Frames                                                          |
+|------------------------------------------|-----------------------------------------------------------------|
+| Missing record excused                   | wire time meets t - Q to r + R + 20 us                          |
+| Error record accepted as cut             | wire time meets t - Q to t + 20 us, record stamped before r + R |
+
+The stamp bound holds because a frame that is already on the wire when the
+port is released must be ignored by the receive MAC. The record's timestamp
+counts from the core reset, which ends after time zero, so it never reads
+later than the testbench time and the bound is safe.
 
 7. Self-Check
 -------------
@@ -226,6 +252,7 @@ each broken copy to fail. The systematic unit tests of the model are in
 
 The checker does not check the live mask against link, health and port mode,
 the timestamp against the wire time or the queueing bound Q. The testbench
-checks those. It does not check copy, evicted or the hash of cut frames, whose
+checks those. The timestamp is used only for the release bound of section
+6.1. It does not check copy, evicted or the hash of cut frames, whose
 bytes are unknown. Copies that reach the table in different cycles are judged
 in trace order, as the core judges them.

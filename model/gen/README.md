@@ -51,6 +51,7 @@ ports and ports 2, 3, 6 and 7 are tool ports with weights 4, 3, 2 and 1.
 | `r8`     | bad-FCS, RX_ER and combined-flag frames each followed by the good copy on another port, two bad copies before a good one, a bad copy after a good one |
 | `r9`     | copies at several ages under windows of 100, 250 and 60 units, changed by commits, with pairs that straddle a change |
 | `commit` | ports 0 to 3 at line rate with 1,996-byte frames while lane 1 is nearly idle, Geneve added by a commit, a second commit asked 20 us later and held off, a commit followed at once by a shadow write, and a fourth commit that takes it |
+| `resets` | every stack kind on ports 0, 1, 4 and 5 at about 45% of line rate with 10% copies for 520 us, and at separate times a reset of rx1 while the lane reads a frame that has just ended, of rx5 in the middle of a frame, of the transmit domain held for 3 us, of the SDRAM domain, and port 0 lost in mid-frame for 15 us. Register writes and reads follow each reset at once, and LINK is read again once each domain is back |
 
 The stack kinds are: Ethernet alone, C-tag, S-tag, S-tag with C-tag, 0x9100
 with C-tag (not parsed by the default table), IPv4 with options, IPv6, UDP,
@@ -66,13 +67,13 @@ option, exactly ten headers, and 11 and 13 headers.
 The command line is `npb_gen --profile NAME --seed N --out DIR` with the
 options below.
 
-| Option              | Default            | Meaning                                      |
-|---------------------|--------------------|----------------------------------------------|
-| `--duration-us N`   | profile's own      | traffic span of smoke, rate, r6 and commit   |
-| `--start-us N`      | after the set-up   | time of the first frame                      |
-| `--host-word-ns N`  | 300                | assumed time of one host request             |
-| `--tool-mask HEX`   | profile's own      | tool ports of the rate profile               |
-| `--list`            |                    | prints the profiles                          |
+| Option             | Default          | Meaning                                            |
+|--------------------|------------------|----------------------------------------------------|
+| `--duration-us N`  | profile's own    | traffic span of smoke, rate, r6, commit and resets |
+| `--start-us N`     | after the set-up | time of the first frame                            |
+| `--host-word-ns N` | 300              | assumed time of one host request                   |
+| `--tool-mask HEX`  | profile's own    | tool ports of the rate profile                     |
+| `--list`           |                  | prints the profiles                                |
 
 4. Checks
 ---------
@@ -95,10 +96,10 @@ ideal core, which judges each frame when it ends and commits at once. Running
 `npb_check` on them shows that a case is consistent with the checker before
 any RTL exists.
 
-Note that a too-deep frame behind a UDP tunnel is keyed on its outer level,
-which holds the tunnel's port pair (source port, 4789 for VXLAN). The two
-directions of such a flow therefore hash apart, and `r4` prints them as a
-note instead of checking them.
+Note that a too-deep frame behind a UDP tunnel is keyed on its outer level
+with zero ports, because a transport header that leads on to a further header
+gives no ports. Such flows are left out of the direction check, and `r4`
+prints how their two directions hash as a note.
 
 5. Long Model Runs
 ------------------
