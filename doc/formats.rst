@@ -429,5 +429,6 @@ digest table, the selector and the trace.
 10.3 Domain resets
 ------------------
 
-Access to TRACE_READ_DATA while the SDRAM domain is in reset answers status
-0x03. Every other register lives on clk_core and is always accessible.
+Access to TRACE_READ_DATA while the SDRAM domain is in reset, or while the
+SDRAM is being initialized after that reset, answers status 0x03. Every other
+register lives on clk_core and is always accessible.

@@ -127,16 +127,20 @@ clk_rx[p]   the frame on the wire, every frame in the     RX_ABORTED for a frame
             read by the lane (ended with its error flag)                               passed two receive-clock cycles
 clk_tx      every frame in the eight TX FIFOs and the     TX_DROP_RST for every frame  the first frame the egress starts after tx_accept rises,
             frame on each wire (cut short)                the egress could not write   two cycles of each clock after the release
-clk_sdram   every record in the trace FIFO, the read-     TRACE_DROP for every record  records are accepted once the core side of the trace FIFO
-            back FIFO and the SDRAM contents (no          offered while the FIFO is    leaves reset; they reach SDRAM after its initialization
-            refresh)                                      in reset or full
+clk_sdram   every record in the trace FIFO and the        TRACE_DROP for every record  records are accepted once the core side of the trace FIFO
+            read-back FIFO; the capture restarts at       offered while the FIFO is    leaves reset, and reach SDRAM after its initialization;
+            TRACE_BASE, so earlier records are            in reset or full             the domain counts as in reset until the SDRAM has been
+            overwritten                                                                initialized again, about 100 us after the release
 clk_usb     request and response bytes in the bridge      nothing                      the first request whose opcode byte arrives after the release
 clk_core    everything; this is the global reset          nothing                      every interface after the release
 ==========  ============================================  ===========================  ============================================================
 
 A host register access that arrives in the first cycle after a domain's
 reset ends is served normally. TRACE_READ_DATA answers status 0x03 while the
-SDRAM domain is in reset.
+SDRAM domain is in reset, which includes the SDRAM's initialization, because
+no read-back can be served before it. A receive MAC that leaves reset in the
+middle of a frame waits for RX_DV to be seen low before it accepts a
+preamble, so the tail of a frame is never taken as a frame.
 
 4. Pins and banks
 =================
