@@ -3,7 +3,8 @@
 # run_top.sh : top-level testbench run and trace check
 # ============================================================================
 # usage: scripts/run_top.sh --build DIR --side asic|fpga --simulator verilator|icarus
-#                           --case NAME [--case-dir DIR] [--max-us N] [--jobs N]
+#                           --case NAME [--case-dir DIR] [--max-us N] [--jobs N] [--seed N]
+#                           [--vflags FLAGS] [--design LIST]
 set -uo pipefail
 
 root=$(cd "$(dirname "$0")/.." && pwd)
@@ -14,6 +15,9 @@ case_name=
 case_dir=
 max_us=0
 jobs=3
+seed=
+vflags=
+design=
 
 while [ $# -gt 0 ]; do
   case $1 in
@@ -24,11 +28,14 @@ while [ $# -gt 0 ]; do
     --case-dir)  case_dir=$2; shift 2 ;;
     --max-us)    max_us=$2; shift 2 ;;
     --jobs)      jobs=$2; shift 2 ;;
+    --seed)      seed=$2; shift 2 ;;
+    --vflags)    vflags=$2; shift 2 ;;
+    --design)    design=$2; shift 2 ;;
     *) echo "run_top: unknown option $1" >&2; exit 2 ;;
   esac
 done
 
-label="top ${case_name:-?} ${side:-?} ${simulator:-?}"
+label="top ${case_name:-?} ${side:-?} ${simulator:-?}${seed:+ seed $seed}"
 
 # A run that cannot finish still prints its summary line.
 give_up() {
@@ -48,7 +55,7 @@ done
 
 mkdir -p "$build" || give_up "cannot create $build"
 build=$(cd "$build" && pwd)
-run=$build/$case_name-$side-$simulator
+run=$build/$case_name-$side-$simulator${seed:+-seed$seed}
 mkdir -p "$run"
 rm -f "$run/trace.txt" "$run/tx.txt" "$run/sim.log" "$run/check.log"
 
@@ -93,6 +100,15 @@ for dir in common port lane dedup select egress host trace core fpga; do
     case $file in *_pkg.sv) ;; *) sources+=("$file") ;; esac
   done
 done
+
+# A netlist run replaces everything after the shared package.
+if [ -n "$design" ]; then
+  [ -f "$design" ] || give_up "missing design list $design"
+  sources=("$root/rtl/core/npb_pkg.sv")
+  while read -r file; do
+    [ -n "$file" ] && sources+=("$file")
+  done < "$design"
+fi
 sources+=("$root/tb/models/ecp5_sim.sv" "$root/tb/models/rgmii_phy.sv" "$root/tb/models/sdram_model.sv"
           "$root/tb/models/usb_host.sv")
 sources+=("$root/tb/top/tb_top.sv")
@@ -102,6 +118,13 @@ done
 
 plusargs=("+stimulus=$case_dir/stimulus.txt" "+out=$run")
 [ "$max_us" -gt 0 ] && plusargs+=("+max_ns=$((max_us * 1000))")
+case $vflags in *--coverage*) plusargs+=("+verilator+coverage+file+$run/coverage.dat") ;; esac
+
+# Random initial flop values, Verilator only
+if [ -n "$seed" ]; then
+  [ "$simulator" = verilator ] || give_up "--seed needs verilator"
+  plusargs+=("+verilator+rand+reset+2" "+verilator+seed+$seed")
+fi
 
 # ----------------------------------------------------------------------------
 # Build and run
@@ -111,7 +134,7 @@ start=$(date +%s)
 case $simulator in
   verilator)
     verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -j "$jobs" --build-jobs "$jobs" \
-      -O2 -CFLAGS -O1 --timescale 1ns/1ps --top-module tb_top -Mdir "$obj" \
+      -O2 -CFLAGS -O1 --timescale 1ns/1ps --top-module tb_top -Mdir "$obj" $vflags \
       "${sources[@]}" > "$run/build.log" 2>&1 \
       || { tail -30 "$run/build.log"; give_up "verilator build failed"; }
     built=$(date +%s)

@@ -106,6 +106,7 @@ module npb_core
   logic [10:0]         bucket_rd_addr;
   logic [23:0]         bucket_rd_data;
   logic                bucket_rd_valid;
+  logic                bucket_busy;
 
   logic [1:0]          trace_control;
   logic [21:0]         trace_base;
@@ -197,6 +198,7 @@ module npb_core
     .bucket_wr_en          (bucket_wr_en),
     .bucket_wr_addr        (bucket_wr_addr),
     .bucket_wr_data        (bucket_wr_data),
+    .bucket_busy           (bucket_busy),
     .bucket_rd_en          (bucket_rd_en),
     .bucket_rd_addr        (bucket_rd_addr),
     .bucket_rd_data        (bucket_rd_data),
@@ -408,6 +410,7 @@ module npb_core
     .bucket_wr_en    (bucket_wr_en),
     .bucket_wr_addr  (bucket_wr_addr),
     .bucket_wr_data  (bucket_wr_data),
+    .bucket_busy     (bucket_busy),
     .bucket_rd_en    (bucket_rd_en),
     .bucket_rd_addr  (bucket_rd_addr),
     .bucket_rd_data  (bucket_rd_data),

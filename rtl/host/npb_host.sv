@@ -51,6 +51,7 @@ module npb_host
   output logic                   bucket_wr_en,
   output logic [10:0]            bucket_wr_addr,
   output logic [23:0]            bucket_wr_data,
+  input  logic                   bucket_busy,
   output logic                   bucket_rd_en,
   output logic [10:0]            bucket_rd_addr,
   input  logic [23:0]            bucket_rd_data,
@@ -294,8 +295,14 @@ module npb_host
   assign bucket_rd_addr = table_address;
   assign bucket_wr_data = table_data[23:0];
 
-  // Shadow writes wait for the copy to finish, and a commit also for the
-  // hold-off, so the table being copied never changes under the lanes.
+  // Shadow writes and commits wait while a commit is pending or either lane
+  // reports busy, which includes the table clear that each lane runs after
+  // reset. A commit also waits for the hold-off, so the table being copied
+  // never changes under the lanes.
+  logic lanes_busy;
+
+  assign lanes_busy = commit_pending || commit_busy != 2'b00;
+
   always_comb begin
     held          = 1'b0;
     commit_accept = 1'b0;
@@ -303,9 +310,11 @@ module npb_host
       if (area == AREA_DESCRIPTOR ||
           (area == AREA_CONTROL && (address[4:0] == REG_WINDOW ||
                                     address[4:0] == REG_PARSE_CONFIG)))
-        held = commit_pending;
+        held = lanes_busy;
+      if (area == AREA_BUCKET)
+        held = bucket_busy;
       if (area == AREA_CONTROL && address[4:0] == REG_COMMIT) begin
-        held          = commit_pending || (word[0] && holdoff != '0);
+        held          = lanes_busy || (word[0] && holdoff != '0);
         commit_accept = !held && word[0];
       end
     end

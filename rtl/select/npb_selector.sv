@@ -17,6 +17,7 @@ module npb_selector
   input  logic          bucket_wr_en,
   input  logic [10:0]   bucket_wr_addr,
   input  logic [23:0]   bucket_wr_data,
+  output logic          bucket_busy,
   input  logic          bucket_rd_en,
   input  logic [10:0]   bucket_rd_addr,
   output logic [23:0]   bucket_rd_data,
@@ -46,12 +47,15 @@ module npb_selector
   logic        host_read;
   logic        host_read_done;
 
+  logic        clearing;
+  logic [10:0] clear_addr;
+
   assign entry_move   = entry_valid && (!egress_valid || egress_ready);
 
   // A pending host read wins the port when the entry stage is not holding
   // table data, so the host is served within two cycles.
-  assign host_read    = host_pending && (!entry_valid || entry_move);
-  assign verdict_ready = !host_read && (!entry_valid || entry_move);
+  assign host_read    = host_pending && !clearing && (!entry_valid || entry_move);
+  assign verdict_ready = !clearing && !host_read && (!entry_valid || entry_move);
   assign verdict_take  = verdict_valid && verdict_ready;
 
   // --------------------------------------------------------------------------
@@ -67,11 +71,24 @@ module npb_selector
   assign table_rd_en   = verdict_take || host_read;
   assign table_rd_addr = host_read ? host_addr : verdict.lookup.hash[10:0];
 
+  // Every entry is cleared to port 0 after reset, so the table never holds
+  // power-up contents; the host holds bucket writes while bucket_busy is set.
+  always_ff @(posedge clk or negedge rst_n)
+    if (!rst_n) begin
+      clearing   <= 1'b1;
+      clear_addr <= '0;
+    end else if (clearing) begin
+      clear_addr <= clear_addr + 11'd1;
+      if (clear_addr == 11'(BUCKETS - 1)) clearing <= 1'b0;
+    end
+
+  assign bucket_busy = clearing;
+
   npb_sram_2p #(.WIDTH(24), .DEPTH(BUCKETS)) u_buckets (
     .wr_clk  (clk),
-    .wr_en   (bucket_wr_en),
-    .wr_addr (bucket_wr_addr),
-    .wr_data (bucket_wr_data),
+    .wr_en   (bucket_wr_en || clearing),
+    .wr_addr (clearing ? clear_addr : bucket_wr_addr),
+    .wr_data (clearing ? 24'd0 : bucket_wr_data),
     .rd_clk  (clk),
     .rd_en   (table_rd_en),
     .rd_addr (table_rd_addr),

@@ -161,8 +161,8 @@ module ODDRX1F (
   output logic Q
 );
 
-  logic first;
-  logic second;
+  logic first  = 1'b0;
+  logic second = 1'b0;
 
   always @(posedge SCLK) begin
     first  <= D0;
@@ -182,6 +182,6 @@ module DELAYG #(
 );
 
   // 25 ps a tap
-  always @(A) Z <= #(DEL_VALUE * 25) A;
+  assign #(DEL_VALUE * 25) Z = A;
 
 endmodule

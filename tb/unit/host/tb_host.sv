@@ -65,6 +65,7 @@ module tb_host;
   logic                   bucket_wr_en;
   logic [10:0]            bucket_wr_addr;
   logic [23:0]            bucket_wr_data;
+  logic                   bucket_busy;
   logic                   bucket_rd_en;
   logic [10:0]            bucket_rd_addr;
   logic [23:0]            bucket_rd_data = '0;
@@ -206,6 +207,7 @@ module tb_host;
   logic [6:0]  shadow_read_address;
   logic [10:0] bucket_read_address;
   longint      last_shadow_write = 0;
+  longint      last_bucket_write = 0;
   int          shadow_writes = 0;
 
   always @(posedge clk) begin
@@ -216,7 +218,10 @@ module tb_host;
       last_shadow_write = cycle;
       shadow_writes++;
     end
-    if (bucket_wr_en) bucket_table[bucket_wr_addr] = bucket_wr_data;
+    if (bucket_wr_en) begin
+      bucket_table[bucket_wr_addr] = bucket_wr_data;
+      last_bucket_write = cycle;
+    end
     if (shadow_rd_en) begin
       shadow_delay = 2 + $urandom % 5;
       shadow_read_address = shadow_rd_addr;
@@ -254,7 +259,31 @@ module tb_host;
   logic [15:0] lane_counts;
   int          lane0_wait, lane0_busy, lane1_wait, lane1_busy;
 
-  assign commit_busy = lane_flags;
+  // Both lanes clear their tables after every reset and report busy from
+  // reset on. The clear is made much longer than the lane's own so that a
+  // request can reach the host while it runs.
+  localparam int CLEAR_CYCLES = 400;
+
+  int     clear_left;
+  longint clear_end = 0;
+  longint last_commit = 0;
+
+  always @(posedge clk or negedge rst_n)
+    if (!rst_n) begin
+      clear_left <= CLEAR_CYCLES;
+      clear_end  <= 0;
+    end else if (clear_left > 0) begin
+      clear_left <= clear_left - 1;
+      if (clear_left == 1) clear_end <= cycle;
+    end
+
+  always @(posedge clk)
+    if (commit_req) last_commit = cycle;
+
+  assign commit_busy = lane_flags | {2{clear_left != 0}};
+
+  // the selector clears its bucket table after reset in the same way
+  assign bucket_busy = clear_left != 0;
   assign generation  = lane_counts;
 
   initial begin
@@ -821,6 +850,42 @@ module tb_host;
     rst_n = 1'b1;
     expect_read(24'h000004, 32'h0, 8'h00);
     expect_read(24'h002000 + 24'(2 * CNT_COPIES), 32'h0, 8'h00);
+
+    // shadow write during the table clear after reset
+    check(clear_left > 0, "table clear still running for the held write");
+    begin
+      int writes_before;
+      writes_before = shadow_writes;
+      put_header(8'h01, 24'h000141, 1);
+      put_word(32'hBEEF_0002);
+      get_header(8'h01, status);
+      write_time = cycle;
+      check(status == 8'h00, "shadow write in the clear, status");
+      check(clear_end != 0 && write_time > clear_end,
+            $sformatf("shadow write answered at %0d, clear ended at %0d", write_time, clear_end));
+      check(shadow_writes == writes_before + 1 && clear_end != 0 && last_shadow_write > clear_end,
+            "shadow write reached the lanes after the clear");
+      check(shadow_table[7'h41] == 32'hBEEF_0002, "shadow write in the clear landed");
+    end
+
+    // bucket write as the first request after another reset
+    rst_n = 1'b0;
+    repeat (2) @(posedge clk);
+    rst_n = 1'b1;
+    check(clear_left > 0, "bucket clear still running for the held write");
+    write_word(24'h001123, 32'h00ABCDEF, 8'h00);
+    check(clear_end != 0 && last_bucket_write > clear_end,
+          $sformatf("bucket write in the clear reached the table at %0d, clear ended at %0d",
+                    last_bucket_write, clear_end));
+    check(bucket_table[11'h123] == 24'hABCDEF, "bucket write in the clear landed");
+
+    // COMMIT as the first request after another reset
+    rst_n = 1'b0;
+    repeat (2) @(posedge clk);
+    rst_n = 1'b1;
+    write_word(24'h000002, 32'h1, 8'h00);
+    check(clear_end != 0 && last_commit > clear_end,
+          $sformatf("COMMIT in the clear accepted at %0d, clear ended at %0d", last_commit, clear_end));
 
     $display("tb_host: %0d passed, %0d failed", passed, failed);
     if (failed > 0) $fatal(1, "tb_host failed");

@@ -13,6 +13,7 @@ module tb_selector;
   // Clock and reset
   // --------------------------------------------------------------------------
   logic   clk = 1'b0;
+  logic   bucket_busy;
   logic   rst_n = 1'b0;
   longint cycle = 0;
 
@@ -51,6 +52,7 @@ module tb_selector;
     .bucket_wr_en    (bucket_wr_en),
     .bucket_wr_addr  (bucket_wr_addr),
     .bucket_wr_data  (bucket_wr_data),
+    .bucket_busy     (bucket_busy),
     .bucket_rd_en    (bucket_rd_en),
     .bucket_rd_addr  (bucket_rd_addr),
     .bucket_rd_data  (bucket_rd_data),
@@ -297,6 +299,22 @@ module tb_selector;
 
     repeat (5) @(posedge clk);
     rst_n = 1'b1;
+
+    // the table clears itself after reset and takes no frame meanwhile
+    @(posedge clk);
+    check(bucket_busy && !verdict_ready, "bucket clear running after reset");
+    wait (!bucket_busy);
+    @(posedge clk);
+    for (int b = 0; b < BUCKETS; b += 511) begin
+      bucket_rd_en   <= 1'b1;
+      bucket_rd_addr <= 11'(b);
+      @(posedge clk);
+      bucket_rd_en   <= 1'b0;
+      wait (bucket_rd_valid);
+      @(negedge clk);
+      check(bucket_rd_data == '0, $sformatf("bucket %0d cleared after reset", b));
+      @(posedge clk);
+    end
 
     // fill the table, each entry a random preference list
     for (int b = 0; b < BUCKETS; b++) begin
