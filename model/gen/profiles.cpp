@@ -850,12 +850,18 @@ void resets(Case& c) {
   c.stim.read(tx_at + 13 * US, REG_LINK, 1u << 16, 0);
 
   // SDRAM domain, then a read-back access straight after and once the
-  // SDRAM has been initialized again (100 us)
+  // SDRAM has been initialized again (100 us). The domain counts as in
+  // reset until then, so the first read is answered with status 0x03 and
+  // reads 0. The stimulus has no status field, and the testbench expects
+  // 0x03 for TRACE_READ_DATA within 100 us of an SDRAM release.
   c.stim.domain_reset(sdram_at, "sdram");
+  c.stim.comment(sdram_at, "TRACE_READ_DATA answers 0x03 until the SDRAM is initialized again");
   c.stim.write(sdram_at, REG_TRACE_READ_INDEX, 0);
-  c.stim.read(sdram_at, REG_TRACE_READ_DATA, 0, 0);
+  c.stim.read(sdram_at, REG_TRACE_READ_DATA, 0xFFFFFFFF, 0);
   c.stim.read(sdram_at, REG_TRACE_STATUS, 0, 0);
+  c.stim.read(sdram_at, REG_LINK, 1u << 17, 1u << 17);
   first_accesses(c, sdram_at);
+  c.stim.comment(sdram_at + 130 * US, "read-back served again");
   c.stim.read(sdram_at + 130 * US, REG_LINK, 1u << 17, 0);
   c.stim.read(sdram_at + 130 * US, REG_TRACE_READ_DATA, 0, 0);
 

@@ -71,6 +71,7 @@ module npb_rx_mac
   logic        byte_strobe;
   logic [7:0]  rx_byte;
   logic        sfd;
+  logic        armed;
 
   assign rx_byte     = gigabit ? {nibble_high, nibble_low} : {nibble_low, low_held};
   assign byte_strobe = (state == DATA) && data_valid && (gigabit || half);
@@ -107,6 +108,7 @@ module npb_rx_mac
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n) begin
       state       <= IDLE;
+      armed       <= 1'b0;
       gigabit     <= 1'b0;
       half        <= 1'b0;
       low_held    <= '0;
@@ -129,11 +131,18 @@ module npb_rx_mac
       data_strobe <= 1'b0;
       word_done   <= 1'b0;
 
+      // A frame starts only on RX_DV rising after it was seen low. Leaving
+      // reset disarmed keeps the tail of a frame on the wire from being taken
+      // as a frame when a data byte happens to read as the SFD. The arm looks
+      // at the input ahead of data_valid, whose reset value is low.
+      if (!rxctl_rise) armed <= 1'b1;
+
       // frame states
       case (state)
         IDLE:
-          if (data_valid) begin
+          if (data_valid && armed) begin
             state   <= PREAMBLE;
+            armed   <= 1'b0;
             gigabit <= (speed == 2'd2);
           end
         PREAMBLE:

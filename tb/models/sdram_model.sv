@@ -13,6 +13,9 @@
 // mode register sections of the same data sheet and are assumed here, as is
 // the read DQM latency of 2 clocks and the write DQM latency of 0. Write
 // recovery is counted from the last data element not masked by DQM.
+// CKE low after initialization is taken as the controller's reset: the part
+// returns to its power-up state, and the 100 us wait counts from the last
+// clock edge with CKE low. The contents are kept.
 
 module sdram_model #(
   parameter int  ID              = 0,
@@ -54,6 +57,7 @@ module sdram_model #(
   logic [15:0] memory [WORDS];
 
   int     errors;
+  int     resets;
   int     refreshes;
   int     activates;
 
@@ -63,6 +67,7 @@ module sdram_model #(
   int     burst_length;       // 512 for a full page
   int     cas_latency;
   int     mrs_edges;
+  real    power_up_start;
 
   bit     open      [4];
   int     open_row  [4];
@@ -89,6 +94,8 @@ module sdram_model #(
 
   initial begin
     errors         = 0;
+    resets         = 0;
+    power_up_start = 0.0;
     refreshes      = 0;
     activates      = 0;
     init_stage     = 0;
@@ -159,8 +166,19 @@ module sdram_model #(
     bank     = int'(ba);
     if (mrs_edges < 100) mrs_edges++;
 
-    if (init_stage > 0 && cke !== 1'b1)
-      fail("CKE low, power-down and clock suspend are not modelled");
+    // back to power-up while CKE is low
+    if (cke !== 1'b1) begin
+      if (init_stage > 0) resets++;
+      init_stage     = 0;
+      init_refreshes = 0;
+      burst_active   = 0;
+      mrs_edges      = 100;
+      power_up_start = $realtime;
+      for (int b = 0; b < 4; b++) open[b] = 0;
+      for (int s = 0; s < 4; s++) pipe_valid[s] = 0;
+      dq_oe <= 1'b0;
+      disable edge_block;
+    end
 
     // row open too long
     for (int b = 0; b < 4; b++)
@@ -197,7 +215,7 @@ module sdram_model #(
 
     // commands
     if (selected && command != 3'b111) begin
-      if (init_stage == 0 && $realtime + SLACK < T_POWER_UP)
+      if (init_stage == 0 && $realtime - power_up_start + SLACK < T_POWER_UP)
         fail("command before the power-up wait ended");
 
       case (command)

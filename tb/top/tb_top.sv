@@ -23,6 +23,7 @@ module tb_top;
   localparam longint LINK_LIMIT_NS = 100_000;
   localparam longint MODE_SLACK_NS = 20_000;
   localparam longint QUIET_NS      = 30_000;
+  localparam longint Q_NS          = 100_070;
 
   // ==========================================================================
   // Tallies
@@ -405,6 +406,11 @@ module tb_top;
   // ==========================================================================
   trace_record_t records [MAX_RECORDS];
   int            record_count = 0;
+  int            written [MAX_RECORDS];    // probed index of each record since the last restart
+  int            written_count = 0;
+  int            restarts = 0;
+  int            refused = 0;
+  int            refused_in_reset = 0;
   int            records_of_port [8];
   longint        last_activity = 0;
   bit  [7:0]     last_generation [2];
@@ -420,6 +426,20 @@ module tb_top;
       record = u_top.u_core.trace;
       $fwrite(trace_fd, "%032x\n", record);
       if (record_count < MAX_RECORDS) records[record_count] = record;
+
+      // SDRAM writing restarts at TRACE_BASE with the first record of a capture
+      if (u_top.u_core.u_trace.capturing && !u_top.u_core.u_trace.trace_full) begin
+        if (u_top.u_core.u_trace.first_pending) begin
+          written_count = 0;
+          restarts++;
+        end
+        if (written_count < MAX_RECORDS) written[written_count] = record_count;
+        written_count++;
+      end else begin
+        refused++;
+        if (u_top.u_core.u_trace.trace_wr_in_reset) refused_in_reset++;
+      end
+
       record_count++;
       records_of_port[record.ingress_port]++;
       last_activity = $time;
@@ -637,6 +657,7 @@ module tb_top;
   logic [31:0] tag_mask   [TAGS];
   logic [31:0] tag_expect [TAGS];
   bit          tag_check  [TAGS];
+  logic [7:0]  tag_status [TAGS];
   int          tag_line   [TAGS];
   logic [31:0] tag_data   [TAGS * TAG_WORDS];
   logic [31:0] domain_reset_mirror = '0;
@@ -652,6 +673,7 @@ module tb_top;
     tag_mask[tag % TAGS]   = mask;
     tag_expect[tag % TAGS] = wanted;
     tag_check[tag % TAGS]  = checked;
+    tag_status[tag % TAGS] = 8'h00;
     tag_line[tag % TAGS]   = line;
     issued++;
   endtask
@@ -695,7 +717,7 @@ module tb_top;
       slot = answered % TAGS;
       u_usb.receive(status);
       u_usb.receive(opcode);
-      if (status != 8'h00 || opcode != tag_opcode[slot])
+      if (status != tag_status[slot] || opcode != tag_opcode[slot])
         check(1'b0, $sformatf("host request of stimulus line %0d: status %02x opcode %02x", tag_line[slot],
                               status, opcode));
       for (int w = 0; w < tag_words[slot]; w++) begin
@@ -706,13 +728,42 @@ module tb_top;
         end
         if (w < TAG_WORDS) tag_data[slot * TAG_WORDS + w] = word;
       end
-      if (tag_check[slot])
+      if (tag_check[slot] && status == tag_status[slot])
         check((tag_data[slot * TAG_WORDS] & tag_mask[slot]) == tag_expect[slot],
               $sformatf("read of stimulus line %0d: %08x under mask %08x, expected %08x", tag_line[slot],
                         tag_data[slot * TAG_WORDS], tag_mask[slot], tag_expect[slot]));
       answered++;
     end
   end
+
+  // TRACE_READ_DATA answers 0x03 from an SDRAM reset until the SDRAM has
+  // been initialized again, 100 us after the release. A read issued within
+  // SDRAM_MARGIN_NS of that point cannot be predicted and fails.
+  localparam longint SDRAM_INIT_NS   = 100_000;
+  localparam longint SDRAM_MARGIN_NS = 5_000;
+
+  bit     sdram_held    = 1'b0;
+  longint sdram_release = -1;
+  int     sdram_resets  = 0;
+
+  task automatic note_sdram_reset(input bit held);
+    if (held && !sdram_held) sdram_resets++;
+    if (!held && sdram_held) sdram_release = $time;
+    sdram_held = held;
+  endtask
+
+  task automatic host_read_checked(input logic [23:0] address, input logic [31:0] mask,
+                                   input logic [31:0] wanted, input int line);
+    int     tag;
+    longint since;
+    host_read(8'h02, address, 1, mask, wanted, 1'b1, line, tag);
+    if (address != 24'h000016 || (!sdram_held && sdram_release < 0)) return;
+    since = $time - sdram_release;
+    if (sdram_held || since < SDRAM_INIT_NS - SDRAM_MARGIN_NS)
+      tag_status[tag % TAGS] = 8'h03;
+    else if (since < SDRAM_INIT_NS + SDRAM_MARGIN_NS)
+      check(1'b0, $sformatf("read of stimulus line %0d is %0d ns after an SDRAM release", line, since));
+  endtask
 
   task automatic note_tx_reset();
     if (tx_reset_count < 16) tx_reset_time[tx_reset_count] = $time;
@@ -737,10 +788,13 @@ module tb_top;
           if (host_address[h] == 24'h00000B && host_data[h][8] && !domain_reset_mirror[8])
             note_tx_reset();
           host_write(host_address[h], host_data[h], host_line[h]);
-          if (host_address[h] == 24'h00000B) domain_reset_mirror = host_data[h];
+          if (host_address[h] == 24'h00000B) begin
+            domain_reset_mirror = host_data[h];
+            note_sdram_reset(host_data[h][9]);
+          end
         end
         "R":
-          host_read(8'h02, host_address[h], 1, host_mask[h], host_expect[h], 1'b1, host_line[h], tag);
+          host_read_checked(host_address[h], host_mask[h], host_expect[h], host_line[h]);
         "C": begin
           host_write(24'h000002, 32'h1, host_line[h]);
           forever begin
@@ -752,7 +806,9 @@ module tb_top;
         "D": begin
           if (host_data[h] == 8) note_tx_reset();
           host_write(24'h00000B, domain_reset_mirror | (32'h1 << host_data[h]), host_line[h]);
+          if (host_data[h] == 9) note_sdram_reset(1'b1);
           host_write(24'h00000B, domain_reset_mirror, host_line[h]);
+          note_sdram_reset(domain_reset_mirror[9]);
         end
         default: ;
       endcase
@@ -804,23 +860,34 @@ module tb_top;
       if (mode) network_sure = 1'b0;
       else      tool_sure    = 1'b0;
 
-      // link drops and receive resets
+      // Link drops and receive resets. A frame that ended up to Q before one
+      // can still be in the lane, so it may be cut.
       interrupted = 1'b0;
       down_since  = -1;
       for (int e = 0; e < link_count; e++) begin
         if (link_kind[e] != "L" || link_port[e] != p) continue;
         if (link_value[e] == 0 && down_since < 0) down_since = link_time[e];
         if (link_value[e] != 0 && down_since >= 0) begin
-          if (frame_time[f] + 20_000 >= down_since && frame_time[f] <= link_time[e] + rejoin_ns + 20_000)
+          if (frame_time[f] + Q_NS >= down_since && frame_time[f] <= link_time[e] + rejoin_ns + 20_000)
             interrupted = 1'b1;
           down_since = -1;
         end
       end
-      if (down_since >= 0 && frame_time[f] + 20_000 >= down_since) interrupted = 1'b1;
-      for (int h = 0; h < host_count; h++)
-        if (host_kind[h] == "D" && host_data[h] == p && frame_time[f] + 20_000 >= host_time[h] &&
+      if (down_since >= 0 && frame_time[f] + Q_NS >= down_since) interrupted = 1'b1;
+      down_since = -1;
+      for (int h = 0; h < host_count; h++) begin
+        if (host_kind[h] == "D" && host_data[h] == p && frame_time[f] + Q_NS >= host_time[h] &&
             frame_time[f] <= host_time[h] + rejoin_ns + 20_000)
           interrupted = 1'b1;
+        if (host_kind[h] != "W" || host_address[h] != 24'h00000B) continue;
+        if (host_data[h][p] && down_since < 0) down_since = host_time[h];
+        if (!host_data[h][p] && down_since >= 0) begin
+          if (frame_time[f] + Q_NS >= down_since && frame_time[f] <= host_time[h] + rejoin_ns + 20_000)
+            interrupted = 1'b1;
+          down_since = -1;
+        end
+      end
+      if (down_since >= 0 && frame_time[f] + Q_NS >= down_since) interrupted = 1'b1;
 
       if (network_sure && !interrupted) certain[p]++;
       else if (!tool_sure || interrupted) possible[p]++;
@@ -862,30 +929,38 @@ module tb_top;
     for (int m = 0; m < 2; m++)
       check(sdram_errors(m) == 0, $sformatf("SDRAM %0d protocol (%0d errors)", m, sdram_errors(m)));
 
-    // trace read back through SDRAM
+    // Trace read back through SDRAM. Every SDRAM reset restarts the capture
+    // at TRACE_BASE, so only the records since the last restart are there.
+    check(restarts == 1 + sdram_resets,
+          $sformatf("%0d capture restarts for %0d SDRAM resets", restarts, sdram_resets));
     read_word(24'h000013, value);
-    check(int'(value[22:0]) == record_count,
-          $sformatf("TRACE_WRITE_INDEX %0d after %0d records", value[22:0], record_count));
+    check(int'(value[22:0]) == written_count,
+          $sformatf("TRACE_WRITE_INDEX %0d after %0d records written since the last restart",
+                    value[22:0], written_count));
     index[0] = 0;
     index[1] = 1;
-    index[2] = record_count / 2;
-    index[3] = record_count - 1;
+    index[2] = written_count / 2;
+    index[3] = written_count - 1;
     for (int i = 0; i < 4; i++) begin
       logic [127:0] got;
-      if (index[i] < 0 || index[i] >= record_count || index[i] >= MAX_RECORDS) continue;
+      trace_record_t wanted;
+      if (index[i] < 0 || index[i] >= written_count || index[i] >= MAX_RECORDS) continue;
+      if (written[index[i]] >= MAX_RECORDS) continue;
+      wanted = records[written[index[i]]];
       host_write(24'h000015, 32'(index[i]), 0);
       host_read(8'h04, 24'h000016, 4, '0, '0, 1'b0, 0, tag);
       wait_answer(tag);
       for (int w = 0; w < 4; w++) got[32*w +: 32] = tag_data[(tag % TAGS) * TAG_WORDS + w];
-      check(got == records[index[i]],
-            $sformatf("record %0d read back %032x, probed %032x", index[i], got, records[index[i]]));
+      check(got == wanted, $sformatf("SDRAM record %0d read back %032x, probed record %0d %032x",
+                                     index[i], got, written[index[i]], wanted));
     end
 
     // counters
     read_counter(CNT_Q_LATE, counter);
     check(counter == 0, $sformatf("Q_LATE counter %0d", counter));
     read_counter(CNT_TRACE_DROP, counter);
-    check(counter == 0, $sformatf("TRACE_DROP counter %0d", counter));
+    check(counter == refused, $sformatf("TRACE_DROP counter %0d for %0d records refused, %0d in reset",
+                                        counter, refused, refused_in_reset));
     read_counter(CNT_LANE_FRAMES, lane_frames);
     read_counter(CNT_LANE_FRAMES + 1, counter);
     lane_frames += counter;

@@ -479,6 +479,43 @@ module tb_port;
     compare_transmitted(what);
   endtask
 
+  // Host reset released while a frame is on the wire. The frame carries a
+  // preamble and SFD at byte 1000, so only the disarm keeps its tail out.
+  task automatic release_in_frame();
+    int committed;
+    build_random(1996);
+    for (int i = 0; i < 7; i++) frame[1000 + i] = 8'h55;
+    frame[1007] = 8'hD5;
+    committed = counts[CNT_RX_FCS_ERROR] + counts[CNT_RX_FRAMES] + counts[CNT_RX_RUNT];
+    @(negedge clk_core) rx_host_reset = 1'b1;
+    wait_us(1);
+    for (int b = 0; b < frame.size(); b++) phy.put_byte(frame[b]);
+    phy.send_frame(1'b0, -1);
+    wire_count++;
+    @(negedge clk_core) rx_host_reset = 1'b0;
+    while (rx_in_reset) #100;
+    check(phy.symbols.size() > 1000, $sformatf("release %0d symbols before the frame ends", phy.symbols.size()));
+    phy.wait_idle();
+    wait_joined(20, "release in mid-frame");
+    build_random(200); send(1'b0, -1);
+    phy.wait_idle(); wait_us(5);
+    check(counts[CNT_RX_FCS_ERROR] + counts[CNT_RX_FRAMES] + counts[CNT_RX_RUNT] == committed + 1,
+          "tail of the frame at the release not taken as a frame");
+    compare_received("first frame after a release in mid-frame");
+  endtask
+
+  // The sequence runs this as a process of its own, because Verilator 5.046
+  // splits a longer initial block in a way that loses a fork's join state.
+  event release_start;
+  event release_done;
+
+  initial
+    forever begin
+      @(release_start);
+      release_in_frame();
+      -> release_done;
+    end
+
   // --------------------------------------------------------------------------
   // Sequence
   // --------------------------------------------------------------------------
@@ -632,6 +669,9 @@ module tb_port;
     phy.wait_idle(); wait_us(5);
     compare_received("first frame after host reset");
 
+    -> release_start;
+    @(release_done);
+
     // transmit reset in the middle of an egress frame
     fork
       egress_frame(1200, 1'b0);
@@ -681,7 +721,7 @@ module tb_port;
     phy.link = 1'b0;
     wait_us(2);
     check(!link_up && !rx_in_reset, "in-band link down, port not held");
-    check(counts[CNT_LINK_DOWN] == 3, "in-band link down counted");
+    check(counts[CNT_LINK_DOWN] == 4, "in-band link down counted");
     phy.link = 1'b1;
     wait_us(2);
     check(link_up, "in-band link up again");
