@@ -99,8 +99,8 @@ COMMIT within 50 us of the previous one         accepted 50 us after the previou
 shadow write (descriptor, WINDOW,               the response waits until both lanes have copied; the write belongs
 PARSE_CONFIG) or COMMIT after an accepted       to the next commit
 commit
-BUCKET write and a selection of that entry      the selection sees either the old or the new entry; the order is
-in the same cycle                               free, and the record does not tell which
+BUCKET write and a selection of that entry      the selection sees the new entry
+in the same cycle
 PORT_MODE, HEALTH or a link event and frames    each frame uses the live mask at its selection, written in its
 in flight                                       record; flows of a failed port move on their next frame
 counter read and an event on that counter       the read returns a value that counts every event before it and none
@@ -109,7 +109,11 @@ TRACE_READ_INDEX write during a read-back       the stream restarts at the new i
                                                 discarded
 DOMAIN_RESET write and traffic in that domain   as the reset table of the specification, section 3
 host access in the first cycle after a reset    served normally; TRACE_READ_DATA answers 0x03 while the SDRAM
-                                                domain is in reset
+                                                domain is in reset or the SDRAM is being initialized
+shadow write, WINDOW, PARSE_CONFIG or COMMIT    the response waits until both lanes have cleared their tables
+during the lanes' table clear after reset       (16 cycles); the write lands
+BUCKET write or read during the bucket          the response waits until the 2,048 entries are cleared to port 0
+table's clear after reset                       (2,048 cycles); the write lands after the clear
 ==============================================  =====================================================================
 
 5. Trace record

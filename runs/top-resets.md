@@ -147,3 +147,15 @@ commit or on a 10 or 100 Mb/s port. The transmit reset was checked only
 against the testbench's bound on sent and dropped frames, not against an
 exact TX_DROP_RST count, and no record was offered while the trace FIFO was
 in reset, so TRACE_DROP stayed at 0.
+
+## What followed
+
+Both design faults were resolved. The receive MAC now starts a frame only on
+RX_DV rising after it was seen low, and a port unit test releases a receive
+reset in the middle of a 1,996-byte frame with a false SFD inside it. The
+specification now counts the SDRAM's initialization as part of the SDRAM
+domain's reset, so the read right behind the release expects status 0x03 and
+a read 130 us later expects OK. The testbench follows the capture restart at
+TRACE_BASE, and the SDRAM model treats CKE low as a return to power-up. After
+these changes the case gave 557 passed, 0 failed on both wrapper sides in
+Verilator (commit 75bb80c), and smoke, r4 to r9 and commit still passed.
