@@ -102,6 +102,9 @@ module npb_top #(
   // --------------------------------------------------------------------------
   // Resets
   // --------------------------------------------------------------------------
+  logic core_rst_local_n;
+  logic core_rst;
+  logic core_rst_global;
   logic core_rst_n;
   logic tx_rst_n;
   logic tx90_rst_n;
@@ -120,12 +123,21 @@ module npb_top #(
     .clk_usb          (usb_clk),
     .tx_host_reset    (tx_host_reset),
     .sdram_host_reset (sdram_host_reset),
-    .core_rst_n       (core_rst_n),
+    .core_rst_n       (core_rst_local_n),
     .tx_rst_n         (tx_rst_n),
     .tx90_rst_n       (tx90_rst_n),
     .sdram_rst_n      (sdram_rst_n),
     .usb_rst_n        (usb_rst_n)
   );
+
+  // The core reset reaches about 40,000 flops. It is inverted once and
+  // carried on a global line, so it takes no general routing; the flops'
+  // own inversion cancels this one in synthesis.
+  assign core_rst = !core_rst_local_n;
+
+  DCCA u_core_reset_global (.CLKI(core_rst), .CE(1'b1), .CLKO(core_rst_global));
+
+  assign core_rst_n = !core_rst_global;
 
   // --------------------------------------------------------------------------
   // RGMII receive, delay and DDR capture

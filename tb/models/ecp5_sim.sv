@@ -185,3 +185,13 @@ module DELAYG #(
   assign #(DEL_VALUE * 25) Z = A;
 
 endmodule
+
+module DCCA (
+  input  logic CLKI,
+  input  logic CE,
+  output logic CLKO
+);
+
+  assign CLKO = CLKI & CE;
+
+endmodule
