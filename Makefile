@@ -32,6 +32,9 @@ lint:
 	verilator --lint-only -Wall -Wno-DECLFILENAME -Wno-MULTITOP --top-module npb_core \
 	  $(call CORE_SRC,fpga) 2>&1 | tee $(BUILD)/lint/fpga.log
 	python3 scripts/check_lint.py $(BUILD)/lint/asic.log $(BUILD)/lint/fpga.log
+	yosys -q -p "read_slang -v $$(yosys-config --datdir)/ecp5/cells_bb.v --top npb_top $(call TOP_SRC,fpga); \
+	  hierarchy -top npb_top; proc; flatten; opt_clean; write_json $(BUILD)/lint/elaborated.json"
+	python3 scripts/check_x_nets.py $(BUILD)/lint/elaborated.json
 
 # ----------------------------------------------------------------------------
 # Unit testbenches, both wrapper sides, Verilator and Icarus

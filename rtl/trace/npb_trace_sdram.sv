@@ -288,7 +288,10 @@ module npb_trace_sdram #(
     end else begin
 
       // defaults
+      // CKE is assigned here too: a flop loaded only by its reset elaborates
+      // to an undefined constant in synthesis.
       command     <= CMD_NOP;
+      sdram_cke   <= 1'b1;
       sdram_cs_n  <= 1'b0;
       sdram_dq_oe <= 1'b0;
       sdram_dqm   <= writing ? 4'hF : 4'h0;
