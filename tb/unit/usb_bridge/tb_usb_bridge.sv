@@ -154,6 +154,7 @@ module tb_usb_bridge;
     .bucket_wr_en          (bucket_wr_en),
     .bucket_wr_addr        (bucket_wr_addr),
     .bucket_wr_data        (bucket_wr_data),
+    .bucket_busy           (1'b0),
     .bucket_rd_en          (bucket_rd_en),
     .bucket_rd_addr        (bucket_rd_addr),
     .bucket_rd_data        (bucket_rd_data),
