@@ -364,7 +364,19 @@ module npb_digest_table
   stamp_t [WAYS-1:0]   read_key;
 
   assign second_word = stage2_valid && !stage2.scrub;
-  assign read_mux    = read_word[second_word ? stage2.bank_b : stage1.bank_a];
+
+  // The select is registered from the next state of the two stages, so it
+  // leaves a flop instead of a decode; it drives all 144 multiplexers and
+  // was among the most congested nets of the full route.
+  logic [2:0] read_select;
+
+  always_ff @(posedge clk or negedge rst_n)
+    if (!rst_n)                            read_select <= '0;
+    else if (stage1_valid && !stage1.scrub) read_select <= stage1.bank_b;
+    else if (op_grant)                     read_select <= op_bank_a;
+    else                                   read_select <= stage1.bank_a;
+
+  assign read_mux = read_word[read_select];
 
   always_comb
     for (int w = 0; w < WAYS; w++) begin

@@ -80,7 +80,7 @@ sizes and the parts left out are listed below.
 
 | Model           | Size                                                                   | Left out                                                                 |
 |-----------------|------------------------------------------------------------------------|--------------------------------------------------------------------------|
-| digest_messages | 4 banks (symmetric), 1 bucket of 1 way, 1 tag, 2 stamps, lanes issue 2 and 1 lookups, 1 scrub | stamp ages and wrap, eviction and the B bucket insert, bank release as a separate message |
+| digest_messages | 4 banks (symmetric), 1 bucket of 1 way, 1 tag, 2 stamps, lanes send 2 and 1 lookups, 1 scrub | stamp ages and wrap, eviction and the B bucket insert, bank release as a separate message |
 | digest_cycle    | 2 banks, 1 bucket of 1 way, 1 tag, stamp wrap 8, W = 2, Q = 1         | window values other than WINDOW_MAX, eviction and way choice, error frames on lane 0, cycle bound on waiting |
 | egress_order    | 2 lanes of 3 frames, 2 tool ports                                      | frame lengths and TX FIFO room, link loss                                |
 
