@@ -366,7 +366,9 @@ that is live, meaning configured as a tool port, link up and health flag
 set. Losing a port therefore moves only the flows of that port, on the next
 frame, and the 100 us limit is met by the link-loss detection time alone. A
 frame with no live port is dropped and counted. The live mask used is written
-into the trace record.
+into the trace record. After reset the selector clears all 2,048 entries to port 0, which
+takes 2,048 cycles, and the host holds bucket accesses until the clear ends,
+as it holds shadow writes while the lanes clear their stage tables.
 
 The host builds the table with exact quotas. Each port is first in a number
 of buckets that differs from its weight share by less than one bucket, which
