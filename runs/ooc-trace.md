@@ -112,3 +112,11 @@ pins (clock phase of `clk_sdram_ps`, tAC 5.4 ns and tOH 3 ns of the part) is
 not part of this run, and `CAPTURE_LATENCY` = 5 assumes the SDRAM samples on
 the edge after the command flop and one input register. The 166 MHz target is
 not met: 110.86 MHz as committed, 153.09 MHz with the FIFO change above.
+
+## 5. After the async FIFO change
+
+The shared async FIFO now takes its full flag from a Gray compare of two
+registers and registers its level. The same commands on that RTL gave
+`clk` 92.40 MHz (PASS at 73) and `clk_sdram` 158.35 MHz (FAIL at 166),
+against 110.86 MHz before. The remaining path is the block RAM output into a
+flop, as section 4 expected.
