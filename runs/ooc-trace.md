@@ -113,10 +113,10 @@ not part of this run, and `CAPTURE_LATENCY` = 5 assumes the SDRAM samples on
 the edge after the command flop and one input register. The 166 MHz target is
 not met: 110.86 MHz as committed, 153.09 MHz with the FIFO change above.
 
-## 5. After the async FIFO change
+## 6. After the async FIFO change
 
 The shared async FIFO now takes its full flag from a Gray compare of two
 registers and registers its level. The same commands on that RTL gave
 `clk` 92.40 MHz (PASS at 73) and `clk_sdram` 158.35 MHz (FAIL at 166),
 against 110.86 MHz before. The remaining path is the block RAM output into a
-flop, as section 4 expected.
+flop, as section 3 expected.
