@@ -60,20 +60,25 @@ Runs outside CI:
 
 Figures come from the commits and runs named beside them. "Met" means the
 figure was measured against the target; "open" means it was measured and
-missed or not yet run.
+missed, or not yet run.
 
 | Target | State | Figure | Run |
 |---|---|---|---|
 | tool-port share within 0.5 points of weight, 100,000 flows | met | 0.146 points; 0.185 with one port failed, no live flow moved | runs/model-shares.md |
 | fewer than 1 unique frame dropped per million, 10 million frames at 11.9 Mpps | met | 0.31 to 0.63 per million over three seeds | runs/model-dedup-2.md |
-| Murphi models of the digest table, each under five minutes | met | 46 s, 123 s, 0 s, no error | runs/murphi.md |
-| top-level cases on both wrapper sides | met | smoke, resets, r4 to r9 and commit, 0 failed | runs/top-smoke.md, runs/top-resets.md |
-| RTL line coverage of 90% | met | 95.0% | runs/coverage.md |
-| smoke case on the synthesized netlist | open | fails: the design is never configured over the bridge | runs/netlist-smoke.md |
-| one parser stage about 550 LUTs, one lane about 6,100 | open | 1,143 a stage, 17,724 a lane with crossbar and key | runs/ooc-lane.md |
-| each unit about a third faster than its clock out of context | open | core units 74 to 123 MHz against 73; SDRAM controller 110.9 MHz against 166 | runs/ooc-*.md |
-| whole design placed and routed, every clock met | open | see runs/pnr-first.md | runs/pnr-first.md |
+| Murphi models of the digest table, each under five minutes | met | 46 s, 133 s, 0 s, no error | runs/murphi.md |
+| top-level cases on both wrapper sides | met | smoke, resets, r4 to r9, commit: 0 failed (75bb80c) | runs/top-smoke.md, runs/top-resets.md |
+| smoke with random initial flop values and in four-state Icarus | met | seeds 1 to 4, both sides | runs/top-smoke.md |
+| RTL line coverage of 90% | met | 95.0% (ae2b212) | runs/coverage.md |
+| smoke case on the synthesized netlist | open | fails: host requests answer status 0 and opcode 0 | runs/netlist-smoke.md |
+| one parser stage about 550 LUTs, one lane about 6,100 | open | 1,143 a stage; 17,724 a lane with crossbar and key | runs/ooc-lane.md |
+| units out of context a third faster than their clock | open | core units 74 to 123 MHz against 73; SDRAM controller 158.35 MHz against 166; port transmit 165.65 against 166 | runs/ooc-*.md |
+| whole design placed, routed and timed, every clock met | open | routing did not converge in four runs; clk_core 43 MHz estimated after placement | runs/pnr-first.md, runs/pnr-second.md |
+| bitstream packs | not run | no routed design yet | runs/pnr-second.md |
 | eleventh header stage (second release) | not started | | |
+
+Utilization after packing (b9ee6ca): 61,529 of 83,640 LUT sites, 52,870 of 83,640 flops,
+121 of 208 block RAMs, 190 I/O, 15 global lines.
 
 ## Known issues
 
@@ -83,14 +88,17 @@ missed or not yet run.
    takes 35 distributed-RAM cells a stage. One implementation has been tried.
 2. The host unit is 3,261 LUTs against 3,000, because of 119 pre-counters and
    their read multiplexer.
-3. The SDRAM controller reaches 110.9 MHz out of context against 166, limited
+3. The SDRAM controller reaches 158.35 MHz out of context against 166, limited
    by the block RAM output delay into a flop, and the port's transmit side
-   165.65 MHz against 166.
+   165.65 MHz against 166. Both run at 125 MHz.
 4. The synthesized netlist does not pass the smoke case: host requests
    answer status 0 and opcode 0 from 6.3 us, so the design is never
    configured. The cause is not found.
-5. The full place and route has not closed timing; the figures and causes
-   are in runs/pnr-first.md.
+5. The full design does not route: router2's overuse falls to about 7,800
+   wires and then rises again, with the static and heap placers alike, and
+   timing estimated after placement misses every clock but usb_clk
+   (clk_core 43 MHz against 55). The causes and next steps are in
+   runs/pnr-second.md.
 6. No MDIO master is built; the PHYs rely on their straps.
 7. The SDRAM read capture and the RGMII delays use assumed board figures
    (specification section 4.1), and the USB bridge inputs are not budgeted
