@@ -43,6 +43,7 @@ synthesis beside the tests:
 | sim | the top-level smoke case in Verilator on both wrapper sides, checked by npb_check |
 | mutation | the planted faults of tests/mutation/table.csv, each of which its check must catch |
 | pins | every port has its ball, bank voltage, clock ball and clock constraint |
+| docs | every document under doc/ parses without a docutils warning |
 | synth, pack | synth_ecp5 of the whole design and nextpnr-ecp5 --pack-only |
 
 Runs outside CI:
