@@ -46,6 +46,35 @@ and no routed timing or hold figure exists. The estimates after placement
 miss every clock but usb_clk, clk_core by a quarter, so the design also needs
 timing work before it can close.
 
+## 4. Logic depth
+
+Because no run reached routed timing, the netlist of commit 319fc22 was
+measured for logic depth with `scripts/logic_depth.py` (LUT, carry and
+distributed-RAM read levels between sequential cells; a carry-in hop counts
+0.1). At 55 MHz a path has 18.2 ns, which on this device leaves room for
+about ten to twelve levels once routing spreads across the die. The deepest
+endpoint of each unit, from the tool's output:
+
+```
+  16.0  u_core.u_digest_table.gen_bank[0]  .gen_way[0].u_way.mem.0.0_ADA3_TRELLIS_FF_Q.DI
+  16.0  u_core.u_digest_table.count_scrub_clear  ...
+  15.0  u_core.g_lane[0].u_lane  .g_stage[3].u_stage.out_beat_TRELLIS_FF_Q_80.DI
+  14.6  u_core.u_digest_table.count_q_late  _TRELLIS_FF_Q.DI
+  14.0  u_core.g_port[1].u_port  .rx_last_word_..._TRELLIS_FF_Q.CE
+  14.0  u_core.u_host.u_stats  .read_count_TRELLIS_FF_Q_11.DI
+  13.0  u_core.u_host.table_data  _TRELLIS_FF_Q.CE
+  12.0  u_core.u_egress.gen_lane[0]  .state_..._TRELLIS_FF_Q.CE
+```
+
+These depths agree with the estimate of 41 to 43 MHz for clk_core: the
+digest table's grant-to-bank-address path, the stage pipeline and the ports'
+RX read enable (which takes the lane's ready signal from across the die) are
+each 14 to 16 levels. Out of context the same units met 73 MHz because their
+placement was compact; the full device adds the routing that the rule of a
+third faster was meant to cover, and these paths need a register stage each.
+
+## 5. Next runs
+
 The next runs (under way when this was written) try the heap placer at
 density 0.5 with the digest table's read-multiplexer select registered
 (commit 319fc22), and router1 on this netlist at density 0.5. The changes
