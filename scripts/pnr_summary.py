@@ -30,6 +30,11 @@ def main():
         print("pnr_summary: no utilisation section")
         ok = False
 
+    routed = "Routing complete" in text
+    if not routed:
+        print("route not complete: clock figures below are estimates after placement")
+        ok = False
+
     clocks = re.findall(r"Max frequency for clock\s+'([^']+)': ([\d.]+) MHz \((PASS|FAIL) at ([\d.]+) MHz\)", text)
     if not clocks:
         print("pnr_summary: no clock figures (run did not reach timing analysis)")
@@ -46,8 +51,10 @@ def main():
     if hold:
         print(f"hold  violations {hold[-1]}")
         ok = False
-    elif clocks:
+    elif routed:
         print("hold  violations 0 (none reported)")
+    else:
+        print("hold  not analysed, the design was not routed")
 
     if "ERROR" in text:
         for line in text.splitlines():
