@@ -292,16 +292,17 @@ agree.
 
 Every stage keeps its own copy of the parse part of the table in distributed
 RAM, so the descriptor read takes no shared port. The stage cost is derived
-below. The copy holds 134 bits a protocol, 34 DPR16X4 cells at six LUT sites.
+below. The copy holds 134 parse bits and two class bits a protocol, 35 DPR16X4 cells
+at six LUT sites.
 
 ==============================  =======
 Part of one stage               LUTs
 ==============================  =======
-descriptor copy                 200
+descriptor copy                 210
 byte selection, two fields      260
 compares and length             60
 offset tracking and control     50
-total                           570
+total                           580
 ==============================  =======
 
 Ten stages with the aggregator and commit logic come to about 6,300 LUTs a
@@ -319,12 +320,16 @@ frame therefore sees exactly one table and one window, and the generation is
 written into its trace record.
 
 The pause is derived from the slowest drain. A 2,000-byte frame takes 126
-cycles to read and about 40 more to leave the stages, crossbar and key unit.
-The copy reads the shadow at one word a cycle. With about 215 cycles in all
-(3.9 us) each port accumulates about 490 bytes, which its RX FIFO absorbs.
-The backlog of four ports at 64-byte frames is about 23 frames, and the
-lane's spare 0.92 million frames a second clears it in about 25 us. A commit
-is therefore accepted no sooner than 50 us after the previous one.
+cycles to read, and its last beat then passes ten stages of seven cycles and
+the crossbar and key unit, about 85 cycles more. The copy reads the shadow
+as 32-bit words, eight slots a protocol, so 128 cycles for sixteen protocols.
+With about 340 cycles in all (6.2 us) each port accumulates about 780 bytes,
+which its 8 KB RX FIFO absorbs. The backlog of four ports at 64-byte frames
+is about 37 frames, and the lane's spare 0.92 million frames a second clears
+it in about 40 us. A commit is therefore accepted no sooner than 50 us after
+the previous one. The design review's figure of 48 cycles for the copy
+assumed 72-bit shadow words; the 32-bit words keep the host writes simple at
+the cost of 80 cycles of pause, which the hold-off still covers.
 
 From the acceptance of a commit until both lanes have copied, the host bus
 delays the response to any further shadow write or commit. A table written
@@ -424,7 +429,7 @@ Every lookup reaches the table within Q = 100 us of its stamp. The bound is
 derived from the RX FIFO. A frame waits at most for the words ahead of it in
 its own 8 KB FIFO, which at 64-byte frames is 102 frames, each served once
 every 32 cycles when all four ports are busy, so 59 us. A commit pause adds
-3.9 us and the pipeline well under 1 us, so 64 us in all. The digest table
+6.2 us and the pipeline about 1.5 us, so 67 us in all. The digest table
 counts every lookup granted later than Q (Q_LATE), and the testbench asserts
 that the count stays zero.
 
