@@ -93,4 +93,6 @@ top smoke asic verilator seed 1: 590 passed, 0 failed
 top smoke fpga verilator seed 4: 590 passed, 0 failed
 ```
 
-Seed 3 was run on the asic side only.
+The Icarus runs of smoke are four-state, and the testbench checks there that
+no control output of npb_top is unknown after reset; they passed on both
+sides at the same time.
