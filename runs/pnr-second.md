@@ -73,13 +73,23 @@ each 14 to 16 levels. Out of context the same units met 73 MHz because their
 placement was compact; the full device adds the routing that the rule of a
 third faster was meant to cover, and these paths need a register stage each.
 
-## 5. Next runs
+## 5. Further runs
 
-The next runs (under way when this was written) try the heap placer at
-density 0.5 with the digest table's read-multiplexer select registered
-(commit 319fc22), and router1 on this netlist at density 0.5. The changes
-that the congestion and the estimates point to, not yet made, are registered
-handshakes at the unit boundaries (the lanes' lookup and the ports' RX and TX
-streams cross the die), fewer reset flops on pure datapath registers, and
-duplicated or pipelined write buses of the stage tables, which are among the
-most congested nets.
+Three more runs were made while this record was open, each changing one thing
+that the data above pointed to:
+
+| Run | Netlist | Placer, router | Lowest overuse (iteration) | Then |
+|---|---|---|---|---|
+| heap 0.5 | 319fc22, digest read select registered | heap at 0.5, router2 | 7,546 (13) | rose to 10,368 by 21, stopped |
+| heap 0.6, no timing drive | b9ee6ca | heap at 0.6 with `--no-tmdriv`, router2 | 10,047 (11) | rose to 11,918 by 15, stopped |
+| heap 0.5, router1 | b9ee6ca | heap at 0.5, router1 | 106,228 arcs left after 1,257 s, falling | see section 6 |
+
+Router2 behaves the same way on every placement: it settles near 7,500
+overused wires and then diverges, so the placement density and the timing
+weights are not the cause. Router1 makes steady progress on the same design.
+
+The changes that the congestion and the depths point to, not yet made, are
+registered handshakes at the unit boundaries (the lanes' lookup and the
+ports' RX and TX streams cross the die), register stages in the 14 to 16
+level paths, fewer reset flops on pure datapath registers, and duplicated or
+pipelined write buses of the stage tables.
