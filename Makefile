@@ -80,7 +80,7 @@ mutation:
 # Full place and route, outside CI
 # ----------------------------------------------------------------------------
 pnr: $(BUILD)/synth/npb_top.json
-	scripts/pnr.sh $(BUILD)/pnr-seed$(SEED) $(SEED)
+	scripts/pnr.sh $(BUILD)/pnr-seed$(SEED) $(SEED) $(BUILD)/synth/npb_top.json
 
 release:
 	scripts/release.sh $(BUILD)/release
