@@ -51,6 +51,7 @@ Runs outside CI:
 | Command | What it does |
 |---|---|
 | `make pnr SEED=n` | full place and route, bitstream, placement PNG and summary |
+| `make release` | synthesis, place and route on four seeds side by side, coverage, netlist smoke, model runs and the rate case (not yet run as a whole) |
 | `make model` | the Murphi models (needs the rumur package) |
 | `scripts/model_runs.sh DIR` | the 100,000-flow share run and the 10-million-frame dedup run |
 | `scripts/run_top.sh --build DIR --side asic --simulator verilator --case NAME` | one top-level case: smoke, resets, r4 to r9, commit, rate |
