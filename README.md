@@ -72,7 +72,7 @@ missed, or not yet run.
 | top-level cases on both wrapper sides | met | smoke, resets, r4 to r9, commit: 0 failed (75bb80c) | runs/top-smoke.md, runs/top-resets.md |
 | smoke with random initial flop values and in four-state Icarus | met | seeds 1 to 4, both sides | runs/top-smoke.md |
 | RTL line coverage of 90% | met | 95.0% (ae2b212) | runs/coverage.md |
-| smoke case on the synthesized netlist | open | fails: host requests answer status 0 and opcode 0 | runs/netlist-smoke.md |
+| smoke case on the synthesized netlist | met | 590 passed, 0 failed, fpga side, Verilator (d1bf065) | runs/netlist-smoke.md |
 | one parser stage about 550 LUTs, one lane about 6,100 | open | 1,143 a stage; 17,724 a lane with crossbar and key | runs/ooc-lane.md |
 | units out of context a third faster than their clock | open | core units 74 to 123 MHz against 73; SDRAM controller 158.35 MHz against 166; port transmit 165.65 against 166 | runs/ooc-*.md |
 | whole design placed, routed and timed, every clock met | open | routing did not converge in four runs; clk_core 43 MHz estimated after placement | runs/pnr-first.md, runs/pnr-second.md |
@@ -93,9 +93,10 @@ Utilization after packing (b9ee6ca): 61,529 of 83,640 LUT sites, 52,870 of 83,64
 3. The SDRAM controller reaches 158.35 MHz out of context against 166, limited
    by the block RAM output delay into a flop, and the port's transmit side
    165.65 MHz against 166. Both run at 125 MHz.
-4. The synthesized netlist does not pass the smoke case: host requests
-   answer status 0 and opcode 0 from 6.3 us, so the design is never
-   configured. The cause is not found.
+4. The netlist smoke run models each block RAM with a behavioural model of
+   the two modes the design uses, because the ECP5 cell library has only a
+   black box for DP16KD; it has not been checked against the device's own
+   block RAM behaviour.
 5. The full design does not route: router2's overuse falls to about 7,800
    wires and then rises again, with the static and heap placers alike, and
    timing estimated after placement misses every clock but usb_clk
