@@ -3,8 +3,9 @@
 # pnr.sh : place, route and pack the whole design on one seed
 # ============================================================================
 # usage: scripts/pnr.sh <out_dir> <seed> [synth_json]
-# PLACER overrides the placer options (default: the static placer), ROUTER
-# the router (default: router2).
+# PLACER overrides the placer options (default: the heap placer at density
+# 0.5), ROUTER the router (default: router1); router2 does not converge on
+# this design.
 set -uo pipefail
 
 out=$1
@@ -12,7 +13,7 @@ seed=$2
 json=${3:-build/synth/npb_top.json}
 root=$(cd "$(dirname "$0")/.." && pwd)
 mkdir -p "$out"
-echo "pnr: placer options ${PLACER:---placer static}, router ${ROUTER:-router2}" | tee "$out/status.txt"
+echo "pnr: placer options ${PLACER:---placer heap --placer-heap-beta 0.5}, router ${ROUTER:-router1}" | tee "$out/status.txt"
 
 [ -f "$json" ] || { echo "pnr: no netlist $json" >&2; exit 2; }
 
@@ -20,7 +21,7 @@ start=$(date +%s)
 NPB_PLACEMENT=$out/placement.txt nextpnr-ecp5 --85k --package CABGA554 --speed 7 \
   --json "$json" \
   --lpf "$root/constraints/npb_pins.lpf" --lpf "$root/constraints/npb_clocks.lpf" \
-  ${PLACER:---placer static} --router ${ROUTER:-router2} --seed "$seed" --threads 1 \
+  ${PLACER:---placer heap --placer-heap-beta 0.5} --router ${ROUTER:-router1} --seed "$seed" --threads 1 \
   --pre-route "$root/scripts/dump_placement.py" \
   --report "$out/report.json" --write "$out/routed.json" \
   --textcfg "$out/npb_top.config" \
