@@ -29,10 +29,14 @@ NPB_PLACEMENT=$out/placement.txt nextpnr-ecp5 --85k --package CABGA554 --speed 7
 status=$?
 echo "pnr: nextpnr exit $status after $(( $(date +%s) - start )) s" | tee -a "$out/status.txt"
 
-if [ $status -eq 0 ]; then
+# nextpnr writes the configuration even when a clock fails, so packing is
+# tried whenever it exists; the run still fails on its timing
+if [ -f "$out/npb_top.config" ]; then
   ecppack --compress "$out/npb_top.config" "$out/npb_top.bit" \
     && echo "pnr: bitstream packed" | tee -a "$out/status.txt" \
     || { echo "pnr: ecppack failed" | tee -a "$out/status.txt"; status=1; }
+else
+  echo "pnr: no configuration written, bitstream not packed" | tee -a "$out/status.txt"
 fi
 
 python3 "$root/scripts/pnr_summary.py" "$out" | tee "$out/summary.txt"
