@@ -75,8 +75,9 @@ missed, or not yet run.
 | smoke case on the synthesized netlist | met | 590 passed, 0 failed, fpga side, Verilator (d1bf065) | runs/netlist-smoke.md |
 | one parser stage about 550 LUTs, one lane about 6,100 | open | 1,143 a stage; 17,724 a lane with crossbar and key | runs/ooc-lane.md |
 | units out of context a third faster than their clock | open | core units 74 to 123 MHz against 73; SDRAM controller 158.35 MHz against 166; port transmit 165.65 against 166 | runs/ooc-*.md |
-| whole design placed, routed and timed, every clock met | open | routing did not converge in four runs; clk_core 43 MHz estimated after placement | runs/pnr-first.md, runs/pnr-second.md |
-| bitstream packs | not run | no routed design yet | runs/pnr-second.md |
+| whole design placed and routed | met | routed in 64 minutes, heap placer at 0.5, router1 (b9ee6ca) | runs/pnr-third.md |
+| every clock met after routing | open | clk_core 54.61 against 55, clk_tx 102.22 and clk_sdram 91.81 against 125; receive clocks, clk_tx90, usb_clk met; no hold violation reported | runs/pnr-third.md |
+| bitstream packs | met | ecppack of the routed configuration, 1.6 MB | runs/pnr-third.md |
 | eleventh header stage (second release) | not started | | |
 
 Utilization after packing (b9ee6ca): 61,529 of 83,640 LUT sites, 52,870 of 83,640 flops,
@@ -97,11 +98,12 @@ Utilization after packing (b9ee6ca): 61,529 of 83,640 LUT sites, 52,870 of 83,64
    the two modes the design uses, because the ECP5 cell library has only a
    black box for DP16KD; it has not been checked against the device's own
    block RAM behaviour.
-5. The full design does not route: router2's overuse falls to about 7,800
-   wires and then rises again, with the static and heap placers alike, and
-   timing estimated after placement misses every clock but usb_clk
-   (clk_core 43 MHz against 55). The causes and next steps are in
-   runs/pnr-second.md.
+5. Timing is not met after routing: clk_core misses by 0.07 ns on the host
+   statistics slot select, clk_tx and clk_sdram by about 20% on block RAM to
+   controller paths that cross the die (runs/pnr-third.md). Router2 does not
+   converge on this design, so the flow uses router1 (64 minutes). Paths of
+   14 to 16 LUT levels in the digest table, the stage pipeline and the port
+   RX read enable are close behind (runs/pnr-second.md).
 6. No MDIO master is built; the PHYs rely on their straps.
 7. The SDRAM read capture and the RGMII delays use assumed board figures
    (specification section 4.1), and the USB bridge inputs are not budgeted
@@ -109,5 +111,7 @@ Utilization after packing (b9ee6ca): 61,529 of 83,640 LUT sites, 52,870 of 83,64
 8. The Murphi cycle model differs from the digest table RTL in the
    scrubber's patience (1 against 4 cycles) and leaves out the scrub period
    and the port tie-break, which no test exercises.
-9. Not run: the four-seed release place and route, the routed delays of the
-   clock crossings, the full-length rate runs, the eleventh header stage.
+9. Not run: the four-seed release place and route, a bit-by-bit check of the
+   routed delays of every Gray-coded crossing (the timestamp's are 2.8 to
+   5.1 ns against an 8 ns receive period), the full-length rate runs, the
+   eleventh header stage.
