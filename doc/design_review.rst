@@ -203,6 +203,26 @@ The findings are listed below with their fixes.
      - serious
      - The tick spent in idle counts toward the gap, so the gap state counts eleven bytes at 1000 Mb/s. Below 1000 Mb/s it still counts twelve, because the idle tick is half a byte there.
      - The PHY model fails any transmitted gap under 12 bytes in the port unit testbench and every top-level case (a gap of 11 bytes was seen to fail five checks of the port testbench). Case rate64 measures 1.4881 Mpps on both tool ports.
+   * - R36
+     - On the routed release netlist clk_tx reached 104.50 MHz and clk_sdram 106.03 MHz against 125, each from a FIFO block RAM to the wrapper's second read register, a fabric flop that the placer put across the die from its RAM (5.05 ns clock-to-out and 4.4 to 4.5 ns of routing).
+     - serious
+     - At READ_LATENCY 2 the FPGA side of npb_sram_2p instantiates x36 DP16KD cells with REGMODE OUTREG, so the second register is the block RAM's own (0.8 ns clock-to-out). The register loads on every clock, which gives the words of the wrapper's enabled register.
+     - Unit and top-level testbenches on both sides (behavioural register); netlist smoke with the block RAM model extended to the output register; place and route of the release run.
+   * - R37
+     - clk_tx90 reached 116.99 MHz on the TXC registers' reset synchronizer, which released the falling-edge registers within half a period.
+     - minor
+     - The two TXC pattern registers of each port have no reset and their synchronizer is removed. The pattern that they take is held in reset on clk_tx.
+     - Icarus smoke on both sides, no unknown TXC output after reset; random-initial-value smoke; place and route of the release run.
+   * - R38
+     - The SDRAM data enables are fabric registers set with the WRITE command, so the first word of a write burst reached the pins 2.222 ns after the parts sampled it.
+     - serious
+     - The controller turns the drive on one cycle ahead of the WRITE command. Read data leave the bus at least three cycles before that cycle.
+     - Interface budget (write data drive 5.778 ns on the routed release netlist with the enable one cycle ahead) and its self-test case sdram_enable_late; trace unit and top-level trace cases.
+   * - R39
+     - The USB bridge inputs declared DELAYG in SCLK_ZEROHOLD mode, but Yosys writes the default DEL_VALUE of 0 and nextpnr lets it override the mode, so every input was built with 0 taps and failed hold by 2.192 ns.
+     - serious
+     - The inputs pass a DELAYG of 127 taps in USER_DEFINED mode, which leaves 0.348 ns of hold and 5.802 ns of setup with the routed delays of the release netlist.
+     - Interface budget and its self-test case bridge_no_delay; top-level smoke with the DELAYG model at 25 ps a tap.
 
 2. Noted without change
 =======================

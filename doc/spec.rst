@@ -123,9 +123,13 @@ held until both PLLs lock. The host can hold any receive domain, the transmit
 domain or the SDRAM domain in reset through DOMAIN_RESET. A receive domain is
 also held in reset by hardware while its clock is absent. The transmit
 domains (clk_tx and clk_tx90) span the die, so the reset controller sends
-their request unsynchronized and every port releases it with synchronizers
-of its own, next to its MAC and its TXC register. No release then travels
-across the die within one clk_tx period.
+their request unsynchronized and every port releases it with a synchronizer
+of its own, next to its MAC. No release then travels across the die within
+one clk_tx period. The two falling-edge registers that carry a port's TXC
+pattern into clk_tx90 have no reset, because a release on the rising edge
+would reach them within half a period. The pattern that they take is held
+in reset on clk_tx, so they are known one clk_tx90 cycle after the clocks
+start.
 
 While a domain is in reset, every interface in front of it refuses transfers.
 An asynchronous FIFO is reset on both sides together: a reset of either side
@@ -213,8 +217,9 @@ npb_usb_bridge      received byte, byte waiting to be sent, data pin register   
 npb_trace_sdram     head record, write record, DQ out word, read-back word,     trace_valid, the sequencer state, the data enable
                     capture bounds                                              and readback_push. The bounds are recomputed every
                                                                                 cycle from settled settings
-npb_top             USB data input register and data output registers           taken only on a transfer, driven only under the
-                                                                                data enable flops, which are reset
+npb_top             USB data input register and data output registers, TXC      taken only on a transfer, driven only under the
+                    pattern registers on clk_tx90                               data enable flops, which are reset. The TXC
+                                                                                pattern registers take a pattern held in reset
 npb_sram_2p,        read registers at either read latency, memory contents      read under their user's valid flag. The digest ways,
 npb_lutram                                                                      bucket table and stage tables are cleared after
                                                                                 reset and every other memory is written before it
@@ -403,21 +408,22 @@ output register, at CAS latency 3. The parts are taken as the AS4C16M16SA-7
 (a) (data sheet, Table 16: tAC 5.4 ns at CL 3, tOH 2.5 ns, tIS and tIH
 1.5 ns and 0.8 ns). The SDRAM clock reaches the parts 7.886 to 9.456 ns
 after a clk_sdram edge and the outputs 4.234 to 5.600 ns after it. The data
-enables are fabric registers, set in the cycle of the WRITE command, and take
-up to 3.867 ns routed from their clock to the pad cell, so the write data
-are driven 8.608 ns after the edge. The margins are listed below.
+enables are fabric registers and take up to 3.867 ns routed from their clock
+to the pad cell. The controller therefore sets them one cycle ahead of the
+WRITE command, and the first word is driven before the edge that the parts
+sample it on. The margins are listed below.
 
 =====================================  ==========  ==========
 Path                                   Setup (ns)  Hold (ns)
 =====================================  ==========  ==========
 command, address, DQM, write data      0.786       1.978
-write data drive, first word           -2.222      -
+write data drive, one cycle ahead      5.778       -
 read capture, CL 3                     0.183       1.749
 =====================================  ==========  ==========
 
-The first word of a write burst is therefore not budgeted. The drive would
-need its enable one cycle earlier than the WRITE command, or a register in
-the I/O cell.
+The drive row is the routed figure of the release netlist with the enable
+taken one clk_sdram period (8 ns) earlier. It was -2.222 ns while the enable
+was set with the WRITE command.
 
 4.1.4 USB bridge
 ~~~~~~~~~~~~~~~~
@@ -434,15 +440,18 @@ below.
 =====================================  ==========  ==========
 Path                                   Setup (ns)  Hold (ns)
 =====================================  ==========  ==========
-inputs, data, RXF# and TXE#            9.612       -2.192
+inputs, data, RXF# and TXE#, 127 taps  5.802       0.348
 outputs, RD#, WR#, OE#, SIWU#, data    1.412       5.390
 data drive, two cycles                 14.866      -
 =====================================  ==========  ==========
 
-The inputs declare DEL_MODE SCLK_ZEROHOLD, but Yosys writes the default
-DEL_VALUE of 0 beside it and nextpnr lets that value override the mode, so
-the inputs are built with 0 taps and fail hold. Settings from 110 to 127
-taps pass.
+The inputs pass a DELAYG of 127 taps (USB_DELAY_TAPS). Hold needs at least
+110 taps, and setup keeps ample margin at the largest setting. The input row
+takes the routed delays of the release netlist with 127 taps in place of
+the 0 taps that it was built with: DEL_MODE SCLK_ZEROHOLD was declared, but
+Yosys writes the default DEL_VALUE of 0 beside it and nextpnr lets that
+value override the mode. At 0 taps the row had 9.612 ns of setup and
+-2.192 ns of hold.
 
 5. Ports
 ========
@@ -513,8 +522,8 @@ word three cycles after it arrives, and each write is checked against the
 room of the cycle before, which together need those three words. The egress
 keeps a margin of its own on top of this one (section 11.1).
 
-The TX FIFO's RAM is read at READ_LATENCY 2, and its second read register is
-the FIFO's output. A word is fetched only when none is shown or in flight, so
+The TX FIFO's RAM is read at READ_LATENCY 2, and its second read register,
+the block RAM's output register on the FPGA side, is the FIFO's output. A word is fetched only when none is shown or in flight, so
 the read side shows at most one word every third clk_tx cycle, 41.7 million
 words a second against the 7.8 million of a gigabit port. The transmit MAC
 sends its pop from a flop, so the path from the MAC into the FIFO is one LUT.
@@ -1040,9 +1049,9 @@ low word latches its high word.
 
 The bridge logic runs on clk_usb, the bridge's CLKOUT. Every bridge pin is
 registered in its I/O cell at the top level, so the 245 timing does not
-depend on placement. RXF#, TXE# and the data inputs pass a DELAYG in
-SCLK_ZEROHOLD mode before the input register, which removes the hold time
-that the clock insertion delay would otherwise put on that register. RD#,
+depend on placement. RXF#, TXE# and the data inputs pass a DELAYG of 127
+taps before the input register, which covers the hold time that the clock
+insertion delay puts on that register. RD#,
 WR#, OE#, SIWU# and the data leave from output registers. The data output
 enables are fabric flops, one per pin. The strobes reset high and the data
 lines are released while clk_usb is in reset.
@@ -1139,11 +1148,15 @@ divider's FPGA side gives an enable on its parent clock and its ASIC side a
 gated clock with the enable held high. The testbenches run on both sides.
 
 The two-port SRAM takes a read latency of one or two cycles (READ_LATENCY).
-At two, the word read is held in a second register that loads one cycle
-after the read enable, so a path that leaves the memory starts at a flop
-next to it rather than at the block RAM's clock-to-out. Both sides build the
-second register in the wrapper. The FPGA side does not use the DP16KD's own
-output register, because Yosys maps every block RAM without it. The
+At two, the word read is held in a second register, so a path that leaves
+the memory starts at a register rather than at the block RAM's 5.0 ns
+clock-to-out. The ASIC side builds the second register in the wrapper and
+loads it one cycle after the read enable. The FPGA side instantiates DP16KD
+cells in their x36 mode with the output register on (REGMODE OUTREG, 0.8 ns
+clock-to-out), because Yosys maps every inferred block RAM without it and a
+fabric flop can be placed across the die from its RAM. That register loads
+on every clock, which gives the same words, because the word read changes
+only on the cycle after a read enable. It holds at most 512 words. The
 instances that use a read latency of two are the lanes' shadow tables, the
 ports' TX FIFOs, the trace FIFO and the statistics counters. Every other
 memory uses one.
@@ -1152,7 +1165,7 @@ memory uses one.
 Wrapper            Read         Same-address access  FPGA side
 =================  ===========  ===================  ========================================
 npb_sram_2p        1 or 2       read returns X       DP16KD, or distributed RAM when small;
-                                                        at 2 a flop stage beside the RAM
+                                                        at 2 DP16KD with its output register
 npb_lutram         0 (async)    read returns old     TRELLIS_DPR16X4
 npb_clock_gate     -            -                    clock passed through
 npb_clock_divider  -            -                    enable on the parent clock

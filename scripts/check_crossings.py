@@ -59,7 +59,7 @@ def fifo(name, prefix, write, read, width):
 
 
 # Reset synchronizers that a reset from another domain may reach.
-RESET_SYNC = (r"re:(u_reset_ctrl\.u_\w+|\.u_(wr|rd|src|dst|core|sdram|tx|tx90)_reset|\.u_rx_monitor_reset)\.stages"
+RESET_SYNC = (r"re:(u_reset_ctrl\.u_\w+|\.u_(wr|rd|src|dst|core|sdram|tx)_reset|\.u_rx_monitor_reset)\.stages"
               r"|\.tx_mac_rst_n")
 
 # ----------------------------------------------------------------------------
@@ -117,9 +117,7 @@ CROSSINGS = [
      "groups": [group("sdram synchronizer", None, "clk_sdram", "reset", endpoint="u_reset_ctrl.u_sdram.stages",
                       pin="LSR")]
      + per_port(lambda p, at, rx: [
-         group(f"port {p} tx synchronizer", None, "clk_tx", "reset", endpoint=f"{at}.u_tx_reset.stages", pin="LSR"),
-         group(f"port {p} tx90 synchronizer", None, "clk_tx90", "reset", endpoint=f"g_tx[{p}].u_tx90_reset.stages",
-               pin="LSR")])
+         group(f"port {p} tx synchronizer", None, "clk_tx", "reset", endpoint=f"{at}.u_tx_reset.stages", pin="LSR")])
      + [group("other reset synchronizers", None, None, "reset", endpoint=RESET_SYNC, pin="LSR", required=False)]},
     {"row": "trace FIFO clk_core to clk_sdram", "kind": "gray",
      "groups": fifo("trace FIFO", "u_core.u_trace.u_trace_fifo", "clk_core", "clk_sdram", 10)},

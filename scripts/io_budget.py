@@ -481,11 +481,12 @@ def sdram(run, pins):
     rows = [("command, address, DQM, write data", edge_early - out_late - assumed("sdram_tis"),
              period + out_early - edge_late - assumed("sdram_tih"))]
 
-    # write data drive, enabled in the cycle of the WRITE command
+    # write data drive, enabled one cycle ahead of the WRITE command
     enables = [run.enable_path(pin) for pin in inputs]
     enable_late = max(detail["clock"]["max"] + scaled(run, global_net, False) + detail["path"][1] +
                       detail["pad"][1] + trace_max for detail in enables)
-    rows.append(("write data drive (enable in fabric)", edge_early - enable_late - assumed("sdram_tis"), None))
+    rows.append(("write data drive (enable in fabric), one cycle ahead",
+                 period + edge_early - enable_late - assumed("sdram_tis"), None))
 
     # read capture at CL 3
     setup_register, hold_register = run.device["ireg"]
@@ -689,9 +690,9 @@ def tool(command, folder, log, what):
         raise BudgetError(f"{what} failed with status {done.returncode}: " + " / ".join(tail))
 
 
-def read_entries(path, fields):
+def read_entries(path, fields, allow_empty=False):
     entries = [line.rstrip("\n").split(" | ") for line in open(path) if line.strip() and not line.startswith("#")]
-    if not entries:
+    if not entries and not allow_empty:
         raise BudgetError(f"{path}: no entry")
     for entry in entries:
         if len(entry) != fields:
@@ -758,7 +759,7 @@ def build_probe(build, started):
     for name in ("routed.sdf", "routed.json"):
         shutil.copy(os.path.join(build, name), good)
     edits = os.path.join(CASES, "edits.txt")
-    for name, target, pattern, replacement, expected in read_entries(edits, 5):
+    for name, target, pattern, replacement, expected in read_entries(edits, 5, allow_empty=True):
         path = os.path.join(good, target)
         changed, count = re.subn(pattern, replacement, open(path).read(), flags=re.M)
         if count != int(expected):

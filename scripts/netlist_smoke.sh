@@ -118,7 +118,7 @@ for cell_type in sorted({cell["type"] for cell in design["cells"].values()}):
 # The DP16KD of the ECP5 library is an empty black box, so every block RAM
 # would read as 0. The cells are retyped to dp16kd_model, written below, and a
 # setting that the model does not cover stops the run.
-bram_parameters = {"DATA_WIDTH_A", "DATA_WIDTH_B", "WRITEMODE_A"}
+bram_parameters = {"DATA_WIDTH_A", "DATA_WIDTH_B", "WRITEMODE_A", "REGMODE_B"}
 bram_unused = set()
 for name, cell in design["cells"].items():
     if cell["type"] != "DP16KD":
@@ -128,8 +128,10 @@ for name, cell in design["cells"].items():
     tied = all(cell["connections"][pin] == ["0"]
                for pin in ("WEB", "RSTA", "RSTB", "CSA0", "CSA1", "CSA2", "CSB0", "CSB1", "CSB2"))
     if (len(widths) != 1 or widths & {9, 36} != widths or not tied
-            or settings.get("REGMODE_A", "NOREG") != "NOREG"
-            or settings.get("REGMODE_B", "NOREG") != "NOREG"
+            or settings.get("REGMODE_A", "NOREG") != settings.get("REGMODE_B", "NOREG")
+            or settings.get("REGMODE_B", "NOREG") not in ("NOREG", "OUTREG")
+            or (settings.get("REGMODE_B", "NOREG") == "OUTREG"
+                and (widths != {36} or cell["connections"]["OCEB"] != ["1"]))
             or settings.get("CLKAMUX", "CLKA") != "CLKA"
             or settings.get("CLKBMUX", "CLKB") != "CLKB"
             or settings.get("CSDECODE_A", "0b000") != "0b000"
@@ -201,7 +203,8 @@ grep -q '^module npb_top_netlist' "$netlist/npb_top_netlist.v" || fail "netlist 
 # reading, in the x9 and x36 modes that synthesis uses here. The pins follow
 # the Yosys ECP5 mapping, so in x36 mode port A writes {DIB, DIA} with byte
 # enables on ADA[3:0] and port B reads {DOB, DOA}. A read at the edge of a
-# write returns the old word, as the RTL wrapper does.
+# write returns the old word, as the RTL wrapper does. REGMODE_B OUTREG, used
+# only in x36 mode with OCEB tied high, adds the output register on CLKB.
 cat > "$netlist/dp16kd_model.v" <<'EOF'
 module dp16kd_model (
   input  DIA17, DIA16, DIA15, DIA14, DIA13, DIA12, DIA11, DIA10, DIA9,
@@ -222,6 +225,7 @@ module dp16kd_model (
   parameter DATA_WIDTH_A = 18;
   parameter DATA_WIDTH_B = 18;
   parameter WRITEMODE_A  = "NORMAL";
+  parameter REGMODE_B    = "NOREG";
 
   wire [17:0] dia = {DIA17, DIA16, DIA15, DIA14, DIA13, DIA12, DIA11, DIA10, DIA9,
                      DIA8, DIA7, DIA6, DIA5, DIA4, DIA3, DIA2, DIA1, DIA0};
@@ -234,13 +238,15 @@ module dp16kd_model (
   reg  [17:0] doa = 18'd0;
   reg  [17:0] dob = 18'd0;
   reg  [35:0] wide = 36'd0;
+  reg  [35:0] wide_q = 36'd0;
+  wire [35:0] wide_out = REGMODE_B == "OUTREG" ? wide_q : wide;
 
   assign {DOA17, DOA16, DOA15, DOA14, DOA13, DOA12, DOA11, DOA10, DOA9,
           DOA8, DOA7, DOA6, DOA5, DOA4, DOA3, DOA2, DOA1, DOA0} =
-         DATA_WIDTH_B == 36 ? wide[17:0] : doa;
+         DATA_WIDTH_B == 36 ? wide_out[17:0] : doa;
   assign {DOB17, DOB16, DOB15, DOB14, DOB13, DOB12, DOB11, DOB10, DOB9,
           DOB8, DOB7, DOB6, DOB5, DOB4, DOB3, DOB2, DOB1, DOB0} =
-         DATA_WIDTH_B == 36 ? wide[35:18] : dob;
+         DATA_WIDTH_B == 36 ? wide_out[35:18] : dob;
 
   reg [8:0] mem [0:2047];
   integer i;
@@ -266,6 +272,9 @@ module dp16kd_model (
     end
 
   // port B
+  always @(posedge CLKB)
+    if (OCEB) wide_q <= wide;
+
   always @(posedge CLKB)
     if (CEB) begin
       if (DATA_WIDTH_B == 36) begin

@@ -3,11 +3,14 @@
 // ============================================================================
 
 module npb_top #(
-  parameter int STAGE_COUNT   = npb_pkg::STAGES,
+  parameter int STAGE_COUNT    = npb_pkg::STAGES,
   // The receive data are delayed by 45 taps of about 25 ps, close to the
   // global clock delay of RXC that nextpnr does not model, so the eye that
   // the PHY centres on RXC stays centred at the IDDR.
-  parameter int RX_DELAY_TAPS = 45
+  parameter int RX_DELAY_TAPS  = 45,
+  // The bridge inputs need at least 110 taps for hold with the routed delays
+  // of the release netlist and keep 5.8 ns of setup at the most, 127.
+  parameter int USB_DELAY_TAPS = 127
 ) (
   input  wire        clk_ref,
   input  wire        ext_reset_n,
@@ -185,19 +188,14 @@ module npb_top #(
     // taken on the falling edge of clk_tx90, 6 ns after the launch, rather
     // than on the rising edge 2 ns after it. No tool times this crossing, so
     // the 6 ns is checked after routing. The ODDR then takes the pattern on
-    // the rising edge that it took before.
-    logic tx90_rst_n;
-
-    npb_reset_sync u_tx90_reset (.clk(clk_tx90), .arst_n(tx_arst_n), .rst_n(tx90_rst_n));
-
-    always_ff @(negedge clk_tx90 or negedge tx90_rst_n)
-      if (!tx90_rst_n) begin
-        txc_rise_90[p] <= 1'b0;
-        txc_fall_90[p] <= 1'b0;
-      end else begin
-        txc_rise_90[p] <= txc_rise[p];
-        txc_fall_90[p] <= txc_fall[p];
-      end
+    // the rising edge that it took before. These two registers have no reset,
+    // because a reset released on the rising edge would reach them within
+    // half a period. The pattern in front of them is held in reset with
+    // clk_tx running, so they are known one clk_tx90 cycle after power-up.
+    always_ff @(negedge clk_tx90) begin
+      txc_rise_90[p] <= txc_rise[p];
+      txc_fall_90[p] <= txc_fall[p];
+    end
 
     for (genvar b = 0; b < 4; b++) begin : g_data
       ODDRX1F u_oddr (.D0(txd_rise[p][b]), .D1(txd_fall[p][b]), .SCLK(clk_tx), .RST(1'b0),
@@ -297,10 +295,11 @@ module npb_top #(
 
   // Every bridge pin has its register in the I/O cell, so the 245 budget
   // does not depend on placement, and the bridge protocol allows for the cycle
-  // that each side adds. Inputs pass a DELAYG in SCLK_ZEROHOLD mode, which
-  // removes the hold time that the clock insertion delay would otherwise put
-  // on the input registers. Data enables stay in the fabric, one flop per pin,
-  // as for the SDRAM.
+  // that each side adds. Inputs pass a DELAYG of USB_DELAY_TAPS, which
+  // covers the hold time that the clock insertion delay puts on the input
+  // registers. The count is set by value because nextpnr lets the DEL_VALUE
+  // that Yosys always writes override DEL_MODE SCLK_ZEROHOLD. Data enables
+  // stay in the fabric, one flop per pin, as for the SDRAM.
   logic [7:0] core_usb_data_in;
   logic       core_usb_rxf_n;
   logic       core_usb_txe_n;
@@ -311,11 +310,20 @@ module npb_top #(
   wire  [9:0] usb_in_delayed;
 
   for (genvar b = 0; b < 8; b++) begin : g_usb_in
-    DELAYG #(.DEL_MODE("SCLK_ZEROHOLD")) u_delay (.A(usb_data[b]), .Z(usb_in_delayed[b]));
+    DELAYG #(.DEL_MODE("USER_DEFINED"), .DEL_VALUE(USB_DELAY_TAPS)) u_delay (
+      .A (usb_data[b]),
+      .Z (usb_in_delayed[b])
+    );
   end
 
-  DELAYG #(.DEL_MODE("SCLK_ZEROHOLD")) u_delay_rxf (.A(usb_rxf_n), .Z(usb_in_delayed[8]));
-  DELAYG #(.DEL_MODE("SCLK_ZEROHOLD")) u_delay_txe (.A(usb_txe_n), .Z(usb_in_delayed[9]));
+  DELAYG #(.DEL_MODE("USER_DEFINED"), .DEL_VALUE(USB_DELAY_TAPS)) u_delay_rxf (
+    .A (usb_rxf_n),
+    .Z (usb_in_delayed[8])
+  );
+  DELAYG #(.DEL_MODE("USER_DEFINED"), .DEL_VALUE(USB_DELAY_TAPS)) u_delay_txe (
+    .A (usb_txe_n),
+    .Z (usb_in_delayed[9])
+  );
 
   (* syn_useioff = 1 *) logic [7:0] io_usb_data_in;
   (* syn_useioff = 1 *) logic       io_usb_rxf_n;

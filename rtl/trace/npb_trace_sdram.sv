@@ -400,10 +400,17 @@ module npb_trace_sdram #(
             state       <= S_ACTIVATE;
           end
 
+        // The data drive of a write is turned on a cycle ahead of the WRITE
+        // command, because its enable flops lie in the fabric and reach the
+        // pads too late for the first word.
         S_ACTIVATE:
           if (wait_count != '0) wait_count <= wait_count - 1'b1;
-          else if (writing)     state      <= S_WRITE;
-          else                  state      <= S_READ;
+          else if (writing) begin
+            sdram_dq_oe <= 1'b1;
+            state       <= S_WRITE;
+          end else begin
+            state <= S_READ;
+          end
 
         // write burst, one word a cycle
         S_WRITE: begin

@@ -38,16 +38,10 @@ synthesized probe, and a port without one fails the test. `routed.sdf` and
 `routed.json` are copies of the routed run with the edits of `edits.txt`
 applied.
 
-The edits are needed because the routed probe fails the SDRAM write data
-drive row by 0.663 ns (nextpnr-ecp5 0.11.1, Yosys 0.69). The data enables of
-`sdram_dq[0]` and `sdram_dq[1]` run from their enable register to an
-inverter and from the inverter to the pad, both in the fabric. The two edits
-set these routes to 0.1 ns, as the following table shows.
-
-| Edit               | Routes                           | Routed (max)    | Set to |
-|--------------------|----------------------------------|-----------------|--------|
-| `sdram_dq0_enable` | `sdram_dq[0]` enable, two routes | 0.607, 1.033 ns | 0.1 ns |
-| `sdram_dq1_enable` | `sdram_dq[1]` enable, two routes | 0.708, 0.791 ns | 0.1 ns |
+`edits.txt` holds no edit. The routed probe passes every row as it is since
+the SDRAM data enable was budgeted one cycle ahead of the WRITE command, and
+an edit is added only where a routed figure of the probe, and not of the
+design, would fail a row.
 
 Each line of `edits.txt` gives the number of lines that its pattern must
 change. Any other count fails the self-test, so a change in nextpnr's cell
@@ -68,3 +62,4 @@ replacement and the message that the script must print.
 | `fabric_register`  | `sdram_cs_n` has no I/O register to pad route            | register not in I/O cell   |
 | `receive_no_delay` | the RX_CTL delay of port 3 is 0 taps                     | negative margin (port 3)   |
 | `bridge_no_delay`  | every USB input delay is 0 taps, as SCLK_ZEROHOLD builds | negative margin (USB)      |
+| `sdram_enable_late`| the `sdram_dq[0]` enable routes take 9 ns each           | negative margin (SDRAM)    |
