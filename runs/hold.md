@@ -113,3 +113,96 @@ neither nextpnr nor this check covers: pins, paths between clocks
 related PLL pairs, and the read data of distributed RAM. Hold of the RGMII,
 SDRAM and USB pins belongs to the interface budgets of the specification,
 section 4.1, and was not checked.
+
+## 6. Related clocks
+
+`check_hold.py` now also checks the paths between outputs of one PLL and
+between the two edges of one clock, which section 5 left out. A clock
+belongs to a PLL when an EHXPLLL pin in the SDF feeds its global buffer. Its
+period and rising edge are derived from the EHXPLLL parameters of the routed
+netlist (`routed.json` beside the SDF, or `--netlist`). The output divider
+gives the period in VCO periods, and CPHASE + FPHASE/8 gives the rising
+edge, taken relative to CLKOP. A falling edge lies half a period later,
+because the outputs are taken to have a 50% duty cycle. The hold edge is the
+latest capture edge at or before the launch edge, and
+
+```
+hold slack  = earliest arrival + launch edge - hold edge - hold requirement - skew
+setup slack = next capture edge - launch edge - latest arrival - setup requirement - skew
+```
+
+Both slacks count in the verdict. An endpoint between related clocks fails
+when their edges cannot be derived: no netlist, a PLL missing from it, a
+phase set at run time, a trim delay, different output dividers, or two edges
+of a pin clock, whose period the SDF does not give. Clocks of different PLLs
+and pins stay counted as not checked, because those crossings are
+synchronizers that `check_crossings.py` checks. `scripts/pnr.sh` runs the
+extended check with its existing command line.
+
+The routed netlist gives PLL A the edges below (VCO 625 MHz, every divider
+5). They agree with npb_top and with the clocks table of the specification,
+section 2.
+
+| Clock        | Output | CPHASE | FPHASE | Rising edge after clk_tx |
+|--------------|--------|--------|--------|--------------------------|
+| clk_tx       | CLKOP  | 2      | 0      | 0 ns                     |
+| clk_tx90     | CLKOS  | 3      | 2      | 2.0 ns                   |
+| clk_sdram    | CLKOS2 | 2      | 0      | 0 ns                     |
+| clk_sdram_ps | CLKOS3 | 4      | 4      | 4.0 ns                   |
+
+The check was run on the routed release netlist of the release record,
+section 3.1 (commit 7a5ef49, seed 1, block RAMs in their regions), from a
+checkout of commit e171769 with the extended `check_hold.py`. It took 30 s.
+
+```
+python3 scripts/check_hold.py <run>/routed.sdf --paths 3 \
+        --expect clk_core --expect clk_tx --expect clk_sdram --expect usb_clk
+python3 scripts/check_hold.py <run>/routed.sdf --clock-skew 0.3
+python3 scripts/check_hold.py --self-test
+```
+
+The same-clock figures of that run are listed below, with no clock skew.
+
+| Clock           | Endpoints    | Worst hold slack (ns) |
+|-----------------|--------------|-----------------------|
+| clk_core        | 108,160      | 0.363                 |
+| clk_tx          | 8,096        | 0.394                 |
+| clk_tx90        | 8            | 0.394                 |
+| clk_sdram       | 2,363        | 0.394                 |
+| rgmii_rxc[0..7] | 1,462 each   | 0.394                 |
+| usb_clk         | 439          | 0.394                 |
+
+Three related pairs were found, all on the TXC path. No path joins clk_tx
+or clk_tx90 to clk_sdram, and clk_sdram_ps only clocks the SDRAM clock
+ODDRX1F, whose inputs are constant. Edges are given from the launch edge.
+
+| Launch, capture                 | Paths                                       | Endpoints | Hold edge (ns) | Worst hold (ns) | Setup edge (ns) | Worst setup (ns) |
+|---------------------------------|---------------------------------------------|-----------|----------------|-----------------|-----------------|------------------|
+| clk_tx, clk_tx90 falling        | TXC pattern into txc_rise_90, txc_fall_90   | 16        | -2.0           | 2.962           | 6.0             | 3.374            |
+| clk_tx90 falling, clk_tx90      | txc_rise_90, txc_fall_90 into the ODDRX1F   | 16        | -4.0           | 4.824           | 4.0             | 1.364            |
+| clk_tx90, clk_tx90 falling      | TXC reset synchronizer into their LSR       | 16        | -4.0           | 5.363           | 4.0             | -0.274           |
+
+Every hold slack is positive, and with a clock skew of 0.3 ns the related
+pairs keep at least 2.662 ns. The check fails on this netlist for the setup
+figure of the last row, on two endpoints. This is the path that nextpnr
+reports for clk_tx90 at 116.99 MHz (release record, section 3.1), with the
+same 4.27 ns against half a period.
+
+```
+clk_tx90 -> clk_tx90 (negedge)                  16    -4.000      5.363      4.000      -0.274     2  FAIL
+longest path, clk_tx90 -> clk_tx90 (negedge): setup slack -0.274 ns = setup edge 6.000 - launch edge 2.000
+  - arrival 3.918 - setup 0.356 - skew 0.000, at txc_rise_90_TRELLIS_FF_Q_1/LSR
+check_hold: FAIL
+```
+
+The TXC registers of the current npb_top have no reset, so the next netlist
+will not hold these LSR endpoints.
+
+The global clock skew is still not analysed, because the SDF gives every
+global clock net zero delay, and it stays an input of the check. The duty
+cycle of the PLL outputs, the phase error between them and their jitter are
+not modelled either. Hold at the pins is
+analysed by `scripts/io_budget.py`, whose RGMII, SDRAM and bridge tables have
+a hold column (record io-budget). Paths between unrelated clocks belong to
+`check_crossings.py`, and the read data of distributed RAM are still not
+launched.

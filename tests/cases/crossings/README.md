@@ -30,6 +30,17 @@ The table below names the input and the reason the check must refuse it.
 | `hold_good.sdf`                      | check_hold       | none, this pair passes with 0.472 ns of slack                 |
 | `hold_violation.sdf`                 | check_hold       | a direct wire meets a 0.6 ns hold requirement, slack -0.181 ns |
 | `hold_unparsed.sdf`                  | check_hold       | the file stops after its header                               |
+| `hold_related_good.sdf`              | check_hold       | none, the TXC path passes with 2.968 and 4.961 ns of hold slack |
+| `hold_related_violation.sdf`         | check_hold       | clk_tx into clk_sdram, edges coinciding, slack -0.181 ns      |
+| `hold_related_setup.sdf`             | check_hold       | falling clk_tx90 into the TXC ODDRX1F, setup slack -0.181 ns  |
+| `hold_related_unknown.sdf`           | check_hold       | two clocks of u_pll_b, whose parameters are not held          |
+
+The `hold_related_*` files are read against PLL A as npb_top sets it, whose
+parameters the hold self-test holds in place of a routed netlist. The
+self-test first derives the edges of PLL A from them and expects the phases
+of the specification's clocks table (CLKOS 2.0 ns and CLKOS3 4.0 ns after
+CLKOP). A failing case passes only when the check fails with the reason in
+the table.
 
 `crossing_no_detail.json` is the utilization part of the report that
 nextpnr-ecp5 wrote when a routed design was reloaded with `--no-route`.
