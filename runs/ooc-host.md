@@ -134,6 +134,7 @@ The figures before and after are given below.
 |----------------|--------|-------|-------|------------|----------|------------|-----------------------|
 | npb_host       | before | 3,292 | 1,471 | 2          | clk      | 85.38      | 11                    |
 | npb_host       | after  | 3,326 | 2,049 | 2          | clk      | 114.31     | 8                     |
+| npb_host       | outreg | 3,233 | 1,847 | 2          | clk      | 110.49     | 8                     |
 | npb_usb_bridge | before |   326 |   252 | 2          | clk_usb  | 144.84     |                       |
 | npb_usb_bridge | after  |   334 |   261 | 2          | clk_usb  | 142.88     |                       |
 | npb_usb_bridge | before |       |       |            | clk_core | 164.69     |                       |
@@ -148,3 +149,44 @@ The bridge now takes its pins through I/O registers at the top level, so its
 protocol waits one cycle longer for RXF# and TXE# and writes at most one byte
 every second clock. Only the static placer and one seed were run, and the
 pins of the bridge were not placed in this run.
+
+## 7. Block RAM output register
+
+The counter RAM is read at latency two, and the FPGA side of `npb_sram_2p`
+now builds that second register as the output register of x36 DP16KD cells
+(REGMODE OUTREG). The commands of section 1 were run on the working tree
+after commit e171769 with that change (row "outreg" in section 6) and on
+commit e171769 itself, which gave the "after" row exactly. Before packing the
+unit had 2,804 LUT4 at e171769 and has 2,711 now.
+
+The unit lost 202 flops and 93 LUTs. 64 flops were the fabric register.
+Another 136 flops and 73 LUT4 had been added by Yosys around the inferred
+counter RAM, whose read and write share one clock, to give a read of the
+word being written its old value. The write was delayed by a cycle (64 data,
+7 address and 1 enable flops) and a 64-bit bypass register was added. The
+instantiated cells get none of this. The remaining 2 flops and 20 LUTs were
+not traced. The unit never reads the word that is being written (section 6),
+so the difference does not change its function.
+
+The critical path now starts at the RAM's output register, 0.86 ns from the
+clock, and runs through the difference and the 64-bit add back into the
+RAM's write data, with 4.70 ns of logic and 4.35 ns of routing. Before, the
+critical path ran through the same add into the read word register, and the
+RAM write was taken by the delayed write flops.
+
+```
+Info:   clk-to-q  0.86  0.86 Source u_stats.u_counters.g_out_reg.g_tile[0].u_bram.DOA5
+...
+Info:      setup  0.13  9.05 Source u_stats.u_counters.g_out_reg.g_tile[1].u_bram.DIB9
+Info: 4.70 ns logic, 4.35 ns routing
+Info: Max frequency for clock 'clk': 110.49 MHz (PASS at 73.00 MHz)
+```
+
+The deepest path of `scripts/logic_depth.py` is 8 levels on both netlists.
+The bridge reads both of its FIFOs at latency 1, and the same command gave
+the same figures for it on commit e171769 and on the working tree (353 LUTs,
+311 FFs, clk_usb 137.32 MHz, clk_core 175.01 MHz), so it has no new row.
+These differ from its "after" row in section 6, and the command on the RTL
+of commit ff08d5a gives 354 LUTs and 307 FFs, so that row is not reproduced
+by this command and the cause was not traced. Only the static placer and one
+seed were run, and no simulation was run for this record.

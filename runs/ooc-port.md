@@ -191,3 +191,61 @@ are not timed here. The Gray buses and synchronizers are not constrained for
 skew out of context, hold was not examined, and only the committed placer
 setting was run. The routed figure of the whole design with these changes
 has not been measured.
+
+## 7. Block RAM output register
+
+At READ_LATENCY 2 the FPGA side of `npb_sram_2p` now instantiates x36 DP16KD
+cells with REGMODE OUTREG, so the TX FIFO's output register is the block
+RAM's own. The commands of section 1 were run on commit e171769 (run 17) and
+on the working tree after that commit with the block RAM output register
+(run 18). The same command on commit ac829c4 gives the figures of run 16
+exactly, so run 17 differs from run 16 through the commits that followed.
+The figures of both runs are given below.
+
+| Run                                          | LUT4 | TRELLIS_COMB | FF   | DP16KD | clk_core | clk_rx | clk_tx |
+|----------------------------------------------|------|--------------|------|--------|----------|--------|--------|
+| 17 Before (commit e171769, run again)        | 1704 | 1854         | 1747 | 8      | 125.23   | 166.94 | 164.55 |
+| 18 TX FIFO read register in the block RAM    | 1704 | 1854         | 1613 | 8      | 126.23   | 182.48 | 179.69 |
+
+Frequencies are in MHz. In run 17 clk_tx failed at 166 MHz on the path of
+section 6, the DP16KD clock-to-output delay and one route into the fabric
+register.
+
+```
+Info:   clk-to-q  4.85  4.85 Source u_tx_fifo.u_ram.mem.0.1.DOA5
+Info:    routing  1.22  6.08 Net u_tx_fifo.u_ram.rd_word[41] (55,46) -> (53,43)
+ERROR: Max frequency for clock   'clk_tx': 164.55 MHz (FAIL at 166.00 MHz)
+```
+
+Run 18 drops the 134 flops of that register and its enable. Contrary to the
+expectation of section 6, nextpnr 0.11.1 times a DP16KD by its REGMODE, and
+gives the registered output 0.86 ns from the clock (measured on a probe of
+one wrapper feeding one flop), so the block RAM no longer starts a clk_tx
+path at 4.85 ns. Every clock passes. clk_tx is now limited by the TX FIFO's
+fetch pointer (u_tx_fifo.fetch_gray) through the empty compare and the fetch
+decision, five LUTs, into the read enable of the block RAM
+(u_tx_fifo.u_ram.g_out_reg.g_tile[1].u_bram.CEB), with 1.80 ns of logic and
+3.77 ns of routing.
+
+```
+Info:   clk-to-q  0.46  0.46 Source u_tx_fifo.fetch_gray_TRELLIS_FF_Q_7.Q
+...
+Info:      setup  0.30  5.57 Source u_tx_fifo.u_ram.g_out_reg.g_tile[1].u_bram.CEB
+Info: 1.80 ns logic, 3.77 ns routing
+Info: Max frequency for clock   'clk_rx': 182.48 MHz (PASS at 166.00 MHz)
+Info: Max frequency for clock 'clk_core': 126.23 MHz (PASS at 73.00 MHz)
+Info: Max frequency for clock   'clk_tx': 179.69 MHz (PASS at 166.00 MHz)
+```
+
+The other two paths do not pass through the changed register. clk_rx runs
+from the receive nibble register (u_rx_mac.nibble_low) through six LUTs into
+the FCS CRC (u_rx_mac.fcs_crc), with 1.71 ns of logic and 3.77 ns of
+routing. clk_core runs from the RX FIFO's block RAM, which keeps read latency
+1 (u_rx_fifo.u_ram.mem.0.0.DOA2), through the carry chain of the last-word
+compare into its register (rx_last_word), with 6.00 ns of logic, of which
+4.85 ns is the RAM, and 1.92 ns of routing. Their changes from run 17 come
+from placement.
+
+Only the committed placer setting and the default seed were run, and no
+simulation was run for this record. The routed figure of the whole design
+with the output register has not been measured here.

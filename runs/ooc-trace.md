@@ -160,3 +160,52 @@ the clock-to-output delay out of the fabric path, but Yosys maps every block
 RAM with NOREG, so the FPGA side of the wrapper would have to instantiate it.
 That change and its figure were not made or measured here. At the 125 MHz of
 the design the path has 1.9 ns of slack.
+
+## 8. Block RAM output register
+
+At READ_LATENCY 2 the FPGA side of `npb_sram_2p` now instantiates x36 DP16KD
+cells with REGMODE OUTREG, so the trace FIFO's second read register is the
+block RAM's own output register and no longer a fabric flop. The controller
+also turns the data drive on one cycle ahead of the WRITE command. The
+commands of section 1, with the same file list, were run on the working tree
+after commit e171769 with these two changes, and on commit e171769 itself.
+
+The figures are given below. LUT4 is the count before packing.
+
+| Run                                | LUT4 | TRELLIS_COMB | FF    | DP16KD | clk (MHz) | clk_sdram (MHz) |
+|------------------------------------|------|--------------|-------|--------|-----------|-----------------|
+| Section 7, trace FIFO at latency 2 |      | 1,034        | 1,164 | 6      | 98.31     | 163.29          |
+| Commit e171769, run again          | 965  | 1,047        | 1,246 | 6      | 105.37    | 162.73          |
+| Block RAM output register          | 970  | 1,052        | 1,116 | 6      | 97.18     | 166.47          |
+
+On commit e171769 clk_sdram still failed on the path of section 7, the
+RAM's 5.05 ns clock-to-output delay and 1.10 ns of routing into the fabric
+register. With the output register the 130 flops of that register and its
+enable are gone, and nextpnr times the registered output at 0.86 ns from the
+clock (measured on a probe of one wrapper feeding one flop). clk_sdram now
+passes at 166 MHz. Its critical path starts at the controller's write index,
+runs through the 26-bit change compare of the status handshake and ends at
+that handshake's busy flag, six LUTs with 1.71 ns of logic and 4.30 ns of
+routing.
+
+```
+Info:   clk-to-q  0.46  0.46 Source u_sdram.write_index_TRELLIS_FF_Q_1.Q
+...
+Info:      setup  0.00  6.01 Source u_status.request_LUT4_C_Z_TRELLIS_FF_DI.DI
+Info: 1.71 ns logic, 4.30 ns routing
+Info: Max frequency for clock       'clk': 97.18 MHz (PASS at 73.00 MHz)
+Info: Max frequency for clock 'clk_sdram': 166.47 MHz (PASS at 166.00 MHz)
+```
+
+The clk path is the read-back FIFO, which keeps read latency 1. It starts at
+its block RAM output (u_readback_fifo.u_ram.mem.0.0.DOB14), passes the
+read-back ready and valid logic and the FIFO's fetch, and ends at the RAM's
+read enable (u_readback_fifo.u_ram.mem.0.1.CEB), with 6.59 ns of logic, of
+which 5.05 ns is the RAM, and 3.70 ns of routing. The same RAM began the clk
+path on commit e171769, so the fall from 105.37 MHz comes from placement, not
+from the change.
+
+The clk_sdram pass has 17 ps of slack, so it depends on placement. Only the
+committed placer setting and the default seed were run, no simulation was run
+for this record, and the routed figure of the whole design with the output
+register has not been measured here.
