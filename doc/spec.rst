@@ -946,18 +946,17 @@ scrub period             12 cycles after the last scrub  free: a new request onc
                          grant                           last scrub has left the
                                                          pipeline, which covers every
                                                          period of five cycles or more
-same-edge tie-break      ts[31:0] difference modulo      stamp, then lane, which is the   outcome of the timestamp
-                         2^32, then lower port           port order as wired              compare, then any two ports
+same-edge tie-break      ts[31:0] difference modulo      stamp, then the time within the  outcome of the timestamp
+                         2^32, then lower port           stamp unit, then lower port      compare, then any two ports
 grant after a lookup     never                           never                            never
 verdict slots            four, a grant needs one free    none, verdicts leave at once     four, taken at any rate
 =======================  ==============================  ===============================  ============================
 
-Patience and period agree where each model has them. The difference that
-remains is digest_cycle's tie-break. It has no time finer than a stamp unit,
-so two heads with equal stamps always go lane 0 first there, while the RTL
-sends lane 1 first when its ts[31:0] is older within the same stamp unit.
-digest_arbiter covers that order without data, and the digest_same_stamp
-testbench drives it on the RTL.
+Patience, period and tie-break agree where each model has them. Two lookups
+that load at the same edge with the same stamp carry in digest_cycle a time
+within the stamp unit and a port, three values each, and are ordered as the
+RTL orders them, so lane 1 can go first there too. The digest_same_stamp
+testbench drives the same order on the RTL.
 
 11. Egress and trace
 ====================

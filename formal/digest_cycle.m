@@ -15,6 +15,8 @@ const
   WAYS       : 1;
   TAGS       : 1;
   LANES      : 2;
+  PORTS      : 3;
+  PHASES     : 3;                      -- ts[4:0] within one stamp unit
   SCRUB_PATIENCE : 4;                  -- cycles before the scrubber stops the lanes
   SCRUBBER   : LANES;
 
@@ -27,11 +29,15 @@ type
   way_t     : 0..WAYS-1;
   tag_t     : 0..TAGS;                 -- 0 is an invalid entry
   lane_t    : 0..LANES-1;
+  port_t    : 0..PORTS-1;
+  phase_t   : 0..PHASES-1;
   owner_t   : 0..SCRUBBER;
   age_t     : 0..WINDOW_MAX + 2 * Q_UNITS;
   window_t  : 0..WINDOW_MAX;
   wait_t    : 0..SCRUB_PATIENCE;
   place_t   : enum { NOWHERE, INTO_A, INTO_B };
+  -- a head against the other lane's fresh head of the same stamp, if any
+  relation_t : enum { ALONE, OLDER, NEWER, LOWER_PORT, HIGHER_PORT };
 
   entry_t : record
     tag  : tag_t;
@@ -51,6 +57,8 @@ type
     bank_a : bank_t;
     tag    : tag_t;
     stamp  : stamp_t;
+    phase  : phase_t;                  -- kept while fresh
+    port   : port_t;                   -- kept while fresh
     bad    : boolean;
   end;
 
@@ -232,15 +240,17 @@ begin
        | stage_uses(stage2.valid, stage2.owner, stage2.bank_a, b);
 end;
 
--- Order owed between two lanes that arrive in one cycle: older stamp, then
--- lower port. Lane 0 carries ports 0 to 3 and lane 1 ports 4 to 7, so the
--- port order is the lane order here. digest_arbiter takes any ports.
+-- Order owed between two lanes that arrive in one cycle: older stamp, older
+-- time within the stamp unit, then lower port.
 function owed_before(x: lane_t; y: lane_t): boolean;
 begin
   if requests[x].stamp != requests[y].stamp then
     return offset_of(requests[x].stamp) > offset_of(requests[y].stamp);
   end;
-  return x < y;
+  if requests[x].phase != requests[y].phase then
+    return requests[x].phase < requests[y].phase;
+  end;
+  return requests[x].port < requests[y].port;
 end;
 
 procedure enqueue(y: lane_t);
@@ -268,10 +278,20 @@ begin
   end;
 end;
 
--- lane1_earlier as built, lane 1 ports being above lane 0 ports
-function lane1_earlier(): boolean;
+-- ts[31:0] of a request, in the model's stamp range
+function time_of(l: lane_t): 0..WRAP * PHASES - 1;
 begin
-  return offset_of(requests[1].stamp) > offset_of(requests[0].stamp);
+  return requests[l].stamp * PHASES + requests[l].phase;
+end;
+
+-- lane1_earlier as built, from the wrapped timestamp difference and the ports
+function lane1_earlier(): boolean;
+var ts_behind: boolean;
+begin
+  ts_behind := (time_of(1) + WRAP * PHASES - time_of(0)) % (WRAP * PHASES)
+               >= WRAP * PHASES / 2;
+  return ts_behind
+       | (time_of(1) = time_of(0) & requests[1].port < requests[0].port);
 end;
 
 -- ----------------------------------------------------------------------------
@@ -308,12 +328,37 @@ ruleset w: WINDOW_MAX..WINDOW_MAX do
   end;
 end;
 
+-- Phase and port decide only between two fresh heads of one stamp. Every
+-- other head takes the middle phase and port, and a second head of one stamp
+-- is placed on one side of them, so each order is reached once and two lanes
+-- never share a port where ports are compared.
+function paired(l: lane_t; o: 0..Q_UNITS): boolean;
+begin
+  return requests[1 - l].valid & requests[1 - l].fresh
+       & requests[1 - l].stamp = (WRAP - o) % WRAP;
+end;
+
+function phase_of(r: relation_t): phase_t;
+begin
+  if r = OLDER then return 0; end;
+  if r = NEWER then return 2; end;
+  return 1;
+end;
+
+function port_of(r: relation_t): port_t;
+begin
+  if r = LOWER_PORT then return 0; end;
+  if r = HIGHER_PORT then return 2; end;
+  return 1;
+end;
+
 -- ----------------------------------------------------------------------------
 -- Lane requests
 -- ----------------------------------------------------------------------------
-ruleset l: lane_t; a: bank_t; tag: 1..TAGS; o: 0..Q_UNITS; bad: boolean do
+ruleset l: lane_t; a: bank_t; tag: 1..TAGS; o: 0..Q_UNITS; r: relation_t;
+        bad: boolean do
   rule "lane request"
-    !requests[l].valid & (l = 1 | !bad)
+    !requests[l].valid & (l = 1 | !bad) & (r = ALONE) = !paired(l, o)
   ==>
   begin
     requests[l].valid  := true;
@@ -321,6 +366,8 @@ ruleset l: lane_t; a: bank_t; tag: 1..TAGS; o: 0..Q_UNITS; bad: boolean do
     requests[l].bank_a := a;
     requests[l].tag    := tag;
     requests[l].stamp  := (WRAP - o) % WRAP;
+    requests[l].phase  := phase_of(r);
+    requests[l].port   := port_of(r);
     requests[l].bad    := bad;
     enqueue(l);
   end;
@@ -573,6 +620,8 @@ begin
   for x: lane_t do
     if requests[x].valid then
       requests[x].fresh := false;
+      undefine requests[x].phase;
+      undefine requests[x].port;
     end;
   end;
 end;

@@ -51,7 +51,10 @@ digest_cycle@c_no_q_newer@s/return d <= window | d >= WRAP - Q_UNITS;/return d <
 digest_cycle@c_free_past_window@s/return d <= window + Q_UNITS | d >= WRAP - Q_UNITS;/return d <= window | d >= WRAP - Q_UNITS;/@reference: verdict differs
 digest_cycle@c_release_at_write@s/^       | stage_uses(stage2.valid, stage2.owner, stage2.bank_a, b);/       | false;/@ownership: one owner a bank
 digest_cycle@c_release_at_decide@s/^       | stage_uses(stage1.valid, stage1.owner, stage1.bank_a, b)$/       | false/@ownership: one owner a bank
-digest_cycle@c_wait_by_stamp@s/^    lane1_first := lane1_first_q;/    lane1_first := lane1_earlier();/@order: granted past an earlier request
+digest_cycle@c_wait_by_stamp@s/^    lane1_first := lane1_first_q;/    lane1_first := offset_of(requests[1].stamp) > offset_of(requests[0].stamp);/@order: granted past an earlier request
+digest_cycle@c_tie_by_lane@s/^       | (time_of(1) = time_of(0) \& requests\[1\]\.port < requests\[0\]\.port);/       | false;/@order: granted past an earlier request
+digest_cycle@c_tie_higher_port@s/requests\[1\]\.port < requests\[0\]\.port/requests[1].port > requests[0].port/@order: granted past an earlier request
+digest_cycle@c_tie_by_stamp@s/^  return requests\[l\]\.stamp \* PHASES + requests\[l\]\.phase;/  return requests[l].stamp * PHASES;/@order: granted past an earlier request
 digest_cycle@c_lost_write@s/      table\[stage3.bank\]\[stage3.way\] := stage3.entry;/      table[stage3.bank] := table[stage3.bank];/@data: live entries agree with the unscrubbed table
 digest_arbiter@a_tie_by_lane@s/^  return ts_older1 | (ts_equal \& port_lower1);/  return ts_older1;/@order: granted past an earlier request
 digest_arbiter@a_tie_higher_port@s/^  return ts_older1 | (ts_equal \& port_lower1);/  return ts_older1 | (ts_equal \& !port_lower1);/@order: granted past an earlier request

@@ -37,6 +37,14 @@ arithmetic is unchanged because it only uses differences, and states that
 differ by a shift of time are one state. `formal/trace_events.py` adds the
 current stamp back when it prints a trace.
 
+A head that has just loaded also carries a phase (its time within the stamp
+unit) and a port, each of three values, and both are dropped once it has
+waited a cycle, because the RTL then keeps only the compare result. They
+decide only between two fresh heads of one stamp. Every other head takes
+the middle phase and port, and the second head of such a pair is placed
+older, newer, or at the same time with a lower or higher port, so each order
+is reached once and the state stays within the time limit.
+
 ## 4. The cycle models and the RTL
 
 Both cycle models follow npb_digest_table as built with its input slices and
@@ -56,12 +64,13 @@ The work is split between the two models as listed below.
 | RTL feature                         | digest_cycle                              | digest_arbiter                  |
 |-------------------------------------|-------------------------------------------|---------------------------------|
 | SCRUB_PATIENCE = 4                  | 4                                         | 4                               |
-| SCRUB_PERIOD = 12                   | request in any cycle after the last scrub | 12                              |
-| tie on equal timestamps             | by stamp, then lane (ports as wired)      | by timestamp, then any two ports |
+| SCRUB_PERIOD = 12                   | free, any period of five cycles or more   | 12                              |
+| order of two heads at one edge      | stamp, phase, then any two ports          | timestamp, then any two ports   |
 | verdict slots and verdict_ready     | verdicts leave at once                    | four slots, ready free each cycle |
 | banks, ways, tags                   | two banks, one way, one tag               | four banks, no data             |
 | stamp ages, scrubber clears         | checked against an unscrubbed shadow      | not modelled                    |
 | cycle bounds on waiting             | not checked                               | scrubber and lanes              |
 
-Stamp units of 32 cycles are not modelled. A tick may fall between any two
-cycles, which covers every ratio.
+A stamp unit holds three phases instead of 32 cycles, which is enough to
+order two heads. A tick may fall between any two cycles, which covers every
+ratio.

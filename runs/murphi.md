@@ -603,3 +603,111 @@ wrap", not by a model. Neither cycle model has more than one way or tag, and
 the window stays at WINDOW_MAX. The Q_LATE counter, which now leaves one
 cycle after the bank read, is not checked by these testbenches beyond being
 zero in digest_same_stamp.
+
+## 9. Same-Edge Order in digest_cycle
+
+digest_cycle ordered two heads that load at one edge by stamp alone and sent
+lane 0 first on equal stamps. npb_digest_table compares the heads' ts[31:0]
+(difference modulo 2^32) and then takes the lower port. Within one stamp unit
+it therefore sends lane 1 first when its timestamp is older, and on equal
+timestamps when its port is lower, which the design never presents because
+lane 1 carries ports 4 to 7. The data checks of digest_cycle never saw a
+lane 1 head decided first against a lane 0 head of the same stamp and edge.
+digest_arbiter and the digest_same_stamp testbench had that order, without
+table data.
+
+### 9.1 Change to digest_cycle
+
+Each head that has just loaded now carries a phase (its time within the
+stamp unit) and a port, each of three values. Both are dropped once the head
+has waited a cycle, as the RTL then keeps only the compare result in
+lane1_first_q. lane1_earlier is written as built, from the wrapped
+difference of stamp × 3 + phase and then the ports. The order owed is written
+separately as stamp, then phase, then port, and the existing order assertion
+compares the grant with it. The phase and the port decide only between two
+fresh heads of one stamp, so every other head takes the middle values, and
+the second head of such a pair takes one relation to the first: older, newer,
+or the same time with a lower or higher port. The changes are listed below.
+
+| Item                         | Before                            | Now                                                   |
+|------------------------------|-----------------------------------|-------------------------------------------------------|
+| same-edge order as built     | older stamp, else lane 0          | wrapped timestamp difference, then lower port         |
+| order owed                   | stamp, then lane                  | stamp, phase within the stamp unit, then port         |
+| head state                   | stamp                             | stamp, and phase and port while fresh                 |
+| ports                        | as wired, lane 0 below lane 1     | any two, never one port on both lanes where compared  |
+| digest_cycle states          | 11,095,474                        | 19,781,458                                            |
+
+The before figure is the unchanged model at e171769, compiled by hand with
+the options of formal/model.mk (11,095,474 states, 23,438,416 rules fired in
+67 s). Three larger forms were tried the same way and not kept. With every
+head choosing a phase and a port of two values each, the verifier needed
+43,086,970 states and 408 s. With the pair relation given as a phase and a
+port rule parameter instead of one relation parameter, it needed 24,608,722
+states in 279 s, and 19,781,458 states in 225 s once the redundant port
+choices were removed. The relation parameter gives the same states with fewer
+rule guards per state.
+
+The scrubber was compared with the RTL at the same time. The wait count
+starts at zero when the scrubber asks, counts cycles in which it waits and
+is not yet urgent, and saturates at SCRUB_PATIENCE (4), as in the RTL, so it
+was left alone. The scrub period stays free in digest_cycle. A request may
+be raised once the last scrub has left the pipeline, which covers the RTL's
+SCRUB_PERIOD of 12 and every period of five cycles or more. The period as
+built, with a counter, took the verifier past 300 s earlier (section 8.1),
+and digest_arbiter carries it.
+
+### 9.2 Results
+
+The models were run by `make model BUILD=/var/cache/tarim-npb/w-murphi` from
+the repository root, on e171769 with the change to digest_cycle in the
+working tree, with Rumur v2025.02.02-1 (Debian package rumur 2025.02.02-1)
+and cc 12.4.0. The machine was shared with other jobs (load average about
+8). The whole run took 4 min 57 s. The results are listed below.
+
+| Model           | States     | Rules fired | Time  | Result         |
+|-----------------|------------|-------------|-------|----------------|
+| digest_messages | 1,796,916  | 7,395,483   | 44 s  | no error found |
+| digest_cycle    | 19,781,458 | 41,793,760  | 157 s | no error found |
+| digest_arbiter  | 9,647,016  | 28,209,792  | 84 s  | no error found |
+| egress_order    | 1,007      | 2,424       | 0 s   | no error found |
+
+```
+digest_messages: 	1796916 states, 7395483 rules fired in 44s.
+digest_cycle: 	19781458 states, 41793760 rules fired in 157s.
+digest_arbiter: 	9647016 states, 28209792 rules fired in 84s.
+egress_order: 	1007 states, 2424 rules fired in 0s.
+```
+
+A comment in digest_cycle.m was reworded after this run, and the same
+command then rebuilt digest_cycle alone, with the same states and rules in
+175 s. digest_cycle now has less than twice margin to the 300 s limit on a
+shared machine, and the limit was kept.
+
+### 9.3 Planted faults
+
+`formal/mutants.sh /var/cache/tarim-npb/w-murphi/mutants` was run on the final
+tree. c_wait_by_stamp now orders two waiting lanes by their stamps directly,
+because the phase and port that lane1_earlier reads are gone once a head has
+waited. The faults below were added.
+
+| Fault             | Planted fault                                              | Check that fired                       |
+|-------------------|------------------------------------------------------------|----------------------------------------|
+| c_tie_by_lane     | equal timestamps send lane 0 first, ports ignored          | order: granted past an earlier request |
+| c_tie_higher_port | equal timestamps go to the higher port                     | order: granted past an earlier request |
+| c_tie_by_stamp    | timestamps compared on the stamp alone, phase ignored      | order: granted past an earlier request |
+
+Each of them fails within 140 states. The summary line of the run is given
+below, and the run took 3 min 38 s.
+
+```
+mutants: 34 caught, 0 missed
+```
+
+### 9.4 Not checked
+
+digest_cycle still runs the scrub period free, lets verdicts leave at once
+and has no progress check, and the 32-bit wrap of the same-edge compare is
+modelled on the model's stamp range only. formal/trace_events.py prints a
+head's stamp but not its relation to the other head, which the rule line of
+the trace still shows. `make model` is not part of `make ci`, and the CI
+script does not install rumur.
