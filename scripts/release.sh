@@ -23,7 +23,8 @@ start=$(date +%s)
 # ----------------------------------------------------------------------------
 make synth BUILD="$build" > "$build/synth.log" 2>&1 \
   || { tail -20 "$build/synth.log"; echo "release: synthesis failed" | tee -a "$summary"; exit 1; }
-grep -A12 "Number of cells" "$build/synth/stat.txt" | head -14 > "$build/synth-cells.txt" || true
+awk '/ cells$/ { found = 1 } found' "$build/synth/stat.txt" > "$build/synth-cells.txt"
+[ -s "$build/synth-cells.txt" ] || echo "release: no cell counts in synth/stat.txt" | tee -a "$summary"
 
 # ----------------------------------------------------------------------------
 # Place and route, the committed seed and three others, side by side
