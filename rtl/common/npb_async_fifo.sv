@@ -118,20 +118,34 @@ module npb_async_fifo #(
     else           {wr_gray_rd, wr_gray_meta} <= {wr_gray_meta, wr_gray};
 
   assign wr_gray_sync = wr_gray_rd;
-  assign ram_empty    = (rd_gray_r == wr_gray_sync);
   assign pop          = rd_en && rd_valid;
 
   // At read latency 2 the RAM enable comes from this side's own flops only,
   // so a reader far from the RAM never drives it. The price is one word in
   // three cycles, because the output register of the wrapper loads one cycle
   // after every read and must be empty by then.
+  // At latency 2 the empty flag is a register too. It compares the read
+  // pointer as it will be after the edge with the synchronized write pointer
+  // before it, so it sees a new word one cycle later than a compare behind
+  // the synchronizer, and never sees one that is not there.
   if (READ_LATENCY == 2) begin : g_fetch_late
-    assign fetch = !ram_empty && !rd_valid && !in_flight;
+    logic [AW:0] rd_bin_next;
+    logic [AW:0] rd_gray_next;
+
+    assign fetch        = !ram_empty && !rd_valid && !in_flight;
+    assign rd_bin_next  = rd_bin + (AW+1)'(fetch);
+    assign rd_gray_next = rd_bin_next ^ (rd_bin_next >> 1);
 
     always_ff @(posedge rd_clk or negedge rd_rst_n)
-      if (!rd_rst_n) in_flight <= 1'b0;
-      else           in_flight <= fetch;
+      if (!rd_rst_n) begin
+        in_flight <= 1'b0;
+        ram_empty <= 1'b1;
+      end else begin
+        in_flight <= fetch;
+        ram_empty <= (rd_gray_next == wr_gray_sync);
+      end
   end else begin : g_fetch_now
+    assign ram_empty = (rd_gray_r == wr_gray_sync);
     assign fetch     = !ram_empty && (!rd_valid || pop);
     assign in_flight = 1'b0;
   end

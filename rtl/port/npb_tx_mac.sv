@@ -35,12 +35,18 @@ module npb_tx_mac
   logic [7:0] phase;
   logic       gigabit;
 
+  // The speed is decoded before its registers, which load together, so that
+  // the wide enables of the frame engine start at a flop.
   always_ff @(posedge clk_tx or negedge tx_rst_n)
-    if (!tx_rst_n)     speed_active <= 2'd2;
-    else if (mac_idle) speed_active <= speed;
-
-  assign gigabit = (speed_active == 2'd2);
-  assign divide  = gigabit ? 8'd1 : (speed_active == 2'd1) ? 8'd5 : 8'd50;
+    if (!tx_rst_n) begin
+      speed_active <= 2'd2;
+      gigabit      <= 1'b1;
+      divide       <= 8'd1;
+    end else if (mac_idle) begin
+      speed_active <= speed;
+      gigabit      <= (speed == 2'd2);
+      divide       <= (speed == 2'd2) ? 8'd1 : (speed == 2'd1) ? 8'd5 : 8'd50;
+    end
 
   npb_clock_divider u_divider (
     .clk        (clk_tx),
