@@ -510,7 +510,9 @@ The TX FIFO holds 512 words. The transmit MAC adds preamble, SFD and FCS,
 keeps a 12-byte interframe gap and runs at the speed that the port's own
 receive side reports. At 10 and 100 Mb/s the gap is half a byte longer,
 because the idle state lasts one divider tick. At 10 and 100 Mb/s the speed bridge sends nibbles on
-the divider's enable (divide by 50 and by 5).
+the divider's enable (divide by 50 and by 5). The speed is taken only while
+the MAC is idle, and its decode (gigabit and the divide ratio) is registered
+with it, so the wide enables of the frame engine start at flops.
 
 The TX stream from the egress is registered at the port's input, and
 tx_accept and tx_free_words leave from registers. A frame is taken only if
@@ -1023,7 +1025,10 @@ The selector writes one record a selection into the trace FIFO, which does
 not push back. The trace FIFO is read at READ_LATENCY 2 on clk_sdram. Its RAM
 enable and address come from the FIFO's own flops, and a word is fetched
 only when the output register is empty and no read is in flight, so a record
-is shown at most every third cycle. The controller keeps one record in its
+is shown at most every third cycle. At that latency the FIFO's empty flag is
+a register as well, computed from the read pointer after the edge and the
+synchronized write pointer before it, so the RAM enable is one LUT after
+flops and a new record is seen one cycle later. The controller keeps one record in its
 head register, and a write burst takes a record every fourth cycle (four
 32-bit words), so a burst never waits on the FIFO. The read-back FIFO toward
 clk_core keeps READ_LATENCY 1, because at one word in three cycles a

@@ -141,9 +141,14 @@ module npb_frame_fifo #(
       // Words, shown from the second read register of the RAM. A word is
       // fetched only when none is shown or in flight, so neither the pop nor
       // any logic of the reader reaches the RAM in the cycle it arrives. This
-      // gives one word in three cycles at most.
-      logic fetch_q;
-      logic empty;
+      // gives one word in three cycles at most. The empty flag is a register,
+      // compared from the fetch pointer after the edge and the published
+      // pointer before it, so the RAM enable is one LUT after flops and a
+      // new word is seen one cycle later.
+      logic        fetch_q;
+      logic        empty;
+      logic [AW:0] fetch_bin_next;
+      logic [AW:0] fetch_gray_next;
 
       (* async_reg = "true" *) logic [AW:0] publish_gray_meta, publish_gray_rd;
 
@@ -151,15 +156,18 @@ module npb_frame_fifo #(
         if (!rd_rst_n)      {publish_gray_rd, publish_gray_meta} <= '0;
         else                {publish_gray_rd, publish_gray_meta} <= {publish_gray_meta, publish_gray};
 
-      assign empty   = (fetch_gray == publish_gray_rd);
-      assign fetch   = !empty && !fetch_q && !rd_valid;
-      assign rd_data = ram_data;
+      assign fetch           = !empty && !fetch_q && !rd_valid;
+      assign fetch_bin_next  = fetch_bin + (AW+1)'(fetch);
+      assign fetch_gray_next = fetch_bin_next ^ (fetch_bin_next >> 1);
+      assign rd_data         = ram_data;
 
       always_ff @(posedge rd_clk or negedge rd_rst_n)
         if (!rd_rst_n) begin
+          empty    <= 1'b1;
           fetch_q  <= 1'b0;
           rd_valid <= 1'b0;
         end else begin
+          empty   <= (fetch_gray_next == publish_gray_rd);
           fetch_q <= fetch;
           if (fetch_q)  rd_valid <= 1'b1;
           else if (pop) rd_valid <= 1'b0;
