@@ -207,22 +207,37 @@ The findings are listed below with their fixes.
      - On the routed release netlist clk_tx reached 104.50 MHz and clk_sdram 106.03 MHz against 125, each from a FIFO block RAM to the wrapper's second read register, a fabric flop that the placer put across the die from its RAM (5.05 ns clock-to-out and 4.4 to 4.5 ns of routing).
      - serious
      - At READ_LATENCY 2 the FPGA side of npb_sram_2p instantiates x36 DP16KD cells with REGMODE OUTREG, so the second register is the block RAM's own (0.8 ns clock-to-out). The register loads on every clock, which gives the words of the wrapper's enabled register.
-     - Unit and top-level testbenches on both sides (behavioural register); netlist smoke with the block RAM model extended to the output register; place and route of the release run.
+     - Unit and top-level testbenches on both sides (behavioural register); netlist smoke with the block RAM model extended to the output register (599 passed); run release-2 A, seeds 2 and 4, where no failing or near path left a block RAM output.
    * - R37
      - clk_tx90 reached 116.99 MHz on the TXC registers' reset synchronizer, which released the falling-edge registers within half a period.
      - minor
      - The two TXC pattern registers of each port have no reset and their synchronizer is removed. The pattern that they take is held in reset on clk_tx.
-     - Icarus smoke on both sides, no unknown TXC output after reset; random-initial-value smoke; place and route of the release run.
+     - Icarus smoke on both sides, no unknown TXC output after reset; random-initial-value smoke; run release-2 A, seeds 2 and 4 (clk_tx90 210.26 and 177.12 MHz, related-clock hold 2.774 ns and more).
    * - R38
      - The SDRAM data enables are fabric registers set with the WRITE command, so the first word of a write burst reached the pins 2.222 ns after the parts sampled it.
      - serious
      - The controller turns the drive on one cycle ahead of the WRITE command. Read data leave the bus at least three cycles before that cycle.
-     - Interface budget (write data drive 5.778 ns on the routed release netlist with the enable one cycle ahead) and its self-test case sdram_enable_late; trace unit and top-level trace cases.
+     - Interface budget (write data drive 6.185 ns, run release-2 A, seed 2) and its self-test case sdram_enable_late; trace unit and top-level trace cases.
    * - R39
      - The USB bridge inputs declared DELAYG in SCLK_ZEROHOLD mode, but Yosys writes the default DEL_VALUE of 0 and nextpnr lets it override the mode, so every input was built with 0 taps and failed hold by 2.192 ns.
      - serious
      - The inputs pass a DELAYG of 127 taps in USER_DEFINED mode, which leaves 0.348 ns of hold and 5.802 ns of setup with the routed delays of the release netlist.
-     - Interface budget and its self-test case bridge_no_delay; top-level smoke with the DELAYG model at 25 ps a tap.
+     - Interface budget (inputs 5.802 ns setup, 0.348 ns hold, run release-2 A, seed 2) and its self-test case bridge_no_delay; top-level smoke with the DELAYG model at 25 ps a tap.
+   * - R40
+     - Run release-2 A seed 2 missed clk_tx by 0.05 ns (124.24 MHz) on a path from a port's active speed through its decode and the frame engine to the enable of the 128-bit word register, 6.76 ns of it routing across the port's spread logic.
+     - minor
+     - gigabit and the divide ratio are registered and load with the active speed, so the decode level leaves every path from the speed.
+     - Port unit testbench on both sides; rate64 on both tool ports; run release-2 B.
+   * - R41
+     - Run release-2 A seed 4 missed clk_tx (121.91 MHz) on a path from the TX FIFO's fetch pointer through a five-level empty compare to the block RAM's read enable, whose last net ran 3.46 ns across the die; the trace FIFO had the same path on clk_sdram with 0.04 ns to spare.
+     - serious
+     - The empty flag of the TX FIFO and of the latency-two asynchronous FIFO is a register computed from the next read pointer and the synchronized write pointer, so the read enable is one LUT after flops. A new word is seen one cycle later.
+     - Unit testbenches async_fifo, trace and port on both sides; rate64 (1.4881 Mpps on both tool ports); run release-2 B.
+   * - R42
+     - Run release-2 B missed clk_tx on seeds 2 and 3 (119.56 and 118.36 MHz) on port 4's path from the divider tick through the frame-engine enable to the CE of the 128-bit word register, which the heap placer put in the centre of the die, 6.9 ns of the path being routing.
+     - serious
+     - Not made. A registered word-register enable, an enable per byte, or the MAC held in its region (record release-2, section 6).
+     - None yet; the failing path is named in record release-2, section 5.2.
 
 2. Noted without change
 =======================

@@ -109,10 +109,10 @@ TXC pattern clk_tx to clk_tx90         same PLL, falling edge   routed net below
 =====================================  =======================  ==============================================
 
 scripts/check_crossings.py checks every row after each place and route. On
-the routed release netlist (release record, section 3.1) every row was within
-its bound: the Gray-coded buses had at most 2.30 ns of skew (the timestamp
-into the receive domains), the handshakes at most 0.85 ns from data to
-request, and the TXC pattern took 2.63 ns.
+the two routed seeds of the release run (record release-2, section 5.2)
+every row was within its bound: the Gray-coded buses had at most 3.17 ns of
+skew (the timestamp into the receive domains), the handshakes at most
+1.10 ns from data to request, and the TXC pattern took at most 3.51 ns.
 
 3. Resets
 =========
@@ -293,10 +293,9 @@ Every external interface is budgeted from the routed design by
 ``scripts/io_budget.py``. The script reads the routed SDF and netlist of a
 run, adds the figures that nextpnr does not give, and fails when a figure is
 missing, an input line does not parse or a margin is negative. The figures
-below come from the run in ``build/pnr-nofp-seed1`` (commit e8d9111, seed 1,
-floorplan off), whose netlist still had 0 receive taps. The receive margins
-are given for the 45 taps now set, since nextpnr does not model the taps and
-the routed delays do not depend on them.
+below come from seed 2 of run A of record *release-2* (commit 3b2cbfe, block
+RAMs in their regions), which passed every row. Where a figure of an
+earlier netlist is quoted, the text says so.
 
 nextpnr-ecp5 gives the route from each pad to its I/O register (0.15 ns
 through a DELAYG), 0.25 ns from a clock pad to its global buffer and 0.15 ns
@@ -408,7 +407,7 @@ output register, at CAS latency 3. The parts are taken as the AS4C16M16SA-7
 (a) (data sheet, Table 16: tAC 5.4 ns at CL 3, tOH 2.5 ns, tIS and tIH
 1.5 ns and 0.8 ns). The SDRAM clock reaches the parts 7.886 to 9.456 ns
 after a clk_sdram edge and the outputs 4.234 to 5.600 ns after it. The data
-enables are fabric registers and take up to 3.867 ns routed from their clock
+enables are fabric registers and take up to 3.460 ns routed from their clock
 to the pad cell. The controller therefore sets them one cycle ahead of the
 WRITE command, and the first word is driven before the edge that the parts
 sample it on. The margins are listed below.
@@ -417,13 +416,13 @@ sample it on. The margins are listed below.
 Path                                   Setup (ns)  Hold (ns)
 =====================================  ==========  ==========
 command, address, DQM, write data      0.786       1.978
-write data drive, one cycle ahead      5.778       -
+write data drive, one cycle ahead      6.185       -
 read capture, CL 3                     0.183       1.749
 =====================================  ==========  ==========
 
-The drive row is the routed figure of the release netlist with the enable
-taken one clk_sdram period (8 ns) earlier. It was -2.222 ns while the enable
-was set with the WRITE command.
+The drive row is that of run A of record *release-2* (seed 2), whose
+enables take up to 3.460 ns to the pad cell. It was -2.222 ns on the first
+release netlist, while the enable was set with the WRITE command.
 
 4.1.4 USB bridge
 ~~~~~~~~~~~~~~~~
@@ -442,16 +441,15 @@ Path                                   Setup (ns)  Hold (ns)
 =====================================  ==========  ==========
 inputs, data, RXF# and TXE#, 127 taps  5.802       0.348
 outputs, RD#, WR#, OE#, SIWU#, data    1.412       5.390
-data drive, two cycles                 14.866      -
+data drive, two cycles                 15.456      -
 =====================================  ==========  ==========
 
 The inputs pass a DELAYG of 127 taps (USB_DELAY_TAPS). Hold needs at least
-110 taps, and setup keeps ample margin at the largest setting. The input row
-takes the routed delays of the release netlist with 127 taps in place of
-the 0 taps that it was built with: DEL_MODE SCLK_ZEROHOLD was declared, but
-Yosys writes the default DEL_VALUE of 0 beside it and nextpnr lets that
-value override the mode. At 0 taps the row had 9.612 ns of setup and
--2.192 ns of hold.
+110 taps, and setup keeps ample margin at the largest setting. The rows are
+those of run A of record *release-2* (seed 2), built with 127 taps. The
+first release netlist declared DEL_MODE SCLK_ZEROHOLD, but Yosys writes the
+default DEL_VALUE of 0 beside it and nextpnr lets that value override the
+mode, so its inputs had 0 taps, 9.612 ns of setup and -2.192 ns of hold.
 
 5. Ports
 ========
@@ -1313,3 +1311,6 @@ logic. With every logic cell constrained (NPB_FLOORPLAN=all), the heap
 legaliser found no legal place for some flops with a control set of their
 own, such as reset synchronizers, on three seeds of four, and without its
 attempt limit it did not finish (record pnr-fourth and the release record).
+Holding the port units' logic alone failed in the same way (record
+release-2, section 7). The placement of the release run is pictured in
+record release-2, section 5.2.

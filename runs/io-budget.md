@@ -105,3 +105,32 @@ traces of 0.1 to 0.5 ns taken apart for clock and data. The FT2232H figures
 read. The FT232H data sheet, Table 4.1, was read and gives 9 ns and 7.5 ns.
 The PLL outputs, divided by 5 from the VCO, were taken to have a 50% duty
 cycle. Bus turnaround on the SDRAM and bridge data pins was not budgeted.
+
+## 5. After the fixes
+
+The SDRAM data drive was moved one cycle ahead of the WRITE command, and the
+USB bridge inputs were given 127 DELAYG taps in USER_DEFINED mode (commit
+12840a3). The script budgets the drive against the sampling edge one cycle
+after its enable, and its self-test gained the case `sdram_enable_late`,
+which fails. The routed probe now passes every row without an edit. The
+script was then run on seed 2 of run A of record *release-2* (commit
+3b2cbfe, block RAMs in their regions), whose netlist carries both fixes.
+
+```
+python3 scripts/io_budget.py <release build>/pnr-seed2
+io_budget: PASS, 0 negative margins
+```
+
+| Path | Setup (ns) | Hold (ns) |
+|---|---|---|
+| RGMII receive, every port, 45 taps | 0.186 | 0.194 |
+| RGMII transmit, 1000 Mb/s, every port | 0.257 | 0.257 |
+| SDRAM command, address, DQM, write data | 0.786 | 1.978 |
+| SDRAM write data drive, one cycle ahead (enable route 3.460 ns) | 6.185 | - |
+| SDRAM read capture, CL 3 | 0.183 | 1.749 |
+| USB inputs, 127 taps | 5.802 | 0.348 |
+| USB outputs | 1.412 | 5.390 |
+| USB data drive, two cycles | 15.456 | - |
+
+The figures of section 4 still hold: nothing was measured on a board, and
+every margin rests on the assumed global clock delay and allowance.
