@@ -234,7 +234,7 @@ The findings are listed below with their fixes.
      - The empty flag of the TX FIFO and of the latency-two asynchronous FIFO is a register computed from the next read pointer and the synchronized write pointer, so the read enable is one LUT after flops. A new word is seen one cycle later.
      - Unit testbenches async_fifo, trace and port on both sides; rate64 (1.4881 Mpps on both tool ports); run release-2 B.
    * - R42
-     - Run release-2 B missed clk_tx on seeds 2 and 3 (119.56 and 118.36 MHz) on port 4's path from the divider tick through the frame-engine enable to the CE of the 128-bit word register, which the heap placer put in the centre of the die, 6.9 ns of the path being routing.
+     - Run release-2 B missed clk_tx on seeds 2 and 3 (119.56 and 118.36 MHz) on port 4's path from the divider tick through the frame-engine enable to the CE of the 128-bit word register, which the heap placer put inside lane 1's area, 6.9 ns of the path being routing.
      - serious
      - Not made. A registered word-register enable, an enable per byte, or the MAC held in its region (record release-2, section 6).
      - None yet; the failing path is named in record release-2, section 5.2.

@@ -65,98 +65,97 @@ Runs outside CI:
 
 ## Release 1.0
 
-Release 1.0 is commit 7a5ef49. `make release` ran from a clean clone of
-that commit with an empty build folder (runs/release.md). Its simulation and
-model jobs all passed. Place and route did not close: with every logic cell
-in its region, three of the four seeds found no legal placement, and the one
-that placed (seed 2) had not finished routing when the session ended. The
-same netlist was then placed and routed with the block RAMs alone held in
-their regions, the default from commit 1731a41, and without regions, on
-seed 1 (runs/release.md, section 3). The figures below come from that record
-unless another run is named. "Met" means the figure was measured against the
-target, "open" that it was missed or not measured.
+Release 1.0 is commit 568a78d. `make release` ran from a clean clone of that
+commit with an empty build folder and an empty HOME (runs/release-2.md, run
+B). Every simulation and model job passed. Place and route did not close:
+seeds 2 and 3 routed and missed clk_tx, on one path into a transmit MAC's
+word register, while meeting every other clock, and the committed seed 1
+and seed 4 were stopped before routing finished. The release criterion (the
+committed seed and one other meeting every clock) is therefore not met. The
+figures below come from that record unless another run is named. "Met"
+means the figure was measured against the target, "open" that it was missed
+or not measured.
 
 | Target | State | Figure | Run |
 |---|---|---|---|
-| top-level cases on both wrapper sides in Verilator | met | commit, r4 to r9, resets, smoke, rate, rate64, rate_trace, rate_mixed: 0 failed on each side | runs/release.md |
-| eight ports at line rate, 64-byte frames, 10 ms | met | 1.4881 Mpps on every port, 4.4645 Mpps a lane, no overflow or admission loss, every record written to SDRAM, tool ports sending 1.4881 Mpps | runs/release.md, runs/rate-64.md |
-| trace rate into SDRAM | met | 11.9072 Mpps, 1.524 Gb/s, 35,720 of 35,720 records written, 901 read back with none differing | runs/release.md |
-| mixed sizes at line rate | met | 2.92 Gb/s a lane, 932 records read back with none differing | runs/release.md, runs/rate-mixed.md |
+| top-level cases on both wrapper sides in Verilator | met | commit, r4 to r9, resets, smoke, rate, rate64, rate_trace, rate_mixed: 0 failed on each side | runs/release-2.md |
+| eight ports at line rate, 64-byte frames, 10 ms | met | 1.4881 Mpps on every port, 4.4645 Mpps a lane, no overflow or admission loss, every record written to SDRAM, tool ports sending 1.4881 Mpps | runs/release-2.md, runs/rate-64.md |
+| trace rate into SDRAM | met | 11.9072 Mpps, 1.524 Gb/s, 35,720 of 35,720 records written, 901 read back with none differing | runs/release-2.md |
+| mixed sizes at line rate | met | 2.92 Gb/s a lane, 932 records read back with none differing | runs/release-2.md, runs/rate-mixed.md |
 | every counter checked at the end of a case | met, with exceptions | 144 counters read, 0 wrong, in every rate case; the counters left unchecked and why are listed in runs/statistics.md | runs/statistics.md |
-| smoke with random initial values and in four-state Icarus | met | 599 passed, 0 failed on both sides; no unknown control output after reset | runs/release.md |
-| RTL line coverage of 90% | met | 95.9% (95.8% on each side) | runs/release.md |
-| smoke case on the synthesized netlist | met | 599 passed, 0 failed | runs/release.md |
-| tool-port share within 0.5 points of weight, 100,000 flows | met | 0.146 points; 0.185 with a port failed, no other flow moved | runs/release.md |
-| fewer than 1 unique frame dropped per million, 10 million frames | met | 0.313 per million | runs/release.md |
-| Murphi models of the digest table, each under five minutes | met at 499ad1e | 47 s, 74 s, 121 s and 0 s, no error; not rerun here (rumur not installed) | runs/murphi.md, section 8 |
+| smoke with random initial values and in four-state Icarus | met | 599 passed, 0 failed on both sides; no unknown control output after reset | runs/release-2.md |
+| RTL line coverage of 90% | met | 95.9% (95.8% on each side) | runs/release-2.md |
+| smoke case on the synthesized netlist | met | 599 passed, 0 failed, block RAM model with the output register | runs/release-2.md |
+| tool-port share within 0.5 points of weight, 100,000 flows | met | 0.146 points; 0.185 with a port failed, no other flow moved | runs/release-2.md |
+| fewer than 1 unique frame dropped per million, 10 million frames | met | 0.313 per million | runs/release-2.md |
+| Murphi models of the digest table, each under five minutes | met at a868a8e | 44 s, 157 s, 84 s and 0 s, no error; 34 planted faults caught; cycle model ties broken as the RTL does | runs/murphi.md, section 9 |
 | same-stamp requests of two lanes in one cycle | met | digest_same_stamp testbench, 76 passed | runs/murphi.md, section 8 |
-| whole design routed | met | seed 1, block RAMs in their regions: placed in 18 minutes, routed in 86, bitstream packed | runs/release.md, section 3.1 |
-| every clock met after routing, setup | open | clk_core 66.77 against 55, receive clocks 149.57 to 179.34 and usb_clk 65.82: met; clk_tx 104.50, clk_tx90 116.99 and clk_sdram 106.03 against 125: missed; no seed of four met every clock | runs/release.md, section 3 |
-| hold | open | same-clock paths: worst slack 0.363 ns with no clock skew assumed, met; pins and related clocks not analysed (known issue 8) | runs/release.md, runs/hold.md |
-| every crossing within its bound | met | every row of the crossing table, TXC pattern 2.63 ns against 5 ns, Gray skew at most 2.30 ns | runs/release.md, section 3.1 |
-| interface budgets | open | RGMII receive (45 taps), RGMII transmit at all speeds, SDRAM commands and read capture, USB outputs: met; SDRAM first write word -2.222 ns and USB input hold -2.192 ns: missed | runs/io-budget.md |
-| one parser stage about 550 LUTs, one lane 5,500 | open | 1,015 LUT sites a stage, 12,485 a lane (hierarchical synthesis) | runs/units.md |
-| units out of context a third faster than their clock | open | SDRAM controller 163.29 MHz against 166; the other units met in their last records | runs/ooc-*.md |
+| whole design routed | met | seeds 2 and 3: placed in 15 to 18 minutes, routed in 73 to 76, bitstreams packed | runs/release-2.md, section 5.2 |
+| every clock met after routing, setup | open | clk_core 60.61 and 63.35 against 55, clk_sdram 129.68 and 134.73 against 125, clk_tx90 138.93 and 182.42, receive clocks 144.57 to 173.91, usb_clk 65.06 and 66.26: met; clk_tx 119.56 and 118.36 against 125: missed; the committed seed 1 was stopped with 11,197 arcs left after 8,475 s of routing, and seed 4 with 81,730 left after 5,282 s | runs/release-2.md, section 5.2 |
+| hold | met, with no clock skew | same-clock worst 0.228 ns; between outputs of PLL A worst 2.688 ns; at the pins in the interface budgets; the global network's skew is not known (known issue 7) | runs/release-2.md, runs/hold.md |
+| every crossing within its bound | met | every row of the crossing table on both routed seeds, TXC pattern 3.51 ns at most against 5 ns, Gray skew at most 3.17 ns | runs/release-2.md, section 5.2 |
+| interface budgets | met, on assumed board figures | every row of RGMII receive (45 taps) and transmit, SDRAM and USB bridge positive on seed 2; SDRAM write drive 2.511 ns, USB input hold 0.348 ns | runs/release-2.md, section 5.2; runs/io-budget.md, section 5 |
+| one parser stage about 550 LUTs, one lane 5,500 | open | 1,015 LUT sites a stage, 12,484 a lane (hierarchical synthesis) | runs/units.md |
+| units out of context a third faster than their clock | met | SDRAM controller 166.47 MHz against 166, port clk_tx 179.69, host 110.49; the other units in their last records | runs/ooc-*.md |
 | eleventh header stage (second release) | not started | | |
 
-Utilization after packing (release netlist, 7a5ef49): 61,393 of 83,640 LUT
-sites, 62,781 of 83,640 flops, 121 of 208 block RAMs, 190 I/O, 15 global
-lines. The
-per-unit table is in runs/units.md, which quotes LUT sites (LUT4, two for a
-CCU2C and six for a DPR16X4).
+Utilization after packing (release netlist, 568a78d, seed 2): 61,432 of
+83,640 LUT sites, 61,239 of 83,640 flops, 121 of 208 block RAMs, 190 I/O,
+15 global lines. The per-unit table is in runs/units.md, which quotes LUT sites
+(LUT4, two for a CCU2C and six for a DPR16X4).
 
 ## Known issues
 
-1. Timing is not closed after routing. On the release netlist (seed 1, block
-   RAMs in their regions) clk_tx reached 104.50 MHz and clk_sdram 106.03
-   against 125, each on a path from a FIFO block RAM to the wrapper's second
-   read register, which the placer put across the die because only the block
-   RAM is held in its region; clk_tx90 reached 116.99 MHz on the TXC reset
-   synchronizer, which releases a falling-edge register within half a
-   period. The fixes (hold the read registers with their block RAM, and clock
-   the synchronizer on the falling edge or drop that reset) are identified
-   and not yet made or run. Three attempts at closure have now been made
-   (pnr-third, pnr-fourth, release), each with fixes drawn from its reports.
-2. With every logic cell held in its unit's region, the heap placer's
-   legaliser found no legal place for a flop with a control set of its own
-   (reset synchronizers, a host status flop) on seeds 1, 3 and 4, and without
-   its attempt limit it ran for over 30 minutes without finishing one
-   iteration. Seed 2 placed. The floorplan now holds only the block RAMs by
-   default (runs/pnr-fourth.md, runs/release.md).
-3. Routing takes 50 to 85 minutes with router1, and longer with several runs
-   side by side. Router2 does not converge on this design, with or without
-   the floorplan (runs/pnr-fourth.md).
+1. clk_tx is not met after routing. On the release netlist (568a78d) the
+   routed seeds reached 119.56 and 118.36 MHz against 125, both on port 4's
+   path from the divider tick through the frame-engine enable to the CE of
+   its 128-bit word register, which the heap placer put inside lane 1, far
+   from the port's pins, block RAMs and MAC. Every other clock met
+   on those seeds. Three release runs, each with the fixes drawn from the
+   last one's reports (block RAM output registers, the TXC reset, the speed
+   decode, registered FIFO empty flags), removed every other failing path.
+   The next fixes are a registered word-register enable or holding the MAC
+   in its region, or the lanes held out of the top corners
+   (runs/release-2.md, section 6). The committed seed 1 and seed 4 were
+   stopped before routing finished, because router1 had slowed to a few
+   hundred arcs a minute on them.
+2. With the port logic or every logic cell held in its unit's region, the
+   heap placer's legaliser found no legal place for some flops (reset
+   synchronizers, a host status flop, a timestamp synchronizer) on most
+   seeds, although the regions were a third full. The floorplan holds only
+   the block RAMs (runs/pnr-fourth.md, runs/release.md, runs/release-2.md,
+   section 6).
+3. Routing takes 40 to 85 minutes with router1, and some placements route
+   much more slowly than others of the same netlist (run A of
+   runs/release-2.md). Router2 does not converge on this design
+   (runs/pnr-fourth.md). The static placer used 9% less wire but gave worse
+   timing estimates (runs/release-2.md, section 6).
 4. The parser stage costs about 1,015 LUT sites against the derived 550, so a
-   lane is 12,485 against 5,500. Byte selection costs about 13 LUT4 a bit
+   lane is 12,484 against 5,500. Byte selection costs about 13 LUT4 a bit
    without wide LUTs, and each stage holds 35 distributed-RAM cells. Two
    implementations of the stage have been measured (runs/ooc-lane.md,
    runs/ooc-stage-2.md).
-5. The host unit is 3,066 LUT sites against 3,000, because of its 119
-   pre-counters and their read multiplexer.
-6. The SDRAM controller reaches 163.29 MHz out of context against 166,
-   limited by the block RAM's clock-to-output delay into the FIFO's second
-   read register. The DP16KD output register, which would remove it, is not
-   used because Yosys maps every block RAM without it. It runs at 125 MHz.
-7. Interface budgets (runs/io-budget.md): the SDRAM data enables are fabric
-   registers set with the WRITE command, so the first word of a write burst
-   is driven 2.222 ns too late, and the USB bridge inputs are built with 0
-   DELAYG taps because nextpnr lets the default tap count override
-   SCLK_ZEROHOLD, which leaves their hold 2.192 ns short. The fixes (the
-   enable a cycle earlier or in the I/O cell, and USER_DEFINED with 110 to
-   127 taps) have not been made. Every budget rests on an assumed global
-   clock delay of 1.09 ns and on board figures that were not measured.
-8. Hold: nextpnr gives no hold slack and cannot fail a same-clock hold check
-   on this device. scripts/check_hold.py computes same-clock hold from the
-   routed SDF with no clock skew (the SDF gives the global network none).
-   Hold at the pins, between the outputs of one PLL (clk_tx to clk_tx90,
-   clk_sdram to clk_sdram_ps) and across unrelated clocks is not analysed by
-   any tool here, which counts as a failed check (runs/hold.md).
-9. The netlist smoke run models each block RAM with a behavioural model of
-   the two modes the design uses, because the ECP5 cell library has only a
-   black box for DP16KD; it has not been checked against the device.
-10. The Murphi cycle model breaks same-stamp ties by lane where the RTL uses
-    the stamp and then the port; the arbiter model and the digest_same_stamp
-    testbench cover the RTL rule. The models were not rerun in this
-    release run.
-11. No MDIO master is built; the PHYs rely on their straps.
-12. Not run: the eleventh header stage.
+5. The host unit is 3,070 LUT sites against 3,000, because of its 119
+   pre-counters and their read multiplexer (runs/units.md).
+6. Every interface budget rests on an assumed global clock delay of 1.09 ns
+   and on board and part figures that were not measured (runs/io-budget.md,
+   section 4).
+7. Hold: nextpnr gives no hold slack on this device. scripts/check_hold.py
+   computes hold from the routed SDF for every clock and between the outputs
+   of PLL A, but the SDF gives the global clock network no skew, so the
+   check runs with none unless one is given (runs/hold.md). Hold at the pins
+   is in the interface budgets, and the duty cycle and jitter of the PLL
+   outputs are not analysed.
+8. The netlist smoke run models each block RAM with a behavioural model of
+   the modes the design uses (x9, x36, and x36 with the output register),
+   because the ECP5 cell library has only a black box for DP16KD; it has
+   not been checked against the device. The output register of the x36 mode
+   is taken to be clocked by CLKB for all 36 bits, as nextpnr times it. A
+   read of the address written in the same cycle is undefined on these
+   cells, as the wrapper states; its users avoid it by design, and the ASIC
+   side's X shows a violation only where a test reaches one.
+9. The Murphi cycle model lets verdicts leave at once, has no progress check
+   and runs the scrub period free; the arbiter model has the period as
+   built (runs/murphi.md, section 9). `make model` is not part of CI.
+10. No MDIO master is built; the PHYs rely on their straps.
+11. Not run: the eleventh header stage.
