@@ -49,8 +49,8 @@ beside the tests:
 | docs | every document under doc/ parses without a docutils warning |
 | synth, pack | synth_ecp5 of the whole design and nextpnr-ecp5 --pack-only |
 
-A clean clone at commit 899fb73 passed `.ci/run` with an empty HOME in 10
-minutes, beside a place and route run (12 steps passed, 0 failed).
+A clean clone at commit 8277d4c passed `.ci/run` with an empty HOME in 9
+minutes (12 steps passed, 0 failed).
 
 Runs outside CI:
 
