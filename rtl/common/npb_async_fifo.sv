@@ -105,6 +105,8 @@ module npb_async_fifo #(
   // Read side, first word shown ahead
   // --------------------------------------------------------------------------
   logic [AW:0] rd_bin;
+  logic [AW:0] rd_bin_next;
+  logic [AW:0] rd_gray_next;
   logic [AW:0] wr_gray_sync;
   logic        ram_empty;
   logic        fetch;
@@ -119,22 +121,19 @@ module npb_async_fifo #(
 
   assign wr_gray_sync = wr_gray_rd;
   assign pop          = rd_en && rd_valid;
+  assign rd_bin_next  = rd_bin + (AW+1)'(fetch);
+  assign rd_gray_next = rd_bin_next ^ (rd_bin_next >> 1);
 
   // At read latency 2 the RAM enable comes from this side's own flops only,
   // so a reader far from the RAM never drives it. The price is one word in
   // three cycles, because the output register of the wrapper loads one cycle
-  // after every read and must be empty by then.
-  // At latency 2 the empty flag is a register too. It compares the read
-  // pointer as it will be after the edge with the synchronized write pointer
-  // before it, so it sees a new word one cycle later than a compare behind
-  // the synchronizer, and never sees one that is not there.
+  // after every read and must be empty by then. The empty flag is a register
+  // too. It compares the read pointer as it will be after the edge with the
+  // synchronized write pointer before it, so it sees a new word one cycle
+  // later than a compare behind the synchronizer, and never sees one that is
+  // not there.
   if (READ_LATENCY == 2) begin : g_fetch_late
-    logic [AW:0] rd_bin_next;
-    logic [AW:0] rd_gray_next;
-
-    assign fetch        = !ram_empty && !rd_valid && !in_flight;
-    assign rd_bin_next  = rd_bin + (AW+1)'(fetch);
-    assign rd_gray_next = rd_bin_next ^ (rd_bin_next >> 1);
+    assign fetch = !ram_empty && !rd_valid && !in_flight;
 
     always_ff @(posedge rd_clk or negedge rd_rst_n)
       if (!rd_rst_n) begin
@@ -156,10 +155,8 @@ module npb_async_fifo #(
       rd_gray_r <= '0;
       rd_valid  <= 1'b0;
     end else begin
-      if (fetch) begin
-        rd_bin    <= rd_bin + 1'b1;
-        rd_gray_r <= (rd_bin + 1'b1) ^ ((rd_bin + 1'b1) >> 1);
-      end
+      rd_bin    <= rd_bin_next;
+      rd_gray_r <= rd_gray_next;
 
       // at latency 2 the word shows one cycle after its fetch
       if (READ_LATENCY == 2 ? in_flight : fetch) rd_valid <= 1'b1;

@@ -120,19 +120,23 @@ module npb_frame_fifo #(
   // Read side
   // --------------------------------------------------------------------------
   logic [AW:0]      fetch_bin;
+  logic [AW:0]      fetch_bin_next;
+  logic [AW:0]      fetch_gray_next;
   logic             fetch;
   logic             pop;
   logic [WIDTH-1:0] ram_data;
 
-  assign pop = rd_en && rd_valid;
+  assign pop             = rd_en && rd_valid;
+  assign fetch_bin_next  = fetch_bin + (AW+1)'(fetch);
+  assign fetch_gray_next = fetch_bin_next ^ (fetch_bin_next >> 1);
 
   always_ff @(posedge rd_clk or negedge rd_rst_n)
     if (!rd_rst_n) begin
       fetch_bin  <= '0;
       fetch_gray <= '0;
-    end else if (fetch) begin
-      fetch_bin  <= fetch_bin + 1'b1;
-      fetch_gray <= (fetch_bin + 1'b1) ^ ((fetch_bin + 1'b1) >> 1);
+    end else begin
+      fetch_bin  <= fetch_bin_next;
+      fetch_gray <= fetch_gray_next;
     end
 
   generate
@@ -145,10 +149,8 @@ module npb_frame_fifo #(
       // compared from the fetch pointer after the edge and the published
       // pointer before it, so the RAM enable is one LUT after flops and a
       // new word is seen one cycle later.
-      logic        fetch_q;
-      logic        empty;
-      logic [AW:0] fetch_bin_next;
-      logic [AW:0] fetch_gray_next;
+      logic fetch_q;
+      logic empty;
 
       (* async_reg = "true" *) logic [AW:0] publish_gray_meta, publish_gray_rd;
 
@@ -156,10 +158,8 @@ module npb_frame_fifo #(
         if (!rd_rst_n)      {publish_gray_rd, publish_gray_meta} <= '0;
         else                {publish_gray_rd, publish_gray_meta} <= {publish_gray_meta, publish_gray};
 
-      assign fetch           = !empty && !fetch_q && !rd_valid;
-      assign fetch_bin_next  = fetch_bin + (AW+1)'(fetch);
-      assign fetch_gray_next = fetch_bin_next ^ (fetch_bin_next >> 1);
-      assign rd_data         = ram_data;
+      assign fetch   = !empty && !fetch_q && !rd_valid;
+      assign rd_data = ram_data;
 
       always_ff @(posedge rd_clk or negedge rd_rst_n)
         if (!rd_rst_n) begin
