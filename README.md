@@ -72,7 +72,10 @@ seeds 2 and 3 routed and missed clk_tx, on one path into a transmit MAC's
 word register, while meeting every other clock, and the committed seed 1
 and seed 4 were stopped before routing finished. The release criterion (the
 committed seed and one other meeting every clock) is therefore not met. The
-figures below come from that record unless another run is named. "Met"
+figures below come from that record unless another run is named. Commit
+f216e6f, after the release, rewrites the FIFO read-pointer update without a
+change of behaviour (unit, smoke and rate cases give the same figures); it
+was not placed and routed. "Met"
 means the figure was measured against the target, "open" that it was missed
 or not measured.
 
