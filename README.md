@@ -49,7 +49,7 @@ beside the tests:
 | docs | every document under doc/ parses without a docutils warning |
 | synth, pack | synth_ecp5 of the whole design and nextpnr-ecp5 --pack-only |
 
-A clean clone at commit 8277d4c passed `.ci/run` with an empty HOME in 9
+A clean clone at commit 6728adc passed `.ci/run` with an empty HOME in 9
 minutes (12 steps passed, 0 failed).
 
 Runs outside CI:
