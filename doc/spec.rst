@@ -510,7 +510,8 @@ receive side reports. At 10 and 100 Mb/s the gap is half a byte longer,
 because the idle state lasts one divider tick. At 10 and 100 Mb/s the speed bridge sends nibbles on
 the divider's enable (divide by 50 and by 5). The speed is taken only while
 the MAC is idle, and its decode (gigabit and the divide ratio) is registered
-with it, so the wide enables of the frame engine start at flops.
+with it. The divider's tick is a register too, loaded from the next count,
+so the wide enables of the frame engine start at flops.
 
 The TX stream from the egress is registered at the port's input, and
 tx_accept and tx_free_words leave from registers. A frame is taken only if
@@ -1147,7 +1148,8 @@ behavioural model of a compiled macro with the same ports, which returns X
 where the FPGA result is undefined. Clock gates are for power only, so no
 function depends on them, and their FPGA side passes the clock through. The
 divider's FPGA side gives an enable on its parent clock and its ASIC side a
-gated clock with the enable held high. The testbenches run on both sides.
+gated clock with the enable held high. On both sides the tick that makes the
+enable or gates the clock is a register that holds (count == 0). The testbenches run on both sides.
 
 The two-port SRAM takes a read latency of one or two cycles (READ_LATENCY).
 At two, the word read is held in a second register, so a path that leaves

@@ -11,14 +11,23 @@ module npb_clock_divider (
 );
 
   logic [7:0] count;
+  logic [7:0] count_next;
   logic       tick;
 
-  always_ff @(posedge clk or negedge rst_n)
-    if (!rst_n)                        count <= '0;
-    else if (count + 8'd1 >= divide)   count <= '0;
-    else                               count <= count + 8'd1;
+  // The tick is a register that holds (count == 0), loaded from the next
+  // count, so the gate's enable starts at a flop, as on the FPGA side.
+  always_comb
+    if (count + 8'd1 >= divide) count_next = '0;
+    else                        count_next = count + 8'd1;
 
-  assign tick = (count == '0);
+  always_ff @(posedge clk or negedge rst_n)
+    if (!rst_n) begin
+      count <= '0;
+      tick  <= 1'b1;
+    end else begin
+      count <= count_next;
+      tick  <= (count_next == '0);
+    end
 
   // divided clock from a gate, enable held high at the boundary
   npb_clock_gate u_gate (
