@@ -528,6 +528,9 @@ the block RAM's output register on the FPGA side, is the FIFO's output. A word i
 the read side shows at most one word every third clk_tx cycle, 41.7 million
 words a second against the 7.8 million of a gigabit port. The transmit MAC
 sends its pop from a flop, so the path from the MAC into the FIFO is one LUT.
+The FIFO's empty flag is a register, loaded from a compare of the published
+pointer with either the fetch pointer or the one ahead of it, both held in
+Gray code, as the fetch selects.
 Committed words are published to the read side one a cycle, so the Gray
 pointer never moves by more than one step.
 
@@ -1027,7 +1030,9 @@ only when the output register is empty and no read is in flight, so a record
 is shown at most every third cycle. At that latency the FIFO's empty flag is
 a register as well, computed from the read pointer after the edge and the
 synchronized write pointer before it, so the RAM enable is one LUT after
-flops and a new record is seen one cycle later. The controller keeps one record in its
+flops and a new record is seen one cycle later. The read pointer one ahead
+is kept in Gray code beside the pointer itself, and the fetch selects
+between the two compares, so no adder lies before the flag. The controller keeps one record in its
 head register, and a write burst takes a record every fourth cycle (four
 32-bit words), so a burst never waits on the FIFO. The read-back FIFO toward
 clk_core keeps READ_LATENCY 1, because at one word in three cycles a

@@ -131,17 +131,29 @@ module npb_async_fifo #(
   // too. It compares the read pointer as it will be after the edge with the
   // synchronized write pointer before it, so it sees a new word one cycle
   // later than a compare behind the synchronizer, and never sees one that is
-  // not there.
+  // not there. The pointer one ahead is kept in Gray code as well, so the
+  // compare waits on no adder and the fetch only selects its result.
   if (READ_LATENCY == 2) begin : g_fetch_late
-    assign fetch = !ram_empty && !rd_valid && !in_flight;
+    logic [AW:0] rd_bin_ahead;
+    logic [AW:0] rd_bin_after;
+    logic [AW:0] rd_gray_ahead;
+
+    assign fetch        = !ram_empty && !rd_valid && !in_flight;
+    assign rd_bin_after = rd_bin_ahead + 1'b1;
 
     always_ff @(posedge rd_clk or negedge rd_rst_n)
       if (!rd_rst_n) begin
-        in_flight <= 1'b0;
-        ram_empty <= 1'b1;
+        in_flight     <= 1'b0;
+        ram_empty     <= 1'b1;
+        rd_bin_ahead  <= (AW+1)'(1);
+        rd_gray_ahead <= (AW+1)'(1);
       end else begin
         in_flight <= fetch;
-        ram_empty <= (rd_gray_next == wr_gray_sync);
+        ram_empty <= fetch ? (rd_gray_ahead == wr_gray_sync) : (rd_gray_r == wr_gray_sync);
+        if (fetch) begin
+          rd_bin_ahead  <= rd_bin_after;
+          rd_gray_ahead <= rd_bin_after ^ (rd_bin_after >> 1);
+        end
       end
   end else begin : g_fetch_now
     assign ram_empty = (rd_gray_r == wr_gray_sync);

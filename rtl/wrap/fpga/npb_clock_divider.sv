@@ -11,22 +11,21 @@ module npb_clock_divider (
 );
 
   logic [7:0] count;
-  logic [7:0] count_next;
+  logic       wrap;
   logic       tick;
 
-  // The tick is a register that holds (count == 0), loaded from the next
-  // count, so every enable or gate that it drives starts at a flop.
-  always_comb
-    if (count + 8'd1 >= divide) count_next = '0;
-    else                        count_next = count + 8'd1;
+  // The tick is the wrap decision registered. It equals (count == 0),
+  // because the count never reaches 255, and every enable that it drives
+  // starts at a flop.
+  assign wrap = (count + 8'd1 >= divide);
 
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n) begin
       count <= '0;
       tick  <= 1'b1;
     end else begin
-      count <= count_next;
-      tick  <= (count_next == '0);
+      count <= wrap ? 8'd0 : count + 8'd1;
+      tick  <= wrap;
     end
 
   // No fabric clock: the parent clock and a one-cycle enable.
