@@ -249,3 +249,50 @@ from placement.
 Only the committed placer setting and the default seed were run, and no
 simulation was run for this record. The routed figure of the whole design
 with the output register has not been measured here.
+
+## 8. Divider tick and empty flag without an adder
+
+The commands of section 1 were run again on commit 568a78d, the netlist of
+release run release-2 B (run 19), which had added the registered empty flag
+of the TX FIFO and the registered speed decode after run 18. clk_tx then
+failed out of context. Its path ran from the fetch flag through the 10-bit
+increment of the fetch pointer, its Gray code and the compare with the
+published pointer into the empty flag. The same form showed in the whole
+design (release-2 B, seed 3, port 4's fetch flag at 6.96 ns), and the worst
+path of both routed seeds started at the divider's count and passed three
+LUTs of its zero compare before the frame engine's enables.
+
+Run 20 registered the tick as the zero compare of the next count, which put
+the increment, the wrap compare and the zero compare in front of the tick
+(6.59 ns). Run 21 registers the wrap decision itself, which equals a zero
+count because the count never reaches 255, so the tick costs no logic of
+its own. Run 22 adds to it a Gray fetch pointer kept one ahead: the empty
+flag loads the compare of the published pointer with the fetch pointer or
+with the one ahead, as the fetch selects, so no adder lies before it.
+
+| Run                                          | LUT4 | TRELLIS_COMB | FF   | DP16KD | clk_core | clk_rx | clk_tx |
+|----------------------------------------------|------|--------------|------|--------|----------|--------|--------|
+| 19 Commit 568a78d, run again                 | 1710 | 1864         | 1618 | 8      | 123.72   | 174.89 | 150.58 |
+| 20 Tick from the next count (cf064eb)        | 1700 | 1850         | 1619 | 8      | 120.60   | 174.73 | 151.63 |
+| 21 Tick as the registered wrap decision      | 1700 | 1850         | 1619 | 8      | 119.73   | 177.43 | 157.90 |
+| 22 Empty flag from a Gray pointer one ahead  | 1731 | 1885         | 1638 | 8      | 122.53   | 174.67 | 184.84 |
+
+Frequencies are in MHz. Run 22 is commit 95daff2. Every clock passes with
+the margin of section 1, and clk_tx is limited by the fetch flag through
+the fetch pointer's increment into its own Gray register, 1.82 ns of logic
+and 3.60 ns of routing.
+
+```
+Info:   clk-to-q  0.46  0.46 Source u_tx_fifo.fetch_LUT4_Z_C_TRELLIS_FF_Q.Q
+Info:      logic  0.21  1.62 Source u_tx_fifo.fetch_LUT4_Z.F
+Info:      setup  0.00  5.41 Source u_tx_fifo.fetch_gray_TRELLIS_FF_Q_3.DI
+Info: Max frequency for clock   'clk_tx': 184.84 MHz (PASS at 166.00 MHz)
+```
+
+The tick was checked against the count's zero compare of commit f216e6f
+with SymbiYosys, by a k-induction proof over both dividers with the divide
+ratio free in every cycle. The invariants of the Gray pointer one ahead
+(one more than the fetch pointer, and the Gray code of it) were proved by
+k-induction on a four-word copy of each FIFO. These proofs were run by hand
+and are not part of the repository. Each failed on a deliberately wrong
+copy (a tick that skips one ratio, a pointer reset to two).

@@ -209,3 +209,36 @@ The clk_sdram pass has 17 ps of slack, so it depends on placement. Only the
 committed placer setting and the default seed were run, no simulation was run
 for this record, and the routed figure of the whole design with the output
 register has not been measured here.
+
+## 9. Empty flag without an adder
+
+The commands of section 1 were run again on commit 568a78d, the netlist of
+release run release-2 B, and on commit 95daff2, whose trace FIFO keeps its
+read pointer one ahead in Gray code, so that the registered empty flag
+compares without an adder in front.
+
+| Run                               | LUT4  | TRELLIS_COMB | FF    | DP16KD | clk (MHz) | clk_sdram (MHz) |
+|-----------------------------------|-------|--------------|-------|--------|-----------|-----------------|
+| Commit 568a78d, run again         | 1,001 | 1,087        | 1,117 | 6      | 94.59     | 149.95          |
+| Commit 95daff2                    | 1,004 | 1,090        | 1,136 | 6      | 78.46     | 163.40          |
+
+At 568a78d clk_sdram failed on the controller's choice in idle: the head
+record's first flag through the full test, the level synchronizer's output
+and four LUTs into the enable of a command register, the path that also
+led clk_sdram on seed 2 of release-2 B.
+
+```
+Info:   clk-to-q  0.46  0.46 Source u_sdram.trace_data_TRELLIS_FF_Q_1.Q
+Info:      setup  0.00  6.67 Source u_sdram.full_LUT4_B_Z_TRELLIS_FF_Q.CE
+Info: 1.71 ns logic, 4.96 ns routing
+```
+
+At 95daff2 that path no longer leads. clk_sdram is limited by the
+read-back FIFO's write level, from its write pointer through the capture
+test and the push into the level's adder, 2.50 ns of logic and 3.62 ns of
+routing. Neither commit meets 166 MHz, so the trace unit lacks the margin
+of a third on clk_sdram by 2.6 MHz. The choice in idle was not changed,
+because this was learned while the release run of 95daff2 was under way.
+clk fell from 94.59 to 78.46 MHz on the read-back FIFO's read side, which
+keeps read latency 1 and did not change, so the fall comes from placement.
+No simulation was run for this record.
