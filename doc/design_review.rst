@@ -5,7 +5,7 @@ tarim-npb Design Review Table
 The plan was reviewed before design work from the requirements and the plan
 alone, and a second set of cases (R11 to R15) was found later by reading the
 same two documents. R16 and R17 were found by the long model runs and the
-traffic generator, and R18 to R20 by the top-level testbench. R21 to R35
+traffic generator, and R18 to R20 by the top-level testbench. R21 to R43
 were found during timing closure and release, by the place and route runs,
 the out-of-context runs, the Murphi models and the rate runs.
 
@@ -236,8 +236,13 @@ The findings are listed below with their fixes.
    * - R42
      - Run release-2 B missed clk_tx on seeds 2 and 3 (119.56 and 118.36 MHz) on port 4's path from the divider tick through the frame-engine enable to the CE of the 128-bit word register, which the heap placer put inside lane 1's area, 6.9 ns of the path being routing.
      - serious
-     - Not made. A registered word-register enable, an enable per byte, or the MAC held in its region (record release-2, section 6).
-     - None yet; the failing path is named in record release-2, section 5.2.
+     - The divider's tick is a register that loads the wrap decision of the count, so the frame engine's enables start at a flop with no compare before them. This is done on both sides of the clock divider wrapper. The word register's enable was not registered further, and the MAC is not held in its region.
+     - Port unit testbench and smoke on both sides; rate64 (1.4881 Mpps on both tool ports); port out-of-context run 22 (clk_tx 184.84 MHz, record ooc-port, section 8); run release-3. The k-induction proofs npb_clock_divider_fpga and npb_clock_divider_asic of formal/proofs, run in CI, show the tick equal to the old zero compare for any ratio.
+   * - R43
+     - The registered empty flags of R41 were still computed behind an adder: out of context (record ooc-port, run 19) clk_tx reached 150.58 MHz on the TX FIFO's fetch flag through the pointer's increment, its Gray code and the compare, and in run release-2 B seed 3 the same form reached 6.96 ns on port 4's TX FIFO and 7.42 ns on the trace FIFO's read side on clk_sdram.
+     - serious
+     - Each FIFO keeps a Gray read pointer one ahead of its read pointer, and the empty flag loads the compare of the synchronized write pointer with the read pointer or with the one ahead, as the read selects. No adder lies before the flag.
+     - Unit testbenches async_fifo, port and trace on both sides; rate64 and rate_trace; port out-of-context run 22 and trace out-of-context record ooc-trace, section 9; run release-3. the k-induction proofs npb_async_fifo and npb_frame_fifo of formal/proofs, run in CI on four-word instances of the RTL, show the ahead pointer and the empty flag correct in every reachable state.
 
 2. Noted without change
 =======================

@@ -1236,7 +1236,10 @@ ten million frames for unique frames dropped. The digest table protocol is
 model-checked in Murphi (``make model``, section 10.6). CI lints, runs the
 model tests and the unit testbenches, runs the top-level testbench on both
 wrapper sides, synthesizes and packs the whole design and runs the planted
-faults. The full-size runs are make targets outside CI. Among them, the
+faults. It also runs k-induction proofs (formal/proofs) of the clock
+divider's tick on both wrapper sides and of the read pointer kept one ahead
+and the empty flag of both FIFO kinds, each on four-word instances, and each
+proof once more on a planted fault that it must catch. The full-size runs are make targets outside CI. Among them, the
 smoke case runs in four-state Icarus and with random initial flop values
 (section 3.1), and the rate cases read every counter back and compare it
 with the testbench's own count. Every place and route checks each crossing

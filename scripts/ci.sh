@@ -32,6 +32,7 @@ step model-test make -s model-test BUILD="$build"
 step unit       make -s unit BUILD="$build"
 step sim        make -s sim BUILD="$build"
 step mutation   make -s mutation BUILD="$build"
+step proofs     scripts/run_proofs.sh --mutants "$build/proofs"
 step pins       python3 scripts/check_pins.py
 step crossings  python3 scripts/check_crossings.py --self-test
 step hold       python3 scripts/check_hold.py --self-test

@@ -32,8 +32,8 @@ make ci
 
 CI calls it through `.ci/run`, which installs g++, make and python3 when they
 are missing, installs Debian's python3-docutils when the system Python has no
-docutils, and fails when yosys, nextpnr-ecp5, ecppack, verilator or iverilog
-is absent (they come with the machine image). `make ci` runs, with synthesis
+docutils, and fails when yosys, nextpnr-ecp5, ecppack, verilator, iverilog, sby,
+yosys-smtbmc or yices-smt2 is absent (they come with the machine image). `make ci` runs, with synthesis
 beside the tests:
 
 | Step | What it checks |
@@ -43,6 +43,7 @@ beside the tests:
 | unit | 14 unit testbenches, each on both wrapper sides in Verilator and Icarus |
 | sim | the top-level smoke case in Verilator on both wrapper sides, checked by npb_check |
 | mutation | the planted faults of tests/mutation/table.csv, each of which its check must catch |
+| proofs | the k-induction proofs of formal/proofs (divider tick, FIFO read pointers and empty flags), and each proof once more on a planted fault that it must catch |
 | pins | every port has its ball, bank voltage, clock ball and clock constraint |
 | crossings, hold | the self-tests of the crossing and hold checks, which must refuse the inputs of tests/cases/crossings |
 | io-budget | the self-test of the interface budget script, which routes an I/O probe and must refuse damaged copies of it |

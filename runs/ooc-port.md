@@ -294,5 +294,7 @@ with SymbiYosys, by a k-induction proof over both dividers with the divide
 ratio free in every cycle. The invariants of the Gray pointer one ahead
 (one more than the fetch pointer, and the Gray code of it) were proved by
 k-induction on a four-word copy of each FIFO. These proofs were run by hand
-and are not part of the repository. Each failed on a deliberately wrong
-copy (a tick that skips one ratio, a pointer reset to two).
+on copies, and each failed on a deliberately wrong copy (a tick that skips
+one ratio, a pointer reset to two). They were later rewritten on the RTL
+files themselves as formal/proofs, which CI runs with a planted fault for
+each.
