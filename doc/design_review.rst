@@ -5,9 +5,10 @@ tarim-npb Design Review Table
 The plan was reviewed before design work from the requirements and the plan
 alone, and a second set of cases (R11 to R15) was found later by reading the
 same two documents. R16 and R17 were found by the long model runs and the
-traffic generator, and R18 to R20 by the top-level testbench. R21 to R43
+traffic generator, and R18 to R20 by the top-level testbench. R21 to R44
 were found during timing closure and release, by the place and route runs,
-the out-of-context runs, the Murphi models and the rate runs.
+the out-of-context runs, the Murphi models, the rate runs and, for R44,
+a read of the RTL with an equivalence proof.
 
 Each finding below is a concrete failing case, and the design was fixed as
 stated. A finding without a fix says why. The last column names the test,
@@ -243,6 +244,11 @@ The findings are listed below with their fixes.
      - serious
      - Each FIFO keeps a Gray read pointer one ahead of its read pointer, and the empty flag loads the compare of the synchronized write pointer with the read pointer or with the one ahead, as the read selects. No adder lies before the flag.
      - Unit testbenches async_fifo, port and trace on both sides; rate64 and rate_trace; port out-of-context run 22 and trace out-of-context record ooc-trace, section 9; run release-3. the k-induction proofs npb_async_fifo and npb_frame_fifo of formal/proofs, run in CI on four-word instances of the RTL, show the ahead pointer and the empty flag correct in every reachable state.
+   * - R44
+     - The pointer one ahead of R43 has no effect. The flag that it feeds at a fetch is never used, because the fetch in flight blocks the next cycle's fetch, so it cost 19 flops and about 30 LUT4 in each of nine FIFOs for nothing. The fetch still reached an adder in every read pointer, since the pointers loaded the next-pointer value in every cycle, which limited the trace unit's clk to 78.46 MHz out of context (record ooc-trace, section 9).
+     - minor
+     - The read pointers load only on a fetch, from an increment of their own flops, and the registered empty flags load the plain compare of the present pointers. The read-back FIFO's write level is selected by the push between the used count and one more.
+     - k-induction proofs npb_async_fifo, npb_async_fifo_now and npb_frame_fifo of formal/proofs (no fetch of an unwritten word, the flag correct whenever it is used, the level never below the fill); unit testbenches and smoke on both sides; rate64 and rate_trace; out-of-context records ooc-port, section 9, and ooc-trace, section 10 (trace clk 109.75 and clk_sdram 169.03 MHz). Not placed and routed in the whole design.
 
 2. Noted without change
 =======================

@@ -510,8 +510,9 @@ receive side reports. At 10 and 100 Mb/s the gap is half a byte longer,
 because the idle state lasts one divider tick. At 10 and 100 Mb/s the speed bridge sends nibbles on
 the divider's enable (divide by 50 and by 5). The speed is taken only while
 the MAC is idle, and its decode (gigabit and the divide ratio) is registered
-with it. The divider's tick is a register too, loaded from the next count,
-so the wide enables of the frame engine start at flops.
+with it. The divider's tick is a register too, loaded with the decision
+that the count wraps, so the wide enables of the frame engine start at
+flops.
 
 The TX stream from the egress is registered at the port's input, and
 tx_accept and tx_free_words leave from registers. A frame is taken only if
@@ -528,9 +529,11 @@ the block RAM's output register on the FPGA side, is the FIFO's output. A word i
 the read side shows at most one word every third clk_tx cycle, 41.7 million
 words a second against the 7.8 million of a gigabit port. The transmit MAC
 sends its pop from a flop, so the path from the MAC into the FIFO is one LUT.
-The FIFO's empty flag is a register, loaded from a compare of the published
-pointer with either the fetch pointer or the one ahead of it, both held in
-Gray code, as the fetch selects.
+The fetch pointer loads only on a fetch, so the fetch reaches its clock
+enable and no adder. The FIFO's empty flag is a register, loaded from a
+compare of the published pointer with the fetch pointer in Gray code. The
+flag loaded at a fetch compares the old pointer and is never used, because
+the fetch in flight blocks the next cycle's fetch.
 Committed words are published to the read side one a cycle, so the Gray
 pointer never moves by more than one step.
 
@@ -1028,11 +1031,11 @@ not push back. The trace FIFO is read at READ_LATENCY 2 on clk_sdram. Its RAM
 enable and address come from the FIFO's own flops, and a word is fetched
 only when the output register is empty and no read is in flight, so a record
 is shown at most every third cycle. At that latency the FIFO's empty flag is
-a register as well, computed from the read pointer after the edge and the
-synchronized write pointer before it, so the RAM enable is one LUT after
-flops and a new record is seen one cycle later. The read pointer one ahead
-is kept in Gray code beside the pointer itself, and the fetch selects
-between the two compares, so no adder lies before the flag. The controller keeps one record in its
+a register as well, a compare of the read pointer with the synchronized
+write pointer, so the RAM enable is one LUT after flops and a new record is
+seen one cycle later. The flag loaded at a fetch is never used, because the
+read in flight blocks the next fetch. The read pointers of every FIFO load
+only on a fetch, so no adder follows the fetch. The controller keeps one record in its
 head register, and a write burst takes a record every fourth cycle (four
 32-bit words), so a burst never waits on the FIFO. The read-back FIFO toward
 clk_core keeps READ_LATENCY 1, because at one word in three cycles a
@@ -1237,8 +1240,8 @@ model-checked in Murphi (``make model``, section 10.6). CI lints, runs the
 model tests and the unit testbenches, runs the top-level testbench on both
 wrapper sides, synthesizes and packs the whole design and runs the planted
 faults. It also runs k-induction proofs (formal/proofs) of the clock
-divider's tick on both wrapper sides and of the read pointer kept one ahead
-and the empty flag of both FIFO kinds, each on four-word instances, and each
+divider's tick on both wrapper sides and of the read pointers, the empty
+flag and the write level of both FIFO kinds, each on four-word instances, and each
 proof once more on a planted fault that it must catch. The full-size runs are make targets outside CI. Among them, the
 smoke case runs in four-state Icarus and with random initial flop values
 (section 3.1), and the rate cases read every counter back and compare it

@@ -34,8 +34,9 @@ proofs=$(cd "$root/formal/proofs" && ls -1 *.sby 2> /dev/null | sed 's/\.sby$//'
 mutant_table=$(cat << 'EOF'
 tick_after_divide@npb_clock_divider_fpga@rtl/wrap/fpga/npb_clock_divider.sv@count + 8'd1 >= divide@count + 8'd1 > divide
 tick_reset_clear@npb_clock_divider_asic@rtl/wrap/asic/npb_clock_divider.sv@tick  <= 1'b1;@tick  <= 1'b0;
-ahead_reset_two@npb_async_fifo@rtl/common/npb_async_fifo.sv@rd_bin_ahead  <= (AW+1)'(1);@rd_bin_ahead  <= (AW+1)'(2);
-empty_from_fetch@npb_frame_fifo@rtl/port/npb_frame_fifo.sv@(fetch_gray_ahead == publish_gray_rd)@(fetch_gray == publish_gray_rd)
+fetch_ignores_in_flight@npb_async_fifo@rtl/common/npb_async_fifo.sv@assign fetch = !ram_empty && !rd_valid && !in_flight;@assign fetch = !ram_empty && !rd_valid;
+level_ignores_push@npb_async_fifo_now@rtl/common/npb_async_fifo.sv@wr_level <= wr_push ? wr_used_after : wr_used;@wr_level <= wr_used;
+pointer_ignores_fetch@npb_frame_fifo@rtl/port/npb_frame_fifo.sv@end else if (fetch) begin@end else begin
 EOF
 )
 

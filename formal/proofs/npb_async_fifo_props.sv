@@ -1,27 +1,34 @@
 // ============================================================================
-// npb_async_fifo_props.sv : latency-two read pointers and empty flag
+// npb_async_fifo_props.sv : read pointer, empty flag and write level
 // ============================================================================
 
 // ----------------------------------------------------------------------------
 // Checks, bound into the FIFO
 // ----------------------------------------------------------------------------
-// At READ_LATENCY 2 the read side keeps a pointer one ahead of rd_bin, in
-// binary and in Gray code, and loads ram_empty from a compare with either
-// pointer as the fetch selects. In every reachable state:
-//   - rd_bin_ahead is rd_bin + 1, and rd_gray_ahead, rd_gray_r and wr_gray
-//     are the Gray codes of rd_bin_ahead, rd_bin and wr_bin.
-//   - ram_empty equals the compare of rd_gray_r with wr_gray_sync as it
-//     stood before the last read clock edge, so a new word is seen one read
-//     cycle after the synchronizer shows it.
-//   - ram_empty is set whenever rd_gray_r equals the present wr_gray_sync.
+// In every reachable state, at either read latency:
 //   - A fetch never reads a word that has not been written.
-// The last two rest on the order of the pointer copies in both domains,
+//   - While in_flight is clear, ram_empty is set whenever the FIFO is empty.
+//     At READ_LATENCY 1 in_flight is never set.
+//   - rd_gray_r and wr_gray are the Gray codes of rd_bin and wr_bin.
+//   - wr_level is at least the fill (wr_bin - rd_bin) and at most DEPTH.
+// At READ_LATENCY 2 the flag is a register, and while in_flight is clear it
+// equals the compare of rd_gray_r with wr_gray_sync as it stood before the
+// last read edge. The flag loaded at a fetch is left unchecked, because the
+// next fetch waits for in_flight to clear. At READ_LATENCY 1 the flag is the
+// compare with the present wr_gray_sync.
+//
+// The induction rests on the order of the pointer copies in both domains,
 // which is checked as well. Each copy lies between the oldest one
 // (rd_gray_seen) and wr_bin, in the order in which it was taken, and wr_bin
 // is at most DEPTH words ahead of rd_gray_seen.
+//
+// Every check sits in one always_comb block that names no generate scope.
+// The latency is a plain if, because read_slang drops a block without a
+// warning when it names a scope that the parameters do not build.
 module npb_async_fifo_props #(
-  parameter int DEPTH = 4,
-  parameter int AW    = 2
+  parameter int DEPTH        = 4,
+  parameter int READ_LATENCY = 2,
+  parameter int AW           = 2
 ) (
   input logic [AW:0] wr_bin,
   input logic [AW:0] wr_gray,
@@ -29,6 +36,7 @@ module npb_async_fifo_props #(
   input logic [AW:0] rd_gray_wr,
   input logic [AW:0] rd_gray_seen,
   input logic [AW:0] rd_bin_seen,
+  input logic [AW:0] wr_level,
 
   input logic        rd_clk,
   input logic        rd_rst_n,
@@ -39,8 +47,7 @@ module npb_async_fifo_props #(
   input logic [AW:0] rd_gray_r,
   input logic        ram_empty,
   input logic        fetch,
-  input logic [AW:0] rd_bin_ahead,
-  input logic [AW:0] rd_gray_ahead
+  input logic        in_flight
 );
 
   function automatic logic [AW:0] gray_of(input logic [AW:0] value);
@@ -69,6 +76,7 @@ module npb_async_fifo_props #(
   logic [AW:0] to_wr_gray_rd;
   logic [AW:0] to_wr_gray_meta;
   logic [AW:0] to_wr_bin;
+  logic [AW:0] fill;
 
   assign oldest          = binary_of(rd_gray_seen);
   assign to_rd_gray_wr   = binary_of(rd_gray_wr)   - oldest;
@@ -78,21 +86,31 @@ module npb_async_fifo_props #(
   assign to_wr_gray_rd   = binary_of(wr_gray_rd)   - oldest;
   assign to_wr_gray_meta = binary_of(wr_gray_meta) - oldest;
   assign to_wr_bin       = wr_bin                  - oldest;
+  assign fill            = wr_bin                  - rd_bin;
 
   always_comb begin
+    // reads at the ports
+    if (fetch)
+      assert (to_rd_bin < to_wr_bin);
+    if (!in_flight && fill == '0)
+      assert (ram_empty);
+
+    // empty flag as used
+    if (READ_LATENCY == 2) begin
+      if (!in_flight)
+        assert (ram_empty == (rd_gray_r == sync_before));
+    end else begin
+      assert (ram_empty == (rd_gray_r == wr_gray_sync));
+    end
+
+    // write level
+    assert (wr_level >= fill);
+    assert (wr_level <= (AW+1)'(DEPTH));
+
     // pointer encodings
-    assert (rd_bin_ahead == rd_bin + 1'b1);
-    assert (rd_gray_ahead == gray_of(rd_bin_ahead));
     assert (rd_gray_r == gray_of(rd_bin));
     assert (wr_gray == gray_of(wr_bin));
     assert (rd_bin_seen == oldest);
-
-    // registered empty flag
-    assert (ram_empty == (rd_gray_r == sync_before));
-    if (rd_gray_r == wr_gray_sync)
-      assert (ram_empty);
-    if (fetch)
-      assert (rd_bin != wr_bin);
 
     // order of the pointer copies
     assert (to_rd_gray_wr   <= to_rd_gray_meta);
@@ -106,18 +124,21 @@ module npb_async_fifo_props #(
 
 endmodule
 
-bind npb_async_fifo npb_async_fifo_props #(.DEPTH(DEPTH), .AW(AW)) u_props (
-  .*,
-  .rd_bin_ahead  (g_fetch_late.rd_bin_ahead),
-  .rd_gray_ahead (g_fetch_late.rd_gray_ahead)
-);
+bind npb_async_fifo npb_async_fifo_props #(
+  .DEPTH        (DEPTH),
+  .READ_LATENCY (READ_LATENCY),
+  .AW           (AW)
+) u_props (.*);
 
 // ----------------------------------------------------------------------------
 // Harness
 // ----------------------------------------------------------------------------
 // Every input is free in every step of the global clock, so each clock has
-// an edge or none in any step, independently of the other.
-module npb_async_fifo_formal (
+// an edge or none in any step, independently of the other. Each proof sets
+// READ_LATENCY on the command line of read_slang.
+module npb_async_fifo_formal #(
+  parameter int READ_LATENCY = 2
+) (
   input logic wr_clk,
   input logic wr_arst_n,
   input logic wr_en,
@@ -135,7 +156,7 @@ module npb_async_fifo_formal (
   logic       rd_valid;
   logic       rd_in_reset;
 
-  npb_async_fifo #(.WIDTH(1), .DEPTH(4), .READ_LATENCY(2)) u_fifo (.*);
+  npb_async_fifo #(.WIDTH(1), .DEPTH(4), .READ_LATENCY(READ_LATENCY)) u_fifo (.*);
 
   // start in reset
   logic reset_seen = 1'b0;

@@ -5,23 +5,24 @@
 // ----------------------------------------------------------------------------
 // Checks, bound into the FIFO
 // ----------------------------------------------------------------------------
-// With WORD_PUBLISH set, the read side keeps a fetch pointer one ahead of
-// fetch_bin, in binary and in Gray code, and loads its empty flag from a
-// compare with either pointer as the fetch selects. In every reachable
-// state:
-//   - fetch_bin_ahead is fetch_bin + 1, and fetch_gray_ahead, fetch_gray and
-//     publish_gray are the Gray codes of fetch_bin_ahead, fetch_bin and
-//     publish_bin.
-//   - empty equals the compare of fetch_gray with publish_gray_rd as it
-//     stood before the last read clock edge, so a new word is seen one read
-//     cycle after the synchronizer shows it.
-//   - empty is set whenever fetch_gray equals the present publish_gray_rd.
+// With WORD_PUBLISH set, in every reachable state:
 //   - A fetch never reads a word that has not been published.
-// The last two rest on the order of the pointer copies in both domains,
+//   - While fetch_q is clear, empty is set whenever every published word has
+//     been fetched, and it equals the compare of fetch_gray with
+//     publish_gray_rd as it stood before the last read edge. The flag loaded
+//     at a fetch is left unchecked, because the next fetch waits for fetch_q
+//     to clear.
+//   - fetch_gray and publish_gray are the Gray codes of fetch_bin and
+//     publish_bin.
+// The induction rests on the order of the pointer copies in both domains,
 // which is checked as well. Each copy lies between the oldest one
 // (fetch_bin_wr) and tail, in the order in which it was taken, and tail is
 // at most DEPTH words ahead of fetch_bin_wr, or DEPTH - 1 while wr_room is
 // set.
+//
+// Every check sits in one always_comb block. The signals of g_words reach it
+// through the bind, because read_slang drops a block without a warning when
+// it names a scope that the parameters do not build.
 module npb_frame_fifo_props #(
   parameter int DEPTH = 4,
   parameter int AW    = 2
@@ -43,8 +44,7 @@ module npb_frame_fifo_props #(
   input logic [AW:0] fetch_gray,
   input logic        empty,
   input logic        fetch,
-  input logic [AW:0] fetch_bin_ahead,
-  input logic [AW:0] fetch_gray_ahead
+  input logic        fetch_q
 );
 
   function automatic logic [AW:0] gray_of(input logic [AW:0] value);
@@ -86,18 +86,19 @@ module npb_frame_fifo_props #(
   assign to_tail              = tail                         - fetch_bin_wr;
 
   always_comb begin
+    // reads at the ports
+    if (fetch)
+      assert (to_fetch_bin < to_publish_bin);
+    if (!fetch_q && fetch_bin == publish_bin)
+      assert (empty);
+
+    // empty flag as used
+    if (!fetch_q)
+      assert (empty == (fetch_gray == publish_before));
+
     // pointer encodings
-    assert (fetch_bin_ahead == fetch_bin + 1'b1);
-    assert (fetch_gray_ahead == gray_of(fetch_bin_ahead));
     assert (fetch_gray == gray_of(fetch_bin));
     assert (publish_gray == gray_of(publish_bin));
-
-    // registered empty flag
-    assert (empty == (fetch_gray == publish_before));
-    if (fetch_gray == publish_gray_rd)
-      assert (empty);
-    if (fetch)
-      assert (fetch_bin != publish_bin);
 
     // order of the pointer copies
     assert (to_fetch_gray_wr     <= to_fetch_gray_meta);
@@ -120,8 +121,7 @@ bind npb_frame_fifo npb_frame_fifo_props #(.DEPTH(DEPTH), .AW(AW)) u_props (
   .publish_gray_meta (g_words.publish_gray_meta),
   .publish_gray_rd   (g_words.publish_gray_rd),
   .empty             (g_words.empty),
-  .fetch_bin_ahead   (g_words.fetch_bin_ahead),
-  .fetch_gray_ahead  (g_words.fetch_gray_ahead)
+  .fetch_q           (g_words.fetch_q)
 );
 
 // ----------------------------------------------------------------------------

@@ -97,16 +97,22 @@ module npb_async_fifo #(
   assign wr_full = (wr_gray == {~rd_gray_seen[AW:AW-1], rd_gray_seen[AW-2:0]}) || !wr_rst_n;
 
   // level, registered, never below the true fill
+  logic [AW:0] wr_used;
+  logic [AW:0] wr_used_after;
+
+  assign wr_used       = wr_bin - rd_bin_seen;
+  assign wr_used_after = wr_used + 1'b1;
+
+  // The push only selects, so its full test stays out of the subtraction.
   always_ff @(posedge wr_clk or negedge wr_rst_n)
     if (!wr_rst_n) wr_level <= '0;
-    else           wr_level <= wr_bin + (AW+1)'(wr_push) - rd_bin_seen;
+    else           wr_level <= wr_push ? wr_used_after : wr_used;
 
   // --------------------------------------------------------------------------
   // Read side, first word shown ahead
   // --------------------------------------------------------------------------
   logic [AW:0] rd_bin;
-  logic [AW:0] rd_bin_next;
-  logic [AW:0] rd_gray_next;
+  logic [AW:0] rd_bin_after;
   logic [AW:0] wr_gray_sync;
   logic        ram_empty;
   logic        fetch;
@@ -121,39 +127,25 @@ module npb_async_fifo #(
 
   assign wr_gray_sync = wr_gray_rd;
   assign pop          = rd_en && rd_valid;
-  assign rd_bin_next  = rd_bin + (AW+1)'(fetch);
-  assign rd_gray_next = rd_bin_next ^ (rd_bin_next >> 1);
+  assign rd_bin_after = rd_bin + 1'b1;
 
   // At read latency 2 the RAM enable comes from this side's own flops only,
   // so a reader far from the RAM never drives it. The price is one word in
   // three cycles, because the output register of the wrapper loads one cycle
   // after every read and must be empty by then. The empty flag is a register
-  // too. It compares the read pointer as it will be after the edge with the
-  // synchronized write pointer before it, so it sees a new word one cycle
-  // later than a compare behind the synchronizer, and never sees one that is
-  // not there. The pointer one ahead is kept in Gray code as well, so the
-  // compare waits on no adder and the fetch only selects its result.
+  // too, so it sees a new word one cycle later than a compare behind the
+  // synchronizer. The flag loaded at a fetch compares the old pointer and is
+  // wrong, but in_flight blocks the next cycle's fetch, so it is never used.
   if (READ_LATENCY == 2) begin : g_fetch_late
-    logic [AW:0] rd_bin_ahead;
-    logic [AW:0] rd_bin_after;
-    logic [AW:0] rd_gray_ahead;
-
-    assign fetch        = !ram_empty && !rd_valid && !in_flight;
-    assign rd_bin_after = rd_bin_ahead + 1'b1;
+    assign fetch = !ram_empty && !rd_valid && !in_flight;
 
     always_ff @(posedge rd_clk or negedge rd_rst_n)
       if (!rd_rst_n) begin
-        in_flight     <= 1'b0;
-        ram_empty     <= 1'b1;
-        rd_bin_ahead  <= (AW+1)'(1);
-        rd_gray_ahead <= (AW+1)'(1);
+        in_flight <= 1'b0;
+        ram_empty <= 1'b1;
       end else begin
         in_flight <= fetch;
-        ram_empty <= fetch ? (rd_gray_ahead == wr_gray_sync) : (rd_gray_r == wr_gray_sync);
-        if (fetch) begin
-          rd_bin_ahead  <= rd_bin_after;
-          rd_gray_ahead <= rd_bin_after ^ (rd_bin_after >> 1);
-        end
+        ram_empty <= (rd_gray_r == wr_gray_sync);
       end
   end else begin : g_fetch_now
     assign ram_empty = (rd_gray_r == wr_gray_sync);
@@ -167,8 +159,10 @@ module npb_async_fifo #(
       rd_gray_r <= '0;
       rd_valid  <= 1'b0;
     end else begin
-      rd_bin    <= rd_bin_next;
-      rd_gray_r <= rd_gray_next;
+      if (fetch) begin
+        rd_bin    <= rd_bin_after;
+        rd_gray_r <= rd_bin_after ^ (rd_bin_after >> 1);
+      end
 
       // at latency 2 the word shows one cycle after its fetch
       if (READ_LATENCY == 2 ? in_flight : fetch) rd_valid <= 1'b1;

@@ -120,23 +120,21 @@ module npb_frame_fifo #(
   // Read side
   // --------------------------------------------------------------------------
   logic [AW:0]      fetch_bin;
-  logic [AW:0]      fetch_bin_next;
-  logic [AW:0]      fetch_gray_next;
+  logic [AW:0]      fetch_bin_after;
   logic             fetch;
   logic             pop;
   logic [WIDTH-1:0] ram_data;
 
   assign pop             = rd_en && rd_valid;
-  assign fetch_bin_next  = fetch_bin + (AW+1)'(fetch);
-  assign fetch_gray_next = fetch_bin_next ^ (fetch_bin_next >> 1);
+  assign fetch_bin_after = fetch_bin + 1'b1;
 
   always_ff @(posedge rd_clk or negedge rd_rst_n)
     if (!rd_rst_n) begin
       fetch_bin  <= '0;
       fetch_gray <= '0;
-    end else begin
-      fetch_bin  <= fetch_bin_next;
-      fetch_gray <= fetch_gray_next;
+    end else if (fetch) begin
+      fetch_bin  <= fetch_bin_after;
+      fetch_gray <= fetch_bin_after ^ (fetch_bin_after >> 1);
     end
 
   generate
@@ -146,15 +144,12 @@ module npb_frame_fifo #(
       // fetched only when none is shown or in flight, so neither the pop nor
       // any logic of the reader reaches the RAM in the cycle it arrives. This
       // gives one word in three cycles at most. The empty flag is a register,
-      // compared from the fetch pointer after the edge and the published
-      // pointer before it, so the RAM enable is one LUT after flops and a
-      // new word is seen one cycle later. The pointer one ahead is kept in
-      // Gray code as well, so the compare waits on no adder.
+      // so the RAM enable is one LUT after flops and a new word is seen one
+      // cycle later. The flag loaded at a fetch compares the old pointer and
+      // is wrong, but fetch_q blocks the next cycle's fetch, so it is never
+      // used.
       logic fetch_q;
       logic empty;
-      logic [AW:0] fetch_bin_ahead;
-      logic [AW:0] fetch_bin_after;
-      logic [AW:0] fetch_gray_ahead;
 
       (* async_reg = "true" *) logic [AW:0] publish_gray_meta, publish_gray_rd;
 
@@ -162,24 +157,17 @@ module npb_frame_fifo #(
         if (!rd_rst_n)      {publish_gray_rd, publish_gray_meta} <= '0;
         else                {publish_gray_rd, publish_gray_meta} <= {publish_gray_meta, publish_gray};
 
-      assign fetch           = !empty && !fetch_q && !rd_valid;
-      assign fetch_bin_after = fetch_bin_ahead + 1'b1;
-      assign rd_data         = ram_data;
+      assign fetch   = !empty && !fetch_q && !rd_valid;
+      assign rd_data = ram_data;
 
       always_ff @(posedge rd_clk or negedge rd_rst_n)
         if (!rd_rst_n) begin
-          empty            <= 1'b1;
-          fetch_q          <= 1'b0;
-          rd_valid         <= 1'b0;
-          fetch_bin_ahead  <= (AW+1)'(1);
-          fetch_gray_ahead <= (AW+1)'(1);
+          empty    <= 1'b1;
+          fetch_q  <= 1'b0;
+          rd_valid <= 1'b0;
         end else begin
-          empty   <= fetch ? (fetch_gray_ahead == publish_gray_rd) : (fetch_gray == publish_gray_rd);
+          empty   <= (fetch_gray == publish_gray_rd);
           fetch_q <= fetch;
-          if (fetch) begin
-            fetch_bin_ahead  <= fetch_bin_after;
-            fetch_gray_ahead <= fetch_bin_after ^ (fetch_bin_after >> 1);
-          end
           if (fetch_q)  rd_valid <= 1'b1;
           else if (pop) rd_valid <= 1'b0;
         end

@@ -298,3 +298,29 @@ on copies, and each failed on a deliberately wrong copy (a tick that skips
 one ratio, a pointer reset to two). They were later rewritten on the RTL
 files themselves as formal/proofs, which CI runs with a planted fault for
 each.
+
+## 9. Read pointers behind a clock enable
+
+The TX FIFO's fetch pointer now loads only on a fetch, from an increment of
+its own flops, and the empty flag loads the plain compare of the fetch
+pointer with the published pointer. The flag loaded at a fetch compares the
+old pointer and is wrong, but it is never used, because the fetch in flight
+blocks the next cycle's fetch and the shown word the one after. The Gray
+pointer one ahead of run 22 is removed. The commands of section 1 were run
+on the working tree of commit a9538ab with this change (run 23).
+
+| Run                                          | LUT4 | TRELLIS_COMB | FF   | DP16KD | clk_core | clk_rx | clk_tx |
+|----------------------------------------------|------|--------------|------|--------|----------|--------|--------|
+| 22 Empty flag from a Gray pointer one ahead  | 1731 | 1885         | 1638 | 8      | 122.53   | 174.67 | 184.84 |
+| 23 Read pointers behind a clock enable       | 1702 | 1852         | 1619 | 8      | 124.21   | 175.44 | 183.28 |
+
+The fetch no longer leads clk_tx. Its worst path is now the transmit MAC's
+shift register into the CRC register, 1.71 ns of logic and 3.75 ns of
+routing.
+
+```
+Info:   clk-to-q  0.46  0.46 Source u_tx_mac.shift_TRELLIS_FF_Q_119.Q
+Info:      setup  0.00  5.46 Source u_tx_mac.crc_TRELLIS_FF_Q_12.DI
+Info: Max frequency for clock   'clk_tx': 183.28 MHz (PASS at 166.00 MHz)
+```
+

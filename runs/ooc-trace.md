@@ -239,6 +239,38 @@ test and the push into the level's adder, 2.50 ns of logic and 3.62 ns of
 routing. Neither commit meets 166 MHz, so the trace unit lacks the margin
 of a third on clk_sdram by 2.6 MHz. The choice in idle was not changed,
 because this was learned while the release run of 95daff2 was under way.
-clk fell from 94.59 to 78.46 MHz on the read-back FIFO's read side, which
-keeps read latency 1 and did not change, so the fall comes from placement.
-No simulation was run for this record.
+clk fell from 94.59 to 78.46 MHz on the read-back FIFO's read side. Its
+path runs from the read-back RAM's output through the host's ready and the
+fetch into the read pointer's adder (12.75 ns), which commit f216e6f put
+there when the pointers began to load from the next-pointer values. No
+simulation was run for this record.
+
+## 10. Read pointers behind a clock enable
+
+In both FIFO kinds the read pointers now load only on a fetch, from an
+increment of their own flops, so the fetch reaches their clock enables and
+no adder. The empty flags of the latency-two read sides load the plain
+compare of the present pointers, because the flag loaded at a fetch is
+never used (the fetch in flight blocks the next one), which removes the
+pointer kept one ahead. The read-back FIFO's write level is selected by the
+push between the used count and one more, so the full test stays out of the
+subtraction. The commands of section 1 were run on the working tree of
+commit a9538ab with these changes.
+
+| Run                               | LUT4  | TRELLIS_COMB | FF    | DP16KD | clk (MHz) | clk_sdram (MHz) |
+|-----------------------------------|-------|--------------|-------|--------|-----------|-----------------|
+| Commit 95daff2                    | 1,004 | 1,090        | 1,136 | 6      | 78.46     | 163.40          |
+| Read pointers behind an enable    | 1,003 | 1,093        | 1,117 | 6      | 109.75    | 169.03          |
+
+Both clocks now have the margin of section 1. clk_sdram is limited by the
+SDRAM controller's capture register into the read-back RAM's write address
+(1.73 ns logic, 4.19 ns routing), and clk by the read-back RAM's output
+through the host's ready to the read pointer's clock enable.
+
+```
+Info:   clk-to-q  5.05  5.05 Source u_readback_fifo.u_ram.mem.0.0.DOB15
+Info:      setup  0.00  9.11 Source u_readback_fifo.rd_gray_r_TRELLIS_FF_Q.CE
+Info: Max frequency for clock       'clk': 109.75 MHz (PASS at 73.00 MHz)
+Info: Max frequency for clock 'clk_sdram': 169.03 MHz (PASS at 166.00 MHz)
+```
+

@@ -2,7 +2,7 @@
 
 ## 1. Proofs
 
-Three register invariants of the RTL are proved with SymbiYosys by
+The register invariants of three RTL modules are proved with SymbiYosys by
 k-induction (smtbmc engine, Yices 2). Each proof reads the real RTL files
 with Yosys's read_slang front end and binds a checker module into the
 module under proof, so that the checks see its internal registers. A small
@@ -14,14 +14,16 @@ assumes a reset in the first step only, and later resets are free.
 The proofs are listed below. Depth is the length of the base case in steps
 of the global clock. The induction closes within two steps on every proof,
 because the checks include the invariants that carry it. Times are the wall
-time of one run with another proof beside it.
+time of one run with another proof beside it. Assertions is the count that
+reaches the solver, as printed by the script.
 
-| Proof                  | Module                                            | Property                                                                                                                 | Depth | Time  |
-|------------------------|---------------------------------------------------|--------------------------------------------------------------------------------------------------------------------------|-------|-------|
-| npb_clock_divider_fpga | npb_clock_divider, FPGA side                      | tick equals (count == 0) of a reference count, for any divide in any cycle                                               | 8     | 0.9 s |
-| npb_clock_divider_asic | npb_clock_divider, ASIC side, with its clock gate | as above, and div_clk rises at each clk edge where the reference count was zero, and at no other                         | 8     | 1.0 s |
-| npb_async_fifo         | npb_async_fifo, DEPTH 4, READ_LATENCY 2           | rd_bin_ahead and rd_gray_ahead one ahead of rd_bin, ram_empty equal to the compare, no fetch of an unwritten word        | 24    | 2.5 s |
-| npb_frame_fifo         | npb_frame_fifo, DEPTH 4, WORD_PUBLISH 1           | fetch_bin_ahead and fetch_gray_ahead one ahead of fetch_bin, empty equal to the compare, no fetch of an unpublished word | 24    | 2.4 s |
+| Proof                  | Module                                            | Property                                                                                                                                       | Depth | Assertions | Time  |
+|------------------------|---------------------------------------------------|------------------------------------------------------------------------------------------------------------------------------------------------|-------|------------|-------|
+| npb_clock_divider_fpga | npb_clock_divider, FPGA side                      | tick equals (count == 0) of a reference count, for any divide in any cycle                                                                     | 8     | 5          | 1.1 s |
+| npb_clock_divider_asic | npb_clock_divider, ASIC side, with its clock gate | as above, and div_clk rises at each clk edge where the reference count was zero, and at no other                                               | 8     | 5          | 1.2 s |
+| npb_async_fifo         | npb_async_fifo, DEPTH 4, READ_LATENCY 2           | no fetch of an unwritten word, ram_empty set when empty and equal to the compare while in_flight is clear, wr_level between the fill and DEPTH | 24    | 17         | 2.7 s |
+| npb_async_fifo_now     | npb_async_fifo, DEPTH 4, READ_LATENCY 1           | no fetch of an unwritten word, ram_empty set when empty and equal to the compare, wr_level between the fill and DEPTH                          | 24    | 17         | 2.9 s |
+| npb_frame_fifo         | npb_frame_fifo, DEPTH 4, WORD_PUBLISH 1           | no fetch of an unpublished word, empty set when all is fetched and equal to the compare while fetch_q is clear                                 | 24    | 17         | 2.1 s |
 
 The divider's reference is the design before the tick became a register. It
 counts up and wraps to zero when count + 1 >= divide, computed one bit wider
@@ -32,18 +34,39 @@ never reaches 255. At the ports it checks what the loads of the divided
 clock see at each rising edge of clk: div_enable on the FPGA side, and the
 gated div_clk on the ASIC side.
 
-In both FIFOs the empty flag is a register loaded from the pointer after the
-edge and the synchronized pointer before it. The checker keeps its own copy
-of the synchronized pointer from the last read edge and requires the flag to
-equal the Gray compare of the read pointer with that copy in every state.
-The flag must also be set whenever the read pointer equals the present
-synchronized pointer, and a fetch must never read a word that has not been
-written (npb_async_fifo) or published (npb_frame_fifo). These two checks need
-the order of every pointer copy in both clock domains, which is asserted as
-well, with the write pointer at most DEPTH words ahead of the oldest copy of
-the read pointer. A bound checker of npb_reset_sync asserts that its stages
-release in order, so that the induction never starts from one FIFO side
-dropping into reset alone.
+A fetch must never read a word that has not been written (npb_async_fifo)
+or published (npb_frame_fifo). At read latency 2 (the g_fetch_late branch
+of npb_async_fifo and the g_words branch of npb_frame_fifo) the empty flag
+is a register loaded in every cycle from the compare of the read pointer
+with the synchronized write or published pointer. The flag loaded at a
+fetch compares the old pointer and can be wrong. It is never used, because
+the fetch sets in_flight (npb_async_fifo) or fetch_q (npb_frame_fifo), which
+blocks the fetch of the next cycle, and rd_valid blocks the one after. The
+checker therefore keeps its own copy of the synchronized pointer from the
+last read edge and requires the flag to equal the Gray compare of the read
+pointer with that copy in every cycle where in_flight or fetch_q is clear.
+In the same cycles the flag must be set whenever the FIFO holds no word. At
+read latency 1 (g_fetch_now) in_flight is tied clear and the flag is the
+compare with the present synchronized pointer, which is checked as such.
+The read and write pointers must stay in Gray code.
+
+The write level of npb_async_fifo must never be below the fill, which is
+wr_bin less the present read pointer, and never above DEPTH.
+
+These checks need the order of every pointer copy in both clock domains,
+which is asserted as well, with the write pointer at most DEPTH words ahead
+of the oldest copy of the read pointer. A bound checker of npb_reset_sync
+asserts that its stages release in order, so that the induction never
+starts from one FIFO side dropping into reset alone.
+
+Every check of a FIFO sits in one always_comb block of its checker, and no
+such block names a generate scope. The read_slang front end drops a block
+without a warning when it names a scope that the parameters do not build,
+so the latency is tested with a plain if in the block, and the signals of
+g_words reach the frame FIFO checker through the bind. A dropped block
+leaves its file with no assertion, which the script reports as a failure.
+Both latencies of npb_async_fifo share one checker and one harness, whose
+READ_LATENCY is set with `-G` on the read_slang line of each proof.
 
 DEPTH 4 is the smallest depth at which npb_async_fifo elaborates, because
 its full compare takes the two top pointer bits apart from the rest. The
@@ -69,7 +92,7 @@ the number of assertions in the solver's model, and it closes with a count
 of passed and failed runs. It exits non-zero when a proof fails, is
 undecided, stops on an error or reaches its limit, when no proof is found,
 when a tool is missing, or when a harness file named in a proof gives the
-solver no assertion. The whole set with the planted faults takes about 6 s.
+solver no assertion. The whole set with the planted faults takes about 9 s.
 
 A single proof can be run by hand from this folder, because the file paths
 in each `.sby` file are relative to it.
@@ -88,12 +111,13 @@ counterexample, and the script fails when the substitution finds its text
 other than exactly once. The faults are listed below with the check that
 caught each one.
 
-| Fault             | Proof                  | Change                                                      | Caught by                          |
-|-------------------|------------------------|-------------------------------------------------------------|------------------------------------|
-| tick_after_divide | npb_clock_divider_fpga | wrap compare `count + 8'd1 > divide` instead of `>=`        | tick against the reference, step 2 |
-| tick_reset_clear  | npb_clock_divider_asic | tick reset to 0                                             | tick against the reference, step 0 |
-| ahead_reset_two   | npb_async_fifo         | rd_bin_ahead reset to 2                                     | rd_bin_ahead == rd_bin + 1, step 0 |
-| empty_from_fetch  | npb_frame_fifo         | empty loaded from fetch_gray when a fetch moves the pointer | empty against the compare, step 17 |
+| Fault                   | Proof                  | Change                                               | Caught by                              |
+|-------------------------|------------------------|------------------------------------------------------|----------------------------------------|
+| tick_after_divide       | npb_clock_divider_fpga | wrap compare `count + 8'd1 > divide` instead of `>=` | tick against the reference, step 2     |
+| tick_reset_clear        | npb_clock_divider_asic | tick reset to 0                                      | tick against the reference, step 0     |
+| fetch_ignores_in_flight | npb_async_fifo         | fetch at read latency 2 without the in_flight term   | no fetch of an unwritten word, step 13 |
+| level_ignores_push      | npb_async_fifo_now     | wr_level loaded with wr_used, with or without a push | wr_level at least the fill, step 6     |
+| pointer_ignores_fetch   | npb_frame_fifo         | fetch_bin and fetch_gray loaded in every cycle       | empty against the compare, step 6      |
 
 ## 4. Not covered
 
@@ -102,14 +126,18 @@ eventually read or that a full FIFO eventually drains.
 
 Synchronizer flops sample their input exactly, with no metastable value.
 The Gray encodings are proved, which is what keeps a sample within one step
-of the pointer in hardware, but the sampling itself is not modelled.
+of the pointer in hardware, but the sampling itself is not modelled. For
+the same reason an empty flag compared with a pointer ahead of its
+synchronizer (wr_gray or publish_gray) reads no unwritten word in the model.
+Such a fault is caught by the compare and order checks only, not at the
+ports.
 
-Only the branches named in section 1 are proved. The READ_LATENCY 1 branch
-of npb_async_fifo (g_fetch_now) and the whole-frame branch of npb_frame_fifo
-(g_frames) are not, nor are wr_level, wr_free, the data path and the RAM
-contents. The FPGA side of npb_sram_2p is not read at all. The depths of the
-instances in the design (512 words) are not run, although the pointer logic
-is the same for every power of two.
+Only the branches named in section 1 are proved. The whole-frame branch of
+npb_frame_fifo (g_frames) is not, nor are wr_full and wr_free beyond the
+order of the pointers, the data path and the RAM contents. The FPGA side of
+npb_sram_2p is not read at all. The depths of the instances in the design
+(512 words) are not run, although the pointer logic is the same for every
+power of two.
 
 On the ASIC side the clock gate's latch is proved at zero delay. Glitches on
 div_clk and the latch timing are matters for timing analysis.
