@@ -1,5 +1,5 @@
 // ============================================================================
-// tb_async_fifo.sv : async FIFO stalls, one-sided resets, ordering
+// tb_async_fifo.sv : async FIFO stalls, resets, ordering, rate and latency
 // ============================================================================
 
 `timescale 1ns/1ps
@@ -98,11 +98,13 @@ module async_fifo_bench #(
   // --------------------------------------------------------------------------
   logic wr_in_reset_last = 1'b1;
   logic rd_in_reset_last = 1'b1;
+  bit   write_once = 1'b0;
 
   always @(negedge wr_clk) begin
     wr_first         = wr_in_reset_last && !wr_in_reset;
     wr_in_reset_last = wr_in_reset;
-    wr_en            = wr_first || ($urandom_range(99) < write_percent);
+    wr_en            = wr_first || write_once || ($urandom_range(99) < write_percent);
+    write_once       = 1'b0;
     if (wr_en && !wr_full && !wr_in_reset) next_value = next_value + 1'b1;
     wr_data = next_value;
   end
@@ -123,6 +125,50 @@ module async_fifo_bench #(
       repeat (cycles) @(negedge rd_clk);
       #1 rd_arst_n = 1'b1;
     end
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Rate and latency at the ports
+  // --------------------------------------------------------------------------
+  // A word shows at the third read edge after its write at latency 1 (two
+  // synchronizer stages, then the read). Latency 2 adds the registered empty
+  // flag and the second read register, so five (specification sections 2.1,
+  // 11.2 and 13).
+  localparam int WRITE_TO_VALID = (READ_LATENCY == 2) ? 5 : 3;
+  localparam int POP_SPACING    = (READ_LATENCY == 2) ? 3 : 1;
+  localparam int RATE_WINDOW    = 450;
+
+  int rd_edges = 0;
+  int write_edge = -1;
+  int latency_seen = -1;
+  int last_pop_edge = -1;
+  bit measuring = 1'b0;
+  int window_pops = 0;
+  int spacing_wrong = 0;
+
+  always @(posedge rd_clk) begin
+    rd_edges++;
+    if (measuring && rd_en && rd_valid) begin
+      window_pops++;
+      if (last_pop_edge >= 0 && rd_edges - last_pop_edge != POP_SPACING) spacing_wrong++;
+      last_pop_edge = rd_edges;
+    end
+  end
+
+  always @(posedge wr_clk)
+    if (write_edge < 0 && wr_en && !wr_full && !wr_in_reset && wr_arst_n && rd_arst_n) write_edge = rd_edges;
+
+  always @(negedge rd_clk)
+    if (write_edge >= 0 && latency_seen < 0 && rd_valid) latency_seen = rd_edges - write_edge;
+
+  task automatic latency_probe(input int number);
+    write_edge   = -1;
+    latency_seen = -1;
+    write_once   = 1'b1;
+    repeat (4 * WRITE_TO_VALID) @(posedge rd_clk);
+    check(latency_seen == WRITE_TO_VALID,
+          $sformatf("write %0d shown at read edge %0d, expected %0d", number, latency_seen, WRITE_TO_VALID));
+    repeat ($urandom_range(5, 1)) @(posedge wr_clk);
   endtask
 
   int write_resets = 0;
@@ -157,6 +203,28 @@ module async_fifo_bench #(
     check(expected.size() == 0, "FIFO drained");
     check(reads > (READ_LATENCY == 2 ? 500 : 1000), $sformatf("enough reads (%0d)", reads));
     check(write_resets == 8 && read_resets == 8, "both sides were reset");
+
+    // write to rd_valid, one word at a time into an empty FIFO
+    check(!rd_valid, "nothing shown before the latency probes");
+    for (int probe = 0; probe < 16; probe++) latency_probe(probe);
+
+    // words always waiting and every word popped at once
+    write_percent = 100;
+    repeat (60) @(posedge rd_clk);
+    @(negedge rd_clk);
+    window_pops   = 0;
+    last_pop_edge = -1;
+    measuring     = 1'b1;
+    repeat (RATE_WINDOW) @(negedge rd_clk);
+    measuring = 1'b0;
+    check(window_pops == RATE_WINDOW / POP_SPACING,
+          $sformatf("%0d words in %0d read cycles, expected %0d", window_pops, RATE_WINDOW,
+                    RATE_WINDOW / POP_SPACING));
+    check(spacing_wrong == 0, $sformatf("%0d pops not %0d read cycles apart", spacing_wrong, POP_SPACING));
+
+    write_percent = 0;
+    repeat (150) @(posedge rd_clk);
+    check(expected.size() == 0, "FIFO drained after the rate burst");
     done = 1'b1;
   end
 

@@ -567,6 +567,7 @@ module tb_port;
   // Sequence
   // --------------------------------------------------------------------------
   int lengths_1000 [16] = '{60, 61, 63, 64, 65, 100, 127, 128, 129, 255, 256, 500, 1000, 1500, 1514, 1996};
+  int lengths_wrap [5]  = '{1996, 60, 61, 333, 1514};
 
   // lane stalls at random and a full TX FIFO, in a process of its own for
   // the same reason
@@ -591,9 +592,99 @@ module tb_port;
       wait_us(100);
       compare_transmitted("TX FIFO filled");
       check(free_low < 125, $sformatf("TX FIFO filled to %0d free words", free_low));
+
+      // The 904 words so far leave the 10-bit word pointers short of their
+      // wrap at 1,024, so the frames below carry them past it before the
+      // first transmit reset.
+      foreach (lengths_wrap[i]) egress_frame(lengths_wrap[i], 1'b1);
+      wait_us(40);
+      compare_transmitted("across the TX word pointer wrap");
       -> stall_done;
     end
   int lengths_slow [4]  = '{60, 129, 777, 1996};
+
+  // transmit reset with a word fetch in flight, in a process of its own
+  // The reset is placed by the read enable of the TX FIFO's RAM, one
+  // nanosecond after the edge that takes the fetch, so the word is still on
+  // its way to the FIFO's output register.
+  event flight_start;
+  event flight_done;
+
+  initial
+    forever begin
+      int waited;
+      @(flight_start);
+      egress_frame(1996, 1'b0);
+      while (!txctl_rise) @(posedge clk_tx);
+      repeat (300) @(posedge clk_tx);
+
+      waited = 0;
+      @(negedge clk_tx);
+      while (dut.u_tx_fifo.u_ram.rd_en !== 1'b1 && waited < 64) begin
+        @(negedge clk_tx);
+        waited++;
+      end
+      check(waited < 64, "TX FIFO fetch found for the reset");
+      @(posedge clk_tx);
+      #1 tx_rst_n = 1'b0;
+      repeat (4) @(posedge clk_tx);
+      tx_rst_n <= 1'b1;
+      wait_us(2);
+      check(phy.received_lengths.size() == 1 && phy.received_lengths[0] < 1996 && !phy.received_fcs_ok[0],
+            "frame cut at a reset with a fetch in flight");
+      phy.received_lengths.delete(); phy.received_fcs_ok.delete(); phy.received_bytes.delete();
+
+      egress_frame(333, 1'b1);
+      egress_frame(60, 1'b1);
+      wait_us(10);
+      compare_transmitted("first frames after a reset with a fetch in flight");
+      -> flight_done;
+    end
+
+  // speed raised while running, in a process of its own
+  // From 10 to 100 Mb/s the divide ratio falls from 50 to 5 while the count
+  // stands anywhere below 50, and only some counts show a divider that falls
+  // out of step with the MAC's own phase. The PHY stretches RXC at each step
+  // and resumes it a set time after TXC rises, which the count places, so
+  // the five steps meet counts about seven apart.
+  event raise_start;
+  event raise_done;
+
+  initial
+    forever begin
+      @(raise_start);
+      for (int step = 0; step < 5; step++) begin
+        @(posedge txc_rise);
+        phy.clock_stop();
+        wait_us(1);
+        @(posedge txc_rise);
+        #(56.0 * step);
+        phy.set_speed(100);
+        phy.clock_start();
+        wait_us(5);
+        check(speed == 2'd1, $sformatf("in-band speed raised to 100, step %0d", step));
+        egress_frame(129, 1'b1);
+        wait_us(15);
+        compare_transmitted($sformatf("raised to 100 Mb/s, step %0d", step));
+        phy.set_speed(10);
+        wait_us(20);
+        check(speed == 2'd0, $sformatf("in-band speed back to 10, step %0d", step));
+      end
+
+      phy.set_speed(100);
+      wait_us(5);
+      check(speed == 2'd1, "in-band speed raised to 100");
+      foreach (lengths_slow[i]) run_lengths.push_back(lengths_slow[i]);
+      speed_run(100, "raised to 100 Mb/s");
+
+      phy.set_speed(1000);
+      wait_us(5);
+      check(speed == 2'd2, "in-band speed raised to 1000");
+      foreach (lengths_slow[i]) run_lengths.push_back(lengths_slow[i]);
+      speed_run(1000, "raised to 1000 Mb/s");
+      -> raise_done;
+    end
+
   logic [63:0] untagged_digest;
 
   initial begin
@@ -758,7 +849,7 @@ module tb_port;
         tx_rst_n <= 1'b1;
       end
     join
-    check(counts[CNT_TX_FRAMES] == 4 + 6, "cut frame not counted");
+    check(counts[CNT_TX_FRAMES] == 4 + 6 + 5, "cut frame not counted");
     egress_frame(64, 1'b1);
     wait_us(10);
     compare_transmitted("after transmit reset");
@@ -777,6 +868,9 @@ module tb_port;
     egress_frame(100, 1'b1);
     wait_us(5);
     compare_transmitted("first frame after a cut on the wire");
+
+    -> flight_start;
+    @(flight_done);
 
     // 100 and 10 Mb/s
     phy.set_speed(100);
@@ -808,9 +902,13 @@ module tb_port;
     foreach (lengths_slow[i]) run_lengths.push_back(lengths_slow[i]);
     speed_run(10, "10 Mb/s");
 
-    check(rx_bytes_total > 0 && tx_bytes_total == 3 * (60 + 61 + 333 + 1996) + 6 * 1996 + 64 + 100,
+    -> raise_start;
+    @(raise_done);
+
+    check(rx_bytes_total > 0 && tx_bytes_total == 5 * (60 + 61 + 333 + 1996) + 6 * 1996 + 64 + 100
+                                                   + (1996 + 60 + 61 + 333 + 1514) + (333 + 60) + 5 * 129,
           "byte counters");
-    check(counts[CNT_TX_FRAMES] == 3 * 4 + 6 + 2, "frames sent counted, cut frames not");
+    check(counts[CNT_TX_FRAMES] == 5 * 4 + 6 + 2 + 5 + 2 + 5, "frames sent counted, cut frames not");
     check(sof_ready_ok, "rx_frame_ready with every status word");
     check(bubbles == 0, $sformatf("%0d missing beats inside frames", bubbles));
     check(free_overstated == 0, $sformatf("tx_free_words above the room left in %0d cycles", free_overstated));

@@ -335,6 +335,59 @@ module tb_trace;
   real efficiency;
   real reset_end_time;
 
+  // SDRAM reset with a record fetch in flight
+  // The reset is placed by the read enable of the trace FIFO's RAM, one
+  // nanosecond after the edge that takes the fetch, so the record is still on
+  // its way to the FIFO's output register. The model restarts only after the
+  // next core edge, because a record accepted in the cycle before the reset
+  // is lost with the FIFO and still reaches the model then.
+  task automatic reset_in_flight(input int base, input int limit, input int lead_cycles, input string what);
+    int waited;
+    start_capture(base, limit, 1'b0);
+    traffic = 1;
+    repeat (lead_cycles) @(posedge clk);
+    drops_before = dropped;
+
+    waited = 0;
+    @(negedge clk_sdram);
+    while (u_dut.u_trace_fifo.u_ram.rd_en !== 1'b1 && waited < 20000) begin
+      @(negedge clk_sdram);
+      waited++;
+    end
+    check(waited < 20000, $sformatf("%s: trace FIFO fetch found for the reset", what));
+    @(posedge clk_sdram);
+    #1;
+    sdram_rst_n = 1'b0;
+    @(posedge clk);
+    @(negedge clk);
+    for (int i = base; i < limit; i++) expected_valid[i] = 0;
+    restart_pending     = 1;
+    note_first          = 1;
+    first_after_restart = -1;
+    repeat (40) @(posedge clk_sdram);
+    #1.7;
+    sdram_rst_n = 1'b1;
+    reset_end_time = $realtime;
+    while (sdram_in_reset) @(posedge clk);
+    check(first_after_restart >= 0 && first_after_time - reset_end_time < 20 * 2 * CORE_HALF,
+          $sformatf("%s: records accepted again within 20 core cycles", what));
+    repeat (600) @(posedge clk);
+    traffic = 0;
+    drain();
+
+    check(dropped > drops_before, $sformatf("%s: records during reset and initialization counted (%0d)",
+                                            what, dropped - drops_before));
+    check(offered == accepted + dropped, $sformatf("%s: every offered record accepted or counted", what));
+    check(write_pointer > base + 500 && int'(trace_write_index) == write_pointer,
+          $sformatf("%s: write index %0d, %0d records accepted after the reset", what, trace_write_index,
+                    write_pointer - base));
+    read_back(base, 1, 1'b0, mismatches, words);
+    check(words == 4 && mismatches == 0, $sformatf("%s: first record after the reset lands at the base", what));
+    read_back(base, write_pointer - base, 1'b0, mismatches, words);
+    check(words == 4 * (write_pointer - base) && mismatches == 0,
+          $sformatf("%s: records after the reset read back, %0d mismatches", what, mismatches));
+  endtask
+
   initial begin
     for (int i = 0; i < RECORDS; i++) expected_valid[i] = 0;
 
@@ -484,6 +537,11 @@ module tb_trace;
     read_back(6000, 300, 1'b0, mismatches, words);
     check(words == 1200 && mismatches == 0,
           $sformatf("ring after the core reset reads back, %0d mismatches", mismatches));
+
+    // SDRAM reset with a fetch in flight, in mid-traffic and at a capture's
+    // first record
+    reset_in_flight(6400, 7300, 1500, "reset with a fetch in flight");
+    reset_in_flight(7300, 8190, 0, "reset with the first record in flight");
 
     // protocol checks over the whole run
     check(u_low.errors == 0 && u_high.errors == 0,
