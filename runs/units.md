@@ -3,21 +3,22 @@
 ## 1. Run
 
 The whole design was synthesized with its hierarchy kept by `make units`
-(flow/synth_units.tcl, `synth_ecp5 -nowidelut -noflatten`) on commit 95daff2,
+(flow/synth_units.tcl, `synth_ecp5 -nowidelut -noflatten`) on commit 1697a46,
 and `scripts/report_units.py` counted the cells of every instance. Against
-the run at commit a868a8e, the ports and the trace capture grew through
-their FIFOs and the transmit divider. The USB bridge fell by 12 LUT4,
-although its FIFOs keep read latency 1 and their logic did not change, so
-that difference comes from Yosys's mapping.
+the run at commit 95daff2, the ports lost 32 LUT sites and 19 flops each and
+the trace capture 20 LUT sites and 19 flops, because the read pointer kept
+one ahead is gone. The USB bridge gained 14 LUT sites, because the write
+level of its FIFOs now computes the used count and one more side by side.
 
 ```
 make units BUILD=<build>
 ```
 
-The flat synthesis of the same sources (`make release` at commit 95daff2)
-gives 43,343 LUT4, 4,677 CCU2C, 854 DPR16X4, 121 DP16KD and 61,528 flops.
-The hierarchical run keeps every module boundary, so no logic is shared or
-removed across units, and it gives 1,958 more LUT4 and 1,177 more flops. The
+The flat synthesis of commit a971433, whose RTL is that of 95daff2 (`make
+release`, record *release-3*), gave 43,343 LUT4, 4,677 CCU2C, 854 DPR16X4,
+121 DP16KD and 61,528 flops. The hierarchical run of that RTL gave 1,958
+more LUT4 and 1,177 more flops, because it keeps every module boundary, so
+no logic is shared or removed across units. The
 table below is therefore an upper bound for each unit. The README quotes LUT
 sites (LUT4, plus two for a CCU2C and six for a DPR16X4), which is how
 nextpnr fills TRELLIS_COMB sites, and it quotes the packed figure of the
@@ -29,14 +30,14 @@ The table below is the output of `scripts/report_units.py`.
 
 | Unit                         |   LUT4 | CCU2C | DPR16X4 | DP16KD |     FF | LUT sites |
 |------------------------------|--------|-------|---------|--------|--------|-----------|
-| port 0                       |  1,593 |   195 |       0 |      8 |  1,638 |     1,983 |
-| port 1                       |  1,599 |   195 |       0 |      8 |  1,638 |     1,989 |
-| port 2                       |  1,599 |   195 |       0 |      8 |  1,638 |     1,989 |
-| port 3                       |  1,599 |   195 |       0 |      8 |  1,638 |     1,989 |
-| port 4                       |  1,599 |   195 |       0 |      8 |  1,638 |     1,989 |
-| port 5                       |  1,599 |   195 |       0 |      8 |  1,638 |     1,989 |
-| port 6                       |  1,599 |   195 |       0 |      8 |  1,638 |     1,989 |
-| port 7                       |  1,596 |   195 |       0 |      8 |  1,638 |     1,986 |
+| port 0                       |  1,571 |   190 |       0 |      8 |  1,619 |     1,951 |
+| port 1                       |  1,577 |   190 |       0 |      8 |  1,619 |     1,957 |
+| port 2                       |  1,577 |   190 |       0 |      8 |  1,619 |     1,957 |
+| port 3                       |  1,577 |   190 |       0 |      8 |  1,619 |     1,957 |
+| port 4                       |  1,577 |   190 |       0 |      8 |  1,619 |     1,957 |
+| port 5                       |  1,577 |   190 |       0 |      8 |  1,619 |     1,957 |
+| port 6                       |  1,577 |   190 |       0 |      8 |  1,619 |     1,957 |
+| port 7                       |  1,574 |   190 |       0 |      8 |  1,619 |     1,954 |
 | lane 0 header stages         |  6,714 |   660 |     350 |      0 | 16,290 |    10,134 |
 | lane 1 header stages         |  6,710 |   660 |     350 |      0 | 16,290 |    10,130 |
 | lane 0 crossbar              |  2,949 |   184 |      19 |      0 |  1,458 |     3,431 |
@@ -50,25 +51,25 @@ The table below is the output of `scripts/report_units.py`.
 | egress                       |  1,710 |   111 |       0 |      2 |  1,658 |     1,932 |
 | host statistics              |    911 |   465 |       0 |      2 |  1,236 |     1,841 |
 | host register bus            |    771 |    61 |       0 |      0 |    611 |       893 |
-| USB bridge                   |    228 |    48 |       0 |      2 |    316 |       324 |
+| USB bridge                   |    218 |    60 |       0 |      2 |    316 |       338 |
 | SDRAM controller             |    434 |    83 |       0 |      0 |    608 |       600 |
-| trace capture                |    423 |    39 |       0 |      6 |    531 |       501 |
+| trace capture                |    393 |    44 |       0 |      6 |    512 |       481 |
 | timestamp                    |     32 |    32 |       0 |      0 |     96 |        96 |
 | top level                    |     22 |     0 |       0 |      0 |    172 |        22 |
-| whole design                 | 45,301 | 4,717 |     873 |    121 | 62,705 |    59,973 |
+| whole design                 | 45,085 | 4,694 |     873 |    121 | 62,534 |    59,711 |
 
 Header stages: 20, 1,013 to 1,017 LUT sites each.
 
 | Specification unit, one instance                     | Budget | LUT sites |   BRAM | Budget |
 |------------------------------------------------------|--------|-----------|--------|--------|
-| RGMII MAC and speed bridge, frame FIFOs, counters    |  2,000 |     1,987 |      8 |     10 |
+| RGMII MAC and speed bridge, frame FIFOs, counters    |  2,000 |     1,955 |      8 |     10 |
 | Descriptor-driven tunnel parser lane                 |  5,500 |    12,484 |      5 |      6 |
 | Variable-offset field extraction crossbar            |  4,000 |     3,431 |      0 |      0 |
 | Symmetric flow key and hash                          |  1,500 |     1,171 |      0 |      0 |
 | Weighted, health-checked tool-port selector          |  2,000 |       327 |      3 |      4 |
 | Digest table, eight banks, 16K entries               |  5,000 |     3,361 |     32 |     32 |
-| Host register bus over a USB FIFO bridge, statistics |  3,000 |     3,058 |      4 |      4 |
-| Trace capture and 32-bit SDR SDRAM controller        |  4,500 |     1,101 |      6 |      8 |
+| Host register bus over a USB FIFO bridge, statistics |  3,000 |     3,072 |      4 |      4 |
+| Trace capture and 32-bit SDR SDRAM controller        |  4,500 |     1,081 |      6 |      8 |
 
 ## 3. Reading
 
@@ -79,5 +80,5 @@ byte selection from a 128-bit beat costs about 13 LUT4 a bit without wide
 LUTs, and the parse part of each stage holds 35 DPR16X4 cells. Two
 implementations of the stage have been measured (runs/ooc-lane.md,
 runs/ooc-stage-2.md). Every other unit is within its budget or, for the
-host, 58 LUT sites over it. The counts are estimates and were neither padded
+host, 72 LUT sites over it. The counts are estimates and were neither padded
 nor cut to match.
