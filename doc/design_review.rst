@@ -5,7 +5,7 @@ tarim-npb Design Review Table
 The plan was reviewed before design work from the requirements and the plan
 alone, and a second set of cases (R11 to R15) was found later by reading the
 same two documents. R16 and R17 were found by the long model runs and the
-traffic generator, and R18 to R20 by the top-level testbench. R21 to R44
+traffic generator, and R18 to R20 by the top-level testbench. R21 to R45
 were found during timing closure and release, by the place and route runs,
 the out-of-context runs, the Murphi models, the rate runs and, for R44,
 a read of the RTL with an equivalence proof.
@@ -238,17 +238,22 @@ The findings are listed below with their fixes.
      - Run release-2 B missed clk_tx on seeds 2 and 3 (119.56 and 118.36 MHz) on port 4's path from the divider tick through the frame-engine enable to the CE of the 128-bit word register, which the heap placer put inside lane 1's area, 6.9 ns of the path being routing.
      - serious
      - The divider's tick is a register that loads the wrap decision of the count, so the frame engine's enables start at a flop with no compare before them. This is done on both sides of the clock divider wrapper. The word register's enable was not registered further, and the MAC is not held in its region.
-     - Port unit testbench and smoke on both sides; rate64 (1.4881 Mpps on both tool ports); port out-of-context run 22 (clk_tx 184.84 MHz, record ooc-port, section 8); run release-3. The k-induction proofs npb_clock_divider_fpga and npb_clock_divider_asic of formal/proofs, run in CI, show the tick equal to the old zero compare for any ratio.
+     - Port unit testbench and smoke on both sides; rate64 (1.4881 Mpps on both tool ports); port out-of-context run 22 (clk_tx 184.84 MHz, record ooc-port, section 8); run release-3 B (clk_tx 146.63 to 161.92 MHz on the routed seeds). The k-induction proofs npb_clock_divider_fpga and npb_clock_divider_asic of formal/proofs, run in CI, show the tick equal to the old zero compare for any ratio.
    * - R43
      - The registered empty flags of R41 were still computed behind an adder: out of context (record ooc-port, run 19) clk_tx reached 150.58 MHz on the TX FIFO's fetch flag through the pointer's increment, its Gray code and the compare, and in run release-2 B seed 3 the same form reached 6.96 ns on port 4's TX FIFO and 7.42 ns on the trace FIFO's read side on clk_sdram.
      - serious
      - Each FIFO keeps a Gray read pointer one ahead of its read pointer, and the empty flag loads the compare of the synchronized write pointer with the read pointer or with the one ahead, as the read selects. No adder lies before the flag.
-     - Unit testbenches async_fifo, port and trace on both sides; rate64 and rate_trace; port out-of-context run 22 and trace out-of-context record ooc-trace, section 9; run release-3. the k-induction proofs npb_async_fifo and npb_frame_fifo of formal/proofs, run in CI on four-word instances of the RTL, show the ahead pointer and the empty flag correct in every reachable state.
+     - Unit testbenches async_fifo, port and trace on both sides; rate64 and rate_trace; port out-of-context run 22 and trace out-of-context record ooc-trace, section 9; run release-3 A, whose place and route did not finish. k-induction proofs of the pointer one ahead were run before R44 removed it.
    * - R44
      - The pointer one ahead of R43 has no effect. The flag that it feeds at a fetch is never used, because the fetch in flight blocks the next cycle's fetch, so it cost 19 flops and about 30 LUT4 in each of nine FIFOs for nothing. The fetch still reached an adder in every read pointer, since the pointers loaded the next-pointer value in every cycle, which limited the trace unit's clk to 78.46 MHz out of context (record ooc-trace, section 9).
      - minor
      - The read pointers load only on a fetch, from an increment of their own flops, and the registered empty flags load the plain compare of the present pointers. The read-back FIFO's write level is selected by the push between the used count and one more.
-     - k-induction proofs npb_async_fifo, npb_async_fifo_now and npb_frame_fifo of formal/proofs (no fetch of an unwritten word, the flag correct whenever it is used, the level never below the fill); unit testbenches and smoke on both sides; rate64 and rate_trace; out-of-context records ooc-port, section 9, and ooc-trace, section 10 (trace clk 109.75 and clk_sdram 169.03 MHz). Not placed and routed in the whole design.
+     - k-induction proofs npb_async_fifo, npb_async_fifo_now and npb_frame_fifo of formal/proofs (no fetch of an unwritten word, the flag correct whenever it is used, the level never below the fill); unit testbenches and smoke on both sides; rate64 and rate_trace; out-of-context records ooc-port, section 9, and ooc-trace, section 10 (trace clk 109.75 and clk_sdram 169.03 MHz); run release-3 B (clk_sdram 139.43 to 149.23 MHz on the routed seeds).
+   * - R45
+     - With the static placer, which the flow took up because the heap placer's placements no longer finished routing in two hours, every routed seed of run release-3 B missed clk_tx90 (81.85 to 99.01 MHz) on a falling-edge TXC pattern register placed in the middle of the die, 4.49 to 5.55 ns of route from its output cell with half a period to get there.
+     - serious
+     - Not made. Regions beside the pads made the static legaliser run without end on five runs. Binding each pair to a slice beside its pad, or a full-period transfer into the output cell, is next (record release-3, section 6).
+     - None yet; the failing paths are in record release-3, section 5.2.
 
 2. Noted without change
 =======================

@@ -109,10 +109,11 @@ TXC pattern clk_tx to clk_tx90         same PLL, falling edge   routed net below
 =====================================  =======================  ==============================================
 
 scripts/check_crossings.py checks every row after each place and route. On
-the two routed seeds of the release run (record release-2, section 5.2)
-every row was within its bound: the Gray-coded buses had at most 3.17 ns of
-skew (the timestamp into the receive domains), the handshakes at most
-1.10 ns from data to request, and the TXC pattern took at most 3.51 ns.
+seeds 1, 2 and 4 of the release run (record release-3, section 5.2) the
+Gray-coded buses had at most 2.96 ns of skew (the timestamp into the
+receive domains) and the handshakes at most 2.81 ns from data to request.
+The TXC pattern took 4.45 and 4.88 ns on seeds 4 and 2 and 5.18 ns on
+seed 1, which fails its bound on port 2 (record release-3, section 6).
 
 3. Resets
 =========
@@ -1325,5 +1326,12 @@ legaliser found no legal place for some flops with a control set of their
 own, such as reset synchronizers, on three seeds of four, and without its
 attempt limit it did not finish (record pnr-fourth and the release record).
 Holding the port units' logic alone failed in the same way (record
-release-2, section 7). The placement of the release run is pictured in
-record release-2, section 5.2.
+release-2, section 7).
+
+The flow places with the static placer, because its placements route
+several times faster than the heap placer's (record release-3). It leaves
+the falling-edge TXC pattern registers on clk_tx90 free, and it placed one
+of them 48 tiles from its pad, so clk_tx90 fails on their half period to
+the output cell. Holding them beside their pads is the open fix (record
+release-3, section 6). The placement of the release run is pictured in
+record release-3.

@@ -50,8 +50,8 @@ beside the tests:
 | docs | every document under doc/ parses without a docutils warning |
 | synth, pack | synth_ecp5 of the whole design and nextpnr-ecp5 --pack-only |
 
-A clean clone at commit 6728adc passed `.ci/run` with an empty HOME in 9
-minutes (12 steps passed, 0 failed).
+A clean clone at commit 4583da4 passed `.ci/run` with an empty HOME in 16
+minutes beside a release run (13 steps passed, 0 failed).
 
 Runs outside CI:
 
@@ -66,80 +66,78 @@ Runs outside CI:
 
 ## Release 1.0
 
-Release 1.0 is commit 568a78d. `make release` ran from a clean clone of that
-commit with an empty build folder and an empty HOME (runs/release-2.md, run
-B). Every simulation and model job passed. Place and route did not close:
-seeds 2 and 3 routed and missed clk_tx, on one path into a transmit MAC's
-word register, while meeting every other clock, and the committed seed 1
-and seed 4 were stopped before routing finished. The release criterion (the
-committed seed and one other meeting every clock) is therefore not met. The
-figures below come from that record unless another run is named. Commit
-f216e6f, after the release, rewrites the FIFO read-pointer update without a
-change of behaviour (unit, smoke and rate cases give the same figures); it
-was not placed and routed. "Met"
+Release 1.0 is commit 4583da4. `make release` ran from a clean clone of that
+commit with an empty build folder and an empty HOME (runs/release-3.md, run
+B). Every simulation and model job passed, and all four seeds placed and
+routed. Every clock met on the committed seed 1 except clk_tx90, which
+reached 81.85 MHz against 125 on the falling-edge TXC pattern register of
+port 2, placed 48 tiles from its pad, so the release criterion (the
+committed seed and one other meeting every clock) is not met. The earlier
+run of commit a971433 (run A), placed with the heap placer, was stopped
+after about two hours of routing with more than 100,000 arcs left on every
+seed. The figures below come from run B unless another run is named. "Met"
 means the figure was measured against the target, "open" that it was missed
-or not measured.
+or not measured. Commits after 4583da4 change documents only.
 
 | Target | State | Figure | Run |
 |---|---|---|---|
-| top-level cases on both wrapper sides in Verilator | met | commit, r4 to r9, resets, smoke, rate, rate64, rate_trace, rate_mixed: 0 failed on each side | runs/release-2.md |
-| eight ports at line rate, 64-byte frames, 10 ms | met | 1.4881 Mpps on every port, 4.4645 Mpps a lane, no overflow or admission loss, every record written to SDRAM, tool ports sending 1.4881 Mpps | runs/release-2.md, runs/rate-64.md |
-| trace rate into SDRAM | met | 11.9072 Mpps, 1.524 Gb/s, 35,720 of 35,720 records written, 901 read back with none differing | runs/release-2.md |
-| mixed sizes at line rate | met | 2.92 Gb/s a lane, 932 records read back with none differing | runs/release-2.md, runs/rate-mixed.md |
+| top-level cases on both wrapper sides in Verilator | met | commit, r4 to r9, resets, smoke, rate, rate64, rate_trace, rate_mixed: 0 failed on each side | runs/release-3.md |
+| eight ports at line rate, 64-byte frames, 10 ms | met | 1.4881 Mpps on every port, 4.4645 Mpps a lane, no overflow or admission loss, every record written to SDRAM, tool ports sending 1.4881 Mpps | runs/release-3.md, runs/rate-64.md |
+| trace rate into SDRAM | met | 11.9072 Mpps, 1.524 Gb/s, 35,720 of 35,720 records written, 901 read back with none differing | runs/release-3.md |
+| mixed sizes at line rate | met | 2.92 Gb/s a lane, 932 records read back with none differing | runs/release-3.md, runs/rate-mixed.md |
 | every counter checked at the end of a case | met, with exceptions | 144 counters read, 0 wrong, in every rate case; the counters left unchecked and why are listed in runs/statistics.md | runs/statistics.md |
-| smoke with random initial values and in four-state Icarus | met | 599 passed, 0 failed on both sides; no unknown control output after reset | runs/release-2.md |
-| RTL line coverage of 90% | met | 95.9% (95.8% on each side) | runs/release-2.md |
-| smoke case on the synthesized netlist | met | 599 passed, 0 failed, block RAM model with the output register | runs/release-2.md |
-| tool-port share within 0.5 points of weight, 100,000 flows | met | 0.146 points; 0.185 with a port failed, no other flow moved | runs/release-2.md |
-| fewer than 1 unique frame dropped per million, 10 million frames | met | 0.313 per million | runs/release-2.md |
+| smoke with random initial values and in four-state Icarus | met | 599 passed, 0 failed on both sides; no unknown control output after reset | runs/release-3.md |
+| RTL line coverage of 90% | met | 95.9% | runs/release-3.md |
+| smoke case on the synthesized netlist | met | 599 passed, 0 failed, block RAM model with the output register | runs/release-3.md |
+| tool-port share within 0.5 points of weight, 100,000 flows | met | 0.146 points; 0.185 with a port failed, no other flow moved | runs/release-3.md |
+| fewer than 1 unique frame dropped per million, 10 million frames | met | 0.313 per million | runs/release-3.md |
 | Murphi models of the digest table, each under five minutes | met at a868a8e | 44 s, 157 s, 84 s and 0 s, no error; 34 planted faults caught; cycle model ties broken as the RTL does | runs/murphi.md, section 9 |
 | same-stamp requests of two lanes in one cycle | met | digest_same_stamp testbench, 76 passed | runs/murphi.md, section 8 |
-| whole design routed | met | seeds 2 and 3: placed in 15 to 18 minutes, routed in 73 to 76, bitstreams packed | runs/release-2.md, section 5.2 |
-| every clock met after routing, setup | open | clk_core 60.61 and 63.35 against 55, clk_sdram 129.68 and 134.73 against 125, clk_tx90 138.93 and 182.42, receive clocks 144.57 to 173.91, usb_clk 65.06 and 66.26: met; clk_tx 119.56 and 118.36 against 125: missed; the committed seed 1 was stopped with 11,197 arcs left after 8,475 s of routing, and seed 4 with 81,730 left after 5,282 s | runs/release-2.md, section 5.2 |
-| hold | met, with no clock skew | same-clock worst 0.228 ns; between outputs of PLL A worst 2.688 ns; at the pins in the interface budgets; the global network's skew is not known (known issue 7) | runs/release-2.md, runs/hold.md |
-| every crossing within its bound | met | every row of the crossing table on both routed seeds, TXC pattern 3.51 ns at most against 5 ns, Gray skew at most 3.17 ns | runs/release-2.md, section 5.2 |
-| interface budgets | met, on assumed board figures | every row of RGMII receive (45 taps) and transmit, SDRAM and USB bridge positive on seed 2; SDRAM write drive 2.511 ns, USB input hold 0.348 ns | runs/release-2.md, section 5.2; runs/io-budget.md, section 5 |
+| whole design routed | met | seeds 1, 2 and 4 with the static placer, routed in 4,077 to 4,850 s, bitstreams packed; seed 3 still routing when the record was written | runs/release-3.md, section 5.2 |
+| every clock met after routing, setup | open | clk_tx 161.92, 161.24 and 146.63 against 125, clk_sdram 149.23, 139.43 and 146.91, receive clocks 127.76 to 176.34, usb_clk 77.56 to 78.91: met on seeds 1, 2 and 4; clk_core 59.46 and 64.22 against 55 on seeds 1 and 2, 54.04 on seed 4; clk_tx90 81.85, 99.01 and 90.93 against 125: missed | runs/release-3.md, section 5.2 |
+| hold | met, with no clock skew | same-clock worst 0.089 ns (rgmii_rxc[4]); TXC pattern into the falling edge of clk_tx90 3.660 ns at least; at the pins in the interface budgets; the global network's skew is not known (known issue 7) | runs/release-3.md, runs/hold.md |
+| every crossing within its bound | open | seeds 2 and 4 pass every row; seed 1 every row but the TXC pattern, 5.18 ns against 5 ns on port 2; Gray skew at most 2.96 ns on seed 1 | runs/release-3.md, section 5.2 |
+| interface budgets | met, on assumed board figures | every row of RGMII receive (45 taps) and transmit, SDRAM and USB bridge positive on seed 1; SDRAM write drive 4.060 ns, USB input hold 0.348 ns | runs/release-3.md, section 5.2; runs/io-budget.md, section 5 |
 | one parser stage about 550 LUTs, one lane 5,500 | open | 1,015 LUT sites a stage, 12,484 a lane (hierarchical synthesis) | runs/units.md |
-| units out of context a third faster than their clock | met | SDRAM controller 166.47 MHz against 166, port clk_tx 179.69, host 110.49; the other units in their last records | runs/ooc-*.md |
+| units out of context a third faster than their clock | met | port clk_tx 183.28 MHz, trace clk_sdram 169.03 MHz and clk 109.75 MHz against 166 and 73, host 110.49; the other units in their last records | runs/ooc-*.md |
 | eleventh header stage (second release) | not started | | |
 
-Utilization after packing (release netlist, 568a78d, seed 2): 61,432 of
-83,640 LUT sites, 61,239 of 83,640 flops, 121 of 208 block RAMs, 190 I/O,
-15 global lines. The per-unit table is in runs/units.md, which quotes LUT sites
-(LUT4, two for a CCU2C and six for a DPR16X4).
+Utilization after packing (release netlist, 4583da4, seed 1): 61,424 of
+83,640 LUT sites, 61,247 of 83,640 flops, 121 of 208 block RAMs, 190 I/O,
+15 global lines. The per-unit table is in runs/units.md, which quotes LUT
+sites (LUT4, two for a CCU2C and six for a DPR16X4). The placement of seed 1
+is runs/release-3-placement.png.
 
 ## Known issues
 
-1. clk_tx is not met after routing. On the release netlist (568a78d) the
-   routed seeds reached 119.56 and 118.36 MHz against 125, both on port 4's
-   path from the divider tick through the frame-engine enable to the CE of
-   its 128-bit word register, which the heap placer put inside lane 1, far
-   from the port's pins, block RAMs and MAC. Every other clock met
-   on those seeds. Three release runs, each with the fixes drawn from the
-   last one's reports (block RAM output registers, the TXC reset, the speed
-   decode, registered FIFO empty flags), removed every other failing path.
-   The next fixes are a registered word-register enable or holding the MAC
-   in its region, or the lanes held out of the top corners
-   (runs/release-2.md, section 6). The committed seed 1 and seed 4 were
-   stopped before routing finished, because router1 had slowed to a few
-   hundred arcs a minute on them.
+1. clk_tx90 is not met after routing. On the release netlist (4583da4) the
+   routed seeds reached 81.85, 99.01 and 90.93 MHz against 125, each on a
+   falling-edge TXC pattern register that the static placer put in the
+   middle of the die, 4.49 to 5.55 ns of route from its output cell, with
+   half a period to get there. Every other clock met on seeds 1 and 2, and
+   seed 4 missed clk_core by 0.33 ns. clk_tx, the clock that three earlier
+   release runs missed, now meets with 1.82 ns to spare on seed 1. Holding
+   the registers in small regions beside their pads made the static
+   placer's legaliser run without end on five runs; binding each pair to a
+   slice beside its pad had not finished placing when the release was
+   written (runs/release-3.md, section 6).
 2. With the port logic or every logic cell held in its unit's region, the
    heap placer's legaliser found no legal place for some flops (reset
    synchronizers, a host status flop, a timestamp synchronizer) on most
    seeds, although the regions were a third full. The floorplan holds only
    the block RAMs (runs/pnr-fourth.md, runs/release.md, runs/release-2.md,
    section 6).
-3. Routing takes 40 to 85 minutes with router1, and some placements route
-   much more slowly than others of the same netlist (run A of
-   runs/release-2.md). Router2 does not converge on this design
-   (runs/pnr-fourth.md). The static placer used 9% less wire but gave worse
-   timing estimates (runs/release-2.md, section 6).
+3. Routing takes 68 to 81 minutes with router1 on the static placer's
+   placements. The heap placer's placements of the same RTL (run A of
+   runs/release-3.md) had more than 100,000 arcs left after two hours on
+   every seed, and router2 does not converge on this design
+   (runs/pnr-fourth.md).
 4. The parser stage costs about 1,015 LUT sites against the derived 550, so a
    lane is 12,484 against 5,500. Byte selection costs about 13 LUT4 a bit
    without wide LUTs, and each stage holds 35 distributed-RAM cells. Two
    implementations of the stage have been measured (runs/ooc-lane.md,
    runs/ooc-stage-2.md).
-5. The host unit is 3,070 LUT sites against 3,000, because of its 119
+5. The host unit is 3,072 LUT sites against 3,000, because of its 119
    pre-counters and their read multiplexer (runs/units.md).
 6. Every interface budget rests on an assumed global clock delay of 1.09 ns
    and on board and part figures that were not measured (runs/io-budget.md,
