@@ -238,7 +238,7 @@ The findings are listed below with their fixes.
      - Run release-2 B missed clk_tx on seeds 2 and 3 (119.56 and 118.36 MHz) on port 4's path from the divider tick through the frame-engine enable to the CE of the 128-bit word register, which the heap placer put inside lane 1's area, 6.9 ns of the path being routing.
      - serious
      - The divider's tick is a register that loads the wrap decision of the count, so the frame engine's enables start at a flop with no compare before them. This is done on both sides of the clock divider wrapper. The word register's enable was not registered further, and the MAC is not held in its region.
-     - Port unit testbench and smoke on both sides; rate64 (1.4881 Mpps on both tool ports); port out-of-context run 22 (clk_tx 184.84 MHz, record ooc-port, section 8); run release-3 B (clk_tx 146.63 to 161.92 MHz on the routed seeds). The k-induction proofs npb_clock_divider_fpga and npb_clock_divider_asic of formal/proofs, run in CI, show the tick equal to the old zero compare for any ratio.
+     - Port unit testbench and smoke on both sides; rate64 (1.4881 Mpps on both tool ports); port out-of-context run 22 (clk_tx 184.84 MHz, record ooc-port, section 8); run release-3 B (clk_tx 141.90 to 161.92 MHz on the routed seeds). The k-induction proofs npb_clock_divider_fpga and npb_clock_divider_asic of formal/proofs, run in CI, show the tick equal to the old zero compare for any ratio.
    * - R43
      - The registered empty flags of R41 were still computed behind an adder: out of context (record ooc-port, run 19) clk_tx reached 150.58 MHz on the TX FIFO's fetch flag through the pointer's increment, its Gray code and the compare, and in run release-2 B seed 3 the same form reached 6.96 ns on port 4's TX FIFO and 7.42 ns on the trace FIFO's read side on clk_sdram.
      - serious

@@ -109,11 +109,11 @@ TXC pattern clk_tx to clk_tx90         same PLL, falling edge   routed net below
 =====================================  =======================  ==============================================
 
 scripts/check_crossings.py checks every row after each place and route. On
-seeds 1, 2 and 4 of the release run (record release-3, section 5.2) the
+the four seeds of the release run (record release-3, section 5.2) the
 Gray-coded buses had at most 2.96 ns of skew (the timestamp into the
 receive domains) and the handshakes at most 2.81 ns from data to request.
-The TXC pattern took 4.45 and 4.88 ns on seeds 4 and 2 and 5.18 ns on
-seed 1, which fails its bound on port 2 (record release-3, section 6).
+The TXC pattern took 4.45 to 4.88 ns on seeds 2 to 4 and 5.18 ns on seed 1,
+which fails its bound on port 2 (record release-3, section 6).
 
 3. Resets
 =========

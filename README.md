@@ -94,10 +94,10 @@ or not measured. Commits after 4583da4 change documents only.
 | fewer than 1 unique frame dropped per million, 10 million frames | met | 0.313 per million | runs/release-3.md |
 | Murphi models of the digest table, each under five minutes | met at a868a8e | 44 s, 157 s, 84 s and 0 s, no error; 34 planted faults caught; cycle model ties broken as the RTL does | runs/murphi.md, section 9 |
 | same-stamp requests of two lanes in one cycle | met | digest_same_stamp testbench, 76 passed | runs/murphi.md, section 8 |
-| whole design routed | met | seeds 1, 2 and 4 with the static placer, routed in 4,077 to 4,850 s, bitstreams packed; seed 3 still routing when the record was written | runs/release-3.md, section 5.2 |
-| every clock met after routing, setup | open | clk_tx 161.92, 161.24 and 146.63 against 125, clk_sdram 149.23, 139.43 and 146.91, receive clocks 127.76 to 176.34, usb_clk 77.56 to 78.91: met on seeds 1, 2 and 4; clk_core 59.46 and 64.22 against 55 on seeds 1 and 2, 54.04 on seed 4; clk_tx90 81.85, 99.01 and 90.93 against 125: missed | runs/release-3.md, section 5.2 |
+| whole design routed | met | all four seeds with the static placer, routed in 4,077 to 5,904 s, bitstreams packed | runs/release-3.md, section 5.2 |
+| every clock met after routing, setup | open | clk_tx 141.90 to 161.92 against 125, clk_sdram 139.43 to 149.23, receive clocks 127.76 to 176.34, usb_clk 77.56 to 82.64: met on every seed; clk_core 59.46, 64.22 and 64.66 against 55 on seeds 1 to 3, 54.04 on seed 4; clk_tx90 81.85 to 99.01 against 125: missed on every seed | runs/release-3.md, section 5.2 |
 | hold | met, with no clock skew | same-clock worst 0.089 ns (rgmii_rxc[4]); TXC pattern into the falling edge of clk_tx90 3.660 ns at least; at the pins in the interface budgets; the global network's skew is not known (known issue 7) | runs/release-3.md, runs/hold.md |
-| every crossing within its bound | open | seeds 2 and 4 pass every row; seed 1 every row but the TXC pattern, 5.18 ns against 5 ns on port 2; Gray skew at most 2.96 ns on seed 1 | runs/release-3.md, section 5.2 |
+| every crossing within its bound | open | seeds 2, 3 and 4 pass every row; seed 1 every row but the TXC pattern, 5.18 ns against 5 ns on port 2; Gray skew at most 2.96 ns on seed 1 | runs/release-3.md, section 5.2 |
 | interface budgets | met, on assumed board figures | every row of RGMII receive (45 taps) and transmit, SDRAM and USB bridge positive on seed 1; SDRAM write drive 4.060 ns, USB input hold 0.348 ns | runs/release-3.md, section 5.2; runs/io-budget.md, section 5 |
 | one parser stage about 550 LUTs, one lane 5,500 | open | 1,015 LUT sites a stage, 12,484 a lane (hierarchical synthesis) | runs/units.md |
 | units out of context a third faster than their clock | met | port clk_tx 183.28 MHz, trace clk_sdram 169.03 MHz and clk 109.75 MHz against 166 and 73, host 110.49; the other units in their last records | runs/ooc-*.md |
@@ -112,23 +112,23 @@ is runs/release-3-placement.png.
 ## Known issues
 
 1. clk_tx90 is not met after routing. On the release netlist (4583da4) the
-   routed seeds reached 81.85, 99.01 and 90.93 MHz against 125, each on a
+   four routed seeds reached 81.85 to 99.01 MHz against 125, each on a
    falling-edge TXC pattern register that the static placer put in the
    middle of the die, 4.49 to 5.55 ns of route from its output cell, with
-   half a period to get there. Every other clock met on seeds 1 and 2, and
+   half a period to get there. Every other clock met on seeds 1 to 3, and
    seed 4 missed clk_core by 0.33 ns. clk_tx, the clock that three earlier
    release runs missed, now meets with 1.82 ns to spare on seed 1. Holding
    the registers in small regions beside their pads made the static
-   placer's legaliser run without end on five runs; binding each pair to a
-   slice beside its pad had not finished placing when the release was
-   written (runs/release-3.md, section 6).
+   placer's legaliser run without end on five runs; with each pair bound
+   to a slice beside its pad the placer legalised, but that run was not
+   routed (runs/release-3.md, section 6).
 2. With the port logic or every logic cell held in its unit's region, the
    heap placer's legaliser found no legal place for some flops (reset
    synchronizers, a host status flop, a timestamp synchronizer) on most
    seeds, although the regions were a third full. The floorplan holds only
    the block RAMs (runs/pnr-fourth.md, runs/release.md, runs/release-2.md,
    section 6).
-3. Routing takes 68 to 81 minutes with router1 on the static placer's
+3. Routing takes 68 to 98 minutes with router1 on the static placer's
    placements. The heap placer's placements of the same RTL (run A of
    runs/release-3.md) had more than 100,000 arcs left after two hours on
    every seed, and router2 does not converge on this design

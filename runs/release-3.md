@@ -140,23 +140,26 @@ regions. The placement of the new netlist used 21% less wire than run A's
 its 279,475 arcs at 5,000 to 11,000 a minute at first, with four runs and
 the simulation jobs side by side.
 
-The routed figures of each seed are given below, in MHz. Seed 3 was still
-routing when this record was written (18,173 arcs left after 5,029 s).
+All four seeds routed, and `make release` reported 8 jobs passed and 2
+failed (the committed seed and no other seed meeting) after 139 minutes.
+The routed figures of each seed are given below, in MHz.
 
-| Clock | Target | Seed 1 | Seed 2 | Seed 4 |
-|---|---|---|---|---|
-| clk_core | 55 | 59.46 | 64.22 | 54.04, missed |
-| clk_tx | 125 | 161.92 | 161.24 | 146.63 |
-| clk_tx90 | 125 | 81.85, missed | 99.01, missed | 90.93, missed |
-| clk_sdram | 125 | 149.23 | 139.43 | 146.91 |
-| rgmii_rxc[0..7] | 125 | 142.47 to 176.34 | 142.31 to 166.03 | 127.76 to 171.32 |
-| usb_clk | 60 | 78.91 | 77.56 | 78.34 |
-| router1 time (s) | | 4,077 | 4,850 | 4,353 |
+| Clock | Target | Seed 1 | Seed 2 | Seed 3 | Seed 4 |
+|---|---|---|---|---|---|
+| clk_core | 55 | 59.46 | 64.22 | 64.66 | 54.04, missed |
+| clk_tx | 125 | 161.92 | 161.24 | 141.90 | 146.63 |
+| clk_tx90 | 125 | 81.85, missed | 99.01, missed | 94.25, missed | 90.93, missed |
+| clk_sdram | 125 | 149.23 | 139.43 | 140.83 | 146.91 |
+| rgmii_rxc[0..7] | 125 | 142.47 to 176.34 | 142.31 to 166.03 | 140.81 to 172.24 | 127.76 to 171.32 |
+| usb_clk | 60 | 78.91 | 77.56 | 82.64 | 78.34 |
+| router1 time (s) | | 4,077 | 4,850 | 5,904 | 4,353 |
 
 clk_tx90 failed on every routed seed on the same kind of path, a
 falling-edge TXC pattern register placed in the middle of the die: port 2's
-at (48,65) on seed 1 and (43,53) on seed 2, port 4's at (79,57) on seed 4,
-with 4.49 to 5.55 ns of route to the output cell. Seed 4 also missed
+at (48,65) on seed 1, (43,53) on seed 2 and (44,62) on seed 3, port 4's at
+(79,57) on seed 4, with 4.49 to 5.55 ns of route to the output cell. The
+crossing check passed every row on seeds 2, 3 and 4 (TXC pattern 4.88,
+4.64 and 4.45 ns against 5 ns). Seed 4 also missed
 clk_core by 0.33 ns, on lane 1's port register into the CE of port 6's
 start-of-frame register, 16.38 ns of it routing across the die.
 
@@ -205,7 +208,7 @@ of 1697a46, outside the release run:
 | 10, seeds 1 and 2 | launch and falling-edge pairs in a region of 9 by 9 tiles beside each TXC pad | the static placer's strict legaliser had not finished after about 11 minutes; stopped |
 | 11, seeds 1 and 2 | as run 10, with the LUTs that feed the launch pair through DI | the same, still legalising after at least 8 minutes; stopped |
 | 12, seed 1 | the falling-edge pair alone in the same regions | the same, still legalising after at least 6 minutes; stopped |
-| 13, seed 1 | the falling-edge pair of each port bound by its BEL attribute to slice A of the tile beside its pad | not finished when this record was written |
+| 13, seed 1 | the falling-edge pair of each port bound by its BEL attribute to slice A of the tile beside its pad | legalised and refining when this record was written; not routed |
 
 The legaliser searches random tiles around each cell's analytic position
 for a legal slice, and it can rip up only one flop at a time, so a flop on
@@ -214,7 +217,8 @@ region already filled by port logic. That reading comes from the placer's
 source and was not traced in the runs. The next fixes, in order of cost:
 
 * Bind the falling-edge pairs to slices beside their pads (run 13), so the
-  legaliser never moves them.
+  legaliser never moves them. Run 13 placed with them bound; its timing
+  was not read.
 * Take the TXC pattern into the output cell on the rising edge of clk_tx90
   with a full period, launched from the falling edge of clk_tx, which needs
   the pattern a half cycle earlier in the MAC.
@@ -227,8 +231,6 @@ source and was not traced in the runs. The next fixes, in order of cost:
   committed seed and one other) is not met. clk_tx90 is missed on every
   routed seed of run B, and clk_core on seed 4.
 * Run A's four seeds were stopped before routing finished.
-* Seed 3 of run B had not finished routing when this record was written,
-  so the run's own summary line was not read.
 * The Murphi models were run at commit a868a8e (record *murphi*, section 9),
   outside `make release`.
 * Nothing was measured on a board.
