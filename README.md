@@ -51,8 +51,8 @@ beside the tests:
 | docs | every document under doc/ parses without a docutils warning |
 | synth, pack | synth_ecp5 of the whole design and nextpnr-ecp5 --pack-only |
 
-A clean clone at commit 4583da4 passed `.ci/run` with an empty HOME in 16
-minutes beside a release run (13 steps passed, 0 failed).
+A clean clone at commit b892be6 passed `.ci/run` with an empty HOME in 13
+minutes beside a place and route run (13 steps passed, 0 failed).
 
 Runs outside CI:
 
