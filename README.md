@@ -96,7 +96,7 @@ or not measured. Commits after 4583da4 change documents only.
 | same-stamp requests of two lanes in one cycle | met | digest_same_stamp testbench, 76 passed | runs/murphi.md, section 8 |
 | whole design routed | met | all four seeds with the static placer, routed in 4,077 to 5,904 s, bitstreams packed | runs/release-3.md, section 5.2 |
 | every clock met after routing, setup | open | clk_tx 141.90 to 161.92 against 125, clk_sdram 139.43 to 149.23, receive clocks 127.76 to 176.34, usb_clk 77.56 to 82.64: met on every seed; clk_core 59.46, 64.22 and 64.66 against 55 on seeds 1 to 3, 54.04 on seed 4; clk_tx90 81.85 to 99.01 against 125: missed on every seed | runs/release-3.md, section 5.2 |
-| hold | met, with no clock skew | same-clock worst 0.089 ns (rgmii_rxc[4]); TXC pattern into the falling edge of clk_tx90 3.660 ns at least; at the pins in the interface budgets; the global network's skew is not known (known issue 7) | runs/release-3.md, runs/hold.md |
+| hold | met, with no clock skew | same-clock worst 0.089 ns (rgmii_rxc[4]); TXC pattern into the falling edge of clk_tx90 3.613 ns at least; at the pins in the interface budgets; the global network's skew is not known (known issue 7) | runs/release-3.md, runs/hold.md |
 | every crossing within its bound | open | seeds 2, 3 and 4 pass every row; seed 1 every row but the TXC pattern, 5.18 ns against 5 ns on port 2; Gray skew at most 2.96 ns on seed 1 | runs/release-3.md, section 5.2 |
 | interface budgets | met, on assumed board figures | every row of RGMII receive (45 taps) and transmit, SDRAM and USB bridge positive on seed 1; SDRAM write drive 4.060 ns, USB input hold 0.348 ns | runs/release-3.md, section 5.2; runs/io-budget.md, section 5 |
 | one parser stage about 550 LUTs, one lane 5,500 | open | 1,015 LUT sites a stage, 12,484 a lane (hierarchical synthesis) | runs/units.md |

@@ -159,7 +159,8 @@ falling-edge TXC pattern register placed in the middle of the die: port 2's
 at (48,65) on seed 1, (43,53) on seed 2 and (44,62) on seed 3, port 4's at
 (79,57) on seed 4, with 4.49 to 5.55 ns of route to the output cell. The
 crossing check passed every row on seeds 2, 3 and 4 (TXC pattern 4.88,
-4.64 and 4.45 ns against 5 ns). Seed 4 also missed
+4.64 and 4.45 ns against 5 ns), and the related-clock hold of the TXC
+pattern into the falling edge was at least 3.613 ns on every seed. Seed 4 also missed
 clk_core by 0.33 ns, on lane 1's port register into the CE of port 6's
 start-of-frame register, 16.38 ns of it routing across the die.
 
