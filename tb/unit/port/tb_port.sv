@@ -603,6 +603,13 @@ module tb_port;
     end
   int lengths_slow [4]  = '{60, 129, 777, 1996};
 
+  // one 1996-byte frame on the wire, cut short by a transmit reset
+  task automatic check_cut_frame(input string what);
+    wait_us(2);
+    check(phy.received_lengths.size() == 1 && phy.received_lengths[0] < 1996 && !phy.received_fcs_ok[0], what);
+    phy.received_lengths.delete(); phy.received_fcs_ok.delete(); phy.received_bytes.delete();
+  endtask
+
   // transmit reset with a word fetch in flight, in a process of its own
   // The reset is placed by the read enable of the TX FIFO's RAM, one
   // nanosecond after the edge that takes the fetch, so the word is still on
@@ -629,10 +636,7 @@ module tb_port;
       #1 tx_rst_n = 1'b0;
       repeat (4) @(posedge clk_tx);
       tx_rst_n <= 1'b1;
-      wait_us(2);
-      check(phy.received_lengths.size() == 1 && phy.received_lengths[0] < 1996 && !phy.received_fcs_ok[0],
-            "frame cut at a reset with a fetch in flight");
-      phy.received_lengths.delete(); phy.received_fcs_ok.delete(); phy.received_bytes.delete();
+      check_cut_frame("frame cut at a reset with a fetch in flight");
 
       egress_frame(333, 1'b1);
       egress_frame(60, 1'b1);
@@ -861,10 +865,7 @@ module tb_port;
     tx_rst_n <= 1'b0;
     repeat (4) @(posedge clk_tx);
     tx_rst_n <= 1'b1;
-    wait_us(2);
-    check(phy.received_lengths.size() == 1 && phy.received_lengths[0] < 1996 && !phy.received_fcs_ok[0],
-          "frame on the wire cut short with a bad FCS");
-    phy.received_lengths.delete(); phy.received_fcs_ok.delete(); phy.received_bytes.delete();
+    check_cut_frame("frame on the wire cut short with a bad FCS");
     egress_frame(100, 1'b1);
     wait_us(5);
     compare_transmitted("first frame after a cut on the wire");
