@@ -1329,9 +1329,20 @@ Holding the port units' logic alone failed in the same way (record
 release-2, section 7).
 
 The flow places with the static placer, because its placements route
-several times faster than the heap placer's (record release-3). It leaves
-the falling-edge TXC pattern registers on clk_tx90 free, and it placed one
-of them 48 tiles from its pad, so clk_tx90 fails on their half period to
-the output cell. Holding them beside their pads is the open fix (record
-release-3, section 6). The placement of the release run is pictured in
-record release-3.
+several times faster than the heap placer's (record release-3). Left free,
+the static placer put the falling-edge TXC pattern registers on clk_tx90 up
+to 48 tiles from their pads, and clk_tx90 failed on their half period to the
+output cell (record release-3, section 6). A second script,
+constraints/npb_txc_place.py, which nextpnr also runs before placement on
+every run, binds the two falling-edge registers of each port to the two
+flops of slice A in the first logic tile of the pad's row: x 2 for a pad on
+the left edge, x 124 for one on the right. It finds them as the flops on the
+inverted clock of the TXC output cell that drive its two data inputs, and it
+fails unless it finds two for each of the eight pads, each with a free flop
+beside its pad. scripts/check_txc_place.sh places a small test design with
+the script, and a variant in which one port lacks its falling-edge
+registers, which the script must refuse. Holding the same registers in
+small regions beside their pads made the static legaliser run without end
+on five runs, so a fixed site is used. The pattern register on clk_tx that
+feeds each pair is left to the placer; its net to the pair is the TXC row of
+the crossing table.

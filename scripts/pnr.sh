@@ -29,10 +29,16 @@ else
   echo "pnr: floorplan on, constraints/npb_floorplan.py, cells: $NPB_FLOORPLAN_CELLS" | tee -a "$out/status.txt"
 fi
 
+# The falling-edge TXC registers are bound beside their pads on every run,
+# with the floorplan or without it.
+floorplan+=(--pre-place "$root/constraints/npb_txc_place.py")
+echo "pnr: TXC registers bound by constraints/npb_txc_place.py" | tee -a "$out/status.txt"
+
 [ -f "$json" ] || { echo "pnr: no netlist $json" >&2; exit 2; }
 
 start=$(date +%s)
-NPB_PLACEMENT=$out/placement.txt NPB_FLOORPLAN_REPORT=$out/floorplan.txt timeout 4h nextpnr-ecp5 --85k --package CABGA554 --speed 7 \
+NPB_PLACEMENT=$out/placement.txt NPB_FLOORPLAN_REPORT=$out/floorplan.txt NPB_TXC_REPORT=$out/txc_place.txt \
+  timeout 4h nextpnr-ecp5 --85k --package CABGA554 --speed 7 \
   --json "$json" \
   --lpf "$root/constraints/npb_pins.lpf" --lpf "$root/constraints/npb_clocks.lpf" \
   ${PLACER:---placer static} --router ${ROUTER:-router1} --seed "$seed" --threads 1 \

@@ -71,6 +71,16 @@ def main():
     ok &= checked(out, "hold.txt", "check_hold", "hold ")
     ok &= checked(out, "crossings.txt", "check_crossings", "xing ")
 
+    # the falling-edge TXC registers, bound beside their pads before placement
+    try:
+        bound = [line for line in open(f"{out}/txc_place.txt") if " -> X" in line]
+        print(f"txc   {len(bound)} falling-edge TXC registers bound beside their pads")
+        if len(bound) != 16:
+            ok = False
+    except OSError:
+        print("txc   no txc_place.txt: the TXC registers were not bound")
+        ok = False
+
     if "ERROR" in text:
         for line in text.splitlines():
             if line.startswith("ERROR"):
