@@ -37,6 +37,7 @@ tick_reset_clear@npb_clock_divider_asic@rtl/wrap/asic/npb_clock_divider.sv@tick 
 fetch_ignores_in_flight@npb_async_fifo@rtl/common/npb_async_fifo.sv@assign fetch = !ram_empty && !rd_valid && !in_flight;@assign fetch = !ram_empty && !rd_valid;
 level_ignores_push@npb_async_fifo_now@rtl/common/npb_async_fifo.sv@wr_level <= wr_push ? wr_used_after : wr_used;@wr_level <= wr_used;
 pointer_ignores_fetch@npb_frame_fifo@rtl/port/npb_frame_fifo.sv@end else if (fetch) begin@end else begin
+slice_writes_when_full@npb_lane_skid@rtl/lane/npb_lane_skid.sv@if (!full && !wr_sel) entry0 <= in_data;@if (!wr_sel) entry0 <= in_data;
 EOF
 )
 
