@@ -48,6 +48,7 @@ beside the tests:
 | pins | every port has its ball, bank voltage, clock ball and clock constraint |
 | crossings, hold | the self-tests of the crossing and hold checks, which must refuse the inputs of tests/cases/crossings |
 | io-budget | the self-test of the interface budget script, which routes an I/O probe and must refuse damaged copies of it |
+| txc-place | the self-test of constraints/npb_txc_place.py, which places a test design with each falling-edge TXC register beside its pad and must refuse a design that lacks them |
 | docs | every document under doc/ parses without a docutils warning |
 | synth, pack | synth_ecp5 of the whole design and nextpnr-ecp5 --pack-only |
 
