@@ -561,7 +561,33 @@ runs from a port through the aggregator back to the same port. A slice takes
 up to two words from its port before the aggregator selects it, and a word
 reaches the aggregator one cycle after the slice takes it. The aggregator
 starts a frame only from a status word at the head of a slice and drops any
-other word found there. The tool-port flags, rx_frame_ready and the buffer
+other word found there.
+
+The slice holds two entries that are written and read in turn. Its in_ready
+and out_valid are flops, and out_ready reaches only the read select and the
+two state flops, never the enables of the data words. While the slice is
+not full, the entry that the write select names is free and is loaded with
+in_data in every cycle, and the write select moves on when a word is taken.
+The output is a 2:1 multiplexer after the entries. An earlier form loaded a
+131-bit output register whenever out_ready was set, and that enable ended
+the routed clk_core critical path on every seed of release run B, after the
+aggregator's port select and admission check (record release-3). The two
+forms behave the same at the ports in every cycle, which the proof
+npb_lane_skid shows (RTL Invariant Proofs, section 1). The table gives the
+handshake at each fill.
+
+=========  ===========================================================
+Fill       Behaviour
+=========  ===========================================================
+0          in_ready set, out_valid clear; a word offered is taken
+1          in_ready set, out_valid set; a word may be taken and given
+           in the same cycle
+2          in_ready clear, out_valid set; nothing is taken until a word
+           is given
+=========  ===========================================================
+
+Words leave in the order in which they were taken, none is lost or
+repeated, and a word taken into an empty slice is offered in the next cycle. The tool-port flags, rx_frame_ready and the buffer
 release from the egress are registered as they arrive, and the status word
 is registered a cycle before the admission check.
 

@@ -1,0 +1,1 @@
+rtl/lane/npb_lane_skid.sv

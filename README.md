@@ -41,10 +41,10 @@ beside the tests:
 |---|---|
 | lint | Verilator -Wall on the core, both wrapper sides, judged by scripts/check_lint.py; no net of the elaborated design may be an undefined constant |
 | model-test | the model's self-check and the unit tests written from the documents |
-| unit | 14 unit testbenches, each on both wrapper sides in Verilator and Icarus |
+| unit | 15 unit testbenches, each on both wrapper sides in Verilator and Icarus |
 | sim | the top-level smoke case in Verilator on both wrapper sides, checked by npb_check |
 | mutation | the planted faults of tests/mutation/table.csv, each of which its check must catch |
-| proofs | the k-induction proofs of formal/proofs (divider tick, FIFO read pointers and empty flags), and each proof once more on a planted fault that it must catch |
+| proofs | the k-induction proofs of formal/proofs (divider tick, FIFO read pointers and empty flags, lane slice against its earlier form), and each proof once more on a planted fault that it must catch |
 | pins | every port has its ball, bank voltage, clock ball and clock constraint |
 | crossings, hold | the self-tests of the crossing and hold checks, which must refuse the inputs of tests/cases/crossings |
 | io-budget | the self-test of the interface budget script, which routes an I/O probe and must refuse damaged copies of it |

@@ -161,3 +161,21 @@ The one-stage lane now ends on the path from the last stage into the crossbar (1
 ### 7.5 Not checked
 
 Only the static placer on one seed was run, out of context, and the ten-stage lane was not routed. The depth in the whole design, where the stage had 15 levels, was not measured again. The eleven-stage build was not synthesized.
+
+## 8. Slices written and read in turn
+
+On every routed seed of release run B the clk_core critical path ended on a clock enable of a lane slice's 131-bit output register (16.82 ns on seed 1, 18.51 ns on seed 4). The path started at lane 1's port select, ran through the admission check and the port's take into the slice's load, which enabled every data flop of the output register. The slice now holds two entries written and read in turn (doc/spec.rst section 6), so the take reaches the read select and two state flops only. Its equality with the earlier form at the ports is proved (formal/proofs, npb_lane_skid).
+
+The one-stage lane was run with the command of section 1, with rtl/lane/npb_lane_skid.sv added to the read_slang line, at the RTL of 7a64290 (before) and at the slice change (after). Both used the FPGA side, the static placer and seed 1.
+
+| Unit                | LUT4 before | LUT4 after | FF before | FF after | LUT sites before | LUT sites after | Fmax before (MHz) | Fmax after (MHz) |
+|---------------------|-------------|------------|-----------|----------|------------------|-----------------|-------------------|------------------|
+| npb_lane, one stage | 6,361       | 6,104      | 5,768     | 5,776    | 7,921            | 7,664           | 82.16             | 81.16            |
+
+```
+before: Info: Max frequency for clock 'clk': 82.16 MHz (PASS at 73.00 MHz)
+after:  Info: Max frequency for clock 'clk': 81.16 MHz (PASS at 73.00 MHz)
+after:  Info:      setup  0.00  12.32 Source u_xbar.u_src.promote_next_TRELLIS_FF_DI.DI
+```
+
+Out of context both runs end on the stage-to-crossbar path of section 7, so the change does not show in the lane's own Fmax there. The slice path was a whole-design path, because lane 1's aggregator and its slices were placed apart. The ten-stage lane was not run again. The LUT count falls by 257, because each entry loads in_data alone and the former output register chose between the spare word and in_data.

@@ -2,7 +2,7 @@
 
 ## 1. Proofs
 
-The register invariants of three RTL modules are proved with SymbiYosys by
+The register invariants of four RTL modules are proved with SymbiYosys by
 k-induction (smtbmc engine, Yices 2). Each proof reads the real RTL files
 with Yosys's read_slang front end and binds a checker module into the
 module under proof, so that the checks see its internal registers. A small
@@ -24,6 +24,7 @@ reaches the solver, as printed by the script.
 | npb_async_fifo         | npb_async_fifo, DEPTH 4, READ_LATENCY 2           | no fetch of an unwritten word, ram_empty set when empty and equal to the compare while in_flight is clear, wr_level between the fill and DEPTH | 24    | 17         | 2.7 s |
 | npb_async_fifo_now     | npb_async_fifo, DEPTH 4, READ_LATENCY 1           | no fetch of an unwritten word, ram_empty set when empty and equal to the compare, wr_level between the fill and DEPTH                          | 24    | 17         | 2.9 s |
 | npb_frame_fifo         | npb_frame_fifo, DEPTH 4, WORD_PUBLISH 1           | no fetch of an unpublished word, empty set when all is fetched and equal to the compare while fetch_q is clear                                 | 24    | 17         | 2.1 s |
+| npb_lane_skid          | npb_lane_skid, WIDTH 2, against its earlier form  | in_ready, out_valid and, while out_valid is set, out_data equal to those of the earlier form with an output and a spare register             | 8     | 9          | 1.1 s |
 
 The divider's reference is the design before the tick became a register. It
 counts up and wraps to zero when count + 1 >= divide, computed one bit wider
@@ -68,6 +69,16 @@ leaves its file with no assertion, which the script reports as a failure.
 Both latencies of npb_async_fifo share one checker and one harness, whose
 READ_LATENCY is set with `-G` on the read_slang line of each proof.
 
+The lane's two-entry slice is proved equal to its earlier form, which
+loaded an output register whenever out_ready was set and kept a spare
+register beside it. The earlier form is kept in the checker file as a
+reference module, and the harness drives both with the same free inputs.
+The induction rests on the match of the internal state: full equals the
+reference's spare_valid, the write select is the read select plus the fill,
+the entry under the read select holds the reference's output word and the
+other entry its spare word. The WIDTH of 2 is enough, because every data
+bit is handled alike.
+
 DEPTH 4 is the smallest depth at which npb_async_fifo elaborates, because
 its full compare takes the two top pointer bits apart from the rest. The
 frame FIFO is proved at the same depth. Both FIFOs use the ASIC side of
@@ -92,7 +103,7 @@ the number of assertions in the solver's model, and it closes with a count
 of passed and failed runs. It exits non-zero when a proof fails, is
 undecided, stops on an error or reaches its limit, when no proof is found,
 when a tool is missing, or when a harness file named in a proof gives the
-solver no assertion. The whole set with the planted faults takes about 9 s.
+solver no assertion. The whole set with the planted faults takes about 11 s.
 
 A single proof can be run by hand from this folder, because the file paths
 in each `.sby` file are relative to it.
@@ -118,6 +129,7 @@ caught each one.
 | fetch_ignores_in_flight | npb_async_fifo         | fetch at read latency 2 without the in_flight term   | no fetch of an unwritten word, step 13 |
 | level_ignores_push      | npb_async_fifo_now     | wr_level loaded with wr_used, with or without a push | wr_level at least the fill, step 6     |
 | pointer_ignores_fetch   | npb_frame_fifo         | fetch_bin and fetch_gray loaded in every cycle       | empty against the compare, step 6      |
+| slice_writes_when_full  | npb_lane_skid          | entry 0 loaded while the slice is full               | out_data against the reference, step 6 |
 
 ## 4. Not covered
 
