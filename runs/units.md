@@ -3,8 +3,14 @@
 ## 1. Run
 
 The whole design was synthesized with its hierarchy kept by `make units`
-(flow/synth_units.tcl, `synth_ecp5 -nowidelut -noflatten`) on commit 1697a46,
+(flow/synth_units.tcl, `synth_ecp5 -nowidelut -noflatten`) on commit e7731d6,
 and `scripts/report_units.py` counted the cells of every instance. Against
+the run at commit 1697a46, each lane's capture and commit logic gained 25
+LUT4 and 10 flops, because its five slices hold two entries read in turn
+(record ooc-lane, section 8). With the hierarchy flattened, as in the
+one-stage lane run out of context, the same change saves 257 LUT4, because
+the entries' multiplexer merges with the lane's port multiplexer. Port 7
+came out 3 LUT4 larger with no change to its RTL. Against
 the run at commit 95daff2, the ports lost 32 LUT sites and 19 flops each and
 the trace capture 20 LUT sites and 19 flops, because the read pointer kept
 one ahead is gone. The USB bridge gained 14 LUT sites, because the write
@@ -37,15 +43,15 @@ The table below is the output of `scripts/report_units.py`.
 | port 4                       |  1,577 |   190 |       0 |      8 |  1,619 |     1,957 |
 | port 5                       |  1,577 |   190 |       0 |      8 |  1,619 |     1,957 |
 | port 6                       |  1,577 |   190 |       0 |      8 |  1,619 |     1,957 |
-| port 7                       |  1,574 |   190 |       0 |      8 |  1,619 |     1,954 |
+| port 7                       |  1,577 |   190 |       0 |      8 |  1,619 |     1,957 |
 | lane 0 header stages         |  6,714 |   660 |     350 |      0 | 16,290 |    10,134 |
 | lane 1 header stages         |  6,710 |   660 |     350 |      0 | 16,290 |    10,130 |
 | lane 0 crossbar              |  2,949 |   184 |      19 |      0 |  1,458 |     3,431 |
 | lane 1 crossbar              |  2,949 |   184 |      19 |      0 |  1,458 |     3,431 |
 | lane 0 key and hash          |  1,027 |    72 |       0 |      0 |    676 |     1,171 |
 | lane 1 key and hash          |  1,027 |    72 |       0 |      0 |    676 |     1,171 |
-| lane 0 capture and commit    |  1,939 |    71 |      45 |      5 |  2,656 |     2,351 |
-| lane 1 capture and commit    |  1,942 |    71 |      45 |      5 |  2,656 |     2,354 |
+| lane 0 capture and commit    |  1,964 |    71 |      45 |      5 |  2,666 |     2,376 |
+| lane 1 capture and commit    |  1,964 |    71 |      45 |      5 |  2,666 |     2,376 |
 | digest table                 |  2,415 |   338 |      45 |     32 |  1,583 |     3,361 |
 | selector                     |    315 |     6 |       0 |      3 |    630 |       327 |
 | egress                       |  1,710 |   111 |       0 |      2 |  1,658 |     1,932 |
@@ -56,14 +62,14 @@ The table below is the output of `scripts/report_units.py`.
 | trace capture                |    393 |    44 |       0 |      6 |    512 |       481 |
 | timestamp                    |     32 |    32 |       0 |      0 |     96 |        96 |
 | top level                    |     22 |     0 |       0 |      0 |    172 |        22 |
-| whole design                 | 45,085 | 4,694 |     873 |    121 | 62,534 |    59,711 |
+| whole design                 | 45,135 | 4,694 |     873 |    121 | 62,554 |    59,761 |
 
 Header stages: 20, 1,013 to 1,017 LUT sites each.
 
 | Specification unit, one instance                     | Budget | LUT sites |   BRAM | Budget |
 |------------------------------------------------------|--------|-----------|--------|--------|
-| RGMII MAC and speed bridge, frame FIFOs, counters    |  2,000 |     1,955 |      8 |     10 |
-| Descriptor-driven tunnel parser lane                 |  5,500 |    12,484 |      5 |      6 |
+| RGMII MAC and speed bridge, frame FIFOs, counters    |  2,000 |     1,956 |      8 |     10 |
+| Descriptor-driven tunnel parser lane                 |  5,500 |    12,508 |      5 |      6 |
 | Variable-offset field extraction crossbar            |  4,000 |     3,431 |      0 |      0 |
 | Symmetric flow key and hash                          |  1,500 |     1,171 |      0 |      0 |
 | Weighted, health-checked tool-port selector          |  2,000 |       327 |      3 |      4 |
