@@ -38,7 +38,7 @@ echo "pnr: TXC registers bound by constraints/npb_txc_place.py" | tee -a "$out/s
 
 start=$(date +%s)
 NPB_PLACEMENT=$out/placement.txt NPB_FLOORPLAN_REPORT=$out/floorplan.txt NPB_TXC_REPORT=$out/txc_place.txt \
-  timeout 4h nextpnr-ecp5 --85k --package CABGA554 --speed 7 \
+  timeout -k 60 4h nextpnr-ecp5 --85k --package CABGA554 --speed 7 \
   --json "$json" \
   --lpf "$root/constraints/npb_pins.lpf" --lpf "$root/constraints/npb_clocks.lpf" \
   ${PLACER:---placer static} --router ${ROUTER:-router1} --seed "$seed" --threads 1 \
