@@ -252,13 +252,13 @@ The findings are listed below with their fixes.
    * - R45
      - With the static placer, which the flow took up because the heap placer's placements no longer finished routing in two hours, every routed seed of run release-3 B missed clk_tx90 (81.85 to 99.01 MHz) on a falling-edge TXC pattern register placed in the middle of the die, 4.49 to 5.55 ns of route from its output cell with half a period to get there.
      - serious
-     - constraints/npb_txc_place.py binds the two falling-edge registers of each port by BEL attribute to slice A of the first logic tile in the pad's row before placement, on every run. Regions beside the pads had made the static legaliser run without end on five runs. With the pairs bound, the placer also put each port's pattern register on clk_tx within one tile of the pair.
-     - scripts/check_txc_place.sh in CI (a test design placed with the script, and a design without the registers refused); record release-4 (clk_tx90 393.70 MHz after placement on every placed seed; routed figures in section 3).
+     - constraints/npb_txc_place.py binds the two falling-edge registers of each port by BEL attribute to slice A of the first logic tile in the pad's row before placement, on every run. Regions beside the pads had made the static legaliser run without end on five runs. With the pairs bound, the placer also put each port's pattern register on clk_tx within five tiles of the pair.
+     - scripts/check_txc_place.sh in CI (a test design placed with the script, and a design without the registers refused); record release-4 (clk_tx90 356.63 MHz routed on seeds 1 to 3 against 81.85 to 99.01 in run release-3 B, TXC pattern crossing 1.47 to 1.59 ns against 5 ns).
    * - R46
      - On every routed seed of run release-3 B the clk_core critical path ran from lane 1's port select through the admission check and the port's take into the load of a receive slice, which enabled all 131 flops of the slice's output register. The path was 15.47 to 18.51 ns, of which 13.34 to 16.38 ns was routing, and it missed on seed 4 (54.04 MHz).
      - serious
      - The slice holds two entries written and read in turn, so the take reaches only the read select and two state flops, and no data flop has an enable from the consumer (specification section 6). The lookup slice is the same module.
-     - k-induction proof npb_lane_skid of formal/proofs (equal to the earlier form at the ports in every reachable state, one planted fault caught); unit testbench lane_skid written from the specification (13 planted faults caught) and the lane testbench on both sides; every top-level case in record release-4; the one-stage lane out of context (record ooc-lane, section 8); record release-4 (clk_core 53.15 MHz after placement on seed 1 against 42.31 in run release-3 B; routed figures in section 3).
+     - k-induction proof npb_lane_skid of formal/proofs (equal to the earlier form at the ports in every reachable state, one planted fault caught); unit testbench lane_skid written from the specification (13 planted faults caught) and the lane testbench on both sides; every top-level case in record release-4; the one-stage lane out of context (record ooc-lane, section 8); record release-4 (clk_core routed 72.63, 60.24 and 68.60 MHz on seeds 1 to 3 against 59.46, 64.22 and 64.66 in run release-3 B; seed 1's worst path no longer runs through the lane).
 
 2. Noted without change
 =======================

@@ -109,11 +109,11 @@ TXC pattern clk_tx to clk_tx90         same PLL, falling edge   routed net below
 =====================================  =======================  ==============================================
 
 scripts/check_crossings.py checks every row after each place and route. On
-the four seeds of the release run (record release-3, section 5.2) the
-Gray-coded buses had at most 2.96 ns of skew (the timestamp into the
-receive domains) and the handshakes at most 2.81 ns from data to request.
-The TXC pattern took 4.45 to 4.88 ns on seeds 2 to 4 and 5.18 ns on seed 1,
-which fails its bound on port 2 (record release-3, section 6).
+the committed seed 1 of the release run (record release-4, section 3.2) the
+Gray-coded buses had at most 2.77 ns of skew (the timestamp into the
+receive domains), the handshakes at most 1.06 ns from data to request, and
+the TXC pattern 1.47 ns against its 5 ns bound. Seeds 2 and 3 passed every
+row as well, with the TXC pattern at 1.59 and 1.57 ns.
 
 3. Resets
 =========
@@ -1370,5 +1370,7 @@ the script, and a variant in which one port lacks its falling-edge
 registers, which the script must refuse. Holding the same registers in
 small regions beside their pads made the static legaliser run without end
 on five runs, so a fixed site is used. The pattern register on clk_tx that
-feeds each pair is left to the placer; its net to the pair is the TXC row of
-the crossing table.
+feeds each pair is left to the placer, which put it within five tiles of
+the pair on the committed seed of the release run; its net to the pair is the TXC row of the crossing
+table. With the pairs bound, the placer's annealing refinement stopped
+making progress on three of eight runs (record release-4).
