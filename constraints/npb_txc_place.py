@@ -6,7 +6,7 @@
 # TXDATA0/TXDATA1 inputs of the port's TXC output DDR register, taken on the
 # next rising edge of clk_tx90: half a period, 4 ns at 125 MHz. Left to the
 # placer, these registers landed in the middle of the die, 4.5 to 5.6 ns of
-# route from their pad (release record, run B). This script binds the two
+# route from their pad (record release-3, run B). This script binds the two
 # registers of each port to the flops of slice A of the first logic tile in
 # the pad's row: x 2 for a pad on the left edge, x 124 for one on the right.
 #
