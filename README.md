@@ -52,8 +52,8 @@ beside the tests:
 | docs | every document under doc/ parses without a docutils warning |
 | synth, pack | synth_ecp5 of the whole design and nextpnr-ecp5 --pack-only |
 
-A clean clone at commit 9e5fae6 passed `.ci/run` with an empty HOME in 13
-minutes beside two place and route runs (14 steps passed, 0 failed).
+A clean clone at commit 90c476b passed `.ci/run` with an empty HOME in 14
+minutes (14 steps passed, 0 failed).
 
 Runs outside CI:
 
