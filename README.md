@@ -52,7 +52,7 @@ beside the tests:
 | docs | every document under doc/ parses without a docutils warning |
 | synth, pack | synth_ecp5 of the whole design and nextpnr-ecp5 --pack-only |
 
-A clean clone at commit 90c476b passed `.ci/run` with an empty HOME in 14
+A clean clone at commit 90c476b passed `.ci/run` with an empty HOME in 17
 minutes (14 steps passed, 0 failed).
 
 Runs outside CI:
