@@ -1371,6 +1371,6 @@ registers, which the script must refuse. Holding the same registers in
 small regions beside their pads made the static legaliser run without end
 on five runs, so a fixed site is used. The pattern register on clk_tx that
 feeds each pair is left to the placer, which put it within five tiles of
-the pair on the committed seed of the release run; its net to the pair is the TXC row of the crossing
-table. With the pairs bound, the placer's annealing refinement stopped
+the pair on the committed seed of the release run. Its net to the pair is
+the TXC row of the crossing table. With the pairs bound, the placer's annealing refinement stopped
 making progress on three of eight runs (record release-4).

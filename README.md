@@ -71,14 +71,16 @@ Runs outside CI:
 Release 1.0 is commit 4583da4 (runs/release-3.md, run B), which met every
 clock but clk_tx90. The figures below come from `scripts/release.sh`, the
 command behind `make release`, run from a clean clone of commit e7731d6 with
-an empty build folder (runs/release-4.md, run D). That commit binds the
+an empty build folder but not an empty HOME (runs/release-4.md, run D). That commit binds the
 falling-edge TXC registers beside their pads and gives the lane slices two
 entries read in turn. Every simulation and model job passed, and seeds 1, 2
 and 3 met every clock, hold and crossing, so the committed seed 1 and two
 others meet. Seed 4 stopped in the placer's refinement (known issue 1), and
-the time limit of seed 1 was held by hand to let it finish routing.
-Commits after e7731d6 add the slice's unit testbench, the kill grace of the
-nextpnr time limit in scripts/pnr.sh and documents, and change no RTL.
+the time limit of seed 1 was held by hand to let it finish routing, so
+scripts/pnr.sh recorded nextpnr's exit as 124 although its run completed and
+every check ran. Commits after e7731d6 add the slice's unit testbench, the
+kill grace of the nextpnr time limit in scripts/pnr.sh, a comment in
+constraints/npb_txc_place.py and documents, and change no RTL.
 "Met" means the figure was measured against the target, "open" that it was
 missed or not measured.
 

@@ -18,7 +18,8 @@ path on every seed.
   select and two state flops instead of the clock enables of 131 data flops.
   The k-induction proof npb_lane_skid shows the slice equal to its earlier
   form at its ports, and a unit testbench written from the specification
-  caught 13 planted faults (record *ooc-lane*, section 8).
+  (tb/unit/lane_skid) caught 13 planted faults. The out-of-context run of
+  the lane is in record *ooc-lane*, section 8.
 
 Both runs were started as `scripts/release.sh build/release`, which is what
 `make release` runs, from clean clones of their commits with empty build
@@ -35,7 +36,7 @@ job passed with the figures of run B.
 With the registers bound, nextpnr's estimate after placement gave clk_tx90
 393.70 MHz on the two seeds that finished placing, against 57.31 MHz on seed
 1 of run B. The placer also put each port's pattern register on clk_tx
-within five tiles of its bound pair.
+within four tiles of its bound pair on seed 2 and five on seed 3.
 
 Seeds 1 and 4 did not finish placing. The static placer's annealing
 refinement wrote its last line at iteration 10 on seed 1 (16:47) and at
