@@ -8,9 +8,10 @@
 from the fixed operator list, and appends the row to the table. Rows are
 never removed by this script. `run` applies each row to a copy of the tree,
 runs the check that covers the file, and fails unless every check fails on
-its mutant. A row whose line no longer matches, or whose mutant does not
-build, is reported as such; a row marked equivalent is listed and skipped,
-and so is a row marked line-gone, whose line a later design change removed.
+its mutant. A row marked equivalent is listed and skipped. Every other row
+must be planted: a row marked line-gone, a row whose line no longer matches
+and a row whose mutant does not build fail the run, so that a row left stale
+by a design change is re-targeted rather than skipped.
 """
 import argparse
 import csv
@@ -81,10 +82,10 @@ def check_for(path):
     raise SystemExit(f"mutation: no check covers {path}")
 
 
-def read_table():
-    if not os.path.exists(TABLE):
+def read_table(path=TABLE):
+    if not os.path.exists(path):
         return []
-    with open(TABLE) as handle:
+    with open(path) as handle:
         return [row for row in csv.DictReader(handle)]
 
 
@@ -152,28 +153,43 @@ def baseline(check, build):
 
 
 def run(args):
-    rows = read_table()
+    rows = read_table(args.table)
     if len(rows) < 3:
         print(f"mutation: only {len(rows)} rows in the table, at least 3 are required")
         sys.exit(1)
     caught = missed = broken = 0
     checked = {}
+
+    # The unchanged tree is copied afresh on each run, because a copy left by
+    # an earlier run would judge the checks against old sources.
+    shutil.rmtree(os.path.join(os.path.abspath(args.build), "baseline"), ignore_errors=True)
+
     for row in rows:
         if row["status"] == "equivalent":
             print(f"row {row['id']}: listed as equivalent, not run")
             continue
         if row["status"] == "line-gone":
-            print(f"row {row['id']}: its line left {row['file']} in a design change; kept as a record, not run")
+            print(f"row {row['id']}: marked line-gone, {row['file']}:{row['line']} is not planted; "
+                  f"re-target the row to where its logic is now")
+            broken += 1
             continue
+        if row["status"] != "drawn":
+            print(f"row {row['id']}: unknown status {row['status']!r}")
+            broken += 1
+            continue
+
+        index = int(row["line"]) - 1
+        source = os.path.join(ROOT, row["file"])
+        lines = open(source).read().split("\n") if os.path.exists(source) else []
+        if index >= len(lines) or row["original"] not in lines[index]:
+            print(f"row {row['id']}: line gone from {row['file']}:{row['line']}, row cannot run")
+            broken += 1
+            continue
+
         tree = os.path.join(os.path.abspath(args.build), f"row{row['id']}")
         copy_tree(tree)
         path = os.path.join(tree, row["file"])
         lines = open(path).read().split("\n")
-        index = int(row["line"]) - 1
-        if index >= len(lines) or row["original"] not in lines[index]:
-            print(f"row {row['id']}: line gone from {row['file']}, row cannot run")
-            broken += 1
-            continue
         if row["check"] not in checked:
             checked[row["check"]], output = baseline(row["check"], args.build)
             if not checked[row["check"]]:
@@ -217,6 +233,7 @@ def main():
     d.add_argument("--operators", default="relational,logical,constant,negation")
     r = sub.add_parser("run")
     r.add_argument("--build", default="build/mutation")
+    r.add_argument("--table", default=TABLE)
     args = parser.parse_args()
     if args.command == "draw":
         draw(args)

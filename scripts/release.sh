@@ -69,19 +69,26 @@ done
 # ----------------------------------------------------------------------------
 # Place and route results
 # ----------------------------------------------------------------------------
-for pid in "${pnr_pids[@]}"; do wait "$pid"; done
+# A summary is written even after nextpnr was stopped at its time limit, so
+# the verdict also needs the exit status of pnr.sh and the line in status.txt.
 met=0
+committed_met=0
 for seed in 1 2 3 4; do
-  echo "== seed $seed" | tee -a "$summary"
+  wait "${pnr_pids[seed - 1]}"
+  pnr_exit=$?
+  echo "== seed $seed, pnr.sh exit $pnr_exit" | tee -a "$summary"
   if [ -f "$build/pnr-seed$seed/summary.txt" ]; then
     tee -a "$summary" < "$build/pnr-seed$seed/summary.txt"
   else
     echo "no summary" | tee -a "$summary"
   fi
-  grep -q "pnr_summary: met" "$build/pnr-seed$seed/summary.txt" 2> /dev/null && met=$((met + 1))
+  if python3 scripts/seed_verdict.py "$build/pnr-seed$seed" --pnr-exit "$pnr_exit" | tee -a "$summary"; then
+    met=$((met + 1))
+    [ "$seed" = 1 ] && committed_met=1
+  fi
 done
-grep -q "pnr_summary: met" "$build/pnr-seed1/summary.txt" 2> /dev/null || failed+=("committed seed")
-[ $met -ge 2 ] || failed+=("no other seed met")
+[ $committed_met = 1 ] || failed+=("committed seed")
+[ $((met - committed_met)) -ge 1 ] || failed+=("no other seed met")
 echo "seeds met: $met of 4" | tee -a "$summary"
 
 total=$(( ${#jobs_list[@]} + 2 ))
