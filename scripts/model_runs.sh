@@ -11,6 +11,7 @@ seed=${SEED:-1}
 
 make -C "$root/model" BUILD="$build" gen > "$build/make.log" 2>&1 \
   || { tail -20 "$build/make.log"; exit 1; }
+echo "model_runs: model built for $(cat "$build/stages.stamp") header stages"
 
 status=0
 

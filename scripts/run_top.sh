@@ -70,6 +70,11 @@ flock "$build/model.lock" make -s -C "$root/model" BUILD="$build/model" all gen 
   > "$run/model.log" 2>&1 || { tail -20 "$run/model.log"; give_up "model build failed"; }
 [ -x "$build/model/npb_check" ] || give_up "npb_check was not built"
 
+# The testbench checks the build register against the model's stage count.
+stages=$("$build/model/npb_check" --print-stages 2> "$run/stages.log") \
+  || { tail -5 "$run/stages.log"; give_up "npb_check --print-stages failed"; }
+[[ $stages =~ ^[0-9]+$ ]] || give_up "npb_check --print-stages gave '$stages', not a stage count"
+
 # ----------------------------------------------------------------------------
 # Stimulus, committed or generated
 # ----------------------------------------------------------------------------
@@ -118,7 +123,7 @@ for file in "${sources[@]}"; do
   [ -f "$file" ] || give_up "missing source $file"
 done
 
-plusargs=("+stimulus=$case_dir/stimulus.txt" "+out=$run")
+plusargs=("+stimulus=$case_dir/stimulus.txt" "+out=$run" "+stages=$stages")
 for arg in $extra_plusargs; do
   plusargs+=("+${arg#+}")
 done
@@ -188,7 +193,7 @@ tb_failed=$(echo "$summary" | sed -E 's/.* ([0-9]+) failed.*/\1/')
 for output in trace.txt tx.txt; do
   [ -f "$run/$output" ] || give_up "the testbench wrote no $output"
 done
-"$build/model/npb_check" "$case_dir" "$run/trace.txt" "$run/tx.txt" > "$run/check.log" 2>&1
+"$build/model/npb_check" --stages "$stages" "$case_dir" "$run/trace.txt" "$run/tx.txt" > "$run/check.log" 2>&1
 check_status=$?
 grep -E '^(MISS|NOTE)' "$run/check.log" | head -40
 check_summary=$(grep -E '^npb_check: [0-9]+ passed, [0-9]+ failed' "$run/check.log" | tail -1)

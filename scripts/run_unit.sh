@@ -2,13 +2,14 @@
 # ============================================================================
 # run_unit.sh : build and run one unit testbench
 # ============================================================================
-# usage: scripts/run_unit.sh <unit> <verilator|icarus> <asic|fpga> <build_dir>
+# usage: scripts/run_unit.sh <unit> <verilator|icarus> <asic|fpga> <build_dir> [NAME=VALUE ...]
 set -euo pipefail
 
 unit=$1
 simulator=$2
 side=$3
 build=$4
+shift 4
 root=$(cd "$(dirname "$0")/.." && pwd)
 dir=$root/tb/unit/$unit
 
@@ -25,17 +26,27 @@ while read -r line; do
 done < "$dir/files.f"
 sources+=("$dir/tb_$unit.sv")
 
+# testbench parameters
+param_flags=()
+for param in "$@"; do
+  [[ $param =~ ^[A-Z_][A-Z0-9_]*=-?[0-9]+$ ]] || { echo "run_unit: bad parameter $param" >&2; exit 2; }
+  case $simulator in
+    verilator) param_flags+=("-G$param") ;;
+    icarus)    param_flags+=("-Ptb_$unit.$param") ;;
+  esac
+done
+
 log=$build/run.log
 case $simulator in
   verilator)
     verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -j 3 \
       -O2 -CFLAGS -O1 --top-module "tb_$unit" -Mdir "$build/obj" \
-      "+incdir+$dir" "${sources[@]}" > "$build/build.log" 2>&1 \
+      "${param_flags[@]}" "+incdir+$dir" "${sources[@]}" > "$build/build.log" 2>&1 \
       || { tail -30 "$build/build.log"; exit 1; }
     (cd "$dir" && "$build/obj/Vtb_$unit") 2>&1 | tee "$log"
     ;;
   icarus)
-    iverilog -g2012 -o "$build/sim.vvp" -s "tb_$unit" "-I$dir" "${sources[@]}" \
+    iverilog -g2012 -o "$build/sim.vvp" -s "tb_$unit" "${param_flags[@]}" "-I$dir" "${sources[@]}" \
       > "$build/build.log" 2>&1 || { tail -30 "$build/build.log"; exit 1; }
     (cd "$dir" && vvp -n "$build/sim.vvp") 2>&1 | tee "$log"
     ;;

@@ -13,23 +13,34 @@ mkdir -p "$build"
 units=$(cd "$root/tb/unit" && ls -d */ 2>/dev/null | tr -d /)
 [ -n "$units" ] || { echo "run_units: no unit testbenches" >&2; exit 1; }
 
+# A unit's runs file names each run and its testbench parameters, otherwise
+# the unit runs once under its own name.
 list=$build/runs.txt
 : > "$list"
 for unit in $units; do
+  runs=$root/tb/unit/$unit/runs
   for side in asic fpga; do
     for simulator in verilator icarus; do
-      echo "$unit $simulator $side" >> "$list"
+      if [ -f "$runs" ]; then
+        sed -e 's/#.*//' -e 's/[[:space:]]*$//' -e '/^$/d' -e "s/^/$unit $simulator $side /" "$runs" >> "$list"
+      else
+        echo "$unit $simulator $side $unit" >> "$list"
+      fi
     done
   done
+  grep -q "^$unit " "$list" || { echo "run_units: $runs lists no run" >&2; exit 1; }
 done
+repeated=$(awk '{print $4, $2, $3}' "$list" | sort | uniq -d)
+[ -z "$repeated" ] || { echo "run_units: run named twice: $repeated" >&2; exit 1; }
 
 run_one() {
-  local unit=$1 simulator=$2 side=$3
-  local dir=$BUILD_DIR/$unit-$simulator-$side
-  if timeout 900 "$ROOT/scripts/run_unit.sh" "$unit" "$simulator" "$side" "$dir" > "$dir.log" 2>&1; then
-    echo "PASS $unit $simulator $side: $(grep -E "^tb_$unit: " "$dir.log" | tail -1)"
+  local unit=$1 simulator=$2 side=$3 name=$4
+  shift 4
+  local dir=$BUILD_DIR/$name-$simulator-$side
+  if timeout 900 "$ROOT/scripts/run_unit.sh" "$unit" "$simulator" "$side" "$dir" "$@" > "$dir.log" 2>&1; then
+    echo "PASS $name $simulator $side: $(grep -E "^tb_$unit: [0-9]+ passed" "$dir.log" | tail -1)"
   else
-    echo "FAIL $unit $simulator $side: $(grep -E "^tb_$unit: " "$dir.log" | tail -1)"
+    echo "FAIL $name $simulator $side: $(grep -E "^tb_$unit: [0-9]+ passed" "$dir.log" | tail -1)"
     tail -15 "$dir.log" | sed 's/^/    /'
   fi
 }

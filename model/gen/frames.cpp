@@ -251,6 +251,17 @@ Bytes vxlan(uint32_t vni, const Bytes& inner_frame) {
   return b;
 }
 
+// I and P flags set, so the next protocol field is valid
+Bytes vxlan_gpe(uint32_t vni, uint8_t next_protocol, const Bytes& inner) {
+  Bytes b;
+  put8(b, 0x0C);
+  put16(b, 0);
+  put8(b, next_protocol);
+  put32(b, vni << 8);
+  append(b, inner);
+  return b;
+}
+
 Bytes gtpu(uint32_t teid, const Bytes& inner, const GtpOptions& opt) {
   bool extension = !opt.extensions.empty();
   bool optional = extension || opt.sequence || opt.npdu;

@@ -29,9 +29,12 @@ constexpr uint8_t  IP_UDP    = 17;
 constexpr uint8_t  IP_GRE    = 47;
 constexpr uint8_t  IP_ESP    = 50;
 constexpr uint8_t  IP_ICMP6  = 58;
-constexpr uint16_t UDP_VXLAN  = 4789;
-constexpr uint16_t UDP_GTPU   = 2152;
-constexpr uint16_t UDP_GENEVE = 6081;
+constexpr uint16_t UDP_VXLAN     = 4789;
+constexpr uint16_t UDP_GTPU      = 2152;
+constexpr uint16_t UDP_GENEVE    = 6081;
+constexpr uint16_t UDP_VXLAN_GPE = 4790;
+constexpr uint8_t  GPE_IPV4      = 0x01;
+constexpr uint8_t  GPE_NSH       = 0x04;
 
 // ----------------------------------------------------------------------------
 // Endpoint address, IPv4 or IPv6
@@ -95,6 +98,7 @@ Bytes gre(const GreFlags& flags, uint16_t protocol, uint32_t key, uint32_t seque
           const Bytes& inner);
 
 Bytes vxlan(uint32_t vni, const Bytes& inner_frame);
+Bytes vxlan_gpe(uint32_t vni, uint8_t next_protocol, const Bytes& inner);
 
 struct GtpExtension {
   uint8_t type;                           // type of this header, written in the one before

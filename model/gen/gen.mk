@@ -10,7 +10,7 @@ GEN_TOOLS   := $(BUILD)/npb_gen $(BUILD)/npb_shares $(BUILD)/npb_dedup $(BUILD)/
 .PHONY: gen
 gen: $(GEN_TOOLS)
 
-$(BUILD)/gen/%.o: gen/%.cpp $(GEN_HEADERS) | $(BUILD)/gen
+$(BUILD)/gen/%.o: gen/%.cpp $(GEN_HEADERS) $(STAMP) | $(BUILD)/gen
 	$(CXX) $(CPPFLAGS) $(CXXFLAGS) -c $< -o $@
 
 $(BUILD)/npb_gen: $(BUILD)/gen/npb_gen.o $(BUILD)/gen/profiles.o $(GEN_OBJECTS) $(LIBRARY)

@@ -137,6 +137,43 @@ void Case::check_hash_pair(const Built& forward, const Built& reverse, const std
   if (a != b) fail(text("%s: directions hash to %08x and %08x", what.c_str(), a, b));
 }
 
+void Case::expect_rewrite(size_t generation,
+                          std::function<bool(const npb::ParseResult&)> changes,
+                          const std::string& what) {
+  rewrites_.push_back({generation, std::move(changes), what});
+}
+
+void Case::check_rewrites(const std::vector<npb::StimulusEvent>& events) {
+  for (const Rewrite& rewrite : rewrites_) {
+    ++checked;
+    if (rewrite.generation == 0 || rewrite.generation >= committed.size()) {
+      fail(text("%s: no generation %zu", rewrite.what.c_str(), rewrite.generation));
+      continue;
+    }
+    const npb::Table& before = committed[rewrite.generation - 1];
+    const npb::Table& after = committed[rewrite.generation];
+    size_t frames = 0, changed = 0, wrong = 0;
+    for (const npb::StimulusEvent& e : events) {
+      if (e.kind != 'F') continue;
+      ++frames;
+      npb::ParseResult old_result = npb::parse(e.bytes, before);
+      npb::ParseResult new_result = npb::parse(e.bytes, after);
+      bool differs = old_result.header_count != new_result.header_count ||
+                     old_result.too_deep != new_result.too_deep ||
+                     old_result.truncated != new_result.truncated ||
+                     !(old_result.key == new_result.key);
+      changed += differs;
+      if (differs != rewrite.changes(new_result) && ++wrong <= 5)
+        fail(text("%s: frame of line %zu %s", rewrite.what.c_str(), e.line,
+                  differs ? "changes" : "keeps its result"));
+    }
+    if (wrong > 5) fail(text("%s: %zu frames in all", rewrite.what.c_str(), wrong));
+    if (changed == 0) fail(text("%s: no frame changes", rewrite.what.c_str()));
+    std::cout << text("npb_gen: %s: %zu of %zu frames change\n", rewrite.what.c_str(), changed,
+                      frames);
+  }
+}
+
 // ----------------------------------------------------------------------------
 // Output and read-back
 // ----------------------------------------------------------------------------
@@ -178,6 +215,7 @@ bool Case::finish(uint64_t end_ns) {
     }
   }
   if (host.buckets().entries != buckets.entries) fail("read-back: bucket table differs");
+  check_rewrites(events);
 
   std::cout << "npb_gen: " << options.profile << " seed " << options.seed << ": "
             << stim.frames() << " frames, " << stim.host_words() << " host words, "
@@ -206,8 +244,36 @@ GtpExtension long_pdcp(uint32_t number) {
   return GtpExtension{0x03, content};
 }
 
+// The flow made exactly `headers` deep: by extension headers after the GTP-U
+// option, by outer C-tags for GRE without an inner Ethernet, and otherwise by
+// C-tags on the innermost Ethernet.
+Flow with_headers(Case& c, Flow f, unsigned headers) {
+  f.extra_depth = 0;
+  if (f.encap == Encap::GTPU) {
+    f.gtp.sequence = true;
+    f.gtp.extensions.clear();
+  }
+  for (unsigned step = 0; step < 16; ++step) {
+    unsigned walked = build(f, false, 0, 0, true).walked;
+    if (walked == headers) return f;
+    if (walked > headers) break;
+    if (f.encap == Encap::GTPU)
+      f.gtp.extensions.push_back(step % 2 ? udp_port_extension(uint16_t(40000 + step))
+                                          : pdu_session(uint8_t(step)));
+    else if (f.encap == Encap::GRE)
+      f.tags.push_back({ETH_CTAG, uint16_t(100 + step)});
+    else
+      f.extra_depth++;
+  }
+  c.fail(text("%s cannot be made %u headers deep", describe(f).c_str(), headers));
+  return f;
+}
+
+bool reaches_last_stage(const Flow& f) { return build(f, false, 0, 0, true).walked >= npb::STAGES; }
+
 // every stack kind at least once
-std::vector<Flow> mixed_flows(Random& r) {
+std::vector<Flow> mixed_flows(Case& c) {
+  Random& r = c.random;
   std::vector<Flow> flows;
   unsigned id = 1;
   auto add = [&](Encap encap, uint8_t proto, bool inner_v6, bool outer_v6) -> Flow& {
@@ -267,13 +333,24 @@ std::vector<Flow> mixed_flows(Random& r) {
   add(Encap::GENEVE, IP_TCP, false, false);
   add(Encap::GENEVE, IP_UDP, true, false).geneve_options = {{0x0102, 0x80, Bytes(8, 0xA5)}};
 
-  // ten headers exactly, then eleven and thirteen
-  add(Encap::VXLAN, IP_TCP, false, false).extra_depth = 3;
-  add(Encap::VXLAN, IP_TCP, false, false).extra_depth = 4;
+  // exactly STAGES headers and one more, through VLAN, GRE, VXLAN and GTP-U
+  for (unsigned headers : {npb::STAGES, npb::STAGES + 1}) {
+    Flow& vlan = add(Encap::QINQ, IP_TCP, false, false);
+    vlan = with_headers(c, vlan, headers);
+    Flow& gre = add(Encap::GRE_TEB, IP_UDP, true, false);
+    gre.gre = GreFlags{false, true, false};
+    gre = with_headers(c, gre, headers);
+    Flow& vxlan = add(Encap::VXLAN, IP_TCP, false, false);
+    vxlan = with_headers(c, vxlan, headers);
+    Flow& gtpu = add(Encap::GTPU, IP_UDP, false, false);
+    gtpu = with_headers(c, gtpu, headers);
+  }
+
+  // far past the last stage
   {
     Flow& f = add(Encap::GRE_TEB, IP_UDP, true, false);
-    f.extra_depth = 6;
     f.tags = {{ETH_STAG, 10}};
+    f = with_headers(c, f, npb::STAGES + 3);
   }
   return flows;
 }
@@ -356,6 +433,26 @@ uint64_t truncated(Case& c, uint64_t t, int port) {
                   hex_fields(r.key).c_str()));
     t = c.send_raw(port, t, bytes).end_ns;
   }
+  // the header at the last stage runs past the frame end
+  Flow deep = with_headers(c, make_flow(c.random, 991, Encap::VXLAN, IP_TCP, false, false),
+                           npb::STAGES);
+  Built deep_whole = build(deep, false, 1, 0);
+  npb::ParseResult walked = npb::parse(deep_whole.bytes, c.base);
+  if (walked.headers.size() == npb::STAGES) {
+    const npb::Header& last = walked.headers.back();
+    Bytes bytes(deep_whole.bytes.begin(),
+                deep_whole.bytes.begin() + last.offset + last.length - 1);
+    npb::ParseResult r = npb::parse(bytes, c.base);
+    npb::FlowFields outer = fields(deep.outer_a, deep.outer_b, IP_UDP, 0, 0);
+    if (!r.truncated || r.too_deep || r.header_count != npb::STAGES || !(r.key == outer))
+      c.fail(text("cut at the last stage: headers %u truncated %d too deep %d key %s",
+                  r.header_count, r.truncated, r.too_deep, hex_fields(r.key).c_str()));
+    t = c.send_raw(port, t, bytes).end_ns;
+  } else {
+    c.fail(text("cut at the last stage: %zu headers walked", walked.headers.size()));
+  }
+  ++c.checked;
+
   // outer IPv4 options past the end of a minimum frame
   Bytes options(40, 1);
   Ipv4Options opt;
@@ -364,6 +461,146 @@ uint64_t truncated(Case& c, uint64_t t, int port) {
   Bytes frame = ethernet(0x020000000001ull, 0x020000000002ull, {}, ETH_IPV4, ip4);
   frame.resize(60);
   return c.send_raw(port, t, frame).end_ns;
+}
+
+// Both directions of every stack that reaches the last stage, copies inside
+// and outside the window, and a bad frame before its good copy
+uint64_t deep_stacks(Case& c, uint64_t t, const std::vector<Flow>& flows) {
+  c.stim.comment(t, text("stacks of %u headers and more, both directions", npb::STAGES));
+  uint32_t sequence = 7000;
+  unsigned index = 0;
+  for (const Flow& f : flows) {
+    if (!reaches_last_stage(f)) continue;
+    Built forward = build(f, false, sequence, 40);
+    Built reverse = build(f, true, sequence, 40);
+    ++sequence;
+    if (index == 0) {
+      Placed bad = c.send(1, t, forward, FLAG_BAD_FCS);
+      t = bad.end_ns + 1 * US;
+    }
+    Placed p = c.send(LANE0[index % 2], t, forward);
+    Placed q = c.send(LANE1[index % 2], p.start_ns + 1 * US, reverse);
+    if (index % 3 == 0)
+      c.send(LANE1[(index + 1) % 2], p.end_ns + 20 * US, forward);
+    else if (index % 3 == 1)
+      c.send(LANE1[(index + 1) % 2], q.end_ns + 90 * US, reverse);
+    t = q.end_ns + 2 * US;
+    ++index;
+  }
+  return t;
+}
+
+// ----------------------------------------------------------------------------
+// VXLAN-GPE added in mid-stream
+// ----------------------------------------------------------------------------
+// Its header is placed at the last stage, so only these frames change their
+// result at the commit. Before it the chain ends at UDP port 4790, after it
+// the last stage walks VXLAN-GPE.
+struct GpeFlow {
+  Address  outer_a, outer_b, inner_a, inner_b;
+  uint16_t port_a = 0, port_b = 0;
+  uint8_t  carried = GPE_IPV4;
+  uint32_t vni = 0;
+  uint64_t mac_a = 0, mac_b = 0;
+  unsigned id = 0;
+};
+
+Bytes gpe_frame(const GpeFlow& g, bool reverse, uint32_t sequence) {
+  std::vector<Vlan> tags = {{ETH_STAG, uint16_t(400 + g.id)}};
+  while (tags.size() + 4 < npb::STAGES) tags.push_back({ETH_CTAG, uint16_t(410 + tags.size())});
+  const Address& outer_src = reverse ? g.outer_b : g.outer_a;
+  const Address& outer_dst = reverse ? g.outer_a : g.outer_b;
+  const Address& src = reverse ? g.inner_b : g.inner_a;
+  const Address& dst = reverse ? g.inner_a : g.inner_b;
+  Bytes data = payload(uint64_t(0x6000 + g.id) << 33 | uint64_t(reverse) << 32 | sequence, 20);
+  Bytes carried = data;
+  if (g.carried == GPE_IPV4)
+    carried = ip(src, dst, IP_TCP,
+                 tcp(src, dst, reverse ? g.port_b : g.port_a, reverse ? g.port_a : g.port_b,
+                     1000u * sequence, 0, 0x18, data));
+  Bytes tunnel = udp(outer_src, outer_dst, UDP_VXLAN_GPE, UDP_VXLAN_GPE,
+                     vxlan_gpe(g.vni, g.carried, carried));
+  return pad(ethernet(reverse ? g.mac_a : g.mac_b, reverse ? g.mac_b : g.mac_a, tags, ETH_IPV4,
+                      ip(outer_src, outer_dst, IP_UDP, tunnel)));
+}
+
+bool gpe_at_last_stage(const npb::ParseResult& r) {
+  return r.headers.size() == npb::STAGES && r.headers.back().protocol == npb::PROTO_VXLAN_GPE;
+}
+
+// Frames before, around and after the commit, both directions, with copies
+// inside and outside the window across it and a bad frame before its copy
+uint64_t gpe_rewrite(Case& c, uint64_t commit_ns, size_t generation) {
+  std::vector<GpeFlow> flows(2);
+  for (unsigned i = 0; i < flows.size(); ++i) {
+    GpeFlow& g = flows[i];
+    g.id = i;
+    g.carried = i == 0 ? GPE_IPV4 : GPE_NSH;
+    g.outer_a = Address::v4(0x0AC80000u | uint32_t(c.random.range(1, 65534)));
+    g.outer_b = Address::v4(0x0AC90000u | uint32_t(c.random.range(1, 65534)));
+    g.inner_a = Address::v4(0x0A010000u | uint32_t(c.random.range(1, 65534)));
+    g.inner_b = Address::v4(0x0A020000u | uint32_t(c.random.range(1, 65534)));
+    g.port_a = uint16_t(c.random.range(32768, 60999));
+    g.port_b = 443;
+    g.vni = uint32_t(c.random.range(1, 0xFFFFFF));
+    g.mac_a = 0x020000000000ull | c.random.below(1ull << 32);
+    g.mac_b = 0x020000000000ull | c.random.below(1ull << 32);
+  }
+
+  // results under both tables, from the model
+  const npb::Table& before = c.committed[generation - 1];
+  const npb::Table& after = c.committed[generation];
+  for (const GpeFlow& g : flows) {
+    Bytes forward = gpe_frame(g, false, 0), reverse = gpe_frame(g, true, 0);
+    npb::ParseResult old_result = npb::parse(forward, before);
+    npb::ParseResult new_result = npb::parse(forward, after);
+    npb::FlowFields udp_key = fields(g.outer_a, g.outer_b, IP_UDP, UDP_VXLAN_GPE, UDP_VXLAN_GPE);
+    npb::FlowFields outer_key = fields(g.outer_a, g.outer_b, IP_UDP, 0, 0);
+    c.checked += 4;
+    if (old_result.header_count != npb::STAGES - 1 || old_result.too_deep ||
+        !(old_result.key == udp_key))
+      c.fail(text("VXLAN-GPE flow %u before the commit: headers %u key %s", g.id,
+                  old_result.header_count, hex_fields(old_result.key).c_str()));
+    if (!gpe_at_last_stage(new_result) || new_result.too_deep != (g.carried == GPE_IPV4) ||
+        !(new_result.key == outer_key))
+      c.fail(text("VXLAN-GPE flow %u after the commit: headers %u too deep %d key %s", g.id,
+                  new_result.header_count, new_result.too_deep,
+                  hex_fields(new_result.key).c_str()));
+    for (const npb::Table* table : {&before, &after})
+      if (npb::flow_hash(npb::parse(forward, *table).key) !=
+          npb::flow_hash(npb::parse(reverse, *table).key))
+        c.fail(text("VXLAN-GPE flow %u: directions hash apart", g.id));
+  }
+
+  // before, around and after the commit
+  c.stim.comment(commit_ns - 30 * US, "VXLAN-GPE at the last stage, added by the next commit");
+  uint32_t sequence = 1;
+  uint64_t last = 0;
+  for (int64_t offset : {-30, -24, -18, -4, 0, 2, 6, 12, 20, 30, 46, 56}) {
+    uint64_t t = uint64_t(int64_t(commit_ns) + offset * int64_t(US));
+    for (const GpeFlow& g : flows) {
+      Placed p = c.send_raw(g.id == 0 ? 0 : 1, t, gpe_frame(g, false, sequence));
+      Placed q = c.send_raw(4, p.start_ns + 500, gpe_frame(g, true, sequence));
+      last = std::max(last, q.end_ns);
+      ++sequence;
+    }
+  }
+
+  // copies across the commit, inside and outside the window of 120 units
+  Bytes inside = gpe_frame(flows[0], false, 100);
+  Placed p = c.send_raw(0, commit_ns - 20 * US, inside);
+  c.send_raw(4, p.end_ns + 30 * US, inside);
+  Bytes outside = gpe_frame(flows[1], true, 101);
+  p = c.send_raw(4, commit_ns - 26 * US, outside);
+  last = std::max(last, c.send_raw(1, p.end_ns + 80 * US, outside).end_ns);
+
+  // a bad frame after the commit, then its good copy on the other lane
+  Bytes bad = gpe_frame(flows[0], true, 102);
+  p = c.send_raw(1, commit_ns + 40 * US, bad, FLAG_BAD_FCS);
+  last = std::max(last, c.send_raw(4, p.end_ns + 2 * US, bad).end_ns);
+
+  c.expect_rewrite(generation, gpe_at_last_stage, "VXLAN-GPE commit");
+  return last;
 }
 
 uint64_t arp(Case& c, uint64_t t, int port) {
@@ -381,7 +618,7 @@ void smoke(Case& c) {
   npb::Table table = npb::default_table(86);                    // 50 us
   uint64_t t0 = c.setup(table, TOOLS_4321, WEIGHTS_4321, 20);
   uint64_t span = (c.options.duration_us ? c.options.duration_us : 200) * US;
-  std::vector<Flow> flows = mixed_flows(c.random);
+  std::vector<Flow> flows = mixed_flows(c);
 
   // window change, then Geneve added while traffic runs
   npb::Table wider = c.shadow;
@@ -391,7 +628,17 @@ void smoke(Case& c) {
   npb::add_geneve(geneve);
   uint64_t geneve_commit = c.change_table(t0 + span * 60 / 100, geneve);
   auto geneve_at = [&](uint64_t t) { return t > geneve_commit; };
+  npb::Table gpe = c.shadow;
+  npb::add_vxlan_gpe(gpe);
+  uint64_t gpe_commit = c.change_table(t0 + span * 85 / 100, gpe);
+  size_t gpe_generation = c.committed.size() - 1;
   auto certain = [&](uint64_t t) { return t < geneve_commit || t > geneve_commit + 40 * US; };
+
+  // The deep stacks and the VXLAN-GPE frames are placed first, so that they
+  // keep their times next to the link drop and the commit. The background
+  // fills the gaps around them.
+  deep_stacks(c, t0 + 55 * US, flows);
+  gpe_rewrite(c, gpe_commit, gpe_generation);
 
   // background traffic, both directions, with copies
   uint64_t t = t0;
@@ -495,7 +742,7 @@ void rate(Case& c) {
 }
 
 // ----------------------------------------------------------------------------
-// rate64, rate_mixed: every port at line rate for milliseconds
+// rate64, rate_mixed, rate_deep: every port at line rate for milliseconds
 // ----------------------------------------------------------------------------
 // Frame length, FCS excluded, of the mixed profile
 size_t mixed_length(Random& r) {
@@ -506,7 +753,10 @@ size_t mixed_length(Random& r) {
   return npb::FRAME_MAX;
 }
 
-void line_rate(Case& c, bool mixed) {
+enum class Sizes { MINIMUM, MIXED, DEEP };
+
+void line_rate(Case& c, Sizes sizes) {
+  bool mixed = sizes == Sizes::MIXED;
   uint8_t tools = c.options.tool_mask >= 0 ? uint8_t(c.options.tool_mask) : 0x88;
   std::array<unsigned, npb::PORTS> weights{};
   for (int p = 0; p < PORTS; ++p) weights[p] = (tools >> p) & 1;
@@ -516,10 +766,24 @@ void line_rate(Case& c, bool mixed) {
 
   // Minimum frames are plain IPv4 only, since anything deeper is longer.
   std::vector<Flow> flows;
+  const Encap deep_encaps[] = {Encap::QINQ, Encap::GRE_TEB, Encap::VXLAN, Encap::GTPU};
   for (unsigned i = 0; i < 1024; ++i) {
     Encap encap = mixed && i % 4 == 3 ? Encap::VXLAN : Encap::PLAIN;
+    if (sizes == Sizes::DEEP) encap = deep_encaps[i % 4];
     flows.push_back(make_flow(c.random, i + 1, encap, i % 2 ? IP_UDP : IP_TCP,
                               mixed && i % 8 == 5, false));
+    if (sizes == Sizes::DEEP) flows.back() = with_headers(c, flows.back(), npb::STAGES);
+  }
+
+  // Deep frames share one length, the longest bare stack with six payload
+  // bytes rounded up to a whole beat, so the line rate is one figure.
+  size_t deep_length = 0;
+  if (sizes == Sizes::DEEP) {
+    for (const Flow& f : flows)
+      deep_length = std::max(deep_length, build(f, false, 0, 0).bytes.size() + 6);
+    deep_length = (deep_length + 15) / 16 * 16;
+    std::cout << text("npb_gen: %u headers in every frame, %zu bytes, %.4f Mpps a port\n",
+                      npb::STAGES, deep_length, 1000.0 / double((deep_length + 24) * 8));
   }
   std::vector<int> network;
   for (int p = 0; p < PORTS; ++p)
@@ -554,6 +818,11 @@ void line_rate(Case& c, bool mixed) {
       size_t length = mixed_length(c.random);
       size_t bare = build(f, reverse, sequence, 0).bytes.size();
       b = build(f, reverse, sequence, length > bare + 6 ? length - bare : 6);
+    } else if (sizes == Sizes::DEEP) {
+      size_t bare = build(f, reverse, sequence, 0).bytes.size();
+      b = build(f, reverse, sequence, deep_length - bare);
+      if (b.bytes.size() != deep_length)
+        c.fail(text("rate_deep: frame of %zu bytes", b.bytes.size()));
     } else {
       b = build(f, reverse, sequence, f.proto == IP_TCP ? 6 : 18);
     }
@@ -584,8 +853,9 @@ void line_rate(Case& c, bool mixed) {
   c.finish(c.stim.last_time() + 30 * US);
 }
 
-void rate64(Case& c) { line_rate(c, false); }
-void rate_mixed(Case& c) { line_rate(c, true); }
+void rate64(Case& c) { line_rate(c, Sizes::MINIMUM); }
+void rate_mixed(Case& c) { line_rate(c, Sizes::MIXED); }
+void rate_deep(Case& c) { line_rate(c, Sizes::DEEP); }
 
 // ----------------------------------------------------------------------------
 // r4: both directions of tunnelled flows, differing outer source ports
@@ -604,17 +874,14 @@ void r4(Case& c) {
         flows.push_back(f);
       }
 
-  // too deep: GRE outer, keyed on addresses alone, and VXLAN outer
+  // too deep by one header: GRE outer, keyed on addresses alone, and VXLAN outer
   Flow deep_gre = make_flow(c.random, id++, Encap::GRE_TEB, IP_TCP, false, false);
-  deep_gre.extra_depth = 6;
-  flows.push_back(deep_gre);
+  flows.push_back(with_headers(c, deep_gre, npb::STAGES + 1));
   Flow deep_vxlan = make_flow(c.random, id++, Encap::VXLAN, IP_ICMP, false, false);
-  deep_vxlan.extra_depth = 5;
   deep_vxlan.outer_sport_ba = deep_vxlan.outer_sport_ab;
-  flows.push_back(deep_vxlan);
+  flows.push_back(with_headers(c, deep_vxlan, npb::STAGES + 1));
   Flow deep_split = make_flow(c.random, id++, Encap::VXLAN, IP_TCP, false, false);
-  deep_split.extra_depth = 5;
-  flows.push_back(deep_split);
+  flows.push_back(with_headers(c, deep_split, npb::STAGES + 1));
 
   uint64_t t = t0;
   for (unsigned round = 0; round < 4; ++round) {
@@ -888,7 +1155,7 @@ void first_accesses(Case& c, uint64_t t) {
 void resets(Case& c) {
   uint64_t t0 = c.setup(npb::default_table(859), TOOLS_4321, WEIGHTS_4321, 20);
   uint64_t span = (c.options.duration_us ? c.options.duration_us : 520) * US;
-  std::vector<Flow> flows = mixed_flows(c.random);
+  std::vector<Flow> flows = mixed_flows(c);
   const int network[] = {0, 1, 4, 5};
 
   uint64_t rx1_at   = t0 + span * 15 / 100;
@@ -985,6 +1252,7 @@ const std::vector<ProfileEntry>& profiles() {
       {"rate", rate, "64-byte frames at line rate on every network port"},
       {"rate64", rate64, "64-byte frames at line rate on all eight ports, 10 ms, copies"},
       {"rate_mixed", rate_mixed, "64 to 2000-byte frames at line rate on all eight ports, 4 ms"},
+      {"rate_deep", rate_deep, "STAGES-header stacks at line rate on all eight ports, 10 ms"},
       {"r4", r4, "both directions of tunnelled ICMP, ESP, TCP, UDP and too-deep flows"},
       {"r5", r5, "short copies tagged on one port and untagged on another"},
       {"r6", r6, "one link tapped on ports of both lanes, mixed sizes"},

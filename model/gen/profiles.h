@@ -5,6 +5,7 @@
 
 #include <array>
 #include <cstdint>
+#include <functional>
 #include <string>
 #include <vector>
 
@@ -43,6 +44,12 @@ class Case {
                      uint32_t flags);
 
   void check_hash_pair(const Built& forward, const Built& reverse, const std::string& what);
+
+  // At the end every frame is parsed with the tables on both sides of the
+  // commit that made `generation`. A frame may change its header count,
+  // flags or key only when `changes` picks it from its later parse.
+  void expect_rewrite(size_t generation, std::function<bool(const npb::ParseResult&)> changes,
+                      const std::string& what);
   void fail(const std::string& text) { errors.push_back(text); }
   bool finish(uint64_t end_ns);
 
@@ -58,7 +65,15 @@ class Case {
   size_t         checked = 0;
 
  private:
+  struct Rewrite {
+    size_t generation;
+    std::function<bool(const npb::ParseResult&)> changes;
+    std::string what;
+  };
+  void check_rewrites(const std::vector<npb::StimulusEvent>& events);
+
   uint64_t last_commit_ns_ = 0;
+  std::vector<Rewrite> rewrites_;
 };
 
 using Profile = void (*)(Case&);

@@ -296,6 +296,7 @@ Built build(const Flow& f, bool reverse, uint32_t sequence, size_t payload_lengt
   // expected key: innermost level, or the outermost when too deep
   size_t walked = 0;
   while (walked < stack.size() && stack[walked].kind != Kind::STOP) ++walked;
+  built.walked = unsigned(walked);
   built.too_deep = walked > npb::STAGES;
   built.headers = unsigned(built.too_deep ? npb::STAGES : walked);
 

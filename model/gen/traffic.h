@@ -77,6 +77,7 @@ struct Built {
   npb::FlowFields key;
   bool  too_deep = false;
   unsigned headers = 0;                    // expected header count
+  unsigned walked = 0;                     // headers in the stack, past the last stage too
   bool  geneve_parsed = false;             // expectation made with the Geneve descriptor
 };
 

@@ -4,6 +4,7 @@
 
 #include "npb/model.h"
 
+#include <algorithm>
 #include <cstdio>
 #include <cstdlib>
 #include <fstream>
@@ -142,6 +143,21 @@ Bytes vxlan_frame(unsigned outer_sport, bool reverse) {
   size_t udp_payload = vx.size() + inner.size();
   return pad(join({ethernet(0x0800), ipv4(0x0A000001, 0x0A000002, 17, 8 + udp_payload),
                    udp(outer_sport, 4789, udp_payload), vx, inner}));
+}
+
+// Exactly count headers (at least 5): Ethernet, C-tags, up to four IPv4 and
+// GRE levels, then the inner IPv4 and TCP
+Bytes gre_levels(unsigned count) {
+  unsigned levels = std::min(4u, (count - 3) / 2);
+  Bytes deep = join({ipv4(0x0B000001, 0x0B000002, 6, 20), tcp(7, 9)});
+  for (unsigned level = 0; level < levels; ++level)
+    deep = join({ipv4(0x0A000001 + level, 0x0A000100, 47, 4 + deep.size()),
+                 Bytes{0, 0, 0x08, 0x00}, deep});
+  unsigned tags = count - 3 - 2 * levels;
+  Bytes frame = ethernet(tags ? 0x8100 : 0x0800);
+  for (unsigned tag = 1; tag <= tags; ++tag)
+    frame = join({frame, vlan(tag, tag == tags ? 0x0800 : 0x8100)});
+  return pad(join({frame, deep}));
 }
 
 // ----------------------------------------------------------------------------
@@ -301,31 +317,47 @@ void check_parser() {
              ge.key.src_addr[15] == 7,
          "Geneve parsed after the update");
 
-  // too deep through four GRE levels
-  Bytes deep = join({ipv4(0x0B000001, 0x0B000002, 6, 20), tcp(7, 9)});
-  for (int level = 0; level < 4; ++level)
-    deep = join({ipv4(0x0A000001 + level, 0x0A000100, 47, 4 + deep.size()),
-                 Bytes{0, 0, 0x08, 0x00}, deep});
-  Bytes deep_frame = pad(join({ethernet(0x0800), deep}));
-  ParseResult too = parse(deep_frame, table);
-  expect(too.too_deep && too.header_count == 10 && too.key.src_addr[15] == 4 &&
-             too.key.proto == 47 && too.key.src_port == 0,
-         "too deep uses the outer level");
-  ParseResult eleven = parse(deep_frame, table, 11);
-  expect(!eleven.too_deep && eleven.header_count == 11 && eleven.key.src_port == 7,
-         "eleven stages reach the inner TCP");
+  // too deep through GRE levels, at STAGES and STAGES + 1 headers
+  for (unsigned count : {STAGES, STAGES + 1}) {
+    Bytes gre_frame = gre_levels(count);
+    unsigned levels = std::min(4u, (count - 3) / 2);
+    ParseResult walked = parse(gre_frame, table);
+    if (count == STAGES) {
+      expect(!walked.too_deep && walked.header_count == STAGES && walked.key.src_port == 7 &&
+                 walked.key.src_addr[12] == 0x0B,
+             "STAGES headers reach the inner TCP");
+    } else {
+      expect(walked.too_deep && walked.header_count == STAGES &&
+                 walked.key.src_addr[15] == levels && walked.key.proto == 47 &&
+                 walked.key.src_port == 0,
+             "STAGES + 1 headers too deep, keyed on the outer level");
+      ParseResult more = parse(gre_frame, table, STAGES + 1);
+      expect(!more.too_deep && more.header_count == STAGES + 1 && more.key.src_port == 7,
+             "one more stage reaches the inner TCP");
+    }
+  }
 
-  // ten headers with IP_BY_VERSION taking no stage
-  Bytes ten_inner = join({ipv4(0x0C000001, 0x0C000002, 6, 20), tcp(44, 55)});
-  Bytes ten_gre = join({ipv4(5, 6, 47, 4 + ten_inner.size()), Bytes{0, 0, 0x08, 0x00}, ten_inner});
-  Bytes ten_gtp = join({Bytes{0x30, 0xFF, 0, 0, 0, 0, 0, 1}, ten_gre});
-  Bytes ten = pad(join({ethernet(0x88A8), vlan(1, 0x8100), vlan(2, 0x0800),
-                        ipv4(1, 2, 17, 8 + ten_gtp.size()), udp(2152, 2152, ten_gtp.size()),
-                        ten_gtp}));
-  ParseResult full = parse(ten, table);
-  expect(full.header_count == 10 && !full.too_deep && full.key.dst_port == 55 &&
-             full.key.dst_addr[15] == 2 && full.key.dst_addr[12] == 0x0C,
-         "ten-header chain parsed completely");
+  // STAGES headers with IP_BY_VERSION taking no stage
+  Bytes full_inner = join({ipv4(0x0C000001, 0x0C000002, 6, 20), tcp(44, 55)});
+  Bytes full_gre =
+      join({ipv4(5, 6, 47, 4 + full_inner.size()), Bytes{0, 0, 0x08, 0x00}, full_inner});
+  Bytes full_gtp = join({Bytes{0x30, 0xFF, 0, 0, 0, 0, 0, 1}, full_gre});
+  Bytes full = ethernet(0x88A8);
+  for (unsigned tag = 1; tag + 8 < STAGES; ++tag)
+    full = join({full, vlan(tag, 0x8100)});
+  full = pad(join({full, vlan(STAGES, 0x0800), ipv4(1, 2, 17, 8 + full_gtp.size()),
+                   udp(2152, 2152, full_gtp.size()), full_gtp}));
+  ParseResult walked = parse(full, table);
+  expect(walked.header_count == STAGES && !walked.too_deep && walked.key.dst_port == 55 &&
+             walked.key.dst_addr[15] == 2 && walked.key.dst_addr[12] == 0x0C,
+         "STAGES-header chain through GTP-U and GRE parsed completely");
+
+  // last stage past the frame end
+  Bytes last_cut(full.begin(), full.begin() + walked.headers.back().offset + 19);
+  ParseResult cut_last = parse(last_cut, table);
+  expect(cut_last.truncated && !cut_last.too_deep && cut_last.header_count == STAGES &&
+             cut_last.key.src_addr[15] == 1 && cut_last.key.src_port == 0,
+         "header cut at the last stage is truncated and keyed on the outer level");
 
   // truncated header
   Bytes longer = tcp_frame(1, 2, 3, 4);
@@ -535,7 +567,8 @@ Case make_case(const std::string& build) {
 }
 
 int run_checker(const std::string& build, const Case& c, const std::vector<std::string>& trace,
-                const std::vector<std::string>& tx, const std::string& tag) {
+                const std::vector<std::string>& tx, const std::string& tag,
+                const std::string& options = "") {
   std::string trace_path = build + "/selfcheck_" + tag + "_trace.txt";
   std::string tx_path    = build + "/selfcheck_" + tag + "_tx.txt";
   std::string log_path   = build + "/selfcheck_" + tag + ".log";
@@ -547,8 +580,8 @@ int run_checker(const std::string& build, const Case& c, const std::vector<std::
     for (const std::string& line : tx)
       tx_out << line << '\n';
   }
-  std::string command = build + "/npb_check " + c.dir + " " + trace_path + " " + tx_path +
-                        " > " + log_path + " 2>&1";
+  std::string command = build + "/npb_check " + options + c.dir + " " + trace_path + " " +
+                        tx_path + " > " + log_path + " 2>&1";
   int status = std::system(command.c_str());
   return WIFEXITED(status) ? WEXITSTATUS(status) : -1;
 }
@@ -674,6 +707,66 @@ void check_checker_timing(const std::string& build) {
          "npb_check refuses a cut record on a port without a cut frame");
 }
 
+// Frames of STAGES and STAGES + 1 headers judged at the compiled count and
+// at the counts on either side of it
+void check_checker_stages(const std::string& build) {
+  Case c;
+  c.dir = build + "/selfcheck_stages";
+  std::string command = "mkdir -p " + c.dir;
+  if (std::system(command.c_str()) != 0) {
+    expect(false, "stages case folder");
+    return;
+  }
+
+  std::ofstream stimulus(c.dir + "/stimulus.txt");
+  StimulusWriter writer(stimulus);
+  Table table = default_table(5);
+  BucketTable buckets = build_bucket_table({0, 0, 0, 0, 0, 0, 1, 1});
+  writer.write(0, table_writes(table));
+  writer.write(0, bucket_writes(buckets));
+  writer.write(0, REG_PORT_MODE, 0xC0);
+  writer.commit(0);
+  Bytes walked = gre_levels(STAGES);
+  Bytes deep = gre_levels(STAGES + 1);
+  writer.frame(0, 100000, 0, walked);
+  writer.frame(4, 100000, 0, deep);
+  writer.end(300000);
+  stimulus.close();
+
+  DigestTable digests;
+  TraceRecord first = expected_record(walked, 0, false, table, 1, 6000, 0xC0, buckets, digests);
+  TraceRecord second = expected_record(deep, 4, false, table, 1, 6100, 0xC0, buckets, digests);
+  expect(first.header_count == STAGES && !first.too_deep && second.header_count == STAGES &&
+             second.too_deep,
+         "stages case records");
+  std::vector<std::string> trace = {first.to_hex(), second.to_hex()};
+
+  auto option = [](unsigned count) { return "--stages " + std::to_string(count) + " "; };
+  expect(run_checker(build, c, trace, {}, "stages") == 0 &&
+             log_has(build, "stages", "NOTE stages "),
+         "npb_check passes frames at the compiled count");
+  expect(run_checker(build, c, trace, {}, "stages_same", option(STAGES)) == 0,
+         "npb_check --stages at the compiled count passes");
+  expect(run_checker(build, c, trace, {}, "stages_less", option(STAGES - 1)) == 1 &&
+             log_has(build, "stages_less", "header_count="),
+         "npb_check --stages one below refuses the STAGES-header record");
+  expect(run_checker(build, c, trace, {}, "stages_more", option(STAGES + 1)) == 1 &&
+             log_has(build, "stages_more", "too_deep="),
+         "npb_check --stages one above refuses the too-deep record");
+  expect(run_checker(build, c, trace, {}, "stages_bad", "--stages 0 ") == 1,
+         "npb_check refuses a stage count of 0");
+
+  std::string printed = build + "/selfcheck_print_stages.txt";
+  command = build + "/npb_check --print-stages > " + printed + " 2>&1";
+  int status = std::system(command.c_str());
+  std::ifstream in(printed);
+  std::string line, rest;
+  std::getline(in, line);
+  bool more = bool(std::getline(in, rest));
+  expect(WIFEXITED(status) && WEXITSTATUS(status) == 0 && line == std::to_string(STAGES) && !more,
+         "npb_check --print-stages prints the compiled count alone");
+}
+
 }  // namespace
 
 int main(int argc, char** argv) {
@@ -690,6 +783,7 @@ int main(int argc, char** argv) {
   check_trace();
   check_checker(argv[1]);
   check_checker_timing(argv[1]);
+  check_checker_stages(argv[1]);
   std::cout << "npb_selfcheck: " << passed << " passed, " << failed << " failed\n";
   return failed ? 1 : 0;
 }

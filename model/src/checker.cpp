@@ -482,6 +482,7 @@ CheckResult Checker::run(const std::vector<TraceRecord>& trace, const std::vecto
   check_unmatched_frames();
   check_tx(tx);
 
+  result_.notes.push_back(format("NOTE stages %u", stages_));
   for (const auto& reason : excused_) {
     result_.excused += reason.second;
     result_.notes.push_back(

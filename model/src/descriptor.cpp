@@ -347,6 +347,16 @@ Descriptor geneve_descriptor() {
   return d;
 }
 
+Descriptor vxlan_gpe_descriptor() {
+  Descriptor d = chain_end();
+  d.len_base = 8;
+  next_byte(d, 3, 0xFF);
+  d.onward[0] = {0x01, PROTO_IPV4};
+  d.onward[1] = {0x02, PROTO_IPV6};
+  d.onward[2] = {0x03, PROTO_ETHERNET};
+  return d;
+}
+
 Table default_table(uint16_t window) {
   Table table;
   for (Descriptor& d : table.descriptors)
@@ -375,10 +385,15 @@ void add_geneve(Table& table) {
   table.descriptors[PROTO_UDP].onward[2] = {6081, PROTO_GENEVE};
 }
 
+void add_vxlan_gpe(Table& table) {
+  table.descriptors[PROTO_VXLAN_GPE] = vxlan_gpe_descriptor();
+  table.descriptors[PROTO_UDP].onward[3] = {4790, PROTO_VXLAN_GPE};
+}
+
 const char* protocol_name(unsigned id) {
   static const char* const names[PROTOCOLS] = {
       "ethernet", "ctag", "stag",   "ipv4",        "ipv6",           "udp", "tcp", "gre",
-      "vxlan",    "gtpu", "gtpu_opt", "gtpu_ext", "geneve", "p13", "p14", "p15"};
+      "vxlan",    "gtpu", "gtpu_opt", "gtpu_ext", "geneve", "vxlan_gpe", "p14", "p15"};
   return id < PROTOCOLS ? names[id] : "?";
 }
 

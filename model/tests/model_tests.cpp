@@ -660,45 +660,134 @@ static void test_ip_by_version() {
   }
 }
 
-static Bytes ten_header_frame() {
-  Bytes inner = ipv4(6, HOST_C, HOST_D, tcp(3333, 4444, payload(16)));
-  Bytes middle = ipv4(47, HOST_A, HOST_B, gre(0x0800, inner));
-  Bytes outer = ipv4(17, OUTER_A, OUTER_B, udp(2152, 2152, gtpu(middle)));
-  return ethernet(0x0800, outer, {{0x88A8, 100}, {0x8100, 5}});
+// ----------------------------------------------------------------------------
+// Depth boundary at STAGES
+// ----------------------------------------------------------------------------
+struct Chain {
+  Bytes frame;
+  std::vector<uint8_t> protocols;
+};
+
+// Exactly `count` headers (at least 5): Ethernet, S-tag and C-tags, IPv4, UDP
+// to GTP-U, up to two IPv4 and GRE pairs, then the inner IPv4 with TCP (a
+// header of its own) or ICMP.
+static Chain deep_chain(unsigned count, bool inner_tcp, unsigned outer_source_port = 2152) {
+  unsigned fixed = inner_tcp ? 6 : 5;
+  unsigned pairs = count >= fixed + 4 ? 2 : count >= fixed + 2 ? 1 : 0;
+  unsigned tags = count - fixed - 2 * pairs;
+
+  Bytes inner = inner_tcp ? ipv4(6, HOST_C, HOST_D, tcp(3333, 4444, payload(16)))
+                          : ipv4(1, HOST_C, HOST_D, icmp(payload(16)));
+  for (unsigned i = 0; i < pairs; ++i) inner = ipv4(47, HOST_A, HOST_B, gre(0x0800, inner));
+  Bytes outer = ipv4(17, OUTER_A, OUTER_B, udp(outer_source_port, 2152, gtpu(inner)));
+  std::vector<Tag> tag_list;
+  for (unsigned i = 0; i < tags; ++i)
+    tag_list.push_back(i == 0 ? Tag{0x88A8, 100} : Tag{0x8100, 4 + i});
+
+  Chain chain;
+  chain.frame = ethernet(0x0800, outer, tag_list);
+  chain.protocols = {PROTO_ETHERNET};
+  for (unsigned i = 0; i < tags; ++i) chain.protocols.push_back(i == 0 ? PROTO_STAG : PROTO_CTAG);
+  chain.protocols.insert(chain.protocols.end(), {PROTO_IPV4, PROTO_UDP, PROTO_GTPU});
+  for (unsigned i = 0; i < pairs; ++i)
+    chain.protocols.insert(chain.protocols.end(), {PROTO_IPV4, PROTO_GRE});
+  chain.protocols.push_back(PROTO_IPV4);
+  if (inner_tcp) chain.protocols.push_back(PROTO_TCP);
+  return chain;
 }
 
-static Bytes eleven_header_frame(unsigned outer_source_port) {
-  Bytes inner = ipv4(1, HOST_C, HOST_D, icmp(payload(16)));
-  Bytes third = ipv4(47, HOST_A, HOST_B, gre(0x0800, inner));
-  Bytes second = ipv4(47, HOST_A, HOST_B, gre(0x0800, third));
-  Bytes outer = ipv4(17, OUTER_A, OUTER_B, udp(outer_source_port, 2152, gtpu(second)));
-  return ethernet(0x0800, outer, {{0x88A8, 100}, {0x8100, 5}});
+static Bytes deep_frame(unsigned count, unsigned outer_source_port = 2152) {
+  return deep_chain(count, false, outer_source_port).frame;
+}
+
+static void check_outer_key(const ParseResult& result, const std::string& what) {
+  check(result.key.src_addr == right_aligned(OUTER_A) && result.key.dst_addr == right_aligned(OUTER_B),
+        what + ": key from the outermost network header");
+  check(result.key.src_port == 0 && result.key.dst_port == 0 && result.key.proto == 17,
+        what + ": no ports behind the outer UDP tunnel");
 }
 
 static void test_depth() {
   Table table = default_table();
+  std::vector<uint8_t> first(STAGES);
 
-  ParseResult result = parse(ten_header_frame(), table);
-  check_chain(result, {PROTO_ETHERNET, PROTO_STAG, PROTO_CTAG, PROTO_IPV4, PROTO_UDP, PROTO_GTPU,
-                       PROTO_IPV4, PROTO_GRE, PROTO_IPV4, PROTO_TCP}, "ten headers");
+  // exactly STAGES headers, walked to the inner level
+  Chain full = deep_chain(STAGES, true);
+  ParseResult result = parse(full.frame, table);
+  check_chain(result, full.protocols, "STAGES headers");
   check(!result.too_deep && !result.truncated && result.end == ChainEnd::TERMINAL,
-        "ten headers walked fully");
-  check(result.key.src_addr == right_aligned(HOST_C) && result.key.src_port == 3333,
-        "ten headers key from the innermost level");
+        "STAGES headers walked fully");
+  check(result.key.src_addr == right_aligned(HOST_C) && result.key.dst_addr == right_aligned(HOST_D),
+        "STAGES headers key from the innermost level");
+  check(result.key.src_port == 3333 && result.key.dst_port == 4444 && result.key.proto == 6,
+        "STAGES headers key takes the inner TCP ports");
 
-  result = parse(eleven_header_frame(2152), table);
-  check(result.too_deep, "eleven headers too deep");
-  check(result.end == ChainEnd::TOO_DEEP, "eleven headers end");
-  check_equal(result.header_count, STAGES, "eleven headers count ten");
-  check(result.key.src_addr == right_aligned(OUTER_A) && result.key.dst_addr == right_aligned(OUTER_B),
-        "too deep key from the outermost network header");
-  check(result.key.src_port == 0 && result.key.dst_port == 0 && result.key.proto == 17,
-        "too deep key has no ports behind the outer UDP tunnel");
+  full = deep_chain(STAGES, false);
+  result = parse(full.frame, table);
+  check_chain(result, full.protocols, "STAGES headers, inner ICMP");
+  check(!result.too_deep && result.key.src_addr == right_aligned(HOST_C) && result.key.proto == 1,
+        "STAGES headers, inner ICMP keyed on the inner level");
 
-  result = parse(eleven_header_frame(2152), table, STAGES + 1);
-  check(!result.too_deep, "eleven stages walk eleven headers");
-  check_equal(result.header_count, STAGES + 1, "eleven stages count");
-  check(result.key.src_addr == right_aligned(HOST_C), "eleven stages key from the inner level");
+  // STAGES + 1 headers, the last one a transport header
+  Chain over = deep_chain(STAGES + 1, true);
+  result = parse(over.frame, table);
+  check(result.too_deep && result.end == ChainEnd::TOO_DEEP && !result.truncated,
+        "STAGES + 1 headers too deep");
+  check_equal(result.header_count, STAGES, "STAGES + 1 headers count STAGES");
+  std::copy(over.protocols.begin(), over.protocols.begin() + STAGES, first.begin());
+  check(protocols(result) == first, "STAGES + 1 headers walk the first STAGES");
+  check_outer_key(result, "STAGES + 1 headers");
+
+  // STAGES + 1 headers, the last one a network header
+  over = deep_chain(STAGES + 1, false);
+  result = parse(over.frame, table);
+  check(result.too_deep && result.end == ChainEnd::TOO_DEEP,
+        "STAGES + 1 headers, inner ICMP too deep");
+  check_equal(result.header_count, STAGES, "STAGES + 1 headers, inner ICMP count STAGES");
+  check_outer_key(result, "STAGES + 1 headers, inner ICMP");
+
+  // one more stage walks the longer chain
+  result = parse(over.frame, table, STAGES + 1);
+  check(!result.too_deep, "STAGES + 1 stages walk STAGES + 1 headers");
+  check_equal(result.header_count, STAGES + 1, "STAGES + 1 stages count");
+  check(result.key.src_addr == right_aligned(HOST_C), "STAGES + 1 stages key from the inner level");
+
+  // IP_BY_VERSION left over after the last stage
+  Bytes inner = ipv4(6, HOST_C, HOST_D, tcp(3333, 4444, payload(8)));
+  std::vector<Tag> tags;
+  for (unsigned i = 0; i + 4 < STAGES; ++i) tags.push_back({0x8100, 20 + i});
+  Bytes gtp_last = ethernet(0x0800, ipv4(17, OUTER_A, OUTER_B, udp(2152, 2152, gtpu(inner))), tags);
+  result = parse(gtp_last, table);
+  check(result.header_count == STAGES && result.headers.back().protocol == PROTO_GTPU,
+        "GTP-U at the last stage");
+  check(result.too_deep && result.end == ChainEnd::TOO_DEEP,
+        "IP_BY_VERSION after the last stage is too deep");
+  check_outer_key(result, "GTP-U at the last stage");
+  Bytes not_ip = ethernet(0x0800, ipv4(17, OUTER_A, OUTER_B, udp(2152, 2152, gtpu(payload(24, 0x05)))),
+                          tags);
+  result = parse(not_ip, table);
+  check(result.header_count == STAGES && result.too_deep && result.end == ChainEnd::TOO_DEEP,
+        "IP_BY_VERSION after the last stage is too deep whatever the nibble");
+
+  // the header at the last stage runs past the frame end
+  for (unsigned count : {STAGES, STAGES + 1}) {
+    Chain chain = deep_chain(count, true);
+    ParseResult whole = parse(chain.frame, table, count);
+    if (whole.headers.size() < STAGES) {
+      check(false, "deep chain shorter than STAGES");
+      continue;
+    }
+    const Header& last = whole.headers[STAGES - 1];
+    Bytes cut(chain.frame.begin(), chain.frame.begin() + last.offset + last.length - 1);
+    std::string name = count == STAGES ? "last header cut" : "last stage cut, chain longer";
+    result = parse(cut, table);
+    check_equal(result.header_count, STAGES, name + ": header count STAGES");
+    check(result.truncated && !result.too_deep && result.end == ChainEnd::TRUNCATED,
+          name + ": truncated, not too deep");
+    check(result.headers.size() == STAGES && result.headers.back().truncated,
+          name + ": the last walked header is the cut one");
+    check_outer_key(result, name);
+  }
 
   // truncated inner header
   Bytes frame = ethernet(0x0800, ipv4(17, OUTER_A, OUTER_B,
@@ -711,6 +800,75 @@ static void test_depth() {
   check(result.key.src_addr == right_aligned(OUTER_A) && result.key.src_port == 0 &&
             result.key.dst_port == 0,
         "truncated key from the outermost level, tunnel ports zero");
+}
+
+// ----------------------------------------------------------------------------
+// VXLAN-GPE added at the last stage
+// ----------------------------------------------------------------------------
+static Bytes gpe_frame(unsigned tags, unsigned next_protocol, const Address4& source,
+                       const Address4& destination) {
+  Bytes header = {0x0C, 0, 0, static_cast<uint8_t>(next_protocol), 0, 0x45, 0x67, 0};
+  Bytes inner = next_protocol == 1 ? ipv4(6, HOST_C, HOST_D, tcp(5, 6, payload(8))) : payload(24);
+  std::vector<Tag> tag_list;
+  for (unsigned i = 0; i < tags; ++i) tag_list.push_back({0x8100, 40 + i});
+  return ethernet(0x0800, ipv4(17, source, destination, udp(4790, 4790, join(header, inner))),
+                  tag_list);
+}
+
+static void test_vxlan_gpe() {
+  Table before = default_table();
+  Table after = before;
+  add_vxlan_gpe(after);
+
+  std::vector<HostWrite> update = table_update_writes(before, after);
+  bool only = !update.empty();
+  for (const HostWrite& w : update) {
+    unsigned protocol = (w.address - REG_DESCRIPTOR_BASE) / 8;
+    only = only && w.address >= REG_DESCRIPTOR_BASE &&
+           (protocol == PROTO_UDP || protocol == PROTO_VXLAN_GPE);
+  }
+  check(only, "VXLAN-GPE update touches the UDP and VXLAN-GPE descriptors only");
+  check(before.descriptors[PROTO_VXLAN_GPE] == terminal_descriptor(),
+        "VXLAN-GPE absent by default");
+
+  // carried IPv4, the VXLAN-GPE header at stage STAGES
+  Bytes frame = gpe_frame(STAGES - 4, 1, OUTER_A, OUTER_B);
+  ParseResult old_result = parse(frame, before);
+  check_equal(old_result.header_count, STAGES - 1, "old table stops at UDP");
+  check(!old_result.too_deep && old_result.key.src_port == 4790 && old_result.key.dst_port == 4790,
+        "old table keys on the UDP ports");
+  ParseResult new_result = parse(frame, after);
+  check_equal(new_result.header_count, STAGES, "new table walks VXLAN-GPE at the last stage");
+  check(new_result.headers.back().protocol == PROTO_VXLAN_GPE, "last header is VXLAN-GPE");
+  check(new_result.too_deep, "carried IPv4 after the last stage is too deep");
+  check_outer_key(new_result, "VXLAN-GPE at the last stage");
+  Bytes reverse = gpe_frame(STAGES - 4, 1, OUTER_B, OUTER_A);
+  check(flow_hash(new_result.key) == flow_hash(parse(reverse, after).key),
+        "VXLAN-GPE both ways one hash");
+
+  // a mix of the new UDP descriptor and the old descriptor 13 matches neither table
+  Table mixed = before;
+  mixed.descriptors[PROTO_UDP] = after.descriptors[PROTO_UDP];
+  ParseResult mixed_result = parse(frame, mixed);
+  check(mixed_result.header_count == STAGES && !mixed_result.too_deep,
+        "mixed tables walk an empty header at the last stage");
+  check(flow_hash(mixed_result.key) != flow_hash(old_result.key) ||
+            mixed_result.header_count != old_result.header_count,
+        "mixed tables differ from the old table");
+  check(mixed_result.too_deep != new_result.too_deep, "mixed tables differ from the new table");
+
+  // unknown carried protocol ends the chain at exactly STAGES headers
+  new_result = parse(gpe_frame(STAGES - 4, 4, OUTER_A, OUTER_B), after);
+  check(new_result.header_count == STAGES && !new_result.too_deep &&
+            new_result.end == ChainEnd::TERMINAL,
+        "VXLAN-GPE ending the chain at the last stage");
+  check_outer_key(new_result, "VXLAN-GPE ending the chain");
+
+  // one stage earlier the carried frame is walked to its inner level
+  new_result = parse(gpe_frame(STAGES - 6, 1, OUTER_A, OUTER_B), after);
+  check(new_result.header_count == STAGES && !new_result.too_deep &&
+            new_result.key.src_addr == right_aligned(HOST_C) && new_result.key.src_port == 5,
+        "VXLAN-GPE one stage earlier keyed on the inner TCP");
 }
 
 // ----------------------------------------------------------------------------
@@ -733,8 +891,8 @@ static void test_key_levels() {
   check_equal(flow_hash(forward.key), flow_hash(reverse.key), "VXLAN ICMP both ways one hash");
   check(key_bytes(forward.key) == key_bytes(reverse.key), "VXLAN ICMP both ways one key");
 
-  ParseResult deep_forward = parse(eleven_header_frame(50000), table);
-  ParseResult deep_other = parse(eleven_header_frame(50001), table);
+  ParseResult deep_forward = parse(deep_frame(STAGES + 1, 50000), table);
+  ParseResult deep_other = parse(deep_frame(STAGES + 1, 50001), table);
   check(deep_forward.too_deep, "deep frame too deep");
   check(deep_forward.key.src_port == 0 && deep_forward.key.dst_port == 0,
         "deep key takes no tunnel ports");
@@ -1115,13 +1273,18 @@ static void test_free_ways() {
 // ----------------------------------------------------------------------------
 // Tunnel ports
 // ----------------------------------------------------------------------------
+// STAGES + 1 headers behind VXLAN: Ethernet and C-tags, IPv4, UDP, VXLAN,
+// Ethernet, IPv4 and GRE pairs, inner IPv4 with ICMP
 static Bytes vxlan_deep(Address4 outer_source, Address4 outer_destination, unsigned outer_port) {
+  unsigned count = STAGES + 1;
+  unsigned pairs = count >= 10 ? 2 : count >= 8 ? 1 : 0;
+  unsigned tags = count - 6 - 2 * pairs;
   Bytes inner = ipv4(1, HOST_C, HOST_D, icmp(payload(16)));
-  Bytes third = ipv4(47, HOST_A, HOST_B, gre(0x0800, inner));
-  Bytes second = ipv4(47, HOST_A, HOST_B, gre(0x0800, third));
-  Bytes tunnel = udp(outer_port, 4789, vxlan(ethernet_inner(0x0800, second)));
-  return ethernet(0x0800, ipv4(17, outer_source, outer_destination, tunnel),
-                  {{0x8100, 5}});
+  for (unsigned i = 0; i < pairs; ++i) inner = ipv4(47, HOST_A, HOST_B, gre(0x0800, inner));
+  Bytes tunnel = udp(outer_port, 4789, vxlan(ethernet_inner(0x0800, inner)));
+  std::vector<Tag> tag_list;
+  for (unsigned i = 0; i < tags; ++i) tag_list.push_back({0x8100, 5 + i});
+  return ethernet(0x0800, ipv4(17, outer_source, outer_destination, tunnel), tag_list);
 }
 
 static void test_tunnel_ports() {
@@ -1130,7 +1293,8 @@ static void test_tunnel_ports() {
   // too deep behind VXLAN, two directions with their own outer source ports
   ParseResult forward = parse(vxlan_deep(OUTER_A, OUTER_B, 49152), table);
   ParseResult reverse = parse(vxlan_deep(OUTER_B, OUTER_A, 61000), table);
-  check(forward.too_deep && reverse.too_deep, "VXLAN deep frames too deep");
+  check(forward.too_deep && reverse.too_deep && forward.header_count == STAGES,
+        "VXLAN deep frames too deep");
   check(forward.key.src_addr == right_aligned(OUTER_A) && forward.key.proto == 17,
         "VXLAN deep key from the outer level");
   check(forward.key.src_port == 0 && forward.key.dst_port == 0, "VXLAN deep key has no ports");
@@ -1244,6 +1408,7 @@ int main() {
   run("Geneve", test_geneve);
   run("IP_BY_VERSION", test_ip_by_version);
   run("depth", test_depth);
+  run("VXLAN-GPE", test_vxlan_gpe);
   run("key levels", test_key_levels);
   run("hash", test_hash);
   run("bucket selection", test_bucket_selection);

@@ -9,5 +9,5 @@ test: model-tests
 model-tests: $(BUILD)/model_tests
 	$(BUILD)/model_tests
 
-$(BUILD)/model_tests: tests/model_tests.cpp include/npb/model.h $(LIBRARY)
+$(BUILD)/model_tests: tests/model_tests.cpp include/npb/model.h $(LIBRARY) $(STAMP)
 	$(CXX) $(CPPFLAGS) $(CXXFLAGS) $< $(LIBRARY) -o $@

@@ -161,7 +161,7 @@ module npb_core
     .link_reset   (usb_link_reset)
   );
 
-  npb_host u_host (
+  npb_host #(.STAGE_COUNT(STAGE_COUNT)) u_host (
     .clk                   (clk_core),
     .rst_n                 (core_rst_n),
     .req_valid             (req_valid),

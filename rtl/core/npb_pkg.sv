@@ -10,7 +10,7 @@ package npb_pkg;
   localparam int PORTS          = 8;
   localparam int LANES          = 2;
   localparam int PORTS_PER_LANE = 4;
-  localparam int STAGES         = 10;
+  localparam int STAGES         = 11;
   localparam int PROTOCOLS      = 16;
   localparam int BEAT_BYTES     = 16;
   localparam int BEAT_BITS      = 128;

@@ -4,7 +4,9 @@
 
 module npb_host
   import npb_pkg::*;
-(
+#(
+  parameter int STAGE_COUNT = STAGES
+) (
   input  logic                   clk,
   input  logic                   rst_n,
 
@@ -194,7 +196,7 @@ module npb_host
     control_value = '0;
     case (control_select)
       REG_ID:                control_value = ID_VALUE;
-      REG_BUILD:             control_value = {24'd0, 4'(LANES), 4'(STAGES)};
+      REG_BUILD:             control_value = {24'd0, 4'(LANES), 4'(STAGE_COUNT)};
       REG_COMMIT:            control_value = {31'd0, commit_pending};
       REG_GENERATION:        control_value = {16'd0, generation_q};
       REG_PORT_MODE:         control_value = {24'd0, port_mode};

@@ -73,7 +73,6 @@ module npb_lane #(
   logic [11:0]   shadow_window_q;
   parse_config_t shadow_parse_config_q;
   logic          commit_req_q;
-  logic [3:0]    port_is_tool_q;
   logic          pb_release_q;
   logic [7:0]    pb_release_words_q;
   logic [3:0]    frame_ready_q;
@@ -82,13 +81,11 @@ module npb_lane #(
     if (!rst_n) begin
       shadow_wr_en_q <= 1'b0;
       commit_req_q   <= 1'b0;
-      port_is_tool_q <= '0;
       pb_release_q   <= 1'b0;
       frame_ready_q  <= '0;
     end else begin
       shadow_wr_en_q <= shadow_wr_en;
       commit_req_q   <= commit_req;
-      port_is_tool_q <= port_is_tool;
       pb_release_q   <= pb_release;
       frame_ready_q  <= rx_frame_ready;
     end
@@ -179,6 +176,7 @@ module npb_lane #(
   /* verilator lint_off UNUSEDSIGNAL */
   rx_status_t  status;
   /* verilator lint_on UNUSEDSIGNAL */
+  logic        port_tool;
   logic [7:0]  status_words;
   logic [6:0]  status_beats;
   logic        room, slot_open, admit, stray_word, tool_take;
@@ -192,12 +190,20 @@ module npb_lane #(
   assign room         = 10'(status_words) <= 10'(BUFFER_WORDS) - used_words;
   assign slot_open    = slot_count >= 4'(SLOT_CYCLES);
 
+  // The selected port's tool flag is registered in the lane from the host's
+  // flags, so admission does not reach back to the host. The port is fixed
+  // from the status cycle through admission, so the flag is the one the port
+  // had a cycle earlier, as before.
+  always_ff @(posedge clk or negedge rst_n)
+    if (!rst_n) port_tool <= 1'b0;
+    else        port_tool <= port_is_tool[port];
+
   // a word other than a status word at the head of a port is dropped
   assign stray_word = state == AGG_ADMIT && port_valid[port] && !port_sof[port];
   assign tool_take   = state == AGG_ADMIT && port_valid[port] && port_sof[port] && !stray_word
-                       && port_is_tool_q[port] && slot_open && !hold;
+                       && port_tool && slot_open && !hold;
   assign admit       = state == AGG_ADMIT && port_valid[port] && port_sof[port] && !stray_word
-                       && !port_is_tool_q[port] && slot_open && !hold && room
+                       && !port_tool && slot_open && !hold && room
                        && outstanding < 5'(FRAMES_MAX);
 
   // data beats: a missing or aborted beat cuts the frame, the rest reads as zero

@@ -386,11 +386,14 @@ module tb_top #(
   int    trace_fd;
   int    tx_fd;
   longint max_ns;
+  int    model_stages;
+  bit    stages_given;
 
   initial begin
     if (!$value$plusargs("stimulus=%s", stimulus_path)) stimulus_path = "stimulus.txt";
     if (!$value$plusargs("out=%s", out_dir)) out_dir = ".";
     if (!$value$plusargs("max_ns=%d", max_ns)) max_ns = 0;
+    stages_given = $value$plusargs("stages=%d", model_stages);
     trace_fd = $fopen({out_dir, "/trace.txt"}, "w");
     tx_fd    = $fopen({out_dir, "/tx.txt"}, "w");
     if (trace_fd == 0 || tx_fd == 0) begin
@@ -1412,6 +1415,13 @@ module tb_top #(
             $sformatf("port %0d: %0d forwarded, %0d sent, %0d counted as dropped, %0d cut", p, forwarded,
                       tx_frames[p], dropped, tx_cut[p]));
     end
+
+    // build register against the model's stage count
+    read_word(24'h000001, value);
+    $display("tb_top: BUILD %08x, %0d header stages, %0d lanes", value, value[3:0], value[7:4]);
+    check(int'(value[3:0]) == model_stages,
+          $sformatf("BUILD stage field %0d, the reference model has %0d stages", value[3:0], model_stages));
+    check(value[31:4] == 28'd2, $sformatf("BUILD %08x, expected lane field 2 and zero above", value));
   endtask
 
   function automatic int g_port_preamble_errors(input int p);
@@ -1446,10 +1456,9 @@ module tb_top #(
 
   initial begin
     wait (loaded);
-    if (load_error) begin
-      check(1'b0, "stimulus loaded");
-      finish_run();
-    end
+    if (!stages_given) check(1'b0, "stage count of the reference model given as +stages=N");
+    if (load_error) check(1'b0, "stimulus loaded");
+    if (!stages_given || load_error) finish_run();
     wait (port_idle == 8'hFF && host_done);
     while ($time - last_activity < QUIET_NS || issued != answered) #1000;
     final_checks();

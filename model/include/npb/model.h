@@ -13,6 +13,11 @@
 #include <string>
 #include <vector>
 
+// The Makefile reads the stage count from the RTL package and passes it in.
+#ifndef NPB_STAGES
+#error "NPB_STAGES is not defined; build through model/Makefile, which reads it from npb_pkg.sv"
+#endif
+
 namespace npb {
 
 using Bytes = std::vector<uint8_t>;
@@ -23,11 +28,13 @@ using Bytes = std::vector<uint8_t>;
 constexpr unsigned PORTS          = 8;
 constexpr unsigned LANES          = 2;
 constexpr unsigned PORTS_PER_LANE = 4;
-constexpr unsigned STAGES         = 10;
+constexpr unsigned STAGES         = NPB_STAGES;
 constexpr unsigned PROTOCOLS      = 16;
 constexpr unsigned FRAME_MIN      = 60;
 constexpr unsigned FRAME_MAX      = 1996;
 constexpr unsigned BUCKETS        = 2048;
+
+static_assert(STAGES >= 1 && STAGES <= 15, "header_count is a 4-bit trace field");
 
 constexpr unsigned STAMP_SHIFT    = 5;
 constexpr unsigned STAMP_BITS     = 13;
@@ -70,8 +77,8 @@ constexpr uint32_t REG_BUCKET_BASE     = 0x001000;  // + bucket
 // ----------------------------------------------------------------------------
 // Default protocol identifiers
 // ----------------------------------------------------------------------------
-// Identifiers 13 to 15 are free. GENEVE is not in the default table and is
-// added by add_geneve().
+// Identifiers 14 and 15 are free. GENEVE and VXLAN_GPE are not in the
+// default table and are added by add_geneve() and add_vxlan_gpe().
 enum Protocol : uint8_t {
   PROTO_ETHERNET       = 0,
   PROTO_CTAG           = 1,
@@ -85,10 +92,11 @@ enum Protocol : uint8_t {
   PROTO_GTPU           = 9,
   PROTO_GTPU_OPTION    = 10,
   PROTO_GTPU_EXTENSION = 11,
-  PROTO_GENEVE         = 12
+  PROTO_GENEVE         = 12,
+  PROTO_VXLAN_GPE      = 13
 };
 
-const char* protocol_name(unsigned id);  // default names, "P13" etc. for free
+const char* protocol_name(unsigned id);  // default names, "p14" and "p15" for free
 
 // ----------------------------------------------------------------------------
 // CRCs and frame digest
@@ -200,6 +208,7 @@ Descriptor gtpu_descriptor();           // 8 bytes, E S PN flags
 Descriptor gtpu_option_descriptor();    // 4 bytes, next extension at byte 3
 Descriptor gtpu_extension_descriptor(); // byte 0 * 4, next type at last byte
 Descriptor geneve_descriptor();         // 8 + option length * 4
+Descriptor vxlan_gpe_descriptor();      // 8 bytes, next protocol at byte 3
 
 // Identifiers 0 to 11 as listed, 12 to 15 terminal_descriptor(),
 // first_protocol Ethernet, ipv4_protocol IPv4, ipv6_protocol IPv6.
@@ -208,6 +217,9 @@ Table default_table(uint16_t window = 0);
 // Writes descriptor 12 (Geneve) and onward entry 2 of UDP (port 6081).
 // Nothing else changes, so the update is descriptor writes alone.
 void add_geneve(Table& table);
+
+// Writes descriptor 13 (VXLAN-GPE) and onward entry 3 of UDP (port 4790).
+void add_vxlan_gpe(Table& table);
 
 // ----------------------------------------------------------------------------
 // Parser and flow key

@@ -4,8 +4,13 @@
 
 `timescale 1ns / 1ps
 
-module tb_host;
+module tb_host #(
+  // 1 builds the host with one header stage fewer than the package
+  parameter int FEWER_STAGES = 0
+);
   import npb_pkg::*;
+
+  localparam int STAGE_COUNT = STAGES - FEWER_STAGES;
 
   // --------------------------------------------------------------------------
   // Clock and reset
@@ -86,7 +91,7 @@ module tb_host;
   logic [PORTS-1:0][10:0] rx_byte_count = '0;
   logic [PORTS-1:0][10:0] tx_byte_count = '0;
 
-  npb_host dut (.*);
+  npb_host #(.STAGE_COUNT(STAGE_COUNT)) dut (.*);
 
   always @(posedge clk) timestamp <= timestamp + 64'd1;
 
@@ -476,7 +481,7 @@ module tb_host;
 
   task automatic test_reset_values;
     expect_read(24'h000000, 32'h4E504231, 8'h00);
-    expect_read(24'h000001, 32'h0000002A, 8'h00);
+    expect_read(24'h000001, {24'd0, 4'd2, 4'(STAGE_COUNT)}, 8'h00);
     expect_read(24'h000002, 32'h00000000, 8'h00);
     expect_read(24'h000003, {16'd0, generation}, 8'h00);
     expect_read(24'h000004, 32'h00000000, 8'h00);
@@ -824,6 +829,7 @@ module tb_host;
   endtask
 
   initial begin
+    $display("tb_host: host built with %0d header stages", STAGE_COUNT);
     repeat (3) @(posedge clk);
     rst_n = 1'b1;
 

@@ -72,7 +72,7 @@ module tb_lane;
   logic [3:0]        count_tool_drop;
   logic              count_frame, count_too_deep, count_truncated, count_commit;
 
-  npb_lane #(.LANE(LANE)) dut (.*);
+  npb_lane #(.LANE(LANE), .STAGES(STAGES)) dut (.*);
 
   // --------------------------------------------------------------------------
   // Frames
@@ -85,6 +85,9 @@ module tb_lane;
   int          frame_cut [FRAMES];
   logic [63:0] frame_digest [FRAMES];
   logic [31:0] lane_hash [FRAMES];
+  int          lane_count [FRAMES];
+  logic        lane_deep [FRAMES];
+  logic        lane_truncated [FRAMES];
   int          frame_total = 0;
   int          cur = 0;
   int          pos = 0;
@@ -666,7 +669,10 @@ module tb_lane;
           $sformatf("frame %0d chain: count %0d/%0d deep %0d/%0d trunc %0d/%0d", f,
                     lk.header_count, m_count, lk.too_deep, m_deep, lk.truncated, m_trunc));
     check(lk.hash == m_hash, $sformatf("frame %0d hash %h expected %h (fields %h)", f, lk.hash, m_hash, m_fields));
-    lane_hash[f] = lk.hash;
+    lane_hash[f]      = lk.hash;
+    lane_count[f]     = lk.header_count;
+    lane_deep[f]      = lk.too_deep;
+    lane_truncated[f] = lk.truncated;
     if (lk.hash != m_hash || int'(lk.header_count) != m_count)
       for (int h = 0; h < hdr_total; h++) $display("  model header %0d: offset %0d protocol %0d", h, hdr_offset[h], hdr_protocol[h]);
     generation_seen[lk.generation]++;
@@ -739,37 +745,39 @@ module tb_lane;
     end_frame(100);
   endtask
 
-  // tunnels too deep for the stages, keyed on the outer level
-  task automatic vxlan_deep_frame(input int port, input int outer_sport, input logic flip);
+  // Tunnels whose depth is set by the inner tags or GTP-U extensions, seven
+  // headers plus one for each. STAGES - 7 fills the stages exactly and
+  // STAGES - 6 is one header too deep.
+  task automatic vxlan_deep_frame(input int port, input int outer_sport, input logic flip, input int tags);
     begin_frame(port);
     eth(16'h0800);
     ipv4(17, flip ? 32'hc0a80102 : 32'hc0a80101, flip ? 32'hc0a80101 : 32'hc0a80102, 5);
     udp(outer_sport, 4789);
     put32(32'h08000000); put32(32'h00045600);
-    eth(16'h8100);
-    for (int i = 0; i < 5; i++) tag(16'h8100);
-    tag(16'h0800);
+    eth(tags > 0 ? 16'h8100 : 16'h0800);
+    for (int i = 0; i < tags; i++) tag(i == tags - 1 ? 16'h0800 : 16'h8100);
     ipv4(6, flip ? 32'h0b000019 : 32'h0b000018, flip ? 32'h0b000018 : 32'h0b000019, 5);
     if (!flip) tcp(40001, 443, 5); else tcp(443, 40001, 5);
     end_frame(140);
   endtask
 
-  task automatic gtp_deep_frame(input int port, input int outer_sport, input logic flip);
+  task automatic gtp_deep_frame(input int port, input int outer_sport, input logic flip, input int extensions);
     begin_frame(port);
     eth(16'h0800);
     ipv4(17, flip ? 32'h64000102 : 32'h64000101, flip ? 32'h64000101 : 32'h64000102, 5);
     udp(outer_sport, 2152);
     put8(8'h34); put8(8'hff); put16(60); put32(32'h5678);
-    put16(16'h0); put8(0); put8(8'h85);
-    for (int i = 0; i < 6; i++) begin
-      put8(1); put8(8'h10); put8(8'h00); put8(i == 5 ? 8'h00 : 8'h85);
+    put16(16'h0); put8(0); put8(extensions > 0 ? 8'h85 : 8'h00);
+    for (int i = 0; i < extensions; i++) begin
+      put8(1); put8(8'h10); put8(8'h00); put8(i == extensions - 1 ? 8'h00 : 8'h85);
     end
     ipv4(17, flip ? 32'hac100102 : 32'hac100101, flip ? 32'hac100101 : 32'hac100102, 5);
     if (!flip) udp(2000, 3000); else udp(3000, 2000);
     end_frame(120);
   endtask
 
-  int vxlan_deep [2], gtp_deep [2], dns_frame, trunc_tcp_frame, short_tcp_frame;
+  int vxlan_deep [2], gtp_deep [2], vxlan_full [2], gtp_full [2], last_stage_cut;
+  int dns_frame, trunc_tcp_frame, short_tcp_frame;
 
   task automatic directed_frames();
     logic [127:0] a6, b6;
@@ -852,7 +860,7 @@ module tb_lane;
     ipv4(6, 32'h03030303, 32'h04040404, 5); tcp(100, 200, 5);
     end_frame(100);
 
-    // eleven headers: too deep, key from the outer IPv4 level
+    // thirteen headers: too deep, key from the outer IPv4 level
     begin_frame(2);
     eth(16'h0800); ipv4(47, 32'h0a0a0a01, 32'h0a0a0a02, 5);
     put16(16'h0000); put16(16'h6558);
@@ -893,15 +901,31 @@ module tb_lane;
     // longest frame
     udp4_frame(1, 7, 8, 1'b1, 1996);
 
-    // too deep behind VXLAN and GTP-U, outer source ports differing
-    vxlan_deep_frame(2, 51001, 1'b0);
+    // STAGES + 1 headers behind VXLAN and GTP-U, outer source ports differing
+    vxlan_deep_frame(2, 51001, 1'b0, STAGES - 6);
     vxlan_deep[0] = cur;
-    vxlan_deep_frame(3, 62002, 1'b1);
+    vxlan_deep_frame(3, 62002, 1'b1, STAGES - 6);
     vxlan_deep[1] = cur;
-    gtp_deep_frame(0, 30000, 1'b0);
+    gtp_deep_frame(0, 30000, 1'b0, STAGES - 6);
     gtp_deep[0] = cur;
-    gtp_deep_frame(1, 41000, 1'b1);
+    gtp_deep_frame(1, 41000, 1'b1, STAGES - 6);
     gtp_deep[1] = cur;
+
+    // exactly STAGES headers, parsed to the inner level
+    vxlan_deep_frame(0, 51003, 1'b0, STAGES - 7);
+    vxlan_full[0] = cur;
+    vxlan_deep_frame(1, 62004, 1'b1, STAGES - 7);
+    vxlan_full[1] = cur;
+    gtp_deep_frame(2, 30005, 1'b0, STAGES - 7);
+    gtp_full[0] = cur;
+    gtp_deep_frame(3, 41006, 1'b1, STAGES - 7);
+    gtp_full[1] = cur;
+
+    // the TCP header in the last stage claims 60 bytes, the frame ends 28 bytes in
+    vxlan_deep_frame(0, 51007, 1'b0, STAGES - 7);
+    frame_byte[cur][pos - 20 + 12] = 8'hf0;
+    frame_length[cur] = pos + 8;
+    last_stage_cut = cur;
 
     // UDP ending the chain keeps its ports
     udp4_frame(2, 40000, 53, 1'b0, 64);
@@ -1024,6 +1048,37 @@ module tb_lane;
       check(m_deep && m_fields.proto == 8'd17 && m_fields.src_port == 16'd0 && m_fields.dst_port == 16'd0,
             $sformatf("too-deep GTP-U frame %0d keyed on outer addresses alone", i));
     end
+
+    // one header either side of the stage count, and a cut in the last stage
+    for (int i = 0; i < 2; i++) begin
+      check(lane_count[vxlan_deep[i]] == STAGES && lane_deep[vxlan_deep[i]] && !lane_truncated[vxlan_deep[i]],
+            $sformatf("VXLAN frame of %0d headers too deep after %0d stages: count %0d deep %0d", STAGES + 1,
+                      STAGES, lane_count[vxlan_deep[i]], lane_deep[vxlan_deep[i]]));
+      check(lane_count[gtp_deep[i]] == STAGES && lane_deep[gtp_deep[i]] && !lane_truncated[gtp_deep[i]],
+            $sformatf("GTP-U frame of %0d headers too deep after %0d stages: count %0d deep %0d", STAGES + 1,
+                      STAGES, lane_count[gtp_deep[i]], lane_deep[gtp_deep[i]]));
+      check(lane_count[vxlan_full[i]] == STAGES && !lane_deep[vxlan_full[i]] && !lane_truncated[vxlan_full[i]],
+            $sformatf("VXLAN frame of %0d headers parsed whole: count %0d deep %0d", STAGES,
+                      lane_count[vxlan_full[i]], lane_deep[vxlan_full[i]]));
+      check(lane_count[gtp_full[i]] == STAGES && !lane_deep[gtp_full[i]] && !lane_truncated[gtp_full[i]],
+            $sformatf("GTP-U frame of %0d headers parsed whole: count %0d deep %0d", STAGES,
+                      lane_count[gtp_full[i]], lane_deep[gtp_full[i]]));
+      model(vxlan_full[i], 1);
+      check(m_count == STAGES && !m_deep && m_fields.proto == 8'd6 && m_fields.src_port != 16'd0,
+            $sformatf("VXLAN frame %0d of %0d headers keyed on the inner TCP level", i, STAGES));
+      model(gtp_full[i], 1);
+      check(m_count == STAGES && !m_deep && m_fields.src_addr[31:16] == 16'hac10 && m_fields.src_port != 16'd0,
+            $sformatf("GTP-U frame %0d of %0d headers keyed on the inner UDP level", i, STAGES));
+    end
+    check(lane_hash[vxlan_full[0]] == lane_hash[vxlan_full[1]], "VXLAN directions at the stage count share a hash");
+    check(lane_hash[gtp_full[0]] == lane_hash[gtp_full[1]], "GTP-U directions at the stage count share a hash");
+    check(lane_count[last_stage_cut] == STAGES && lane_truncated[last_stage_cut] && !lane_deep[last_stage_cut],
+          $sformatf("header past the frame end in stage %0d truncated: count %0d truncated %0d deep %0d", STAGES,
+                    lane_count[last_stage_cut], lane_truncated[last_stage_cut], lane_deep[last_stage_cut]));
+    model(last_stage_cut, 1);
+    check(m_count == STAGES && m_trunc && !m_deep && m_fields.src_port == 16'd0,
+          "header past the frame end in the last stage keys on the outer level");
+
     model(dns_frame, 1);
     check(!m_deep && !m_trunc && m_fields.src_port == 16'd40000 && m_fields.dst_port == 16'd53,
           "UDP to port 53 keeps its ports");

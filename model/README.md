@@ -45,8 +45,17 @@ The products are listed below.
 | `npb_model`          | one-frame debug print                               |
 | `npb_selfcheck`      | quick checks of the library and of `npb_check`      |
 
-Other programs link the library with `-Imodel/include` and
-`$(BUILD)/libnpbmodel.a`. Files named `tests/*.mk` and `gen/*.mk` are
+The number of header stages is not kept in the model. The Makefile reads it
+from `localparam int STAGES` in `rtl/core/npb_pkg.sv`, found from the
+Makefile's own folder, stops with an error when it cannot read exactly one
+number there, and compiles every file with `-DNPB_STAGES=N`. `model.h`
+defines `STAGES` from that macro and refuses to compile without it. The count
+is also written to `$(BUILD)/stages.stamp`, which is rewritten only when the
+count changes. Every object, tool and test program depends on the stamp, so
+all of them are rebuilt after a change of the package.
+
+Other programs link the library with `-Imodel/include`, `-DNPB_STAGES=N`
+and `$(BUILD)/libnpbmodel.a`. Files named `tests/*.mk` and `gen/*.mk` are
 included by the Makefile, so the model tests and the traffic generator can
 add their own targets with the same `BUILD`, `CPPFLAGS` and `CXXFLAGS`. The
 `test` target has no recipe of its own, so the model tests join it by adding
@@ -59,7 +68,8 @@ prerequisites to it.
 ~~~~~~~~~~~~~
 
 ```
-npb_check <case_dir> <trace.txt> <tx.txt>
+npb_check [--stages N] <case_dir> <trace.txt> <tx.txt>
+npb_check --print-stages
 ```
 
 The checker reads `<case_dir>/stimulus.txt` and the two testbench outputs,
@@ -67,6 +77,17 @@ replays the host writes and compares every trace record and every
 transmitted frame with the model. It prints one line for each failure, then
 note lines, then the summary line, and exits with status 1 when any check
 fails or any file or line cannot be parsed.
+
+The options are listed below. A testbench that reads the stage count from the
+BUILD register passes it with `--stages`, so the checker parses at the count
+of the design under test.
+
+| Option           | Meaning                                                                           |
+|------------------|-----------------------------------------------------------------------------------|
+| `--stages N`     | header stages used for parsing, decimal 1 to 15 (default: the compiled `STAGES`)  |
+| `--print-stages` | prints the compiled `STAGES` as one decimal line and exits with status 0          |
+
+The checker's output lines are listed below.
 
 | Line                                   | Meaning                                                      |
 |----------------------------------------|--------------------------------------------------------------|
@@ -79,6 +100,7 @@ fails or any file or line cannot be parsed.
 | `MISS tx_unexpected ...`               | transmitted frame is not the next forwarded one on its port  |
 | `MISS input ...`                       | file missing or line not parsed                              |
 | `MISS empty ...`                       | nothing to check                                             |
+| `NOTE stages <count>`                  | header stages used for parsing                               |
 | `NOTE excused <reason> <count>`        | frames without a record for a reason of section 6            |
 | `NOTE aborted_records <count>`         | error records matched to cut frames (section 6)              |
 | `NOTE cut_after_end <count>`           | of those, frames cut in the lane after they ended            |
@@ -121,6 +143,7 @@ descriptors until written.
 | 10 | GTP-U option    | 4                             | byte 3                  | 0 by version, default 11                            |
 | 11 | GTP-U extension | byte 0 << 2                   | last byte               | 0 by version, default 11                            |
 | 12 | Geneve          | 8 + ((byte 0 & 0x3F) << 2)    | byte 2, 16 bits         | 0x6558 Ethernet, 0x0800 IPv4, 0x86DD IPv6           |
+| 13 | VXLAN-GPE       | 8                             | byte 3                  | 1 IPv4, 2 IPv6, 3 Ethernet                          |
 
 Every default ends in TERMINAL unless stated. IPv4 and IPv6 extract the
 addresses and the protocol (IPv4 bits 96 and 128, width 32, protocol bit 72;
@@ -132,6 +155,11 @@ taken. IPv6 extension headers end the chain.
 Geneve is not in the default table. `add_geneve()` writes descriptor 12 and
 sets onward entry 2 of UDP to port 6081, so the change is seven descriptor
 words for Geneve and the UDP words that hold that entry.
+
+VXLAN-GPE is not in the default table either. `add_vxlan_gpe()` writes
+descriptor 13 and sets onward entry 3 of UDP to port 4790. The next-protocol
+byte leads to IPv4, IPv6 or Ethernet for the values 1, 2 and 3, and any other
+value ends the chain.
 
 5. Rules Fixed by the Model
 ---------------------------
@@ -162,6 +190,10 @@ the model exactly.
    the stimulus must not request a commit while one is pending.
 10. A trace line is 32 hex digits, bit 127 first. The model writes lower
     case and reads either case.
+11. A chain that goes on after header STAGES is too deep, with header_count
+    STAGES. This includes a next code of IP_BY_VERSION from header STAGES,
+    whatever the next nibble holds. A header at stage STAGES that runs past
+    the frame end is truncated and not too deep.
 
 The bucket table build uses exact quotas. For a list of n buckets and ports
 with weights w, each port gets floor(n w / W) buckets, and the remaining
@@ -192,7 +224,10 @@ reserved bits and the tool-port selection against its own hash are checked.
 Each lane's generation must step forward modulo 256 by less than 128 from the
 previous record of that lane, and generation g is the shadow table at the
 g-th commit. The first record of a lane is taken at its own generation, so a
-case must not commit 256 times before the first frame of a lane.
+case must not commit 256 times before the first frame of a lane. Every field
+of a record is computed from the whole table of its generation, so a frame
+parsed partly with one table and partly with the next fails unless both
+tables give it the same result.
 
 The checker does not know when a host write lands relative to a frame, so it
 allows for the timing as listed below. A frame's wire time is its start and
@@ -239,13 +274,16 @@ later than the testbench time and the bound is safe.
 
 `make selfcheck` runs `npb_selfcheck`, which checks the CRC check values,
 digest spans, descriptor bit positions, every default descriptor on built
-frames, the Geneve update, too-deep and truncated frames, the bucket table
-quotas and failover, the digest table age rules and eviction and the trace
-layout. It then writes a small case, runs `npb_check` on the model's own
-trace and on broken copies of it (a wrong hash, a lost record, a missed copy,
-a reordered transmit, an unparsable line and an empty trace), and requires
-each broken copy to fail. The systematic unit tests of the model are in
-`tests/`.
+frames, the Geneve update, chains of exactly STAGES and STAGES + 1 headers,
+a header cut at the last stage, the bucket table quotas and failover, the
+digest table age rules and eviction and the trace layout. It then writes a
+small case, runs `npb_check` on the model's own trace and on broken copies of
+it (a wrong hash, a lost record, a missed copy, a reordered transmit, an
+unparsable line and an empty trace), and requires each broken copy to fail.
+A second case holds frames of STAGES and STAGES + 1 headers. `npb_check` must
+pass it at the compiled count and refuse it with `--stages` one below and one
+above, and `--print-stages` must print the compiled count alone. The
+systematic unit tests of the model are in `tests/`.
 
 8. Limits
 ---------

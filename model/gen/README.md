@@ -42,11 +42,12 @@ ports and ports 2, 3, 6 and 7 are tool ports with weights 4, 3, 2 and 1.
 
 | Profile  | Contents                                                                                   |
 |----------|--------------------------------------------------------------------------------------------|
-| `smoke`  | about 200 us of every stack kind in both directions, copies inside and outside the window on ports of one lane and of both, short copies tagged and untagged, a bad-FCS and an RX_ER frame before their good copies, a runt, an oversize frame, truncated headers, a non-IP frame, a frame on a tool port, tool port 3 dropped and returned, network port 5 lost in the middle of a frame, a window change and Geneve added by commits while traffic runs |
+| `smoke`  | about 200 us of every stack kind in both directions, copies inside and outside the window on ports of one lane and of both, short copies tagged and untagged, a bad-FCS and an RX_ER frame before their good copies, a runt, an oversize frame, truncated headers, a header cut at the last stage, a non-IP frame, a frame on a tool port, tool port 3 dropped and returned, network port 5 lost in the middle of a frame, a window change and Geneve added by commits while traffic runs. Every stack of STAGES headers and more is also sent in both directions from the time tool port 3 goes down, with copies inside and outside the window and a bad-FCS frame before its good copy. A third commit adds VXLAN-GPE (section 2.1) |
 | `rate`   | 60-byte frames back to back on every network port (all eight by default, `--tool-mask` sets tool ports), 5% copied to another port within 80 us, 100 us by default |
 | `rate64` | 60-byte frames back to back on all eight ports for 10 ms, ports 3 and 7 tool ports by default (`--tool-mask`) that still receive, 500 us window. Of the network ports' frames, 4% are copied 1 to 450 us later, 1% 560 us to 3.5 ms later and 0.2% within 150 us of one stamp wrap (4.766 ms) later, each to a network port of either lane drawn at random (a copy drawn for the frame's own port is left out) |
 | `rate_mixed` | as `rate64` for 4 ms, with 35% of the frames at 60 bytes, 35% between 60 and 1,996 bytes, 15% at 1,496 and 15% at 1,996, an eighth of the flows over IPv6 and a quarter in VXLAN |
-| `r4`     | both directions of ICMP, ESP, TCP and UDP in VXLAN and GTP-U, inner IPv4 and IPv6, outer source ports differing by direction, and too-deep frames behind GRE and VXLAN |
+| `rate_deep` | as `rate64` for 10 ms, with every frame a stack of exactly STAGES headers through VLAN, GRE, VXLAN or GTP-U. All frames have one length, the longest bare stack with six payload bytes rounded up to 16 bytes (128 bytes at eleven stages, 0.8224 Mpps a port) |
+| `r4`     | both directions of ICMP, ESP, TCP and UDP in VXLAN and GTP-U, inner IPv4 and IPv6, outer source ports differing by direction, and frames of STAGES + 1 headers behind GRE and VXLAN |
 | `r5`     | 40-byte TCP ACKs tagged on one port and untagged on another, two tags against none, small UDP and ICMP with and without an S-tag |
 | `r6`     | two links each tapped on a port of lane 0 and a port of lane 1, skew up to 3 us, frames of 60 to 1,974 bytes at line rate |
 | `r7`     | port 1 at 10 Mb/s and port 5 at 100 Mb/s, copies ending within 1.2 us of the window edge, a 1,500-byte frame at 10 Mb/s whose gigabit copy ends just inside and another just outside the window |
@@ -61,7 +62,36 @@ TCP, ICMP, ESP, GRE with each of the eight C, K and S flag combinations, GRE
 carrying Ethernet, VXLAN with and without an inner tag, GTP-U with no optional
 fields, with S, PN, both, and with one or three extension headers, an inner
 IPv6 with DSCP EF behind GTP-U (first byte 0x6B), Geneve with and without an
-option, exactly ten headers, and 11 and 13 headers.
+option, and stacks of exactly STAGES and STAGES + 1 headers through VLAN
+(an S-tag and C-tags), GRE carrying Ethernet with C-tags, VXLAN with inner
+C-tags and GTP-U with extension headers, and a GRE stack of STAGES + 3
+headers. At eleven stages the VXLAN stacks carry four and five inner C-tags.
+
+2.1 Descriptor rewrite in mid-stream
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The third commit of `smoke` writes descriptor 13 (VXLAN-GPE) and onward
+entry 3 of UDP (port 4790). Two flows carry VXLAN-GPE as header STAGES, behind
+an S-tag, C-tags, IPv4 and UDP, one with IPv4 inside and one with a next
+protocol that the descriptor does not list. Before the commit their chains
+end at UDP after STAGES - 1 headers and are keyed with the UDP ports. After
+it the last stage walks VXLAN-GPE, so the first flow is too deep and the
+second ends at exactly STAGES headers, and both are keyed on the outer
+addresses without ports. Their frames are sent in both directions from 30 us
+before the commit to 56 us after it, with a copy inside the window and one
+outside it across the commit and a bad-FCS frame before its good copy. They
+and the deep stacks are placed before the background traffic, so they keep
+their times next to the commit and the link drop.
+
+The generator parses every frame of the case with the tables on both sides
+of that commit. A frame may change its header count, flags or key only when
+its header STAGES is VXLAN-GPE under the new table, and at least one frame
+must change. Which table a frame near the commit meets is left to the core.
+The checker takes the generation from each record and computes every field
+from that generation's table. A frame of the first flow parsed with the new
+UDP descriptor and the old descriptor 13 (a header count of STAGES, neither
+too deep nor keyed with ports) matches neither table and fails. The other
+mix gives the result of the old table.
 
 3. Options
 ----------
@@ -71,10 +101,10 @@ options below.
 
 | Option             | Default          | Meaning                                            |
 |--------------------|------------------|----------------------------------------------------|
-| `--duration-us N`  | profile's own    | traffic span of smoke, rate, rate64, rate_mixed, r6, commit and resets |
+| `--duration-us N`  | profile's own    | traffic span of smoke, rate, rate64, rate_mixed, rate_deep, r6, commit and resets |
 | `--start-us N`     | after the set-up | time of the first frame                            |
 | `--host-word-ns N` | 300              | assumed time of one host request                   |
-| `--tool-mask HEX`  | profile's own    | tool ports of rate, rate64 and rate_mixed          |
+| `--tool-mask HEX`  | profile's own    | tool ports of rate, rate64, rate_mixed and rate_deep |
 | `--list`           |                  | prints the profiles                                |
 
 4. Checks
@@ -89,6 +119,8 @@ any failure.
   when too deep.
 * Both directions of every flow that is keyed symmetrically must give one
   hash.
+* Across a commit named by the profile, only the frames that the profile
+  picks may change their parse (section 2.1).
 * The file is read back through the model's stimulus reader, the host writes
   are replayed, and every committed table and the bucket table must equal
   those the profile meant to write.

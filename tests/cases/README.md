@@ -12,7 +12,7 @@ the command that wrote it, run from the repository root after
 
 | Case     | Frames | End (us) | Command                                                              |
 |----------|--------|----------|----------------------------------------------------------------------|
-| `smoke`  | 297    | 1,083    | `<build>/npb_gen --profile smoke --seed 1 --out tests/cases/smoke`   |
+| `smoke`  | 376    | 1,110    | `<build>/npb_gen --profile smoke --seed 1 --out tests/cases/smoke`   |
 | `r4`     | 152    | 832      | `<build>/npb_gen --profile r4 --seed 1 --out tests/cases/r4`         |
 | `r5`     | 32     | 754      | `<build>/npb_gen --profile r5 --seed 1 --out tests/cases/r5`         |
 | `r6`     | 92     | 864      | `<build>/npb_gen --profile r6 --seed 1 --out tests/cases/r6`         |
@@ -20,12 +20,15 @@ the command that wrote it, run from the repository root after
 | `r8`     | 14     | 765      | `<build>/npb_gen --profile r8 --seed 1 --out tests/cases/r8`         |
 | `r9`     | 30     | 1,189    | `<build>/npb_gen --profile r9 --seed 1 --out tests/cases/r9`         |
 | `commit` | 80     | 997      | `<build>/npb_gen --profile commit --seed 1 --out tests/cases/commit` |
-| `resets` | 268    | 1,287    | `<build>/npb_gen --profile resets --seed 1 --out tests/cases/resets` |
+| `resets` | 280    | 1,273    | `<build>/npb_gen --profile resets --seed 1 --out tests/cases/resets` |
 
 The host set-up of every case takes the first 680 us or so, at the
 generator's assumed 300 ns a host request, and traffic follows it. The
 `rate` profile and longer runs of the others are generated at run time into
-the build folder and are not kept here.
+the build folder and are not kept here. The rate cases `rate64`,
+`rate_trace`, `rate_mixed` and `rate_deep` keep only a `generate` file with
+the generator's arguments, and `scripts/run_top.sh` writes their stimulus
+into the build folder.
 
 2. Checks
 ---------
