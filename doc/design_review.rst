@@ -5,10 +5,13 @@ tarim-npb Design Review Table
 The plan was reviewed before design work from the requirements and the plan
 alone, and a second set of cases (R11 to R15) was found later by reading the
 same two documents. R16 and R17 were found by the long model runs and the
-traffic generator, and R18 to R20 by the top-level testbench. R21 to R45
+traffic generator, and R18 to R20 by the top-level testbench. R21 to R46
 were found during timing closure and release, by the place and route runs,
 the out-of-context runs, the Murphi models, the rate runs and, for R44,
-a read of the RTL with an equivalence proof.
+a read of the RTL with an equivalence proof. The addition of an eleventh
+header stage to each lane was reviewed in the same way as the plan, from the
+requirements and the documents and unit table of the ten-stage design, and
+R47 to R50 are its findings.
 
 Each finding below is a concrete failing case, and the design was fixed as
 stated. A finding without a fix says why. The last column names the test,
@@ -259,6 +262,27 @@ The findings are listed below with their fixes.
      - serious
      - The slice holds two entries written and read in turn, so the take reaches only the read select and two state flops, and no data flop has an enable from the consumer (specification section 6). The lookup slice is the same module.
      - k-induction proof npb_lane_skid of formal/proofs (equal to the earlier form at the ports in every reachable state, one planted fault caught); unit testbench lane_skid written from the specification (13 planted faults caught) and the lane testbench on both sides; every top-level case in record release-4; the one-stage lane out of context (record ooc-lane, section 8); record release-4 (clk_core routed 72.63, 60.24 and 68.60 MHz on seeds 1 to 3 against 59.46, 64.22 and 64.66 in run release-3 B; seed 1's worst path no longer runs through the lane).
+   * - R47
+     - At ten stages the committed seed took 15,759 s to place and route against the flow's limit of 14,400 s, and another seed never finished placing. The eleventh stage adds 1,013 LUT sites and 1,629 flops to each lane, 2,029 LUT sites and 3,252 flops in all, which brings the packed design to about 75% of the device's LUT sites and 77% of its flops, fuller than the design that already ran past the limit.
+     - serious
+     - None yet, because the eleven-stage design has not been placed and routed. Each of the four seeds of the release run must finish unattended within the limit, and if they do not, area is to be recovered in the header stage, the one unit far over its estimate.
+     - Open: the release run of the eleven-stage design, with every seed inside the limit, has not been run.
+   * - R48
+     - The reference model kept a stage count of its own (10), apart from the RTL package, and the checker took no stage option. A smoke flow of VXLAN with four inner C-tags has 11 headers: the eleven-stage RTL parses it to its inner key, the model calls it too deep, and the tool port differs. Every deep-frame test had exactly 11 headers, so at eleven stages none crossed the limit, and no CI frame had 12.
+     - serious
+     - One stage count for the RTL, model, generator and checker, taken from the RTL package (checker options --stages and --print-stages). The top-level testbench reads BUILD in every case and compares its stage field with the model's. Deep-frame tests are built at exactly STAGES and STAGES + 1 headers.
+     - model tests and smoke flows at exactly STAGES and STAGES + 1 headers; BUILD check in every top-level case
+   * - R49
+     - The interface document named a STAGE_COUNT setting of the core, but the host formed BUILD from the package constant, so a core built with STAGE_COUNT 11 over a package of 10 had eleven-stage lanes and read 0x2A. The host unit testbench expected a fixed 0x2A, so it could not see this, and it fails a correct host once the package is raised to 11.
+     - minor
+     - STAGE_COUNT reaches both the lanes and the host, and the host unit testbench computes the expected BUILD from the count it builds the host with.
+     - host unit testbench at both stage counts (STAGES and STAGES - 1)
+   * - R50
+     - The documents gave the header count as 0 to 10, a frame as too deep after ten headers, BUILD as 0x2A, a drain of 85 cycles and a commit pause of 343 cycles (6.2 us), about 67 us of the queueing bound and the lane flop counts, all at ten stages. A testbench written from them fails a correct eleven-stage build, which reads BUILD 0x2B and traces an eleven-header frame with count 11, not too deep.
+     - minor
+     - Each figure restated from the stage count and the unit report at eleven stages: a pause of 350 cycles (6.36 us) inside the 50 us hold-off, 12 frames outstanding against 16 at 92 cycles from admission to lookup, about 67.7 us against Q = 100 us, every 4-bit header count field holding 11 (specification sections 1, 3.1, 6, 7.1 to 7.3 and 10.3, formats section 7, interface sections 2, 4.1 and 6).
+     - the documents at the release commit
+
 
 2. Noted without change
 =======================

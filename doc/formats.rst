@@ -274,7 +274,7 @@ Bits         Field            Meaning
 77:70        live_mask        live mask used for the selection
 85:78        generation       table generation of the frame's lane
 96:86        length           bytes, FCS excluded
-100:97       header_count     headers walked, 0 to 10
+100:97       header_count     headers walked, 0 to 11 (the stage count)
 101          too_deep
 102          truncated
 103          error            FCS error or aborted frame
@@ -368,6 +368,15 @@ The testbench writes ``trace.txt``, one record a line as 32 hex digits, in
 the order the records leave the core, and ``tx.txt``, one line a frame sent
 on any port, ``<port> <time_ns> <len> <hex bytes>`` with FCS excluded.
 
+9.3 Check
+---------
+
+The checker ``npb_check`` compares both output files of a case with the
+reference model, and parses every frame with the stage count given by
+``--stages N``. ``npb_check --print-stages`` prints the count that the model
+was built with, and the run script of the top-level testbench passes that
+count to ``--stages``.
+
 10. Register map
 ================
 
@@ -381,7 +390,7 @@ control block answer status 0x02. Bits not listed read as zero.
 Address       Name                Type  Contents
 ============  ==================  ====  ===============================================================
 0x000000      ID                  RO    0x4E504231
-0x000001      BUILD               RO    [3:0] header stages, [7:4] lanes
+0x000001      BUILD               RO    [3:0] header stages, [7:4] lanes (0x0000002B in this design, 11 stages and 2 lanes)
 0x000002      COMMIT              RW    write bit 0 = 1 to request a commit; read [0] commit pending
 0x000003      GENERATION          RO    [7:0] lane 0, [15:8] lane 1
 0x000004      PORT_MODE           RW    [7:0] 1 = tool port, 0 = network port (reset 0x00)

@@ -56,7 +56,9 @@ The core npb_core is the ASIC part of the design. The FPGA top level adds the
 PLLs, the reset control, the DDR and delay cells and the I/O registers. The
 ports of npb_core are listed below, each with the clock on which it changes
 or is sampled. The parameter STAGE_COUNT sets the header stages of each lane
-(ten by default).
+and the stage field of BUILD. Its default is STAGES of the design package,
+eleven, and it can be at most 15, the largest count that the 4-bit header
+count fields hold.
 
 =====================  =====  ======  ============  ==============================================================
 Port                   Dir    Width   Clock         Function
@@ -156,7 +158,9 @@ value is that of the cycle before the read word is formed.
 Register            Write                                                Read
 ==================  ===================================================  =================================================
 ID                  ignored                                              0x4E504231
-BUILD               ignored                                              0x2A: ten header stages, two lanes
+BUILD               ignored                                              0x20 + STAGE_COUNT, the two lanes and the
+                                                                         header stages of each lane (0x2B at the default
+                                                                         of eleven)
 COMMIT              bit 0 = 1 requests a commit, accepted as section 5   [0] set at acceptance, clear once each lane has
                     states; bit 0 = 0 requests nothing but waits like a  reported busy or moved its generation and both
                     shadow write                                         report idle again
@@ -348,7 +352,7 @@ tool_port      the first live choice of bucket hash[10:0] under live_mask, 0 whe
 live_mask      PORT_MODE and link up and HEALTH, as the selector registered it a cycle before the
                frame was selected
 generation     the frame's lane generation, the number of commits that lane had copied, modulo 256
-header_count   headers walked, including a truncated one
+header_count   headers walked, including a truncated one, at most STAGE_COUNT
 copy           a valid, live entry in either candidate bucket had the frame's tag
 evicted        the insertion overwrote a way that was not free
 forwarded      not error, not copy and not no_live

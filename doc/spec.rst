@@ -6,12 +6,13 @@ tarim-npb Flow Distribution and Deduplication Subsystem
 =========
 
 The subsystem receives Ethernet frames on eight RGMII ports, parses each
-frame through up to ten headers, forms a symmetric flow key from one level of
-the header chain, hashes it and sends the frame to one tool port chosen
-through a weighted bucket table. A banked digest table drops copies of a frame
-already seen on any port within a programmable window. Every frame that
-enters a parser lane leaves one 16-byte trace record, and the trace is written
-to SDR SDRAM. A host configures and reads everything over a USB FIFO bridge.
+frame through up to eleven headers, forms a symmetric flow key from one level
+of the header chain, hashes it and sends the frame to one tool port chosen
+through a weighted bucket table. A banked digest table drops copies of a
+frame already seen on any port within a programmable window. Every frame that
+enters a parser lane leaves one 16-byte trace record, and the trace is
+written to SDR SDRAM. A host configures and reads everything over a USB FIFO
+bridge.
 
 Each port is set by the host as a network port or a tool port. Network ports
 0 to 3 feed parser lane 0 and ports 4 to 7 feed parser lane 1. A tool port can
@@ -172,14 +173,16 @@ core reset.
 
 Valid bits, state machines, pointers, counters, settings and the flags that
 qualify data keep a reset, and so do the pin registers whose idle value the
-outside sees. Other datapath registers have none. Each is loaded before it
-is read, or read only under a valid flag that is reset, so an unknown value
-in one can never reach a control output. This keeps the core
-reset off most flops and leaves their set/reset pins free for logic. In a
-ten-stage lane 14,030 of 20,200 flops have no reset (commit be52526, run
-record *Out-of-context run: parser lane*, section 7.3), and in a port 1,467
-of 2,034 (commit ac829c4, run record *ooc-port: RGMII port, out of context*,
-section 5). The registers without reset are listed below, unit by unit.
+outside sees. Other datapath registers have none. Each is loaded before it is
+read, or read only under a valid flag that is reset, so an unknown value in
+one can never reach a control output. This keeps the core reset off most
+flops and leaves their set/reset pins free for logic. In an eleven-stage lane
+with its crossbar and key unit 16,293 of 22,716 flops have no reset
+(TRELLIS_FF cells not in asynchronous reset mode, from the synthesis of the
+whole design with its hierarchy kept, run record *units: per-unit utilization
+of the whole design*, section 1.3), and in a port 1,467 of 2,034 (commit ac829c4, run
+record *ooc-port: RGMII port, out of context*, section 5). The registers
+without reset are listed below, unit by unit.
 
 ==================  ==========================================================  ===================================================
 Unit                Registers without reset                                     Why it is safe
@@ -586,15 +589,40 @@ Fill       Behaviour
            is given
 =========  ===========================================================
 
-Words leave in the order in which they were taken, none is lost or
-repeated, and a word taken into an empty slice is offered in the next cycle. The tool-port flags, rx_frame_ready and the buffer
-release from the egress are registered as they arrive, and the status word
-is registered a cycle before the admission check.
+Words leave in the order in which they were taken, none is lost or repeated,
+and a word taken into an empty slice is offered in the next cycle.
+rx_frame_ready and the buffer release from the egress are registered as they
+arrive, and the status word is registered a cycle before the admission check.
+The tool flag of the port being read is registered in the lane every cycle,
+from the host's flags selected by that port, so no path runs from admission
+back to the host. The port does not change from the status cycle through
+admission, so the flag used is that port's flag of the cycle before.
 
 The lookup request leaves the lane through a slice of the same kind, so
 lookup_valid and the request are flops and lookup_ready reaches only the
 slice. A lookup is offered one cycle after both the frame record and the key
 unit's result are at the head of their queues.
+
+The frame record and result queues hold 16 entries, and a lane admits no
+frame while 16 (FRAMES_MAX) have been admitted and not yet passed to the
+lookup slice. A 64-byte frame is passed 92 cycles after its admission, which
+are made up as follows.
+
+===============================================  ======
+Step                                             Cycles
+===============================================  ======
+four data beats read and registered for stage 0  5
+eleven header stages of seven cycles             77
+crossbar                                         3
+key unit                                         6
+result queue to the head                         1
+total                                            92
+===============================================  ======
+
+At one admission every eight cycles, at most 12 frames (92 / 8, rounded up)
+are then outstanding, and longer frames are admitted further apart. The
+limit of 16 therefore stops admission only while the digest table holds the
+lane's lookups back.
 
 7. Parser lane
 ==============
@@ -602,29 +630,33 @@ unit's result are at the head of their queues.
 7.1 Header stages
 -----------------
 
-The lane has ten header stages in a pipeline (parameter STAGES, raised to
-eleven in the second release). The frame streams through the stages at one
-128-bit beat per cycle and each stage adds a fixed delay of seven cycles,
-with at most eight LUT levels between registers. Stage k knows the
-offset and protocol of header k when the beat holding that offset reaches
-it, and reads that protocol's descriptor from its own copy of the parse
-part. It takes the length field and the next-protocol field from the one beat
-that holds each, through a 16-to-1 byte multiplexer, keeping the previous
-beat's last byte for a field that straddles two beats. Sub-byte fields are
-cut by mask and shift. The stage passes the next header's offset and
-protocol to stage k + 1 and marks the header for the crossbar.
+The lane has eleven header stages in a pipeline (STAGES in the design
+package, passed to the core as STAGE_COUNT). The frame streams through the
+stages at one 128-bit beat per cycle and each stage adds a fixed delay of
+seven cycles, with at most eight LUT levels between registers. Stage k knows
+the offset and protocol of header k when the beat holding that offset reaches
+it, and reads that protocol's descriptor from its own copy of the parse part.
+It takes the length field and the next-protocol field from the one beat that
+holds each, through a 16-to-1 byte multiplexer, keeping the previous beat's
+last byte for a field that straddles two beats. Sub-byte fields are cut by
+mask and shift. The stage passes the next header's offset and protocol to
+stage k + 1 and marks the header for the crossbar.
 
 The next code IP_BY_VERSION is resolved by the stage that receives it, from
 the first nibble of its header, before it reads a descriptor, so finding the
-inner IP version after GTP-U uses no stage. A chain of Ethernet, two VLAN
-tags, IPv4, UDP, GTP-U, IPv4, GRE, IPv4 and TCP is ten headers and is parsed
-completely.
+inner IP version after GTP-U uses no stage. A chain of Ethernet, three VLAN
+tags, IPv4, UDP, GTP-U, IPv4, GRE, IPv4 and TCP is eleven headers and is
+parsed completely. The header count is carried in 4-bit fields from the
+first stage to the trace record, which hold any count up to 15.
 
-A frame whose chain has not ended after ten headers is counted as too deep,
-and its key is formed from its outermost level. A header that runs past the
-end of the frame is counted as truncated and treated the same way. The
-following corner cases are fixed so that the reference model and the RTL
-agree.
+A frame whose chain has not ended after eleven headers is counted as too deep,
+with a header count of 11, and its key is formed from its outermost level. A
+next code of IP_BY_VERSION from the eleventh header also makes the frame too
+deep, whatever the next nibble holds, because no stage is left to resolve
+it. A header that runs past the end of the frame is counted as truncated and
+treated the same way. At the eleventh stage such a header is counted as
+truncated and not as too deep, with a header count of 11. The following
+corner cases are fixed so that the reference model and the RTL agree.
 
 * Bytes past the end of the frame read as zero, so a length field past the
   end can give a short header that is not truncated.
@@ -655,19 +687,39 @@ offset tracking and control     50
 total                           580
 ==============================  =======
 
-Ten stages with the aggregator and commit logic come to about 6,300 LUTs a
-lane against the estimate of 5,500. One stage is synthesized alone before the
-lane, and both figures are kept in the run records.
+Eleven stages of 580 LUTs and about 500 for the aggregator and commit logic
+come to about 6,900 LUTs a lane against the estimate of 5,500. One stage is
+synthesized alone before the lane, and both figures are kept in the run
+records.
 
 The two bytes of a next field are selected in two steps. Tap 4 registers the
 four-byte group that holds the field's last byte together with the byte
 before the group, and tap 5 picks the two bytes from those five. The stage
-as built takes 1,061 LUTs out of context against the 580 derived, and the
-ten-stage lane 17,744 with its crossbar and key unit (commit a9491e1, run
-record *Out-of-context run: parser stage, second size attempt*, section 4).
-A 16-to-1 byte multiplexer maps to about 13 LUT4 a bit without wide LUTs,
-against the 8 assumed above, and the length term and offsets need adders of
-14 to 17 bits, so the lane estimate is not met.
+as built takes 1,061 LUTs out of context against the 580 derived (commit
+a9491e1, run record *Out-of-context run: parser stage, second size attempt*,
+section 4). A 16-to-1 byte multiplexer maps to about 13 LUT4 a bit without
+wide LUTs, against the 8 assumed above, and the length term and offsets need
+adders of 14 to 17 bits, so the lane estimate is not met.
+
+The synthesis of the whole design with its hierarchy kept gives the figures
+below for one lane of eleven stages (run record *units: per-unit utilization
+of the whole design*, section 1.3). LUT sites count a CCU2C as two and a DPR16X4 as six.
+
+====================================  ================  ======
+Part of one lane                      LUT sites         Flops
+====================================  ================  ======
+one header stage                      1,013 to 1,017    1,629
+eleven header stages                  11,143 to 11,147  17,919
+aggregator, buffer and commit logic   2,374 to 2,380    2,663
+parser lane, as budgeted              13,522            20,582
+crossbar                              3,431             1,458
+key unit                              1,171             676
+lane with crossbar and key unit       18,124            22,716
+====================================  ================  ======
+
+A range runs from the smallest to the largest instance, and the parser lane
+row is the mean of the two lanes. The eleventh stage adds 1,013 LUT sites and
+1,629 flops to each lane.
 
 7.3 Commit
 ----------
@@ -690,19 +742,20 @@ cycles, so the host trusts a low commit_busy only after it has seen the flag
 high or the lane's generation move.
 
 The pause is derived from the slowest drain. A 2,000-byte frame takes 126
-cycles to read, and its last beat then passes ten stages of seven cycles and
-the crossbar and key unit, about 85 cycles more. The copy reads the shadow
-as 32-bit words, eight slots a protocol, so 128 cycles for sixteen protocols.
-The input register of the commit request, the second read register of the
-shadow RAM and the register of the table write bus add three cycles, and the
-last protocol is written one cycle after the final slot. With about 343
-cycles in all (6.2 us) each port accumulates about 780 bytes,
-which its 8 KB RX FIFO absorbs. The backlog of four ports at 64-byte frames
-is about 37 frames, and the lane's spare 0.92 million frames a second clears
-it in about 40 us. A commit is therefore accepted no sooner than 50 us after
-the previous one. The design review's figure of 48 cycles for the copy
-assumed 72-bit shadow words; the 32-bit words keep the host writes simple at
-the cost of 80 cycles of pause, which the hold-off still covers.
+cycles to read, and its last beat then passes eleven stages of seven cycles
+and the crossbar and key unit, about 92 cycles more. The copy reads the
+shadow as 32-bit words, eight slots a protocol, so 128 cycles for sixteen
+protocols. The input register of the commit request, the second read register
+of the shadow RAM and the register of the table write bus add three cycles,
+and the last protocol is written one cycle after the final slot. The pause is
+therefore about 126 + 92 + 128 + 3 + 1 = 350 cycles (6.36 us). In that time
+each port accumulates about 795 bytes, which its 8 KB RX FIFO absorbs. The
+backlog of four ports at 64-byte frames (672 ns each on the wire) is about 38
+frames, and the lane's spare 0.92 million frames a second clears it in about
+41 us. A commit is therefore accepted no sooner than 50 us after the previous
+one. The design review's figure of 48 cycles for the copy assumed 72-bit
+shadow words; the 32-bit words keep the host writes simple at the cost of 80
+cycles of pause, which the hold-off still covers.
 
 From the acceptance of a commit until both lanes have copied, the host bus
 delays the response to any further shadow write or commit. A table written
@@ -852,16 +905,17 @@ stops taking verdicts stops the grants.
 Every lookup reaches the table within Q = 100 us of its stamp. The bound is
 derived from the RX FIFO. A frame waits at most for the words ahead of it in
 its own 8 KB FIFO, which at 64-byte frames is 102 frames, each served once
-every 32 cycles when all four ports are busy, so 59.3 us. A commit pause
-adds 6.2 us. The stages, crossbar and key unit take about 85 cycles, the four
-register slices on the way (the port's, the lane's port and lookup slices
-and the table's input slice) four more, and the arbiter grants a waiting head
-within 12 cycles (section 10.6), so the pipeline adds about 1.8 us. The
-total of about 67 us leaves a third of Q in hand. The digest table judges
-lateness at the grant against Q_CYCLES (5,500 cycles) and counts every late
-lookup (Q_LATE). The top-level testbench fails on any late strobe and on a
-non-zero Q_LATE. At commit e8d9111 the rate_trace case, with 64-byte frames
-at line rate on all eight ports, found none (section 15).
+every 32 cycles when all four ports are busy, so 3,264 cycles (59.3 us). A
+commit pause adds 350 cycles (section 7.3). The eleven stages, crossbar and
+key unit take 92 cycles (section 6), the four register slices on the way (the
+port's, the lane's port and lookup slices and the table's input slice) four
+more, and the arbiter grants a waiting head within 12 cycles (section 10.6),
+so the pipeline adds 108 cycles. The total of 3,722 cycles (67.7 us) leaves a
+third of Q in hand. The digest table judges lateness at the grant against
+Q_CYCLES (5,500 cycles) and counts every late lookup (Q_LATE). The top-level
+testbench fails on any late strobe and on a non-zero Q_LATE. At commit
+e8d9111 the rate_trace case, with 64-byte frames at line rate on all eight
+ports, found none (section 15).
 
 10.4 Scrubber
 -------------
@@ -1248,6 +1302,11 @@ writes descriptor 12 (length 8 + (byte 0 & 0x3F) x 4, next field bytes 2-3,
 old table, later frames the new one, and the generation in each trace record
 tells which.
 
+VXLAN-GPE is added in the same way. The host writes descriptor 13 (length 8,
+next field byte 3, where 1 leads to IPv4, 2 to IPv6 and 3 to Ethernet and any
+other value ends the chain), adds onward entry 3 of UDP (4790 to 13) and
+commits.
+
 15. Verification
 ================
 
@@ -1260,6 +1319,29 @@ generations only rise, every lookup comes within Q of its stamp, frames of
 one flow leave each tool port in order, and the live mask follows each link
 event within 100 us. A traffic generator writes stimulus files, so the same
 testbench runs in Verilator and Icarus.
+
+The model, the generator and the checker take the stage count from STAGES in
+the design package when they are built, and are rebuilt when it changes, so
+they parse as deep as the lanes. The depth limit is tested with frames of
+exactly STAGES and STAGES + 1 headers, one on each side of it. Every
+top-level case reads BUILD once after its traffic, with the counters read at
+the end of the case, and fails unless the stage field equals the model's
+stage count and the lane field is 2 with zero above it. scripts/run_top.sh
+gives that count to the testbench as ``+stages=N``, and the testbench fails
+when it is not given. The host unit testbench builds the host at STAGES and
+at STAGES - 1 stages and expects BUILD to carry the count that it was built
+with.
+
+The smoke case adds Geneve and then VXLAN-GPE by descriptor writes and
+commits while traffic runs (section 14.1). Two flows carry VXLAN-GPE as their
+eleventh header, behind an S-tag, six C-tags, IPv4 and UDP, so only their
+frames change at the VXLAN-GPE commit. Before it their chains end at UDP
+after ten headers and are keyed with the UDP ports. After it they walk eleven
+headers and are keyed on the outer addresses without ports. The flow that
+carries IPv4 is then too deep, and the flow whose next protocol the
+descriptor does not list ends at exactly eleven headers. The smoke set also
+carries flows of exactly 11 and 12 headers through VLAN, GRE, VXLAN and
+GTP-U, in both directions, with copies inside and outside the window.
 
 The model also runs alone over 100,000 flows for tool-port shares and over
 ten million frames for unique frames dropped. The digest table protocol is
@@ -1275,6 +1357,13 @@ smoke case runs in four-state Icarus and with random initial flop values
 with the testbench's own count. Every place and route checks each crossing
 of section 2.1 against its bound and the same-clock hold slack from the
 routed delays, and CI runs both checks on inputs that they must refuse.
+
+The rate case rate_deep sends frames of eleven headers through VLAN, GRE,
+VXLAN or GTP-U, 128 bytes long without FCS, at line rate (0.8224 Mpps a port)
+on all eight ports for 10 ms. For each rate case that scripts/rate_runs.sh
+runs, it compares the offered rate of each port, and the record rate of each
+network port, with line rate for that port's own frames, and fails when a
+figure is missing or differs by more than 0.5%.
 
 At commit e8d9111 the runs below were made for this specification. The unit
 testbenches ran with ``scripts/run_units.sh DIR 4`` on both wrapper sides in

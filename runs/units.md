@@ -1,6 +1,145 @@
 # units: per-unit utilization of the whole design
 
-## 1. Run
+## 1. Eleven header stages, commit 2c75787
+
+### 1.1 Run
+
+The RTL of commit 2c75787, with STAGES at 11, was synthesized with its
+hierarchy kept by `make units` (flow/synth_units.tcl, `synth_ecp5 -nowidelut
+-noflatten`), and `scripts/report_units.py` counted the cells of every
+instance. As in section 2.1, every figure is an upper bound for its unit.
+
+```
+make units BUILD=<build>
+```
+
+The stages and the lane flops were counted by a short script over the same
+netlist (`npb_top_units.json`), and the script is not kept in the
+repository. It takes every
+cell below `u_core.g_lane[i].u_lane` and assigns it to a header stage
+(`g_stage[k]`), the crossbar (`u_xbar`), the key unit (`u_key`) or the rest
+of the lane, which is the capture and commit logic of the unit table. It
+counts the LUT4, CCU2C, DPR16X4 and TRELLIS_FF cells of each stage, and it
+sorts every TRELLIS_FF of the lane in three kinds: asynchronous reset
+(SRMODE ASYNC), synchronous set or reset (LSR driven by logic) and none (LSR
+tied low).
+
+### 1.2 Units
+
+The table below is the output of `scripts/report_units.py`.
+
+| Unit                         |   LUT4 | CCU2C | DPR16X4 | DP16KD |     FF | LUT sites |
+|------------------------------|--------|-------|---------|--------|--------|-----------|
+| port 0                       |  1,571 |   190 |       0 |      8 |  1,619 |     1,951 |
+| port 1                       |  1,577 |   190 |       0 |      8 |  1,619 |     1,957 |
+| port 2                       |  1,577 |   190 |       0 |      8 |  1,619 |     1,957 |
+| port 3                       |  1,577 |   190 |       0 |      8 |  1,619 |     1,957 |
+| port 4                       |  1,577 |   190 |       0 |      8 |  1,619 |     1,957 |
+| port 5                       |  1,577 |   190 |       0 |      8 |  1,619 |     1,957 |
+| port 6                       |  1,577 |   190 |       0 |      8 |  1,619 |     1,957 |
+| port 7                       |  1,577 |   190 |       0 |      8 |  1,619 |     1,957 |
+| lane 0 header stages         |  7,385 |   726 |     385 |      0 | 17,919 |    11,147 |
+| lane 1 header stages         |  7,381 |   726 |     385 |      0 | 17,919 |    11,143 |
+| lane 0 crossbar              |  2,949 |   184 |      19 |      0 |  1,458 |     3,431 |
+| lane 1 crossbar              |  2,949 |   184 |      19 |      0 |  1,458 |     3,431 |
+| lane 0 key and hash          |  1,027 |    72 |       0 |      0 |    676 |     1,171 |
+| lane 1 key and hash          |  1,027 |    72 |       0 |      0 |    676 |     1,171 |
+| lane 0 capture and commit    |  1,968 |    71 |      45 |      5 |  2,663 |     2,380 |
+| lane 1 capture and commit    |  1,962 |    71 |      45 |      5 |  2,663 |     2,374 |
+| digest table                 |  2,422 |   338 |      45 |     32 |  1,583 |     3,368 |
+| selector                     |    315 |     6 |       0 |      3 |    630 |       327 |
+| egress                       |  1,710 |   111 |       0 |      2 |  1,658 |     1,932 |
+| host statistics              |    916 |   465 |       0 |      2 |  1,236 |     1,846 |
+| host register bus            |    760 |    61 |       0 |      0 |    611 |       882 |
+| USB bridge                   |    218 |    60 |       0 |      2 |    316 |       338 |
+| SDRAM controller             |    434 |    83 |       0 |      0 |    608 |       600 |
+| trace capture                |    393 |    44 |       0 |      6 |    512 |       481 |
+| timestamp                    |     32 |    32 |       0 |      0 |     96 |        96 |
+| top level                    |     22 |     0 |       0 |      0 |    172 |        22 |
+| whole design                 | 46,480 | 4,826 |     943 |    121 | 65,806 |    61,790 |
+
+Header stages: 22, 1,013 to 1,017 LUT sites each.
+
+| Specification unit, one instance                     | Budget | LUT sites |   BRAM | Budget |
+|------------------------------------------------------|--------|-----------|--------|--------|
+| RGMII MAC and speed bridge, frame FIFOs, counters    |  2,000 |     1,956 |      8 |     10 |
+| Descriptor-driven tunnel parser lane                 |  5,500 |    13,522 |      5 |      6 |
+| Variable-offset field extraction crossbar            |  4,000 |     3,431 |      0 |      0 |
+| Symmetric flow key and hash                          |  1,500 |     1,171 |      0 |      0 |
+| Weighted, health-checked tool-port selector          |  2,000 |       327 |      3 |      4 |
+| Digest table, eight banks, 16K entries               |  5,000 |     3,368 |     32 |     32 |
+| Host register bus over a USB FIFO bridge, statistics |  3,000 |     3,066 |      4 |      4 |
+| Trace capture and 32-bit SDR SDRAM controller        |  4,500 |     1,081 |      6 |      8 |
+
+### 1.3 Stages, lanes and flops
+
+All 22 stages have 66 CCU2C, 35 DPR16X4 and 1,629 flops. Stage 0 of lane 0
+has 675 LUT4 (1,017 LUT sites) and every other stage 671 (1,013). The parts
+of one lane and the whole design are listed below. A range runs from the
+smallest instance to the largest, and lane 1 is the smaller lane in each
+row.
+
+| Part                                  | LUT sites        |  Flops |
+|---------------------------------------|------------------|--------|
+| one header stage                      | 1,013 to 1,017   |  1,629 |
+| eleven header stages                  | 11,143 to 11,147 | 17,919 |
+| capture and commit logic              | 2,374 to 2,380   |  2,663 |
+| parser lane, as budgeted              | 13,517 to 13,527 | 20,582 |
+| crossbar                              | 3,431            |  1,458 |
+| key and hash                          | 1,171            |    676 |
+| lane with crossbar and key            | 18,119 to 18,129 | 22,716 |
+| whole design                          | 61,790           | 65,806 |
+
+The whole design comes to 73.9% of the device's 83,640 LUT sites and 78.7%
+of its 83,640 flops, before any sharing across units.
+
+The flops of one lane are split by reset as below. Both lanes give the same
+counts.
+
+| Part of one lane           | Asynchronous reset | Synchronous set or reset |   None |  Total |
+|----------------------------|--------------------|--------------------------|--------|--------|
+| eleven header stages       |              5,720 |                      176 | 12,023 | 17,919 |
+| crossbar                   |                308 |                      296 |    854 |  1,458 |
+| key and hash               |                  4 |                        0 |    672 |    676 |
+| capture and commit logic   |                391 |                      208 |  2,064 |  2,663 |
+| lane                       |              6,423 |                      680 | 15,613 | 22,716 |
+
+The core reset therefore reaches 6,423 flops of a lane, and the other 16,293
+do not take it. Of those, 680 take a synchronous set or reset from the
+lane's own logic on their LSR pin.
+
+### 1.4 Against ten stages
+
+The eleven-stage run is compared below with the ten-stage run of section 2.
+
+| Figure                                    | e7731d6, ten stages | 2c75787, eleven stages | Change |
+|-------------------------------------------|---------------------|------------------------|--------|
+| header stages of one lane, LUT sites      |    10,130 to 10,134 |       11,143 to 11,147 | +1,013 |
+| header stages of one lane, flops          |              16,290 |                 17,919 | +1,629 |
+| capture and commit logic, LUT sites       |               2,376 |         2,374 to 2,380 | -2 to +4 |
+| capture and commit logic, flops           |               2,666 |                  2,663 |     -3 |
+| parser lane, as budgeted, LUT sites       |              12,508 |                 13,522 | +1,014 |
+| host unit, LUT sites                      |               3,072 |                  3,066 |     -6 |
+| digest table, LUT sites                   |               3,361 |                  3,368 |     +7 |
+| whole design, LUT sites                   |              59,761 |                 61,790 | +2,029 |
+| whole design, flops                       |              62,554 |                 65,806 | +3,252 |
+
+Each lane gains one stage of the same size as the other ten, and the stage
+itself is unchanged. The capture and commit logic has three flops fewer,
+because the lane now registers the tool flag of the port being read in one
+flop, where it registered the four flags of its ports. The host register bus
+came out 11 LUT4 smaller, the host statistics 5 larger and the digest table
+7 larger. The RTL of these three did not change apart from the BUILD value
+of the register bus, and the differences were not traced. The parser lane is now 2.5 times its budget of
+5,500 LUTs, against 2.3 times at ten stages, and the host is 66 LUT sites
+over its 3,000.
+
+No flat synthesis, packing or place and route of the eleven-stage design is
+recorded here.
+
+## 2. Ten header stages, commit e7731d6
+
+### 2.1 Run
 
 The whole design was synthesized with its hierarchy kept by `make units`
 (flow/synth_units.tcl, `synth_ecp5 -nowidelut -noflatten`) on commit e7731d6,
@@ -30,7 +169,7 @@ sites (LUT4, plus two for a CCU2C and six for a DPR16X4), which is how
 nextpnr fills TRELLIS_COMB sites, and it quotes the packed figure of the
 routed run for the whole design.
 
-## 2. Units
+### 2.2 Units
 
 The table below is the output of `scripts/report_units.py`.
 
@@ -77,7 +216,7 @@ Header stages: 20, 1,013 to 1,017 LUT sites each.
 | Host register bus over a USB FIFO bridge, statistics |  3,000 |     3,072 |      4 |      4 |
 | Trace capture and 32-bit SDR SDRAM controller        |  4,500 |     1,081 |      6 |      8 |
 
-## 3. Reading
+### 2.3 Reading
 
 The parser lane (ten header stages with the capture and commit logic) is
 2.3 times its budget, and it is the only unit far over. A stage takes about
