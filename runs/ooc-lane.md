@@ -179,3 +179,25 @@ after:  Info:      setup  0.00  12.32 Source u_xbar.u_src.promote_next_TRELLIS_F
 ```
 
 Out of context both runs end on the stage-to-crossbar path of section 7, so the change does not show in the lane's own Fmax there. The slice path was a whole-design path, because lane 1's aggregator and its slices were placed apart. The ten-stage lane was not run again. The LUT count falls by 257, because each entry loads in_data alone and the former output register chose between the spare word and in_data.
+
+## 9. Eleven stages
+
+The lane was run at the RTL of commit 2c75787 (eleven stages, the selected tool flag registered in the lane) with the command of section 1, rtl/lane/npb_lane_skid.sv added and `-G STAGES=11`, on the FPGA side, the static placer and seed 1. It was routed out of context. The ten-stage figures are those of section 7.4, at an earlier RTL and without the two-entry slices.
+
+| Unit                    | LUT4   | CCU2C | DPR16X4 | LUT sites | FF     | DP16KD | Fmax (MHz)     |
+|-------------------------|--------|-------|---------|-----------|--------|--------|----------------|
+| npb_lane, ten stages    |        |       | 414     | 18,458    | 20,200 | 5      | 78.74, placed  |
+| npb_lane, eleven stages | 12,738 | 1,039 | 449     | 18,286    | 21,998 | 5      | 84.32, routed  |
+
+LUT sites here are nextpnr's TRELLIS_COMB count after packing, as in section 7.4.
+
+```
+Info: 	          TRELLIS_FF:   21998/  83640    26%
+Info: 	        TRELLIS_COMB:   18286/  83640    21%
+Info: Max frequency for clock 'clk': 84.32 MHz (PASS at 73.00 MHz)
+Info:   clk-to-q  0.46  0.46 Source g_stage[10].u_stage.b7_TRELLIS_FF_Q_3.Q
+Info:      setup  0.00  11.86 Source u_xbar.u_src.promote_next_TRELLIS_FF_DI.DI
+Info: Router1 time 144.93s
+```
+
+The eleven-stage lane meets 73 MHz with 11.3 MHz in hand, so it is more than a third faster than 55 MHz. Its worst path is still the stage-to-crossbar path of section 7.4, now from the eleventh stage. The whole design's placement stretches this lane across more of the die than the out-of-context run does, which this run does not show.
