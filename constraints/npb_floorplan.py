@@ -33,6 +33,18 @@ REGIONS = [
                                       "u_core.u_egress."]),
 ]
 
+# Block RAMs of the lanes. The lane regions overlap the others, and the
+# annealing refinement swaps two block RAMs without checking the region of
+# the one it displaces. A RAM left outside its region, with no site of its
+# region within one tile of the nearest edge, makes the refinement search
+# for a site without end (record placer-stall). The lanes' RAMs are held in
+# these regions instead, and no block RAM site lies in two regions.
+# name            x0   y0   x1   y1   unit region
+LANE_RAM_REGIONS = [
+    ("lane0_ram",   32,  23,  43,  93, "lane0"),
+    ("lane1_ram",   84,  23,  93,  93, "lane1"),
+]
+
 # Synthesis names most LUTs and many flops after a neighbouring net, which is
 # often a port of another unit, so the source file of flops and carry cells
 # decides where it can. A file listed here belongs to one region, and a file
@@ -222,10 +234,16 @@ for name in cells:
     if root in votes:
         final[name] = max(votes[root].items(), key=lambda item: item[1])[0]
 
+ram_region = {unit: region for region, *_, unit in LANE_RAM_REGIONS}
+for name, region in final.items():
+    if cells[name].type == "DP16KD" and region in ram_region:
+        final[name] = ram_region[region]
+
 # ----------------------------------------------------------------------------
 # Capacity of each region
 # ----------------------------------------------------------------------------
 bounds = {region: (x0, y0, x1, y1) for region, x0, y0, x1, y1, _ in REGIONS}
+bounds.update({region: (x0, y0, x1, y1) for region, x0, y0, x1, y1, _ in LANE_RAM_REGIONS})
 capacity = {region: {} for region in bounds}
 for bel in ctx.getBels():
     kind = ctx.getBelType(bel)
@@ -267,6 +285,17 @@ for region, (x0, y0, x1, y1) in bounds.items():
 lines.append(f"{len(final)} of {len(cells)} logic cells constrained, {len(firm)} by source "
              f"file or name, {len(final) - len(firm)} by their neighbours, {len(glue)} glue "
              "cells free")
+
+# no block RAM site in two regions that hold block RAMs
+for bel in ctx.getBels():
+    if ctx.getBelType(bel) != "DP16KD":
+        continue
+    location = ctx.getBelLocation(bel)
+    owners = [region for region, (x0, y0, x1, y1) in bounds.items()
+              if demand[region].get("DP16KD") and x0 <= location.x <= x1 and y0 <= location.y <= y1]
+    if len(owners) > 1:
+        problems.append(f"block RAM site X{location.x}/Y{location.y} lies in regions "
+                        f"{' and '.join(owners)}")
 lines += problems
 
 report = os.environ.get("NPB_FLOORPLAN_REPORT")

@@ -84,6 +84,9 @@ for site in ctx.getBels():
             and ctx.checkBelAvail(site):
         free_sites.add(str(site))
 
+# nextpnr requires every flop of a logic tile to share clock, LSR and their
+# inversions. The other six flops of each tile that holds a pair stay empty,
+# and a pair cannot be moved after placement into a tile that holds other flops.
 lines = []
 for port in range(PORTS):
     iol = f"rgmii_txc[{port}]$tr_io$IOL"

@@ -1428,7 +1428,14 @@ centre     44 to 83    40 to 93  digest table, selector, egress
 =========  ==========  ========  ===========================================
 
 The lane regions overlap the others on purpose, so that a lane can fill what
-the smaller units leave free. Each smaller region holds about twice its
+the smaller units leave free. The block RAMs of each lane are held in a
+region of their own instead, x 32 to 43 for lane 0 and x 84 to 93 for lane 1,
+both y 23 to 93, with 15 sites for 5 RAMs. No block RAM site lies in two
+regions that hold RAMs, and the script fails if one does. The placer's
+annealing refinement checks the region of a moving cell but not of the cell
+that it displaces, so with overlapping RAM regions a RAM could be pushed out
+of its region, and the search for a site back in it then never ended (record
+placer-stall). Each smaller region holds about twice its
 unit's logic, because the heap placer spreads to a density of one half and
 could not legalize regions filled to 60% or more. The script prints the
 fill of each region and fails when a region holds fewer cells of a type than
@@ -1461,5 +1468,7 @@ small regions beside their pads made the static legaliser run without end
 on five runs, so a fixed site is used. The pattern register on clk_tx that
 feeds each pair is left to the placer, which put it within five tiles of
 the pair on the committed seed of the release run. Its net to the pair is
-the TXC row of the crossing table. With the pairs bound, the placer's annealing refinement stopped
-making progress on three of eight runs (record release-4).
+the TXC row of the crossing table. The placer's annealing refinement
+stopped making progress on three of eight runs of record release-4. The
+cause was the overlapping block RAM regions described above, not the bound
+pairs (record placer-stall).
