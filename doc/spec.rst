@@ -692,14 +692,20 @@ come to about 6,900 LUTs a lane against the estimate of 5,500. One stage is
 synthesized alone before the lane, and both figures are kept in the run
 records.
 
-The two bytes of a next field are selected in two steps. Tap 4 registers the
-four-byte group that holds the field's last byte together with the byte
-before the group, and tap 5 picks the two bytes from those five. The stage
-as built takes 1,061 LUTs out of context against the 580 derived (commit
-a9491e1, run record *Out-of-context run: parser stage, second size attempt*,
-section 4). A 16-to-1 byte multiplexer maps to about 13 LUT4 a bit without
-wide LUTs, against the 8 assumed above, and the length term and offsets need
-adders of 14 to 17 bits, so the lane estimate is not met.
+The two bytes of a next field are selected in three steps. The choice of
+the four-byte group that holds the field's last byte is split across the
+tap 3 register: the first LUT of each bit takes the two select bits and two
+of the groups, and the second takes the other two groups a cycle later from
+the tap 4 data register. Tap 4 then keeps three bytes and tap 5 picks the
+two. Positions carry 11 bits of the length term and an overflow bit, because
+no frame reaches 2,048 bytes, so the next header offset is 13 bits and the
+field's last byte 14. The stage as built takes 924 LUT sites out of context
+against the 580 derived, and the earlier two-step form took 1,011 (run record
+*Out-of-context run: parser stage, third size attempt*, section 3). The
+version nibble and the length byte are still 16-to-1 byte multiplexers inside
+one tap, about 13 LUT4 a bit without wide LUTs against the 8 assumed above,
+so the lane estimate is not met. The third form is proved equal to the
+second at its ports in every cycle (formal/stage).
 
 The synthesis of the whole design with its hierarchy kept gives the figures
 below for one lane of eleven stages (run record *units: per-unit utilization

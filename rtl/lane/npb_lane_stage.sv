@@ -77,7 +77,7 @@ module npb_lane_stage
     logic        beyond;
     logic        value_found;
     logic [3:0]  match;
-    logic [2:0]  start_near;
+    logic [7:0]  beats_in_inverted;
   } flags_t;
 
   // per-tap values of this stage, not reset because every use is qualified
@@ -89,10 +89,12 @@ module npb_lane_stage
     logic [2:0]         len_rshift;
     logic [2:0]         len_lshift;
     logic [11:0]        offset_base;
+    logic [5:0]         field_offset;
     logic signed [13:0] last_base;
-    logic [15:0]        term;
-    logic [15:0]        next_offset;
-    logic signed [16:0] last_byte;
+    logic [14:0]        term;
+    logic               term_over;
+    logic [12:0]        next_offset;
+    logic signed [13:0] last_byte;
     codes_t             codes;
   } values_t;
 
@@ -151,16 +153,6 @@ module npb_lane_stage
     .rd_data (next_rd)
   );
 
-  // Four-to-one select written as two steps of three inputs and a select,
-  // which maps to fewer LUT4 than the plain index form.
-  function automatic logic [39:0] select_group(input logic [159:0] data, input logic [1:0] select);
-    logic [39:0] first;
-    for (int i = 0; i < 40; i++) begin
-      first[i]        = select[1] ? select[0] : (select[0] ? data[40+i] : data[i]);
-      select_group[i] = select[1] ? (first[i] ? data[120+i] : data[80+i]) : first[i];
-    end
-  endfunction
-
   function automatic logic [7:0] byte_at(input logic [127:0] data, input logic [3:0] position);
     byte_at = data[8*(15-position) +: 8];
   endfunction
@@ -170,7 +162,7 @@ module npb_lane_stage
   // --------------------------------------------------------------------------
   logic       live0, at_start0, found0, end0;
   logic [3:0] protocol0;
-  logic [2:0] start_near0;
+  logic [7:0] beats_in0;
 
   // the low nibble of the version byte and the chain count are not needed here
   /* verilator lint_off UNUSEDSIGNAL */
@@ -180,13 +172,9 @@ module npb_lane_stage
 
   assign chain0    = in_beat.chain;
   assign live0     = chain0.decided && !chain0.ended;
-  assign at_start0 = in_beat.info.index == chain0.offset[10:4];
+  assign beats_in0 = {1'b0, in_beat.info.index} - {1'b0, chain0.offset[10:4]};
+  assign at_start0 = beats_in0 == 8'd0;
   assign version0  = at_start0 ? byte_at(in_beat.data, chain0.offset[3:0]) : 8'd0;
-
-  // the beat holds the header start, or the one or two beats after it
-  for (genvar k = 0; k < 3; k++) begin : g_near
-    assign start_near0[k] = {1'b0, in_beat.info.index} == {1'b0, chain0.offset[10:4]} + 8'(k);
-  end
 
   always_comb begin
     found0    = live0;
@@ -207,7 +195,9 @@ module npb_lane_stage
     end else begin
       b1 <= {in_beat.info, in_beat.chain, in_beat.marks};
       f1 <= '0;
-      f1.start_near <= start_near0;
+      // Beats since the header start are kept inverted, so that the reset
+      // value reads as no start in reach.
+      f1.beats_in_inverted <= ~beats_in0;
       if (!in_beat.info.sof && f1.res_valid) begin
         f1.res_valid <= 1'b1;
         f1.res_end   <= f1.res_end;
@@ -228,19 +218,10 @@ module npb_lane_stage
 
   assign live1            = f1.res_valid && !f1.res_end;
   assign length_position1 = {2'b00, b1.chain.offset[3:0]} + 6'(length_rd.len_offset);
-  assign at_length1       = length_position1[5:4] == 2'd0 ? f1.start_near[0]
-                          : length_position1[5:4] == 2'd1 ? f1.start_near[1]
-                          :                                 f1.start_near[2];
-  assign at_start1        = live1 && f1.start_near[0];
+  assign at_length1       = f1.beats_in_inverted == ~8'(length_position1[5:4]);
+  assign at_start1        = live1 && f1.beats_in_inverted == 8'hff;
   assign length_byte1     = at_length1 ? byte_at(d1, length_position1[3:0]) : 8'd0;
   assign found1           = live1 && (length_rd.len_rule == LEN_FIXED || at_length1 || b1.info.eof);
-
-  // last byte of the next field, counted from the header start
-  logic signed [13:0] field_reach1;
-
-  assign field_reach1 = length_rd.next_from_end
-                      ? 14'(length_rd.len_base) - 14'd1 - 14'(length_rd.next_offset)
-                      : 14'(length_rd.next_offset) + 14'(length_rd.next_wide);
 
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n) begin
@@ -256,13 +237,13 @@ module npb_lane_stage
     end
 
   always_ff @(posedge clk) begin
-    v2             <= '0;
-    v2.len_rule    <= length_rd.len_rule;
-    v2.len_mask    <= length_rd.len_mask;
-    v2.len_rshift  <= length_rd.len_rshift;
-    v2.len_lshift  <= length_rd.len_lshift;
-    v2.offset_base <= 12'(b1.chain.offset) + 12'(length_rd.len_base);
-    v2.last_base   <= 14'(b1.chain.offset) + field_reach1;
+    v2              <= '0;
+    v2.len_rule     <= length_rd.len_rule;
+    v2.len_mask     <= length_rd.len_mask;
+    v2.len_rshift   <= length_rd.len_rshift;
+    v2.len_lshift   <= length_rd.len_lshift;
+    v2.offset_base  <= 12'(b1.chain.offset) + 12'(length_rd.len_base);
+    v2.field_offset <= length_rd.next_offset;
     if (!b1.info.sof && f2.len_found) v2.len_byte <= v2.len_byte;
     else                              v2.len_byte <= length_byte1;
   end
@@ -335,6 +316,15 @@ module npb_lane_stage
     endcase
   end
 
+  // Last byte of the next field, counted from the header start. Base - 1 -
+  // offset from the end, or offset + width from the start, is one add on the
+  // header offset or the offset base.
+  logic [13:0] reach_base2, reach2, last_base2;
+
+  assign reach_base2 = f2.from_end ? 14'(v2.offset_base) : 14'(b2.chain.offset);
+  assign reach2      = f2.from_end ? ~14'(v2.field_offset) : 14'(v2.field_offset);
+  assign last_base2  = reach_base2 + reach2 + 14'(!f2.from_end && f2.wide);
+
   // --------------------------------------------------------------------------
   // Taps 3 and 4: next header offset, next field position, truncation
   // --------------------------------------------------------------------------
@@ -347,66 +337,86 @@ module npb_lane_stage
       f4 <= f3;
     end
 
+  // A term of 2,048 or more always truncates the header, because no frame is
+  // that long, so the offsets keep 11 bits of it and the rest only sets
+  // term_over.
+  logic signed [13:0] last_byte3;
+
+  assign last_byte3 = v3.last_base + (f3.from_end ? 14'(v3.term[10:0]) : 14'd0);
+
   always_ff @(posedge clk) begin
-    v3      <= v2;
-    v3.term <= 16'(scaled2) << scale2;
+    v3           <= v2;
+    v3.term      <= 15'(scaled2) << scale2;
+    v3.last_base <= last_base2;
 
     v4             <= v3;
-    v4.next_offset <= 16'(v3.offset_base) + v3.term;
-    v4.last_byte   <= 17'(v3.last_base) + (f3.from_end ? 17'(v3.term) : 17'd0);
+    v4.term_over   <= |v3.term[14:11];
+    v4.next_offset <= 13'(v3.offset_base) + 13'(v3.term[10:0]);
+    v4.last_byte   <= last_byte3;
   end
 
-  // The next field is picked in two steps. Tap 4 keeps the four-byte group
-  // that holds its last byte, with the byte before the group, and tap 5 picks
-  // the two bytes from those five. Both bytes share the first step, which
-  // holds the wide multiplexer. The field is taken four taps after the length
-  // byte, because a field counted from the header end can lie two beats
-  // before it.
-  logic         at_next4, beyond4;
-  logic [12:0]  next_beat4;
-  logic [135:0] window4;
-  logic [39:0]  group4;
-
-  assign next_beat4 = v4.last_byte[16:4];
-  assign at_next4   = !v4.last_byte[16] && next_beat4 == 13'(b4.info.index);
-  assign beyond4    = !v4.last_byte[16] && next_beat4 == 13'(b4.info.index) + 13'd1
-                      && v4.last_byte[3:0] == 4'd0;
+  // The next field is picked from a window of the beat and the byte before it
+  // in three steps: the five-byte group that holds its last byte, then three
+  // bytes, then the two. The field is taken four taps after the length byte,
+  // because a field counted from the header end can lie two beats before it.
+  //
+  // The group select is split across the tap 3 register. Its first LUT takes
+  // two groups and both select bits at tap 3, and its second LUT takes the
+  // other two groups of the same beat from the tap 4 register, so the select
+  // costs two LUT4 a bit where synthesis maps it to three inside one tap.
+  logic [71:0]  window3;
+  logic [39:0]  group_first4;
 
   // A 16-bit field whose last byte opens a beat takes its first byte from the
   // end of the previous beat.
-  assign window4 = {b4.info.sof ? 8'd0 : d5[7:0], d4};
-  assign group4  = select_group({window4[39:0], window4[71:32], window4[103:64], window4[135:96]},
-                                v4.last_byte[3:2]);
+  assign window3 = {b3.info.sof ? 8'd0 : d4[7:0], d3[127:64]};
+
+  for (genvar i = 0; i < 40; i++) begin : g_group_first
+    always_ff @(posedge clk)
+      group_first4[i] <= last_byte3[3] ? last_byte3[2]
+                       : last_byte3[2] ? window3[i] : window3[32+i];
+  end
+
+  logic         at_next4, beyond4;
+  logic [9:0]   next_beat4;
+  logic [39:0]  group4;
+
+  assign next_beat4 = v4.last_byte[13:4];
+  assign at_next4   = !v4.last_byte[13] && next_beat4 == 10'(b4.info.index);
+  assign beyond4    = !v4.last_byte[13] && next_beat4 == 10'(b4.info.index) + 10'd1
+                      && v4.last_byte[3:0] == 4'd0;
+
+  for (genvar i = 0; i < 40; i++) begin : g_group
+    assign group4[i] = v4.last_byte[3] ? (group_first4[i] ? d4[i] : d4[32+i]) : group_first4[i];
+  end
 
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n) begin
       f5 <= '0;
     end else begin
       f5           <= f4;
-      f5.truncated <= v4.next_offset > 16'(b4.info.length);
+      f5.truncated <= v4.term_over || v4.next_offset > 13'(b4.info.length);
       f5.at_next   <= at_next4;
       f5.beyond    <= beyond4;
     end
 
-  logic [39:0] group5;
+  // three bytes of the group
+  logic [23:0] group5;
 
   always_ff @(posedge clk) begin
     v5     <= v4;
-    group5 <= group4;
+    group5 <= v4.last_byte[1] ? group4[23:0] : group4[39:16];
   end
 
-  // second step, the last byte of a beat for a field just past it
+  // two bytes, or the last byte of a beat for a field just past it
   logic [7:0]  high5, low5;
-  logic [3:0]  byte5;
-
-  assign byte5 = {2'b00, v5.last_byte[1:0]};
 
   always_comb begin
     low5  = 8'd0;
     high5 = 8'd0;
     if (f5.at_next) begin
-      low5  = group5[8*(3-byte5) +: 8];
-      high5 = group5[8*(4-byte5) +: 8];
+      low5  = v5.last_byte[0] ? group5[7:0] : group5[15:8];
+      high5 = v5.last_byte[0] ? group5[15:8] : group5[23:16];
     end else if (f5.beyond) begin
       high5 = d5[7:0];
     end

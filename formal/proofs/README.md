@@ -153,3 +153,29 @@ power of two.
 
 On the ASIC side the clock gate's latch is proved at zero delay. Glitches on
 div_clk and the latch timing are matters for timing analysis.
+
+## 5. Header stage equivalence
+
+The header stage's third form is proved equal to its second form at its
+ports in every cycle by formal/stage/npb_lane_stage.sby. The props file holds
+the second form as a reference module and a harness that drives both forms
+with the same free inputs from reset, with the same table contents. Besides
+out_beat it checks the correspondence that carries the proof: the beat and
+data pipelines, the tables, the flags and values of every tap, and the
+positions and field groups wherever a header is live. The proof runs on the
+ASIC side of npb_lutram with ABC's property-directed reachability.
+
+| Run                                                   | Result                                                   | Time  |
+|-------------------------------------------------------|----------------------------------------------------------|-------|
+| third form against the second                         | PASS, 111 assertions                                     | 4 min |
+| planted fault, tap 4 keeping the wrong three bytes    | FAIL at step 6, on the field group against the reference | 79 s  |
+
+```
+cd formal/stage && sby -f npb_lane_stage.sby
+```
+
+The proof is not run by scripts/run_proofs.sh or in CI. It takes about four
+minutes, past the script's 120 s limit, and the script counts assertions in
+the SMT2 model, which the ABC engine does not write. It was last run at the
+commit that brought in the third form (record *Out-of-context run: parser
+stage, third size attempt*, section 4).
