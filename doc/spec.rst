@@ -708,24 +708,24 @@ so the lane estimate is not met. The third form is proved equal to the
 second at its ports in every cycle (formal/stage).
 
 The synthesis of the whole design with its hierarchy kept gives the figures
-below for one lane of eleven stages (run record *units: per-unit utilization
-of the whole design*, section 1.3). LUT sites count a CCU2C as two and a DPR16X4 as six.
+below for one lane of eleven stages with the third stage form (run record
+*units: per-unit utilization of the whole design*, sections 1.3 and 3). LUT sites count a CCU2C as two and a DPR16X4 as six.
 
 ====================================  ================  ======
 Part of one lane                      LUT sites         Flops
 ====================================  ================  ======
-one header stage                      1,013 to 1,017    1,629
-eleven header stages                  11,143 to 11,147  17,919
+one header stage                      940               1,644
+eleven header stages                  10,340            18,084
 aggregator, buffer and commit logic   2,374 to 2,380    2,663
-parser lane, as budgeted              13,522            20,582
+parser lane, as budgeted              12,717            20,747
 crossbar                              3,431             1,458
 key unit                              1,171             676
-lane with crossbar and key unit       18,124            22,716
+lane with crossbar and key unit       17,316 to 17,322  22,881
 ====================================  ================  ======
 
 A range runs from the smallest to the largest instance, and the parser lane
-row is the mean of the two lanes. The eleventh stage adds 1,013 LUT sites and
-1,629 flops to each lane.
+row is the mean of the two lanes. The eleventh stage adds 940 LUT sites and
+1,644 flops to each lane.
 
 7.3 Commit
 ----------

@@ -41,48 +41,75 @@ beside the tests:
 |---|---|
 | lint | Verilator -Wall on the core, both wrapper sides, judged by scripts/check_lint.py; no net of the elaborated design may be an undefined constant |
 | model-test | the model's self-check and the unit tests written from the documents |
-| unit | 15 unit testbenches, each on both wrapper sides in Verilator and Icarus |
-| sim | the top-level smoke case in Verilator on both wrapper sides, checked by npb_check |
+| unit | 15 unit testbenches, the host one at two stage counts, each on both wrapper sides in Verilator and Icarus (64 runs) |
+| sim | the top-level smoke case in Verilator on both wrapper sides, checked by npb_check, with the build register's stage count checked against the model's |
 | mutation | the planted faults of tests/mutation/table.csv, each of which its check must catch |
 | proofs | the k-induction proofs of formal/proofs (divider tick, FIFO read pointers and empty flags, lane slice against its earlier form), and each proof once more on a planted fault that it must catch |
 | pins | every port has its ball, bank voltage, clock ball and clock constraint |
 | crossings, hold | the self-tests of the crossing and hold checks, which must refuse the inputs of tests/cases/crossings |
 | io-budget | the self-test of the interface budget script, which routes an I/O probe and must refuse damaged copies of it |
 | txc-place | the self-test of constraints/npb_txc_place.py, which places a test design with each falling-edge TXC register beside its pad and must refuse a design that lacks them |
+| seed-check | the self-test of scripts/seed_verdict.py, the release's verdict on one seed, which must accept a met seed and refuse a seed whose nextpnr timed out or failed, whose pnr.sh failed, that ran past the time limit, or that lacks its summary, its met verdict or its nextpnr exit line |
 | docs | every document under doc/ parses without a docutils warning |
 | synth, pack | synth_ecp5 of the whole design and nextpnr-ecp5 --pack-only |
 
-A clean clone at commit 90c476b passed `.ci/run` with an empty HOME in 17
-minutes (14 steps passed, 0 failed).
+A clean clone at commit d5bcf15 passed `.ci/run` with an empty HOME in 15
+minutes (15 steps passed, 0 failed).
 
 Runs outside CI:
 
 | Command | What it does |
 |---|---|
 | `make pnr SEED=n` | full place and route with the floorplan, bitstream, placement PNG, crossing and hold checks, summary |
-| `make release` | synthesis, place and route on seeds 1 to 4 side by side, coverage over every case, netlist smoke, Icarus and random-initial smoke runs, model runs and the full-length rate cases |
+| `make release` | synthesis, place and route on seeds 1 to 4 side by side, coverage over every case, netlist smoke, Icarus and random-initial smoke runs, model runs and the full-length rate cases; a seed counts as met only when scripts/seed_verdict.py accepts it |
 | `make units` | per-unit utilization from a synthesis that keeps the hierarchy |
 | `make model` | the Murphi models (needs the rumur package) |
 | `python3 scripts/io_budget.py DIR` | the interface timing budgets of a routed run |
-| `scripts/run_top.sh --build DIR --side asic --simulator verilator --case NAME` | one top-level case: smoke, resets, r4 to r9, commit, rate, rate64, rate_trace, rate_mixed |
+| `scripts/run_top.sh --build DIR --side asic --simulator verilator --case NAME` | one top-level case: smoke, resets, r4 to r9, commit, rate, rate64, rate_trace, rate_mixed, rate_deep |
 
 ## Status
 
-Release 1.0 is commit 4583da4 (runs/release-3.md, run B), which met every
-clock but clk_tx90. The figures below come from `scripts/release.sh`, the
-command behind `make release`, run from a clean clone of commit e7731d6 with
-an empty build folder but not an empty HOME (runs/release-4.md, run D). That commit binds the
-falling-edge TXC registers beside their pads and gives the lane slices two
-entries read in turn. Every simulation and model job passed, and seeds 1, 2
-and 3 met every clock, hold and crossing, so the committed seed 1 and two
-others meet. Seed 4 stopped in the placer's refinement (known issue 1), and
-the time limit of seed 1 was held by hand to let it finish routing, so
-scripts/pnr.sh recorded nextpnr's exit as 124 although its run completed and
-every check ran. Commits after e7731d6 add the slice's unit testbench, the
-kill grace of the nextpnr time limit in scripts/pnr.sh, a comment in
-constraints/npb_txc_place.py and documents, and change no RTL.
-"Met" means the figure was measured against the target, "open" that it was
-missed or not measured.
+Main builds eleven header stages in each parser lane (commit 2c75787 and
+later), the change that the requirements ask for after the first release.
+It is complete in function and tested, and it is not yet closed on the
+device, so release 2.0 is open. The figures of the first table come from the
+simulation and model jobs of `scripts/release.sh`, run without place and
+route on clean exports of 2c75787 and of ca2f106, which brings in the third
+form of the header stage, with the same results (runs/eleven-stages.md), and
+from the place-and-route runs of runs/release-5.md on the netlist of
+2c75787. The commits after ca2f106 add a run record, its script and
+documents, and change no RTL. "Met" means the
+figure was measured against the target, "open" that it was missed or not
+measured.
+
+| Target | State | Figure | Run |
+|---|---|---|---|
+| top-level cases on both wrapper sides in Verilator | met | commit, r4 to r9, resets, smoke, rate: 0 failed on each side; every case reads BUILD 0x2B, 11 stages | runs/eleven-stages.md |
+| frames of exactly 11 and 12 headers in the smoke set | met | VLAN, GRE, VXLAN and GTP-U at both depths, both directions; a header cut at the eleventh stage; a VXLAN-GPE rewrite first met at the eleventh header | runs/eleven-stages.md |
+| eight ports at line rate, 64-byte frames, 10 ms | met | 1.4881 Mpps on every port, 4.4645 Mpps a lane, 144 counters, 0 wrong | runs/eleven-stages.md |
+| eleven-header stacks at line rate for their size | met | rate_deep: 128-byte frames, 0.8224 Mpps on every port, 49,344 records written, 0 differing of 901 read back | runs/eleven-stages.md |
+| trace rate into SDRAM, mixed sizes | met | 11.9072 Mpps, 1.524 Gb/s; mixed sizes 2.92 Gb/s a lane | runs/eleven-stages.md |
+| smoke with random initial values, in four-state Icarus, on the netlist | met | 759 passed, 0 failed in each | runs/eleven-stages.md |
+| RTL line coverage of 90% | met | 95.9% | runs/eleven-stages.md |
+| tool-port share within 0.5 points, fewer than 1 unique frame dropped per million | met | 0.146 points (0.185 with a port failed); 0.313 per million | runs/eleven-stages.md |
+| eleven-stage lane out of context, a third faster than 55 MHz | met | 78.50 MHz against 73, 17,299 LUT sites with the third stage form (84.32 MHz and 18,286 before) | runs/ooc-stage-3.md, section 3; runs/ooc-lane.md, section 9 |
+| unit table at eleven stages | measured | stage 940 LUT sites with the third stage form (1,013 to 1,017 before), lane 12,717, design 60,180 LUT sites and 66,136 flops | runs/units.md, sections 1 and 3 |
+| whole design routed, every clock, hold and crossing met, every seed inside the limit | open | run E: seed 2 met every clock (clk_core 61.79 MHz), hold, crossing and interface budget in 11,519 s; seeds 1 and 3 reached the four-hour limit while routing and seed 4 never left legalisation; run F (lane RAM regions apart) placed all four seeds and was stopped while routing | runs/release-5.md |
+
+Utilization after packing (netlist of 2c75787, run E, seed 2): 62,915 of
+83,640 LUT sites, 64,517 of 83,640 flops, 121 of 208 block RAMs. The
+placement of that seed is runs/release-5-placement.png. The netlist of
+ca2f106 synthesizes to 1,747 fewer LUT sites (runs/eleven-stages.md,
+section 4) and has not been placed.
+
+Release 1.0 is the RTL of commit e7731d6, ten header stages. At that commit
+every clock, hold and crossing met on seeds 1, 2 and 3 of run D of
+runs/release-4.md. That run would not pass today's release verdict in
+full: the time limit of seed 1 was held by hand and its nextpnr exit was
+recorded as 124, which scripts/seed_verdict.py refuses, and seed 4 stopped
+in the placer's refinement, whose cause was later found in the floorplan
+(runs/placer-stall.md). Seeds 2 and 3 ended within the limit and pass the
+verdict. The table below gives release 1.0's figures from run D.
 
 | Target | State | Figure | Run |
 |---|---|---|---|
@@ -105,7 +132,6 @@ missed or not measured.
 | interface budgets | met, on assumed board figures | every row of RGMII receive (45 taps) and transmit, SDRAM and USB bridge positive on seed 1; SDRAM write drive 2.053 ns, USB input hold 0.348 ns | runs/release-4.md, section 3.2; runs/io-budget.md, section 5 |
 | one parser stage about 550 LUTs, one lane 5,500 | open | 1,013 to 1,017 LUT sites a stage, 12,508 a lane (hierarchical synthesis at e7731d6) | runs/units.md |
 | units out of context a third faster than their clock | met | port clk_tx 183.28 MHz, trace clk_sdram 169.03 MHz and clk 109.75 MHz against 166 and 73, host 110.49, one-stage lane 81.16 against 73 at e7731d6; the other units in their last records | runs/ooc-*.md |
-| eleventh header stage (second release) | not started | | |
 
 Utilization after packing (netlist of e7731d6, seed 1): 60,878 of 83,640
 LUT sites, 61,265 of 83,640 flops, 121 of 208 block RAMs, 190 I/O, 15
@@ -115,34 +141,41 @@ runs/release-4-placement.png.
 
 ## Known issues
 
-1. With the falling-edge TXC registers bound beside their pads, the static
-   placer's annealing refinement stopped making progress on three of eight
-   runs (seeds 1 and 4 of run C, seed 4 of run D): no log line after
-   iteration 10 or 15 for 41 to 106 minutes, with a full core in use. The
-   cause was not found. Moving the registers after placement instead found
-   no slice that nextpnr accepted within 30 tiles of some pads. scripts/pnr.sh
-   ends such a run at its four-hour limit as a failure
-   (runs/release-4.md, sections 2 and 5).
+1. The static placer's annealing refinement stopped making progress on three
+   of eight runs of runs/release-4.md. The cause was the floorplan's
+   overlapping block RAM regions, which let a RAM be pushed out of its
+   region with no site of its own within the search window; each lane's
+   RAMs now have a region of their own (commit d8afe0d, runs/placer-stall.md).
+   Separately, on the eleven-stage netlist with the earlier floorplan, seed 4
+   stayed in the static placer's strict legalisation for hours, ripping up
+   one flop of a rare control set after another. With the RAM regions apart
+   the same seed placed, and so did seeds 1 to 4 of run F
+   (runs/release-5.md), but the cause of that long search was not found.
 2. With the port logic or every logic cell held in its unit's region, the
    heap placer's legaliser found no legal place for some flops (reset
    synchronizers, a host status flop, a timestamp synchronizer) on most
    seeds, although the regions were a third full. The floorplan holds only
    the block RAMs (runs/pnr-fourth.md, runs/release.md, runs/release-2.md,
    section 6).
-3. Routing took 6,290 to 14,311 s with router1 on the static placer's
-   placements of e7731d6, with two release runs side by side for the first
-   hour, against 4,077 to 5,904 s for run B. Seed 1 needed more than the
-   four-hour limit of scripts/pnr.sh, which was held by hand. The heap
-   placer's placements (run A of runs/release-3.md) had more than 100,000
-   arcs left after two hours on every seed, and router2 does not converge
-   on this design (runs/pnr-fourth.md).
-4. The parser stage costs about 1,015 LUT sites against the derived 550, so a
-   lane is 12,508 against 5,500. Byte selection costs about 13 LUT4 a bit
-   without wide LUTs, and each stage holds 35 distributed-RAM cells. Two
-   implementations of the stage have been measured (runs/ooc-lane.md,
-   runs/ooc-stage-2.md).
-5. The host unit is 3,072 LUT sites against 3,000, because of its 119
-   pre-counters and their read multiplexer (runs/units.md).
+3. Routing is too slow for the four-hour limit of scripts/pnr.sh on some
+   seeds. At ten stages router1 took 6,290 to 14,311 s (run D of
+   runs/release-4.md) against 4,077 to 5,904 s for run B, and at eleven
+   stages 9,802 s on seed 2 of run E while seeds 1 and 3 reached the limit
+   (runs/release-5.md). Most of the search effort on the slow seeds ends in
+   the top-right corner of the die. The two-entry lane slices of e7731d6
+   doubled the fanout of the 1,065 port-to-lane data nets and account for
+   the extra wire; keeping each port's slice entries beside its receive FIFO
+   is the fix that the reports support, and it has not been built
+   (runs/routing-time.md). The heap placer's placements route worse, and
+   router2 does not converge on this design (runs/pnr-fourth.md).
+4. The parser stage costs 924 LUT sites out of context against the derived
+   580 (three implementations, runs/ooc-stage-3.md), so a lane stays well over
+   its 5,500 estimate. The version nibble and the length byte are 16-to-1 byte
+   multiplexers inside one tap, about 13 LUT4 a bit without wide LUTs, each
+   stage holds 35 distributed-RAM cells, and positions need 11- to 14-bit
+   adders and compares.
+5. The host unit is 3,066 LUT sites against 3,000, because of its 119
+   pre-counters and their read multiplexer (runs/units.md, section 1).
 6. Every interface budget rests on an assumed global clock delay of 1.09 ns
    and on board and part figures that were not measured (runs/io-budget.md,
    section 4).
@@ -164,9 +197,15 @@ runs/release-4-placement.png.
    and runs the scrub period free; the arbiter model has the period as
    built (runs/murphi.md, section 9). `make model` is not part of CI.
 10. No MDIO master is built; the PHYs rely on their straps.
-11. Not run: the eleventh header stage.
-12. clk_core meets with 5.2 to 17.6 MHz in hand on seeds 1 to 3, but on seed
-    2 its worst path still runs from lane 1's port select through two of
-    the lane's registered tool-port flags, which the placer put beside the
-    host that drives them, 14.68 ns of the 16.60 ns being routing
-    (runs/release-4.md, section 3.2).
+11. The eleven-stage design is not yet closed on the device. Seed 2 of run E
+    met every clock, hold, crossing and interface budget within the time
+    limit (clk_core 61.79 MHz, 11,519 s), but seeds 1 and 3 were still
+    routing when the limit ended them, seed 4 never left legalisation with
+    the earlier floorplan, and no release run of the eleven-stage design has
+    been made (runs/release-5.md).
+12. The clk_core path that seed 2 of release 1.0's run D took, from lane 1's
+    port select through tool-port flags placed beside the host, is gone at
+    commit 2c75787, which registers the selected flag in the lane. On seed 2
+    of run E the worst clk_core path runs from a lane 1 slice entry through
+    the admission check into the outstanding-frame count, 13.63 ns of its
+    16.18 ns being routing (runs/release-5.md).

@@ -80,9 +80,28 @@ Each new check was run once on a bad input in a copy of the tree.
 | lane built with the too-deep test one stage early | 14 lane testbench failures (the earlier testbench passed it) |
 | one port's record rate 2.7% low in a rate log | rate check fails |
 
-## 4. Not run
+## 4. Third header stage form
 
-Place and route of the eleven-stage design is in record *release-5*. The
-unit testbenches and the rest of CI were run through `.ci/run` (README).
-The Murphi models were not run again, because the digest table did not
-change.
+Commit ca2f106 replaces the header stage with its third form (record
+*Out-of-context run: parser stage, third size attempt*). The same jobs were
+run again on a clean export of ca2f106 in the same way, and every one passed
+with the figures of section 2: every case 0 failed on both sides, line
+coverage 95.9%, 759 passed in each smoke variant, the four rate cases at line
+rate on both sides with 144 counters and 0 wrong, share 0.146 points and
+0.313 unique frames dropped per million. The netlist smoke run synthesized
+43,302 LUT4, 4,310 CCU2C, 924 DPR16X4, 121 DP16KD and 64,994 flops, against
+44,091, 4,789, 924, 121 and 64,627 at 2c75787.
+
+| Job | Time (s) | Job | Time (s) |
+|---|---|---|---|
+| coverage | 549 | random-init-fpga | 137 |
+| netlist-smoke | 2,065 | random-init-asic | 102 |
+| icarus-smoke-asic | 921 | model-runs | 92 |
+| icarus-smoke-fpga | 1,046 | rate-runs | 1,593 |
+
+## 5. Not run
+
+Place and route of the eleven-stage design is in record *release-5*, on the
+netlist of 2c75787; the netlist of ca2f106 was not placed. The unit
+testbenches and the rest of CI were run through `.ci/run` (README). The
+Murphi models were not run again, because the digest table did not change.

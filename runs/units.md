@@ -227,3 +227,28 @@ implementations of the stage have been measured (runs/ooc-lane.md,
 runs/ooc-stage-2.md). Every other unit is within its budget or, for the
 host, 72 LUT sites over it. The counts are estimates and were neither padded
 nor cut to match.
+
+## 3. Third header stage form, commit ca2f106
+
+`make units` was run again at commit ca2f106, which replaces the header
+stage with its third form (record *Out-of-context run: parser stage, third
+size attempt*). Only the header stages changed against section 1, which the specification's tables quote. The table
+gives the changed rows and the totals.
+
+| Unit                         |   LUT4 | CCU2C | DPR16X4 | DP16KD |     FF | LUT sites |
+|------------------------------|--------|-------|---------|--------|--------|-----------|
+| lane 0 header stages         |  7,062 |   484 |     385 |      0 | 18,084 |    10,340 |
+| lane 1 header stages         |  7,062 |   484 |     385 |      0 | 18,084 |    10,340 |
+| whole design                 | 45,838 | 4,342 |     943 |    121 | 66,136 |    60,180 |
+
+```
+Header stages: 22, 940 to 940 LUT sites each.
+| Descriptor-driven tunnel parser lane                 |  5,500 |    12,717 |      5 |      6 |
+| Host register bus over a USB FIFO bridge, statistics |  3,000 |     3,066 |      4 |      4 |
+```
+
+Each stage is 940 LUT sites with the hierarchy kept, against 1,013 to 1,017
+at 2c75787, and has 15 more flops (1,644). The parser lane as budgeted is
+12,717 LUT sites against 13,522, and the whole design 60,180 against 61,790,
+with 66,136 flops against 65,806. The crossbar, key unit, capture and commit
+logic and every other unit are unchanged.
