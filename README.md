@@ -173,7 +173,10 @@ runs/release-4-placement.png.
    its 5,500 estimate. The version nibble and the length byte are 16-to-1 byte
    multiplexers inside one tap, about 13 LUT4 a bit without wide LUTs, each
    stage holds 35 distributed-RAM cells, and positions need 11- to 14-bit
-   adders and compares.
+   adders and compares. Out of context the eleven-stage lane with the third
+   form routed on seed 2 in 2,096 s against 190 s with the second, and
+   neither form routed seed 3 within an hour (runs/ooc-stage-3.md, section
+   3), so its effect on the whole design's routing time is not known.
 5. The host unit is 3,066 LUT sites against 3,000, because of its 119
    pre-counters and their read multiplexer (runs/units.md, section 1).
 6. Every interface budget rests on an assumed global clock delay of 1.09 ns

@@ -10,28 +10,28 @@ The positions are narrowed to what a frame can reach. A length term of 2,048 or 
 
 The three attempts are compared below.
 
-| Attempt | Record                                                      | Byte selection                                                                                              | Positions and length                                                   | Tables              |
-|---------|-------------------------------------------------------------|-------------------------------------------------------------------------------------------------------------|------------------------------------------------------------------------|---------------------|
-| 1       | *Out-of-context run: parser lane*, section 7                | version nibble and length byte 16-to-1, each next field byte 17-to-1, one tap each                          | 16- and 17-bit offsets, last byte from two three-operand adds          | 35 DPR16X4 a stage  |
-| 2       | *Out-of-context run: parser stage, second size attempt*     | as 1, but both next field bytes share a five-byte group select at tap 4, two bytes picked at tap 5          | as 1, with the header offset added once to a descriptor-only reach     | 35 DPR16X4 a stage  |
-| 3       | this record                                                 | as 2, but the group select is split across the tap 3 register, three bytes at tap 4, two at tap 5         | 11-bit term with overflow, 13- and 14-bit positions, one add at tap 2  | 35 DPR16X4 a stage  |
+| Attempt | Record                                                  | Byte selection                                                                                     | Positions and length                                                  | Tables             |
+|---------|---------------------------------------------------------|----------------------------------------------------------------------------------------------------|-----------------------------------------------------------------------|--------------------|
+| 1       | *Out-of-context run: parser lane*, section 7            | version nibble and length byte 16-to-1, each next field byte 17-to-1, one tap each                 | 16- and 17-bit offsets, last byte from two three-operand adds         | 35 DPR16X4 a stage |
+| 2       | *Out-of-context run: parser stage, second size attempt* | as 1, but both next field bytes share a five-byte group select at tap 4, two bytes picked at tap 5 | as 1, with the header offset added once to a descriptor-only reach    | 35 DPR16X4 a stage |
+| 3       | this record                                             | as 2, but the group select is split across the tap 3 register, three bytes at tap 4, two at tap 5  | 11-bit term with overflow, 13- and 14-bit positions, one add at tap 2 | 35 DPR16X4 a stage |
 
 The other candidates were weighed against the stage as built and not taken.
 
-* Block RAM for the descriptor reads. Each stage reads 39 bits at tap 1 and 97 bits at tap 5, at its own protocol, in every cycle. With both ports of a DP16KD reading, each gives 18 bits, so a private copy needs eight ports, four DP16KD a stage and 88 for both lanes, against 87 left in the device (208 less 121) and a budget of 6 a lane. A copy shared by several stages needs an arbiter, because each stage reads when its header start reaches it, on a frame of its own, and two stages can ask in the same cycle. The stage that waits would decide its chain state on a later beat, so the ports would no longer be equal.
+* Block RAM for the descriptor reads. Each stage reads 39 bits at tap 1 and 97 bits at tap 5, at its own protocol, in every cycle. With both ports of a DP16KD reading, each gives 18 bits, so a private copy needs eight ports, four DP16KD a stage and 88 for both lanes, against 87 left in the device (208 less 121) and the budget of 6 a lane (specification, section 1.1). A copy shared by several stages needs an arbiter, because each stage reads when its header start reaches it, on a frame of its own, and two stages can ask in the same cycle. The stage that waits would decide its chain state on a later beat, so the ports would no longer be equal.
 * Per-nibble or per-word selection. The descriptor gives every length and offset in bytes, and a header can start at an odd byte, so a word-aligned select is not equal at the ports.
 * One shifter shared by the fields. In one cycle tap 0 selects the version from beat n, tap 1 the length byte from beat n - 1 and tap 4 the next field group from beat n - 4, so one network can serve only one of them. A rotation of the whole beat by the header start is four levels of 128 bits.
 * An extra cycle a stage. The lane has room for it, since 103 cycles from admission to lookup would leave 13 frames outstanding of 16 (specification, section 6). A register in a multiplexer saves LUTs only where it sets the mapping, and the split above uses a register that the stage already has. No cycle was added.
 
 Other changes were synthesized and dropped. The table gives the change in LUT sites of the stage alone against the form they were tried on.
 
-| Change                                                                        | LUT sites |
-|-------------------------------------------------------------------------------|-----------|
-| `keep` on the first LUT of the group select, in one tap                       | +50       |
-| second step split across the tap 4 register like the group select             | +36       |
-| version tested for 4 and 6 in every byte, then two bits selected              | +31       |
-| one shift path for each length rule, selected after the shifts               | +25       |
-| a default next code of NONE turned into TERMINAL at tap 5                     | +18       |
+| Change                                                            | LUT sites |
+|-------------------------------------------------------------------|-----------|
+| `keep` on the first LUT of the group select, in one tap           | +50       |
+| second step split across the tap 4 register like the group select | +36       |
+| version tested for 4 and 6 in every byte, then two bits selected  | +31       |
+| one shift path for each length rule, selected after the shifts    | +25       |
+| a default next code of NONE turned into TERMINAL at tap 5         | +18       |
 
 Synthesis moves the LUT count of this stage by up to about 20 with edits that change no logic. Two builds that differed only in a comment and an unused wire gave 932 and 940 LUT sites alone. Differences of that size between single changes are not significant, and the combined figures of section 3 are the ones that count.
 
@@ -80,7 +80,17 @@ eleven:       Info: 	        TRELLIS_COMB:   17299/  83640    20%
               Info:      setup  0.00  12.74 Source u_xbar.u_src_port.promote_TRELLIS_FF_Q.DI
 ```
 
-The stage is 87 LUT sites (9%) smaller alone and 79 smaller in the lane's hierarchy, with 15 more flops. The eleven-stage lane is 987 TRELLIS_COMB smaller, about 90 a stage. The one-stage lane shows only 57, because the whole lane is mapped at once there and its count spreads by about 70 between builds (7,597, 7,620 and 7,667 for three builds of this method that differ only in the header start compare and the window wiring). Both lanes still end on the path from the last stage's chain register into the crossbar, as in sections 7.4 and 9 of the lane record, and the eleven-stage lane meets 73 MHz with 5.5 MHz in hand. No stage path exceeds eight LUT levels.
+The stage is 87 LUT sites (9%) smaller alone and 79 smaller in the lane's hierarchy, with 15 more flops. The eleven-stage lane is 987 TRELLIS_COMB smaller, about 90 a stage. The one-stage lane shows only 57, because the whole lane is mapped at once there and its count spreads by about 70 between builds (7,597, 7,620 and 7,667 for three builds of this method that differ only in the header start compare and the window wiring). No stage path exceeds eight LUT levels.
+
+The eleven-stage lane was placed and routed for both forms on nextpnr's default seed, which the commands above use and which differs from `--seed 1`, and on seeds 2 and 3. Each run had a limit of one hour. The table gives Fmax and the router's time. The packed counts are the same on every seed.
+
+| Seed    | Attempt 2 Fmax (MHz) | Attempt 2 Router1                        | Attempt 3 Fmax (MHz) | Attempt 3 Router1                         |
+|---------|----------------------|------------------------------------------|----------------------|-------------------------------------------|
+| default | 84.32                | 147 s                                    | 78.50                | 129 s                                     |
+| 2       | 79.40                | 190 s                                    | 81.96                | 2,096 s                                   |
+| 3       | not routed           | stopped, 14 wires overused at 3,204 s    | not routed           | stopped, 327 wires overused at 2,431 s    |
+
+On every routed run of both forms the worst path runs from the last stage's chain register into the crossbar's capture units (11.9 to 12.7 ns), as in sections 7.4 and 9 of the lane record, so Fmax moves with placement by about 5 MHz either way and stays above 73 MHz. Router1 needed ten times longer for attempt 3 on seed 2, and neither form finished seed 3 within the hour. Routing time on the whole design is already among the known issues, and these runs do not show whether the new stage changes it there.
 
 ## 4. Equivalence
 
@@ -96,7 +106,7 @@ The proof uses ABC's property-directed reachability, so it holds in every reacha
 |------------------------------------------------------------|-----------------------------------------------------------|--------|
 | new stage against the reference                            | PASS, 111 assertions                                      | 240 s  |
 | planted fault, tap 4 keeping the wrong three bytes         | FAIL at step 6, on the field group against the reference  | 79 s   |
-| the same fault, only the port check kept, bounded to 16    | FAIL at step 8, on out_beat                               | 19 s   |
+| the same fault, only the port check kept, 16 steps of BMC  | FAIL at step 8, on out_beat                               | 19 s   |
 
 Two further planted faults were caught by the proof on an earlier revision of the new stage: the overflow taken from bits 14 to 12 of the term (step 1) and the two groups of the first LUT swapped (step 5).
 
@@ -126,4 +136,4 @@ The tables meet the 210 of the specification's stage cost (section 7.2), and the
 
 The parser_stage and lane unit testbenches of commit 6db54ca passed with the new stage in Verilator and Icarus on both wrapper sides (parser_stage 50 passed, lane 1,673 passed, 0 failed in each). With the planted fault of section 4, the testbenches of commit 3b0b0ce failed (parser_stage 22 of 50, lane 345 of 1,612, Verilator, ASIC side). `make lint` passed with no new warning. The top-level smoke case passed in Verilator on both wrapper sides (759 passed, 0 failed each), and the commit case on the ASIC side (182 passed).
 
-Not run: synthesis, place and route of the whole design, CI as a whole, the rate cases (rate_deep among them), the other top-level cases, the Icarus and random-initial smoke runs, other seeds and the heap placer. Every out-of-context run used the static placer with its default seed, as in the earlier records.
+Not run: synthesis, place and route of the whole design, CI as a whole, the rate cases (rate_deep among them), the other top-level cases and the Icarus and random-initial smoke runs. The stage alone and the one-stage lane were placed on the default seed only, and the heap placer was not used.
