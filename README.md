@@ -54,7 +54,8 @@ beside the tests:
 | synth, pack | synth_ecp5 of the whole design and nextpnr-ecp5 --pack-only |
 
 A clean clone at commit 8b8a396 passed `.ci/run` with an empty HOME in 12
-minutes (15 steps passed, 0 failed).
+minutes (15 steps passed, 0 failed). The commits after it change only the README
+and run records.
 
 Runs outside CI:
 
