@@ -191,6 +191,48 @@ for name, cell in cells.items():
         continue
     tentative[name] = region
 
+# ----------------------------------------------------------------------------
+# Receive slices beside their ports
+# ----------------------------------------------------------------------------
+# Each lane's receive slice and its read multiplexer, the LUTs that its
+# entries feed, are held in the region of the port whose FIFO fills it, so
+# that one net a bit, from a LUT to a LUT, crosses into the lane. With the
+# entries beside the lane, every FIFO bit ran to two flop inputs across the
+# die, which cost router1 most of its search effort (record routing-time).
+SLICE_WIDTH = 131
+slice_region = {}
+for lane in range(2):
+    for index in range(4):
+        prefix = f"u_core.g_lane[{lane}].u_lane.g_rx[{index}].u_slice."
+        region = f"port{4 * lane + index}"
+        members = [name for name in cells if name.startswith(prefix)]
+        entries = [name for name in members
+                   if cells[name].type == "TRELLIS_FF" and ".u_slice.entry" in name]
+        readers = set()
+        for name in entries:
+            loads = []
+            for item in cells[name].ports:
+                if item.first == "Q" and item.second.net is not None:
+                    for user in item.second.net.users:
+                        if user.cell is not None:
+                            loads.append(user.cell.name)
+            if len(loads) != 1 or loads[0] not in cells or cells[loads[0]].type != "TRELLIS_COMB":
+                slice_region.setdefault("problems", []).append(
+                    f"slice entry {name} feeds {len(loads)} cells, not one LUT")
+                continue
+            readers.add(loads[0])
+        if len(entries) != 2 * SLICE_WIDTH or len(readers) != SLICE_WIDTH:
+            slice_region.setdefault("problems", []).append(
+                f"slice {prefix} has {len(entries)} entry flops and {len(readers)} read LUTs, "
+                f"not {2 * SLICE_WIDTH} and {SLICE_WIDTH}")
+        for name in members + sorted(readers):
+            slice_region[name] = region
+slice_problems = slice_region.pop("problems", [])
+for name, region in slice_region.items():
+    firm[name] = region
+    tentative.pop(name, None)
+    glue.discard(name)
+
 unused = [prefix for prefix, count in matched.items() if count == 0]
 if unused:
     raise RuntimeError(f"npb_floorplan: no cell matches {', '.join(unused)}")
@@ -233,6 +275,22 @@ for name in cells:
     root = find(parent, name)
     if root in votes:
         final[name] = max(votes[root].items(), key=lambda item: item[1])[0]
+
+# a group that holds a slice cell goes with the slice
+held = set()
+groups = {}
+for name in cells:
+    groups.setdefault(find(parent, name), []).append(name)
+for members in groups.values():
+    regions = {slice_region[name] for name in members if name in slice_region}
+    if len(regions) == 1:
+        region = regions.pop()
+        for name in members:
+            final[name] = region
+            held.add(name)
+    elif len(regions) > 1:
+        slice_problems.append(f"cluster of {members[0]} holds cells of slices of "
+                              f"{len(regions)} ports")
 
 ram_region = {unit: region for region, *_, unit in LANE_RAM_REGIONS}
 for name, region in final.items():
@@ -296,6 +354,8 @@ for bel in ctx.getBels():
     if len(owners) > 1:
         problems.append(f"block RAM site X{location.x}/Y{location.y} lies in regions "
                         f"{' and '.join(owners)}")
+problems += slice_problems
+lines.append(f"{len(held)} cells of the receive slices held beside their ports")
 lines += problems
 
 report = os.environ.get("NPB_FLOORPLAN_REPORT")
@@ -307,7 +367,8 @@ for line in lines:
 if problems:
     raise RuntimeError("npb_floorplan: " + "; ".join(problems))
 
-# NPB_FLOORPLAN_CELLS=memories constrains the block RAMs alone. With every
+# NPB_FLOORPLAN_CELLS=memories constrains the block RAMs and the receive
+# slices alone. With every
 # logic cell constrained, the heap legaliser found no place for some flops
 # of unusual control sets (reset synchronizers) on three seeds of four.
 only_memories = os.environ.get("NPB_FLOORPLAN_CELLS", "all") == "memories"
@@ -315,12 +376,12 @@ for region, (x0, y0, x1, y1) in bounds.items():
     ctx.createRectangularRegion(region, x0, y0, x1, y1)
 constrained = 0
 for name, region in final.items():
-    if only_memories and cells[name].type != "DP16KD":
+    if only_memories and cells[name].type != "DP16KD" and name not in held:
         continue
     ctx.constrainCellToRegion(name, region)
     constrained += 1
-print(f"npb_floorplan: {constrained} cells constrained"
-      f"{', block RAMs only' if only_memories else ''}")
+scope = ", block RAMs and receive slices only" if only_memories else ""
+print(f"npb_floorplan: {constrained} cells constrained{scope}")
 if report:
     with open(report, "a") as handle:
-        handle.write(f"{constrained} cells constrained{', block RAMs only' if only_memories else ''}\n")
+        handle.write(f"{constrained} cells constrained{scope}\n")

@@ -103,8 +103,12 @@ module npb_lane #(
   // --------------------------------------------------------------------------
   // Every port stream passes a two-entry slice, so rx_ready is a flop and no
   // path runs from a port through the aggregator back to the same port.
+  // The slice output is kept as a net so that synthesis leaves its read
+  // multiplexer apart from the port multiplexer. The floorplan then holds
+  // the slice beside its port, and one net a bit crosses into the lane.
   logic [3:0]         port_valid, port_take, port_sof, port_eof, port_abort;
   logic [3:0][127:0]  port_data;
+  (* keep *)
   logic [3:0][130:0]  port_word;
 
 
