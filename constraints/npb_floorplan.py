@@ -191,48 +191,6 @@ for name, cell in cells.items():
         continue
     tentative[name] = region
 
-# ----------------------------------------------------------------------------
-# Receive slices beside their ports
-# ----------------------------------------------------------------------------
-# Each lane's receive slice and its read multiplexer, the LUTs that its
-# entries feed, are held in the region of the port whose FIFO fills it, so
-# that one net a bit, from a LUT to a LUT, crosses into the lane. With the
-# entries beside the lane, every FIFO bit ran to two flop inputs across the
-# die, which cost router1 most of its search effort (record routing-time).
-SLICE_WIDTH = 131
-slice_region = {}
-for lane in range(2):
-    for index in range(4):
-        prefix = f"u_core.g_lane[{lane}].u_lane.g_rx[{index}].u_slice."
-        region = f"port{4 * lane + index}"
-        members = [name for name in cells if name.startswith(prefix)]
-        entries = [name for name in members
-                   if cells[name].type == "TRELLIS_FF" and ".u_slice.entry" in name]
-        readers = set()
-        for name in entries:
-            loads = []
-            for item in cells[name].ports:
-                if item.first == "Q" and item.second.net is not None:
-                    for user in item.second.net.users:
-                        if user.cell is not None:
-                            loads.append(user.cell.name)
-            if len(loads) != 1 or loads[0] not in cells or cells[loads[0]].type != "TRELLIS_COMB":
-                slice_region.setdefault("problems", []).append(
-                    f"slice entry {name} feeds {len(loads)} cells, not one LUT")
-                continue
-            readers.add(loads[0])
-        if len(entries) != 2 * SLICE_WIDTH or len(readers) != SLICE_WIDTH:
-            slice_region.setdefault("problems", []).append(
-                f"slice {prefix} has {len(entries)} entry flops and {len(readers)} read LUTs, "
-                f"not {2 * SLICE_WIDTH} and {SLICE_WIDTH}")
-        for name in members + sorted(readers):
-            slice_region[name] = region
-slice_problems = slice_region.pop("problems", [])
-for name, region in slice_region.items():
-    firm[name] = region
-    tentative.pop(name, None)
-    glue.discard(name)
-
 unused = [prefix for prefix, count in matched.items() if count == 0]
 if unused:
     raise RuntimeError(f"npb_floorplan: no cell matches {', '.join(unused)}")
@@ -275,22 +233,6 @@ for name in cells:
     root = find(parent, name)
     if root in votes:
         final[name] = max(votes[root].items(), key=lambda item: item[1])[0]
-
-# a group that holds a slice cell goes with the slice
-held = set()
-groups = {}
-for name in cells:
-    groups.setdefault(find(parent, name), []).append(name)
-for members in groups.values():
-    regions = {slice_region[name] for name in members if name in slice_region}
-    if len(regions) == 1:
-        region = regions.pop()
-        for name in members:
-            final[name] = region
-            held.add(name)
-    elif len(regions) > 1:
-        slice_problems.append(f"cluster of {members[0]} holds cells of slices of "
-                              f"{len(regions)} ports")
 
 ram_region = {unit: region for region, *_, unit in LANE_RAM_REGIONS}
 for name, region in final.items():
@@ -354,8 +296,6 @@ for bel in ctx.getBels():
     if len(owners) > 1:
         problems.append(f"block RAM site X{location.x}/Y{location.y} lies in regions "
                         f"{' and '.join(owners)}")
-problems += slice_problems
-lines.append(f"{len(held)} cells of the receive slices held beside their ports")
 lines += problems
 
 report = os.environ.get("NPB_FLOORPLAN_REPORT")
@@ -367,8 +307,7 @@ for line in lines:
 if problems:
     raise RuntimeError("npb_floorplan: " + "; ".join(problems))
 
-# NPB_FLOORPLAN_CELLS=memories constrains the block RAMs and the receive
-# slices alone. With every
+# NPB_FLOORPLAN_CELLS=memories constrains the block RAMs alone. With every
 # logic cell constrained, the heap legaliser found no place for some flops
 # of unusual control sets (reset synchronizers) on three seeds of four.
 only_memories = os.environ.get("NPB_FLOORPLAN_CELLS", "all") == "memories"
@@ -376,12 +315,111 @@ for region, (x0, y0, x1, y1) in bounds.items():
     ctx.createRectangularRegion(region, x0, y0, x1, y1)
 constrained = 0
 for name, region in final.items():
-    if only_memories and cells[name].type != "DP16KD" and name not in held:
+    if only_memories and cells[name].type != "DP16KD":
         continue
     ctx.constrainCellToRegion(name, region)
     constrained += 1
-scope = ", block RAMs and receive slices only" if only_memories else ""
+scope = ", block RAMs only" if only_memories else ""
 print(f"npb_floorplan: {constrained} cells constrained{scope}")
 if report:
     with open(report, "a") as handle:
         handle.write(f"{constrained} cells constrained{scope}\n")
+
+# ----------------------------------------------------------------------------
+# Receive slices beside their ports
+# ----------------------------------------------------------------------------
+# Each lane's receive slice (two entries a bit) and its read multiplexer (the
+# LUT that both entries of a bit feed) are bound to fixed sites at the inner
+# edge of the port region whose FIFO fills the slice. One net a bit, from a
+# LUT to a LUT, then crosses into the lane. With the entries placed beside
+# the lane, every FIFO bit ran to two flop inputs across the die, which cost
+# router1 most of its search effort (record routing-time). Fixed sites are
+# used because, with the same cells held in the port regions, the strict
+# legaliser had not finished on any of four seeds after 40 minutes (record
+# release-6).
+#
+# Every flop of a logic tile shares clock and LSR, and both flops of a slice
+# share CE, so a tile takes four bits: entry 0 in slices A and B with the
+# four LUTs, entry 1 in slices C and D. The slice state is left to the placer.
+SLICE_WIDTH = 131
+SLICE_COLUMNS = {"left": (31, 30), "right": (94, 95)}
+
+free_sites = set()
+for site in ctx.getBels():
+    if ctx.getBelType(site) in ("TRELLIS_FF", "TRELLIS_COMB") and ctx.checkBelAvail(site):
+        free_sites.add(str(site))
+
+slice_lines = []
+slice_problems = []
+for lane in range(2):
+    for index in range(4):
+        port = 4 * lane + index
+        prefix = f"u_core.g_lane[{lane}].u_lane.g_rx[{index}].u_slice."
+        entries = {name: cell for name, cell in cells.items()
+                   if name.startswith(prefix + "entry") and cell.type == "TRELLIS_FF"}
+        readers = {}
+        enables = {}
+        for name, cell in entries.items():
+            word = 0 if name.startswith(prefix + "entry0") else 1
+            loads = []
+            for item in cell.ports:
+                if item.first == "Q" and item.second.net is not None:
+                    for user in item.second.net.users:
+                        if user.cell is not None:
+                            loads.append(user.cell)
+                if item.first == "CE" and item.second.net is not None:
+                    enables.setdefault(word, set()).add(item.second.net.name)
+            if len(loads) != 1 or loads[0].type != "TRELLIS_COMB":
+                slice_problems.append(f"slice entry {name} feeds {len(loads)} cells, not one LUT")
+                continue
+            readers.setdefault(loads[0].name, [None, None])
+            readers[loads[0].name][word] = cell
+        bits = [(name, pair) for name, pair in sorted(readers.items()) if None not in pair]
+        if len(entries) != 2 * SLICE_WIDTH or len(bits) != SLICE_WIDTH:
+            slice_problems.append(f"slice {prefix} has {len(entries)} entry flops and {len(bits)} "
+                                  f"read LUTs fed by one entry of each word, not "
+                                  f"{2 * SLICE_WIDTH} and {SLICE_WIDTH}")
+            continue
+        if len(enables.get(0, ())) != 1 or len(enables.get(1, ())) != 1:
+            slice_problems.append(f"slice {prefix} entries do not share one enable a word")
+            continue
+
+        # tiles nearest the middle of the region, in the two inner columns
+        _, x0, y0, x1, y1, _ = next(item for item in REGIONS if item[0] == f"port{port}")
+        columns = SLICE_COLUMNS["left" if x0 == 2 else "right"]
+        middle = (y0 + y1) / 2
+        tiles = []
+        for y in range(y0, y1 + 1):
+            for column, x in enumerate(columns):
+                names = [f"X{x}/Y{y}/SLICE{letter}.{kind}{number}"
+                         for letter in "ABCD" for kind in ("K", "FF") for number in (0, 1)]
+                if all(name in free_sites for name in names):
+                    tiles.append((abs(y - middle), column, x, y))
+        tiles.sort()
+        needed = (SLICE_WIDTH + 3) // 4
+        if len(tiles) < needed:
+            slice_problems.append(f"port {port} region has {len(tiles)} free tiles in columns "
+                                  f"{columns}, {needed} needed")
+            continue
+        used = sorted(tiles[:needed], key=lambda tile: (tile[2], tile[3]))
+        for tile, (_, _, x, y) in enumerate(used):
+            for offset, (reader, (first, second)) in enumerate(bits[4 * tile:4 * tile + 4]):
+                near, number = "AB"[offset // 2], offset % 2
+                far = "CD"[offset // 2]
+                for cell, site in ((cells[reader], f"X{x}/Y{y}/SLICE{near}.K{number}"),
+                                   (first, f"X{x}/Y{y}/SLICE{near}.FF{number}"),
+                                   (second, f"X{x}/Y{y}/SLICE{far}.FF{number}")):
+                    free_sites.discard(site)
+                    cell.setAttr("BEL", site)
+        xs = sorted({tile[2] for tile in used})
+        ys = sorted({tile[3] for tile in used})
+        slice_lines.append(f"port {port} slice {prefix[:-1]}: {SLICE_WIDTH} bits in {needed} tiles, "
+                           f"x {xs[0]} to {xs[-1]}, y {ys[0]} to {ys[-1]}")
+
+if report:
+    with open(report, "a") as handle:
+        handle.write("".join(line + "\n" for line in slice_lines + slice_problems))
+for line in slice_lines + slice_problems:
+    print("npb_floorplan: " + line)
+if slice_problems:
+    raise RuntimeError("npb_floorplan: " + "; ".join(slice_problems))

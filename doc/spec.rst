@@ -1447,18 +1447,28 @@ could not legalize regions filled to 60% or more. The script prints the
 fill of each region and fails when a region holds fewer cells of a type than
 its units need.
 
-By default only the block RAMs and the lanes' receive slices are held in
-their regions, so that every FIFO stays beside its MAC or controller, and
-the placer is free to place the rest of the logic. Each receive slice of
-section 6 (its two entries, its state and its read multiplexer) is held in
-the region of the port that fills it. The slice output is a kept net, so
-synthesis cannot merge the read multiplexer into the lane's port
-multiplexer, and one net a bit crosses from a LUT in the port region to a
-LUT of the lane. With the entries placed beside the lane, every FIFO bit ran
-to two flop inputs across the die, and those searches took most of the
-router's time (record routing-time). The script finds each slice's read
-multiplexer as the LUTs that its 262 entry flops feed, and it fails unless
-each entry feeds exactly one LUT and each slice has 131 such LUTs. With every logic cell constrained (NPB_FLOORPLAN=all), the heap
+By default only the block RAMs are held in their regions, so that every FIFO
+stays beside its MAC or controller, and the placer is free to place the
+logic. The lanes' receive slices of section 6 are the exception. Each
+slice's two entries and its read multiplexer are bound to fixed sites in the
+two columns of its port region nearest the lane (x 30 and 31 on the left, 94
+and 95 on the right), 33 tiles around the middle row of the region. The
+slice output is a kept net, so synthesis cannot merge the read multiplexer
+into the lane's port multiplexer, and one net a bit crosses from a LUT at
+the port to a LUT of the lane. With the entries placed beside the lane,
+every FIFO bit ran to two flop inputs across the die, and those searches
+took most of the router's time (record routing-time). Every flop of a logic
+tile shares clock and LSR, and both flops of a slice share CE, so a tile
+holds four bits: entry 0 and the four multiplexer LUTs in slices A and B,
+entry 1 in slices C and D. The slice state flops are left to the placer.
+The script finds each multiplexer LUT as the one cell that an entry flop
+feeds, and it fails unless every slice has 262 entry flops, 131 such LUTs
+each fed by one entry of each word, one enable a word, and 33 free tiles in
+its columns. With the same cells held in the port regions instead, the
+static placer's strict legaliser had not finished on any of four seeds
+after 40 minutes (record release-6).
+
+With every logic cell constrained (NPB_FLOORPLAN=all), the heap
 legaliser found no legal place for some flops with a control set of their
 own, such as reset synchronizers, on three seeds of four, and without its
 attempt limit it did not finish (record pnr-fourth and the release record).

@@ -22,8 +22,8 @@ if [ "${NPB_FLOORPLAN:-on}" = off ]; then
   echo "pnr: floorplan off" | tee -a "$out/status.txt"
 else
   # NPB_FLOORPLAN=all constrains every logic cell of a unit, which legalized
-  # on one seed of four; the default constrains the block RAMs and the lane
-  # receive slices alone.
+  # on one seed of four; the default constrains the block RAMs alone, and
+  # the lane receive slices are bound beside their ports in either case.
   export NPB_FLOORPLAN_CELLS=memories
   [ "${NPB_FLOORPLAN:-on}" = all ] && export NPB_FLOORPLAN_CELLS=all
   floorplan=(--pre-place "$root/constraints/npb_floorplan.py")
