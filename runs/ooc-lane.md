@@ -201,3 +201,22 @@ Info: Router1 time 144.93s
 ```
 
 The eleven-stage lane meets 73 MHz with 11.3 MHz in hand, so it is more than a third faster than 55 MHz. Its worst path is still the stage-to-crossbar path of section 7.4, now from the eleventh stage. The whole design's placement stretches this lane across more of the die than the out-of-context run does, which this run does not show.
+
+## 10. Kept slice output
+
+At commit 4625a03 the lane keeps its receive slice output as a net (`keep` on `port_word`), so synthesis no longer merges each slice's read multiplexer into the port multiplexer, and the whole design binds the slice and that multiplexer beside the port (record *release-6*). The lane was run with the command of section 9, `-G STAGES=11`, on nextpnr's default seed, as the third-form lane of record *Out-of-context run: parser stage, third size attempt*, section 3, whose figures make the first row.
+
+| Lane, eleven stages | LUT4   | CCU2C | DPR16X4 | TRELLIS_COMB | FF     | Fmax (MHz)    | Router1 |
+|---------------------|--------|-------|---------|--------------|--------|---------------|---------|
+| ca2f106             | 12,393 | 802   | 449     | 17,299       | 22,182 | 78.50, routed | 129 s   |
+| 4625a03             | 12,731 | 802   | 449     | 17,637       | 22,182 | 80.68, routed | 1,504 s |
+
+```
+Info: 	        TRELLIS_COMB:   17637/  83640    21%
+Info: Max frequency for clock 'clk': 80.68 MHz (PASS at 73.00 MHz)
+Info:   clk-to-q  0.46  0.46 Source g_stage[10].u_stage.b7_TRELLIS_FF_Q_3.Q
+Info:      setup  0.00  12.40 Source u_xbar.u_proto.promote_TRELLIS_FF_Q.DI
+Info: Router1 time 1504.41s
+```
+
+The kept net costs 338 LUT4, one a bit of the four slices less what the merge had saved. The worst path is still the stage-to-crossbar path, and the lane stays more than a third faster than 55 MHz. Out of context the slices sit beside the lane's logic, so this run says nothing about the crossing nets that the change is for, and its router time varies by more than ten times between seeds of the same lane (record *Out-of-context run: parser stage, third size attempt*, section 3). The machine was running the four place-and-route jobs of the release beside it.

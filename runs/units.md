@@ -252,3 +252,27 @@ at 2c75787, and has 15 more flops (1,644). The parser lane as budgeted is
 12,717 LUT sites against 13,522, and the whole design 60,180 against 61,790,
 with 66,136 flops against 65,806. The crossbar, key unit, capture and commit
 logic and every other unit are unchanged.
+
+## 4. Kept slice output, commit 4625a03
+
+`make units` was run again at commit 4625a03, whose lane keeps its receive
+slice output as a net. The hierarchical run keeps the slice apart from the
+port multiplexer anyway, so the table changes by a few LUTs in the capture
+and commit rows only, which is within the spread of synthesis between
+builds (record *Out-of-context run: parser stage, third size attempt*,
+section 1).
+
+| Unit                         |   LUT4 | CCU2C | DPR16X4 | DP16KD |     FF | LUT sites |
+|------------------------------|--------|-------|---------|--------|--------|-----------|
+| lane 0 capture and commit    |  1,964 |    71 |      45 |      5 |  2,663 |     2,376 |
+| lane 1 capture and commit    |  1,963 |    71 |      45 |      5 |  2,663 |     2,375 |
+| whole design                 | 45,835 | 4,342 |     943 |    121 | 66,136 |    60,177 |
+
+```
+Header stages: 22, 940 to 940 LUT sites each.
+| Descriptor-driven tunnel parser lane                 |  5,500 |    12,715 |      5 |      6 |
+```
+
+The flat synthesis of the release, which place and route uses, has 477
+more LUT4 than at ca2f106 (43,779 against 43,302), because there the merge
+did take place (record *release-6*).
