@@ -265,8 +265,8 @@ The findings are listed below with their fixes.
    * - R47
      - At ten stages the committed seed took 15,759 s to place and route against the flow's limit of 14,400 s, and another seed never finished placing. The eleventh stage adds 1,013 LUT sites and 1,629 flops to each lane, 2,029 LUT sites and 3,252 flops in all, which brings the packed design to about 75% of the device's LUT sites and 77% of its flops, fuller than the design that already ran past the limit.
      - serious
-     - None yet, because the eleven-stage design has not been placed and routed. Each of the four seeds of the release run must finish unattended within the limit, and if they do not, area is to be recovered in the header stage, the one unit far over its estimate.
-     - Open: the release run of the eleven-stage design, with every seed inside the limit, has not been run.
+     - Each receive slice's entries and read multiplexer are bound beside the port that fills it (constraints/npb_floorplan.py), so the port-to-lane data nets no longer cross the die with two sinks a bit; the header stage was also reduced by its third form.
+     - Closed: the release run of record release-6, run I, ended every seed unattended in 3,741 to 5,237 s against the limit of 14,400 s, and met every clock on seeds 1 to 3.
    * - R48
      - The reference model kept a stage count of its own (10), apart from the RTL package, and the checker took no stage option. A smoke flow of VXLAN with four inner C-tags has 11 headers: the eleven-stage RTL parses it to its inner key, the model calls it too deep, and the tool port differs. Every deep-frame test had exactly 11 headers, so at eleven stages none crossed the limit, and no CI frame had 12.
      - serious

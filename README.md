@@ -70,18 +70,20 @@ Runs outside CI:
 
 ## Status
 
-Main builds eleven header stages in each parser lane (commit 2c75787 and
-later), the change that the requirements ask for after the first release.
-It is complete in function and tested, and it is not yet closed on the
-device, so release 2.0 is open. The figures of the first table come from the
-simulation and model jobs of `scripts/release.sh`, run without place and
-route on clean exports of 2c75787 and of ca2f106, which brings in the third
-form of the header stage, with the same results (runs/eleven-stages.md), and
-from the place-and-route runs of runs/release-5.md on the netlist of
-2c75787. The commits after ca2f106 add a run record, its script and
-documents, and change no RTL. "Met" means the
-figure was measured against the target, "open" that it was missed or not
-measured.
+Release 2.0 is commit 4011d5d: eleven header stages in each parser lane,
+with each receive slice bound beside its port (commits 2543ab0 and
+4625a03; 4011d5d adds two run records). `make release` at that commit, from
+a clean clone with an empty build folder and an empty HOME, ended on its own
+in 91 minutes with 10 jobs passed and 0 failed: every simulation and model
+job passed, and seeds 1, 2 and 3 met every clock, hold and crossing, each
+inside the flow's four-hour limit with no hand on it (run I of
+runs/release-6.md). Seed 4 missed clk_sdram and seed 2 has one negative
+interface budget row, both from the SDRAM data enables (known issue 13).
+"Met" means the figure was measured against the target, "open" that it was
+missed or not measured. The rows quoting runs/eleven-stages.md were run at
+2c75787 and ca2f106; run I repeated their release jobs at 4011d5d with the
+same results (coverage 95.9%, every smoke run 759 passed and 0 failed, rate
+runs 8 passed, 0.313 unique frames dropped per million).
 
 | Target | State | Figure | Run |
 |---|---|---|---|
@@ -95,13 +97,16 @@ measured.
 | tool-port share within 0.5 points, fewer than 1 unique frame dropped per million | met | 0.146 points (0.185 with a port failed); 0.313 per million | runs/eleven-stages.md |
 | eleven-stage lane out of context, a third faster than 55 MHz | met | 78.50 MHz against 73, 17,299 LUT sites with the third stage form (84.32 MHz and 18,286 before) | runs/ooc-stage-3.md, section 3; runs/ooc-lane.md, section 9 |
 | unit table at eleven stages | measured | stage 940 LUT sites with the third stage form (1,013 to 1,017 before), lane 12,717, design 60,180 LUT sites and 66,136 flops | runs/units.md, sections 1 and 3 |
-| whole design routed, every clock, hold and crossing met, every seed inside the limit | open | run E: seed 2 met every clock (clk_core 61.79 MHz), hold, crossing and interface budget in 11,519 s; seeds 1 and 3 reached the four-hour limit while routing and seed 4 never left legalisation; run F (lane RAM regions apart) placed all four seeds and was stopped while routing | runs/release-5.md |
+| whole design routed, every seed inside the limit | met | nextpnr 3,741, 4,829, 4,406 and 5,237 s on seeds 1 to 4 against 14,400 s; router1 2,959 to 4,454 s | runs/release-6.md, run I |
+| every clock met after routing, setup | met on seeds 1 to 3 | seed 1: clk_core 67.06 against 55, clk_tx 151.31 and clk_tx90 356.63 against 125, clk_sdram 144.30, receive clocks 133.58 to 177.02, usb_clk 82.40 against 60; seeds 2 and 3 clk_core 66.07 and 65.84; seed 4 clk_sdram 117.72, not met | runs/release-6.md, run I |
+| hold | met, with no clock skew | every seed; worst same-clock 0.198 ns (seed 2, rgmii_rxc[3]), 0.228 ns on seed 1; the global network's skew is not known (known issue 7) | runs/release-6.md, run I |
+| every crossing within its bound | met | every seed; TXC pattern 1.32 to 1.59 ns against 5 ns | runs/release-6.md, run I |
+| interface budgets | met on seeds 1, 3 and 4, on assumed board figures | seed 2: SDRAM write data drive -1.147 ns (known issue 13) | runs/release-6.md, run I |
 
-Utilization after packing (netlist of 2c75787, run E, seed 2): 62,915 of
-83,640 LUT sites, 64,517 of 83,640 flops, 121 of 208 block RAMs. The
-placement of that seed is runs/release-5-placement.png. The netlist of
-ca2f106 synthesizes to 1,747 fewer LUT sites (runs/eleven-stages.md,
-section 4) and has not been placed.
+Utilization after packing (release 2.0, every seed): 61,333 of 83,640 LUT
+sites, 64,884 of 83,640 flops, 121 of 208 block RAMs, 190 I/O, 15 global
+lines. The placement of seed 1 is runs/release-6-placement.png. Release 1.0
+and 2.0 are compared clock by clock in runs/release-6.md, run I.
 
 Release 1.0 is the RTL of commit e7731d6, ten header stages. At that commit
 every clock, hold and crossing met on seeds 1, 2 and 3 of run D of
@@ -158,17 +163,13 @@ runs/release-4-placement.png.
    seeds, although the regions were a third full. The floorplan holds only
    the block RAMs (runs/pnr-fourth.md, runs/release.md, runs/release-2.md,
    section 6).
-3. Routing is too slow for the four-hour limit of scripts/pnr.sh on some
-   seeds. At ten stages router1 took 6,290 to 14,311 s (run D of
-   runs/release-4.md) against 4,077 to 5,904 s for run B, and at eleven
-   stages 9,802 s on seed 2 of run E while seeds 1 and 3 reached the limit
-   (runs/release-5.md). Most of the search effort on the slow seeds ends in
-   the top-right corner of the die. The two-entry lane slices of e7731d6
-   doubled the fanout of the 1,065 port-to-lane data nets and account for
-   the extra wire; keeping each port's slice entries beside its receive FIFO
-   is the fix that the reports support, and it has not been built
-   (runs/routing-time.md). The heap placer's placements route worse, and
-   router2 does not converge on this design (runs/pnr-fourth.md).
+3. Routing time. At ten stages router1 took 6,290 to 14,311 s (run D of
+   runs/release-4.md), and at eleven stages seeds 1 and 3 of run E reached
+   the four-hour limit. Record runs/routing-time.md traced the hours to the
+   port-to-lane data nets; with each receive slice bound beside its port,
+   router1 took 2,959 to 4,454 s on the four seeds of run I
+   (runs/release-6.md). The heap placer's placements route worse, and router2
+   does not converge on this design (runs/pnr-fourth.md).
 4. The parser stage costs 924 LUT sites out of context against the derived
    580 (three implementations, runs/ooc-stage-3.md), so a lane stays well over
    its 5,500 estimate. The version nibble and the length byte are 16-to-1 byte
@@ -201,15 +202,26 @@ runs/release-4-placement.png.
    and runs the scrub period free; the arbiter model has the period as
    built (runs/murphi.md, section 9). `make model` is not part of CI.
 10. No MDIO master is built; the PHYs rely on their straps.
-11. The eleven-stage design is not yet closed on the device. Seed 2 of run E
-    met every clock, hold, crossing and interface budget within the time
-    limit (clk_core 61.79 MHz, 11,519 s), but seeds 1 and 3 were still
-    routing when the limit ended them, seed 4 never left legalisation with
-    the earlier floorplan, and no release run of the eleven-stage design has
-    been made (runs/release-5.md).
+11. Release 2.0 met on seeds 1, 2 and 3, not on seed 4 (clk_sdram 117.72
+    MHz, known issue 13). The criterion is the committed seed and one other
+    (runs/release-6.md, run I).
 12. The clk_core path that seed 2 of release 1.0's run D took, from lane 1's
     port select through tool-port flags placed beside the host, is gone at
     commit 2c75787, which registers the selected flag in the lane. On seed 2
     of run E the worst clk_core path runs from a lane 1 slice entry through
     the admission check into the outstanding-frame count, 13.63 ns of its
     16.18 ns being routing (runs/release-5.md).
+13. The SDRAM data enables are fabric flops that the placer may put far from
+    their pads. On seed 4 of run I the SDRAM reset synchronizer's path to an
+    enable's LSR took 7.47 ns of routing (clk_sdram 117.72 MHz against 125),
+    and on seed 2 the enable's route to the pad cell was 10.792 ns, which
+    makes the interface budget row "write data drive (enable in fabric), one
+    cycle ahead" -1.147 ns. scripts/seed_verdict.py does not read the
+    interface budget, so it counts seed 2 as met. Binding the enables beside
+    their pads, as the TXC registers are, is the fix that the reports
+    support; it has not been built (runs/release-6.md).
+14. With the receive slices held in their port regions instead of bound by
+    BEL attribute, the static placer's strict legalisation had not ended on
+    any of four seeds after 41 minutes (run G of runs/release-6.md). The cause
+    given there, flops of one control set finding no tile to join, was read
+    from the placer's source and was not observed in a stack sample.
