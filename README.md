@@ -53,9 +53,9 @@ beside the tests:
 | docs | every document under doc/ parses without a docutils warning |
 | synth, pack | synth_ecp5 of the whole design and nextpnr-ecp5 --pack-only |
 
-A clean clone at commit 8b8a396 passed `.ci/run` with an empty HOME in 12
-minutes (15 steps passed, 0 failed). The commits after it change only the README
-and run records.
+A clean clone at commit 47be9ca passed `.ci/run` with an empty HOME in 7
+minutes (15 steps passed, 0 failed), beside no other run. The commits after
+it change only the README.
 
 Runs outside CI:
 
@@ -210,7 +210,9 @@ runs/release-4-placement.png.
     commit 2c75787, which registers the selected flag in the lane. On seed 2
     of run E the worst clk_core path runs from a lane 1 slice entry through
     the admission check into the outstanding-frame count, 13.63 ns of its
-    16.18 ns being routing (runs/release-5.md).
+    16.18 ns being routing (runs/release-5.md). In run I of release 2.0 the
+    worst clk_core path of seed 1 is the stage-to-crossbar path of lane 0,
+    9.99 ns of its 14.91 ns being routing (runs/release-6.md).
 13. The SDRAM data enables are fabric flops that the placer may put far from
     their pads. On seed 4 of run I the SDRAM reset synchronizer's path to an
     enable's LSR took 7.47 ns of routing (clk_sdram 117.72 MHz against 125),
