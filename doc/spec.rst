@@ -696,8 +696,14 @@ decided, and the register holds those of the frame's last beat for the
 beats still in the delay. That needs three idle cycles between frames, as
 the aggregator's select, status and admission cycles give (section 6), and
 frames of two beats or more. Stage 0 takes the first protocol from the
-aggregator with the first beat and has no delay. Stage 0 adds seven cycles
-and every later stage twelve.
+aggregator with the first beat and has no delay. Every stage but the last
+hands a beat's data, position and marks on at tap 2 and the beat's offset
+and protocol at tap 7, five cycles later, so the next stage's delay holds the
+beat ten cycles in place of the stage's last five data registers; the last
+stage hands the whole beat to the crossbar at tap 7. Stage 0 adds seven
+cycles and every later stage twelve, as if each beat went whole from tap 7
+into a delay of five. The unit testbench *stage_chain* runs chains of four
+stages built both ways in lockstep and compares them in every cycle.
 
 The next code IP_BY_VERSION is resolved by the stage that receives it, from
 the first nibble of its header, before it reads a descriptor, so finding the

@@ -547,7 +547,12 @@ module npb_lane_stage_formal
 
   beat_t out_beat, ref_out_beat;
 
-  // the input delay of the later stages is left out
+  // the input delay of the later stages is left out, and the beat is handed
+  // on whole at tap 7
+  logic in_chain_take, out_chain_take;
+
+  assign in_chain_take = 1'b0;
+
   npb_lane_stage #(.LAG(0)) u_stage (.*);
 
   npb_lane_stage_reference u_reference (
@@ -572,8 +577,8 @@ module npb_lane_stage_formal
       assume (u_stage.d3 == u_reference.d3);
       assume (u_stage.d4 == u_reference.d4);
       assume (u_stage.d5 == u_reference.d5);
-      assume (u_stage.d6 == u_reference.d6);
-      assume (u_stage.d7 == u_reference.d7);
+      assume (u_stage.g_hand_late.d6 == u_reference.d6);
+      assume (u_stage.g_hand_late.d7 == u_reference.d7);
       assume (u_stage.v2.len_byte == u_reference.v2.len_byte);
       assume (u_stage.v2.len_rule == u_reference.v2.len_rule);
       assume (u_stage.v2.len_mask == u_reference.v2.len_mask);
@@ -644,8 +649,8 @@ module npb_lane_stage_formal
     assert (u_stage.d3 == u_reference.d3);
     assert (u_stage.d4 == u_reference.d4);
     assert (u_stage.d5 == u_reference.d5);
-    assert (u_stage.d6 == u_reference.d6);
-    assert (u_stage.d7 == u_reference.d7);
+    assert (u_stage.g_hand_late.d6 == u_reference.d6);
+    assert (u_stage.g_hand_late.d7 == u_reference.d7);
   end
 
   // header start of tap 1

@@ -437,8 +437,16 @@ module npb_lane #(
   end
 
   beat_t [STAGES:0] stage_beat;
+  logic  [STAGES:0] stage_take;
 
   assign stage_beat[0] = feed_beat;
+  assign stage_take[0] = 1'b0;
+
+  // the crossbar takes the last stage's beat whole
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic unused_take;
+  assign unused_take = stage_take[STAGES];
+  /* verilator lint_on UNUSEDSIGNAL */
 
   // The table write bus is registered once before it fans out to every stage
   // and the crossbar, which are spread over the lane.
@@ -460,15 +468,23 @@ module npb_lane #(
   end
 
   for (genvar k = 0; k < STAGES; k++) begin : g_stage
-    npb_lane_stage #(.LAG(k == 0 ? 0 : 4)) u_stage (
+    // Every stage but the last hands its beat on at tap 2 and its chain at
+    // tap 7, and the next stage's delay holds the beat five cycles longer.
+    npb_lane_stage #(
+      .LAG        (k == 0 ? 0 : 4),
+      .LEAD       (k == 0 ? 0 : HAND_LEAD),
+      .HAND_EARLY (k < STAGES - 1)
+    ) u_stage (
       .clk           (clk),
       .rst_n         (rst_n),
       .table_wr_en   (table_wr_en_q),
       .table_wr_addr (table_wr_addr_q),
       .table_wr_data (stage_entry_q),
       .config_active (config_active),
-      .in_beat       (stage_beat[k]),
-      .out_beat      (stage_beat[k+1])
+      .in_beat        (stage_beat[k]),
+      .in_chain_take  (stage_take[k]),
+      .out_beat       (stage_beat[k+1]),
+      .out_chain_take (stage_take[k+1])
     );
   end
 

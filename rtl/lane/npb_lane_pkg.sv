@@ -45,6 +45,10 @@ package npb_lane_pkg;
     logic [127:0] data;
   } beat_t;
 
+  // A stage that hands its beat on early sends info, marks and data from tap
+  // 2 and the chain from tap 7, this many cycles later.
+  localparam int HAND_LEAD = 5;
+
   // --------------------------------------------------------------------------
   // Stage table word: class bits and parse part of a descriptor
   // --------------------------------------------------------------------------

@@ -7,7 +7,14 @@ module npb_lane_stage
   import npb_lane_pkg::*;
 #(
   // beats by which the chain can lag the header start, 0 or 1 to 15
-  parameter int LAG = 4
+  parameter int LAG = 4,
+  // cycles by which in_beat's info, marks and data lead the beat whose chain
+  // it carries: 0, or HAND_LEAD behind a stage that hands its beat on early
+  parameter int LEAD = 0,
+  // hand info, marks and data on at tap 2 and the chain at tap 7, so that
+  // the next stage's delay RAM, not this stage's flops, holds the beat for
+  // the five cycles between
+  parameter bit HAND_EARLY = 1'b0
 ) (
   input  logic          clk,
   input  logic          rst_n,
@@ -21,7 +28,10 @@ module npb_lane_stage
   /* verilator lint_on UNUSEDSIGNAL */
 
   input  beat_t         in_beat,
-  output beat_t         out_beat
+  // the beat whose chain in_beat carries is valid and not a frame's first
+  input  logic          in_chain_take,
+  output beat_t         out_beat,
+  output logic          out_chain_take
 );
 
   // --------------------------------------------------------------------------
@@ -128,7 +138,7 @@ module npb_lane_stage
   end
 
   beat_ctl_t    b1, b2, b3, b4, b5, b6, b7;
-  logic [127:0] d1, d2, d3, d4, d5, d6, d7;
+  logic [127:0] d1, d2, d3, d4, d5;
   flags_t       f1, f2, f3, f4, f5;
   values_t      v2, v3, v4, v5;
 
@@ -137,6 +147,13 @@ module npb_lane_stage
   flags_t       f6;
   values_t      v6;
   /* verilator lint_on UNUSEDSIGNAL */
+
+  if (LAG == 0 && LEAD != 0) begin : g_lead_check
+    $error("npb_lane_stage: a stage without a delay takes no early beat");
+  end
+  if (LAG + 1 + LEAD > 15) begin : g_depth_check
+    $error("npb_lane_stage: the delay holds at most 15 cycles");
+  end
 
   npb_lutram #(.WIDTH($bits(length_entry_t)), .DEPTH(16)) u_length_table (
     .clk     (clk),
@@ -173,7 +190,8 @@ module npb_lane_stage
   // first, so it holds the last chain of a frame for the beats still waiting
   // after its end. That needs three idle cycles between frames, which the
   // aggregator's select, status and admission cycles give, and frames of two
-  // beats or more.
+  // beats or more. A previous stage that hands its beat on early (LEAD) sends
+  // the chain LEAD cycles after the beat, and the beat waits that much longer.
   beat_t beat0;
 
   if (LAG > 0) begin : g_delay
@@ -197,20 +215,20 @@ module npb_lane_stage
       .rd_data (delay_rd)
     );
 
-    // The read slot trails the write slot by LAG + 1, and the first LAG + 1
-    // reads after reset find slots not yet written, so their info and marks
-    // read as idle.
+    // The read slot trails the write slot by LAG + 1 + LEAD, and the first
+    // LAG + 1 + LEAD reads after reset find slots not yet written, so their
+    // info and marks read as idle.
     always_ff @(posedge clk or negedge rst_n)
       if (!rst_n) begin
         write_slot   <= 4'd0;
-        read_slot    <= 4'(-(LAG + 1));
+        read_slot    <= 4'(-(LAG + 1 + LEAD));
         filled       <= 1'b0;
         chain_newest <= '0;
       end else begin
         write_slot <= write_slot + 4'd1;
         read_slot  <= read_slot + 4'd1;
         if (read_slot == 4'd15) filled <= 1'b1;
-        if (in_beat.info.valid && !in_beat.info.sof) chain_newest <= in_beat.chain;
+        if (in_chain_take) chain_newest <= in_beat.chain;
       end
 
     always_comb begin
@@ -222,6 +240,11 @@ module npb_lane_stage
   end else begin : g_direct
     // the first stage's chain is decided from the first beat
     assign beat0 = in_beat;
+
+    /* verilator lint_off UNUSEDSIGNAL */
+    logic unused_take;
+    assign unused_take = in_chain_take;
+    /* verilator lint_on UNUSEDSIGNAL */
   end
 
   // --------------------------------------------------------------------------
@@ -353,11 +376,37 @@ module npb_lane_stage
     d3 <= d2;
     d4 <= d3;
     d5 <= d4;
-    d6 <= d5;
-    d7 <= d6;
   end
 
-  assign out_beat = {b7, d7};
+  if (HAND_EARLY) begin : g_hand_early
+    if (HAND_LEAD != 5) begin : g_lead_check
+      $error("npb_lane_stage: the early beat leaves at tap 2, five before the chain");
+    end
+
+    // Taps 4 and 5 read only the low bytes, and nothing reads the data after
+    // tap 5, so synthesis keeps just those flops of d4 and d5.
+    always_comb begin
+      out_beat       = {b2, d2};
+      out_beat.chain = b7.chain;
+    end
+
+    // only the low bytes of d5 are read here
+    /* verilator lint_off UNUSEDSIGNAL */
+    logic [127:0] unused_d5;
+    assign unused_d5 = d5;
+    /* verilator lint_on UNUSEDSIGNAL */
+  end else begin : g_hand_late
+    logic [127:0] d6, d7;
+
+    always_ff @(posedge clk) begin
+      d6 <= d5;
+      d7 <= d6;
+    end
+
+    assign out_beat = {b7, d7};
+  end
+
+  assign out_chain_take = b7.info.valid && !b7.info.sof;
 
   // --------------------------------------------------------------------------
   // Tap 2: length term

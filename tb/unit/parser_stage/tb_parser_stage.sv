@@ -39,6 +39,11 @@ module tb_parser_stage;
   parse_config_t config_active;
   beat_t         in_beat = '0;
   beat_t         out_beat;
+  logic          in_chain_take;
+  logic          out_chain_take;
+
+  // each beat carries its own chain
+  assign in_chain_take = in_beat.info.valid && !in_beat.info.sof;
 
   assign config_active = {4'(P_IPV6), 4'(P_IPV4), 4'(P_ETH)};
 

@@ -1,0 +1,4 @@
+rtl/core/npb_pkg.sv
+rtl/lane/npb_lane_pkg.sv
+rtl/wrap/SIDE/npb_lutram.sv
+rtl/lane/npb_lane_stage.sv
