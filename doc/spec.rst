@@ -769,31 +769,34 @@ against the 580 derived, and the earlier two-step form took 1,011 (run record
 version nibble and the length byte are still 16-to-1 byte multiplexers inside
 one tap, about 13 LUT4 a bit without wide LUTs against the 8 assumed above,
 so the lane estimate is not met. The input delay of the later stages
-(section 7.1) adds 42 DPR16X4 cells, 301 LUT sites and 37 flops to the stage
+(section 7.1) adds 42 DPR16X4 cells and about 300 LUT sites to the stage
 alone. Without that delay, the third form is proved equal to the second,
 given the same tap 5 compare, at its ports in every cycle (formal/stage).
 
 The synthesis of the whole design with its hierarchy kept gives the figures
-below for one lane of eleven stages with the third stage form and the input
-delay, from `make units` at commit 64d4640 (run record *release-7*, section
-3). LUT sites count a CCU2C as two and a DPR16X4 as six.
+below for one lane of eleven stages with the third stage form, the input
+delay and the early hand-on of section 7.1, from `make units` at commit
+60f2cba (run record *release-8*, section 2). LUT sites count a CCU2C as two
+and a DPR16X4 as six.
 
 ====================================  ================  ======
 Part of one lane                      LUT sites         Flops
 ====================================  ================  ======
-header stage 0                        934 to 942        1,646
-each of header stages 1 to 10         1,247 to 1,265    1,681
-eleven header stages                  13,566 to 13,592  18,456
-aggregator, buffer and commit logic   2,847 to 2,849    2,672
-parser lane, as budgeted              16,427            21,128
+header stage 0                        934 to 942        1,068
+each of header stages 1 to 9          1,229 to 1,248    1,103
+header stage 10                       1,239 to 1,243    1,681
+eleven header stages                  13,386 to 13,417  12,676
+aggregator, buffer and commit logic   2,847             2,672
+parser lane, as budgeted              16,248            15,348
 crossbar                              3,880             2,007
 key unit                              1,171             676
-lane with crossbar and key unit       21,464 to 21,492  23,811
+lane with crossbar and key unit       21,299            18,031
 ====================================  ================  ======
 
 A range runs from the smallest to the largest instance, and the parser lane
-row is the mean of the two lanes. The eleventh stage adds 1,247 to 1,265
-LUT sites and 1,681 flops to each lane.
+row is the mean of the two lanes. Stage 10 hands the whole beat to the
+crossbar and keeps the data registers of taps 6 and 7, which the other
+stages leave to the next stage's delay.
 
 7.3 Commit
 ----------

@@ -3,11 +3,10 @@
 # pnr.sh : place, route and pack the whole design on one seed
 # ============================================================================
 # usage: scripts/pnr.sh <out_dir> <seed> [synth_json]
-# PLACER overrides the placer options (default: the heap placer, whose
-# legaliser keeps each tile to one clock and set/reset net; the static
-# placer's strict legaliser gives up on this netlist at its utilisation
-# limit), ROUTER the router (default: router1); router2 does not converge on
-# this design. NPB_FLOORPLAN=off drops the unit regions and NPB_FLOORPLAN=all
+# PLACER overrides the placer options (default: the static placer, whose
+# placements route faster than the heap placer's; its strict legaliser
+# needs the netlist well inside the device, record release-8), ROUTER the
+# router (default: router1); router2 does not converge on this design. NPB_FLOORPLAN=off drops the unit regions and NPB_FLOORPLAN=all
 # constrains every logic cell, for experiments only.
 set -uo pipefail
 
@@ -16,7 +15,7 @@ seed=$2
 json=${3:-build/synth/npb_top.json}
 root=$(cd "$(dirname "$0")/.." && pwd)
 mkdir -p "$out"
-placer=${PLACER:---placer heap}
+placer=${PLACER:---placer static}
 router=${ROUTER:-router1}
 echo "pnr: placer options $placer, router $router" | tee "$out/status.txt"
 
