@@ -41,7 +41,7 @@ beside the tests:
 |---|---|
 | lint | Verilator -Wall on the core, both wrapper sides, judged by scripts/check_lint.py; no net of the elaborated design may be an undefined constant |
 | model-test | the model's self-check and the unit tests written from the documents |
-| unit | 15 unit testbenches, the host one at two stage counts, each on both wrapper sides in Verilator and Icarus (64 runs) |
+| unit | 16 unit testbenches, the host one at two stage counts, each on both wrapper sides in Verilator and Icarus (68 runs) |
 | sim | the top-level smoke case in Verilator on both wrapper sides, checked by npb_check, with the build register's stage count checked against the model's |
 | mutation | the planted faults of tests/mutation/table.csv, each of which its check must catch |
 | proofs | the k-induction proofs of formal/proofs (divider tick, FIFO read pointers and empty flags, lane slice against its earlier form), and each proof once more on a planted fault that it must catch |
@@ -54,11 +54,9 @@ beside the tests:
 | docs | every document under doc/ parses without a docutils warning |
 | synth, pack | synth_ecp5 of the whole design and nextpnr-ecp5 --pack-only |
 
-A clean clone at commit e2d04d6 passed `.ci/run` with an empty HOME in 8
-minutes (16 steps passed, 0 failed). Commit e2d04d6 restates lane queue
-widths, two repeated terms and the placer default of scripts/pnr.sh without
-changing behaviour; the release runs of runs/release-7.md were made before it,
-at 64d4640 and 5cbe8e8, and were not repeated.
+A clean clone at commit 4b7f85e passed `.ci/run` with an empty HOME in 8
+minutes (16 steps passed, 0 failed; 68 unit runs). The release figures below
+are from the same commit.
 
 Runs outside CI:
 
@@ -73,67 +71,45 @@ Runs outside CI:
 
 ## Status
 
-The main branch mends the faults of design review rows R51 to R60 that
-release 2.0 had: the parser walk (next fields ahead of the length byte or
-beyond the header end), the ports of a network header, the outer level of a
-too-deep or truncated frame, TX_CTL below 1000 Mb/s, the SDRAM read capture
-cycle, the record of a frame cut at its last beat, receive counts at a clock
-stop, and the clock, Gray-skew and interface budget checks of each seed.
-The mended RTL has been simulated in full but has no routed layout, because
-the grown netlist does not legalise with the static placer and its heap
-placements had not routed when the runs were stopped (known issue 15).
-Release 2.0 therefore stays the last design with a layout, and its timing
-figures below are those of its own RTL, not of main. "Met" means the figure was measured against the
-target, "open" that it was missed or not measured.
+Main mends the faults of design review rows R51 to R60 that release 2.0
+had: the parser walk (next fields ahead of the length byte or beyond the
+header end), the ports of a network header, the outer level of a too-deep
+or truncated frame, TX_CTL below 1000 Mb/s, the SDRAM read capture cycle,
+the record of a frame cut at its last beat, receive counts at a clock stop,
+and the clock, Gray-skew and interface budget checks of each seed. Every
+header stage but the last hands its beat on at tap 2, so that the stage
+delays of the mended walk fit the device (specification section 7.1).
 
-`make release` at commit 64d4640, from a clean clone with an empty build
-folder and an empty HOME, ran every simulation and model job of the release
-on the mended RTL, and each passed (run K of runs/release-7.md). Its place
-and route stayed in the static placer's strict legalisation on all four
-seeds and was stopped; with the registered form of the stage delay (run J,
-commit cd7ad0d), two seeds ended with nextpnr's
-"Unable to find legal placement for all cells, design is probably at
-utilisation limit". scripts/pnr.sh now places with the heap placer, and
-`make release` at 5cbe8e8 (run L) passed every simulation and model job
-again and placed every seed, with estimates after placement below target
-(clk_core 48.89 to 53.80 MHz, usb_clk 50.63 to 52.33 MHz); it was stopped
-while routing.
+The figures below are from `make release` at commit 4b7f85e, from a clean
+clone with an empty build folder and an empty HOME (run M of
+runs/release-8.md). "Met" means the figure was measured against the target,
+"open" that it was missed or not measured.
 
-| Target (main, commit 64d4640) | State | Figure | Run |
+| Target (main, commit 4b7f85e) | State | Figure | Run |
 |---|---|---|---|
-| top-level cases on both wrapper sides in Verilator | met | commit, r4 to r9, resets, smoke, rate: 0 failed on each side | runs/release-7.md, run K |
-| unit testbenches for the mended faults, both sides, Verilator and Icarus | met | lane: next field before the length byte, next field beyond the header end, network header with its own ports, outer level of a too-deep or truncated frame, abort beat as the last beat; port: TXC placement at 1000, 100 and 10 Mb/s, counts across a receive clock stop; trace: eight records read back from index 0 with the timed SDRAM model | the records header-walk, ooc-capture, txc-placement, receive-hold and ooc-trace |
-| eight ports at line rate, 64-byte frames, 10 ms | met | 1.4881 Mpps on every port, 4.4645 Mpps a lane | runs/release-7.md, run K |
-| trace rate, mixed sizes, eleven-header stacks | met | rate_trace, rate_mixed and rate_deep passed on both sides | runs/release-7.md, run K |
-| smoke with random initial values, in four-state Icarus, on the netlist | met | 761 passed, 0 failed in each | runs/release-7.md, run K |
-| RTL line coverage of 90% | met | 95.6% | runs/release-7.md, run K |
-| tool-port share within 0.5 points, fewer than 1 unique frame dropped per million | met | shares 0 misses; 0.313 and 0.512 per million | runs/release-7.md, run K |
-| lane out of context, a third faster than 55 MHz | met for two stages | two-stage lane 83.11 and 88.81 MHz against 73; the eleven-stage lane was not run | runs/release-7.md, section 2 |
-| unit table | measured | stage 934 to 1,265 LUT sites, lane 16,427 against 5,500, design 68,560 LUT sites and 67,861 flops (hierarchy kept) | runs/release-7.md, section 3 |
-| whole design placed and routed | open | static placer: no seed legalised; heap placer: every seed placed, none routed when stopped (known issue 15) | runs/release-7.md, runs J, K and L |
-| every clock, hold, crossing and interface budget after routing | open | not measured on the mended RTL | runs/release-7.md |
+| whole design placed and routed, inside the four-hour limit | met on seeds 1, 3 and 4 | nextpnr 3,632, 3,898 and 5,421 s; seed 2 was still routing after 6,100 s, about 1,000 arcs from the end | runs/release-8.md, run M |
+| every clock met after routing, setup, against specification section 2 | met on seeds 1, 3 and 4 | seed 1: clk_core 57.67 against 55, clk_tx 160.18 and clk_tx90 356.63 against 125, clk_sdram 135.23, receive clocks 140.29 to 163.53, usb_clk 76.51 against 60; clk_core 61.80 and 57.22 on seeds 3 and 4 | runs/release-8.md, run M |
+| hold | met, with no clock skew | worst same-clock 0.190 ns (seed 3, rgmii_rxc[2]), 0.299 ns on seed 1; related PLL clocks 2.610 ns and more on seed 1 (known issue 7) | runs/release-8.md, run M |
+| every crossing within its bound | met on seeds 1, 3 and 4 | Gray skew 2.84 ns at most on seed 1 (3.39 on seed 4) against 8.00 ns; TXC pattern 1.65 ns at most on seed 1 (2.03 on seed 4) against 5.00 ns | runs/release-8.md, run M |
+| interface budgets | met on seeds 1, 3 and 4, on assumed board figures | 0 negative margins; least RGMII receive setup 0.186 ns, RGMII transmit 0.257 ns, SDRAM read capture setup 0.183 ns, SDRAM write data drive 5.112 ns (seed 1) (known issue 6) | runs/release-8.md, run M |
+| top-level cases on both wrapper sides in Verilator | met | commit, r4 to r9, resets, smoke, rate: 0 failed on each side | runs/release-8.md, run M |
+| unit testbenches for the mended faults and the stage hand-on, both sides, Verilator and Icarus | met | lane: next field before the length byte, next field beyond the header end, network header with its own ports, outer level of a too-deep or truncated frame, abort beat as the last beat; port: TXC placement at 1000, 100 and 10 Mb/s, counts across a receive clock stop; trace: eight records read back from index 0 with the timed SDRAM model; stage_chain: early hand-on against the late form in lockstep | `make ci` at 4b7f85e; the records header-walk, ooc-capture, txc-placement, receive-hold, ooc-trace and release-8 |
+| eight ports at line rate, 64-byte frames, 10 ms | met | 1.4881 Mpps on every port, 4.4645 Mpps a lane | runs/release-8.md, run M |
+| trace rate, mixed sizes, eleven-header stacks | met | rate_trace, rate_mixed and rate_deep passed on both sides | runs/release-8.md, run M |
+| smoke with random initial values, in four-state Icarus, on the netlist | met | 761 passed, 0 failed in each | runs/release-8.md, run M |
+| RTL line coverage of 90% | met | 95.7% (2,607 of 2,724 lines) | runs/release-8.md, run M |
+| tool-port share within 0.5 points, fewer than 1 unique frame dropped per million | met | shares 0 misses; 0.313 and 0.512 per million | runs/release-8.md, run M |
+| lane out of context, a third faster than 55 MHz | met for two and three stages | 81.67 and 84.29 MHz against 73 (seed 1), the worst path in the crossbar; the eleven-stage lane was not run alone | runs/release-8.md, section 2 |
+| unit table | measured | stage 934 to 1,248 LUT sites, lane 16,248 against 5,500 (known issue 4), design 68,192 LUT sites and 56,301 flops (hierarchy kept) | runs/release-8.md, section 2 |
 
-Release 2.0 is the RTL of commit 4011d5d, eleven header stages, with each
-receive slice bound beside its port. `make release` at that commit, from a
-clean clone with an empty HOME, ended on its own in 91 minutes with 10 jobs
-passed and 0 failed (run I of runs/release-6.md). Its seed verdict did not
-read the interface budgets then, and its summary judged clocks against
-nextpnr's own targets; the figures below were read from its reports against
-the specification's targets.
+Utilization after packing: 69,381 of 83,640 LUT sites (82%), 55,161 of
+83,640 flops, 1,848 of 10,455 RAMW, 121 of 208 block RAMs. The placement
+of seed 1 is runs/release-8-placement.png.
 
-| Target (release 2.0, RTL of 4011d5d) | State | Figure | Run |
-|---|---|---|---|
-| whole design routed, every seed inside the limit | met | nextpnr 3,741, 4,829, 4,406 and 5,237 s on seeds 1 to 4 against 14,400 s | runs/release-6.md, run I |
-| every clock met after routing, setup | met on seeds 1 to 3 | seed 1: clk_core 67.06 against 55, clk_tx 151.31 and clk_tx90 356.63 against 125, clk_sdram 144.30, receive clocks 133.58 to 177.02, usb_clk 82.40 against 60; seed 4 clk_sdram 117.72, not met | runs/release-6.md, run I |
-| hold | met, with no clock skew | worst same-clock 0.198 ns (seed 2), 0.228 ns on seed 1 (known issue 7) | runs/release-6.md, run I |
-| every crossing within its bound | met against the bounds of that time | TXC pattern 1.32 to 1.59 ns against 5 ns; Gray skew was then bounded by one destination period, and run I's skew figures were not kept, so they are not known against today's shorter bound | runs/release-6.md, run I |
-| interface budgets | met on seeds 1, 3 and 4, on assumed board figures | seed 2: SDRAM write data drive -1.147 ns (known issue 13); the budget then timed TXC's rising edge alone and the SDRAM capture one cycle early | runs/release-6.md, run I |
-
-Utilization after packing (release 2.0): 61,333 of 83,640 LUT sites, 64,884
-of 83,640 flops, 121 of 208 block RAMs. The placement of its seed 1 is
-runs/release-6-placement.png. Release 1.0, the RTL of commit e7731d6 with
-ten header stages, met every clock, hold and crossing on seeds 1 to 3 of run
-D (runs/release-4.md), with the time limit of seed 1 held by hand.
+Release 2.0 (RTL of commit 4011d5d) met every clock, hold and crossing on
+seeds 1 to 3 of run I (runs/release-6.md), and release 1.0 (commit e7731d6)
+on seeds 1 to 3 of run D (runs/release-4.md); both had the faults of rows
+R51 to R60.
 
 ## Known issues
 
@@ -158,15 +134,18 @@ D (runs/release-4.md), with the time limit of seed 1 held by hand.
    the four-hour limit. Record runs/routing-time.md traced the hours to the
    port-to-lane data nets; with each receive slice bound beside its port,
    router1 took 2,959 to 4,454 s on the four seeds of run I
-   (runs/release-6.md). The heap placer's placements route worse (run A of
-   runs/release-3.md and run L of runs/release-7.md), and router2 does not
-   converge on this design (runs/pnr-fourth.md).
+   (runs/release-6.md). On main, nextpnr took 3,632 to 5,421 s on seeds 1,
+   3 and 4 of run M, and seed 2 was still routing after 6,100 s. The heap placer's placements route far
+   slower (run A of runs/release-3.md, run L of runs/release-7.md and
+   runs/release-8.md, section 3), and router2 does not converge on this
+   design (runs/pnr-fourth.md).
 4. The parser stage costs 924 LUT sites out of context against the derived
    580 (three implementations, runs/ooc-stage-3.md), and the input delay of
-   stages 1 to 10 adds 301 more (42 DPR16X4 cells), so a lane is 16,427 LUT
-   sites against its 5,500 estimate. The version nibble and the length byte
-   are 16-to-1 byte multiplexers inside one tap, about 13 LUT4 a bit without
-   wide LUTs, and positions need 11- to 14-bit adders and compares.
+   stages 1 to 10 adds about 300 more (42 DPR16X4 cells), so a lane is
+   16,248 LUT sites against its 5,500 estimate (runs/release-8.md, section
+   2). The version nibble and the length byte are 16-to-1 byte multiplexers
+   inside one tap, about 13 LUT4 a bit without wide LUTs, and positions need
+   11- to 14-bit adders and compares.
 5. The host unit is 3,066 LUT sites against 3,000, because of its 119
    pre-counters and their read multiplexer (runs/units.md, section 1).
 6. Every interface budget rests on an assumed global clock delay of 1.09 ns
@@ -190,46 +169,45 @@ D (runs/release-4.md), with the time limit of seed 1 held by hand.
    and runs the scrub period free; the arbiter model has the period as
    built (runs/murphi.md, section 9). `make model` is not part of CI.
 10. No MDIO master is built; the PHYs rely on their straps.
-11. Release 2.0 met on seeds 1, 2 and 3, not on seed 4 (clk_sdram 117.72
-    MHz, known issue 13). The criterion is the committed seed and one other
-    (runs/release-6.md, run I). The mended RTL of main has no layout (known
-    issue 15).
-12. The clk_core path that seed 2 of release 1.0's run D took, from lane 1's
-    port select through tool-port flags placed beside the host, is gone at
-    commit 2c75787, which registers the selected flag in the lane. On seed 2
-    of run E the worst clk_core path runs from a lane 1 slice entry through
-    the admission check into the outstanding-frame count, 13.63 ns of its
-    16.18 ns being routing (runs/release-5.md). In run I of release 2.0 the
-    worst clk_core path of seed 1 is the stage-to-crossbar path of lane 0,
-    9.99 ns of its 14.91 ns being routing (runs/release-6.md).
+11. A release counts as met when the committed seed and one other meet
+    (runs/release-6.md, run I). Run M met on seeds 1, 3 and 4, and seed 2 was still routing when these
+    figures were written.
+    Release 2.0 met on seeds 1, 2 and 3, not on seed 4.
+12. clk_core has 4 to 12% in hand on main. On seeds 1, 3 and 4 of run M
+    the worst clk_core path (16.18 to 17.48 ns against 18.18 ns) runs from
+    port 7's receive-presence hold flop through the port's link_up LUT into
+    the host's live-port mask and control register, and 14.47 to 15.77 ns
+    of it is routing: link_up is a LUT that also drives the led[7] pad
+    directly, and the placer puts it near the pad, across the die from the
+    port's flop and the host (runs/release-8.md). Registering the LED output
+    apart from link_up is the fix that the reports support; it has not been
+    built, since the layout was taken as it stood. Earlier worst paths were a
+    lane 1 slice entry into the outstanding-frame count (run E,
+    runs/release-5.md) and lane 0's stage-to-crossbar path (run I of release
+    2.0, runs/release-6.md).
 13. The SDRAM data enables are fabric flops that the placer may put far from
-    their pads. On seed 4 of run I the SDRAM reset synchronizer's path to an
-    enable's LSR took 7.47 ns of routing (clk_sdram 117.72 MHz against 125),
-    and on seed 2 the enable's route to the pad cell was 10.792 ns, which
-    makes the interface budget row "write data drive (enable in fabric), one
-    cycle ahead" -1.147 ns. A seed's verdict now needs every interface
-    budget row, so such a seed no longer counts as met. Binding the enables
-    beside their pads, as the TXC registers are, is the fix that the reports
-    support; it has not been built (runs/release-6.md).
+    their pads. On seed 2 of release 2.0's run I the enable's route to the
+    pad cell was 10.792 ns, which made the interface budget row "write data
+    drive (enable in fabric), one cycle ahead" -1.147 ns; on seeds 1, 3 and
+    4 of run M that row has 5.112 to 6.567 ns in hand. A seed with a
+    negative row does not count as met. Binding the enables beside their
+    pads, as the TXC registers are, has not been built (runs/release-6.md).
 14. With the receive slices held in their port regions instead of bound by
     BEL attribute, the static placer's strict legalisation had not ended on
     any of four seeds after 41 minutes (run G of runs/release-6.md). The cause
     given there, flops of one control set finding no tile to join, was read
     from the placer's source and was not observed in a stack sample.
-15. The mended RTL has no routed layout. Its packed netlist needs about 87%
-    of the device's LUT positions, counting the slice C positions that each
-    distributed RAM's write port takes, against 76% for release 2.0. The
-    static placer's strict legalisation stayed running on every seed of runs
-    J and K or ended with "Unable to find legal placement for all cells",
-    and the same RTL without the stage delays did not legalise either in the
-    time it was given (run X2). The heap placer, now pnr.sh's default,
-    placed every seed of run L in about six minutes, with estimates after
-    placement of clk_core 48.89 to 53.80 MHz and usb_clk 50.63 to 52.33 MHz,
-    and routed slowly: after about 2,900 s of routing 87,785 to 203,490 of
-    some 331,000 arcs were left, when the run was stopped. The 840 distributed RAMs of the stage delays and the crossbar's
-    two-beat capture units are most of the growth (runs/release-7.md). No
-    clock, hold, crossing or interface budget figure exists for the mended
-    RTL.
+15. The packed design takes 69,381 of the device's 83,640 LUT positions
+    (82%), and with the two slice C positions that each of the 1,848
+    distributed RAMs' write ports blocks, about 87%. At that fill the static
+    placer's strict legalisation did not finish with 66,711 flops (runs J
+    and K of runs/release-7.md) and finished within minutes on every seed
+    with 55,161 (run M of runs/release-8.md), so flops and their control
+    sets, not LUTs, decided it; how close the design now is to that limit
+    was not measured. Growth in the header stages may bring the failure
+    back, and the heap placer, which places such netlists, routes them too
+    slowly to finish (records release-7, section 6, and release-8, section
+    3).
 16. A next field counted from the header end that lies in a beat before its
     header's start beat or its length byte's beat is still lost, and the
     following stages then start late: 177 of 768 random layouts with such
@@ -249,5 +227,6 @@ D (runs/release-4.md), with the time limit of seed 1 held by hand.
     meets the reset, as specification section 3 allows. No test covers the
     receive case (runs/receive-hold.md).
 19. The header stage equivalence proof (formal/stage) runs the stage with
-    LAG 0, so the input delay is covered by the lane and parser stage
-    testbenches only.
+    LAG 0 and the late hand-on, so the input delay and the early hand-on
+    are checked only by simulation: the lane, parser stage and stage_chain
+    testbenches.
