@@ -109,13 +109,14 @@ Every seed entered "Strict legalising 76701 cells" and left it with the
 annealing refinement following (seed 1: HPWL 688,172 after legalising, SA
 placement 420 s). The estimates after placement on seed 1 were clk_core
 39.23, usb_clk 58.16, clk_tx 118.93 and clk_sdram 84.94 MHz, all below
-target, as static estimates have been on every release. Router1 started
+target; seed 1 routed 32 to 59% above them, as record
+*release-4*, section 2, found 20 to 40% on earlier runs. Router1 started
 with 320,397 arcs.
 
 | Seed | nextpnr (s) | clk_core | clk_tx | clk_tx90 | clk_sdram | usb_clk | receive clocks   | Verdict |
 |------|-------------|----------|--------|----------|-----------|---------|------------------|---------|
 | 1    | 3,632       | 57.67    | 160.18 | 356.63   | 135.23    | 76.51   | 140.29 to 163.53 | met     |
-| 2    | routing     |          |        |          |           |         |                  | open    |
+| 2    | 14,400, limit | n/a    | n/a    | n/a      | n/a       | n/a     | n/a              | not met |
 | 3    | 3,898       | 61.80    | 165.95 | 356.63   | 137.14    | 78.86   | 140.85 to 171.56 | met     |
 | 4    | 5,421       | 57.22    | 165.04 | 356.63   | 132.22    | 81.35   | 144.47 to 172.27 | met     |
 
@@ -161,5 +162,21 @@ The layout was taken as it stands; a registered LED output would free
 link_up from the pad (README, known issue 12). The placement of seed 1 is
 runs/release-8-placement.png.
 
-Seed 2 was still in router1 after 6,100 s, between 881 and 1,086 arcs
-left since about 4,800 s.
+Seed 2 reached pnr.sh's four-hour limit in router1 (nextpnr exit 124),
+with 684 arcs left; it had been within about 1,000 arcs of the end since
+about 4,800 s, clearing 1,000 iterations in 160 to 640 s at the end. No
+routed SDF or report was written, so its hold, crossing and interface budget
+checks failed for want of their inputs, and scripts/seed_verdict.py refused
+it: "pnr-seed2 not met: pnr.sh exit 1, nextpnr exit 124, summary says
+'pnr_summary: not met'". Its estimates after placement were clk_core 37.35,
+clk_sdram 89.81 and usb_clk 58.89 MHz.
+
+```
+Info:     917000 |   269612     641363 |  489   511 |       684|     292.28   13623.48|
+pnr: nextpnr exit 124 after 14400 s
+seeds met: 3 of 4
+release: 245 minutes
+release: 10 passed, 0 failed
+```
+
+The release met its criterion, the committed seed and one other.
