@@ -54,9 +54,10 @@ beside the tests:
 | docs | every document under doc/ parses without a docutils warning |
 | synth, pack | synth_ecp5 of the whole design and nextpnr-ecp5 --pack-only |
 
-A clean clone at commit 4b7f85e passed `.ci/run` with an empty HOME in 8
-minutes (16 steps passed, 0 failed; 68 unit runs). The release figures below
-are from the same commit.
+A clean clone at commit 8b1d1b6 passed `.ci/run` with an empty HOME in 12
+minutes (16 steps passed, 0 failed; 68 unit runs), as did commit 4b7f85e in
+8 minutes. The release figures below are from 4b7f85e; the commits after it
+change documents only.
 
 Runs outside CI:
 
