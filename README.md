@@ -88,7 +88,7 @@ runs/release-8.md). "Met" means the figure was measured against the target,
 
 | Target (main, commit 4b7f85e) | State | Figure | Run |
 |---|---|---|---|
-| whole design placed and routed, inside the four-hour limit | met on seeds 1, 3 and 4; seed 2 open | nextpnr 3,632, 3,898 and 5,421 s; seed 2 reached the limit with 684 arcs unrouted (known issue 3) | runs/release-8.md, run M |
+| whole design placed and routed, inside the four-hour limit | met on seeds 1, 3 and 4; seed 2 open | nextpnr 3,632, 3,898 and 5,421 s; seed 2 reached the limit with 684 arcs left at its last router report (known issue 3) | runs/release-8.md, run M |
 | every clock met after routing, setup, against specification section 2 | met on seeds 1, 3 and 4 | seed 1: clk_core 57.67 against 55, clk_tx 160.18 and clk_tx90 356.63 against 125, clk_sdram 135.23, receive clocks 140.29 to 163.53, usb_clk 76.51 against 60; clk_core 61.80 and 57.22 on seeds 3 and 4 | runs/release-8.md, run M |
 | hold | met, with no clock skew | worst same-clock 0.190 ns (seed 3, rgmii_rxc[2]), 0.299 ns on seed 1; related PLL clocks 2.610 ns and more on seed 1 (known issue 7) | runs/release-8.md, run M |
 | every crossing within its bound | met on seeds 1, 3 and 4 | Gray skew 2.84 ns at most on seed 1 (3.39 on seed 4) against 8.00 ns; TXC pattern 1.65 ns at most on seed 1 (2.03 on seed 4) against 5.00 ns | runs/release-8.md, run M |
@@ -107,10 +107,13 @@ Utilization after packing: 69,381 of 83,640 LUT sites (82%), 55,161 of
 83,640 flops, 1,848 of 10,455 RAMW, 121 of 208 block RAMs. The placement
 of seed 1 is runs/release-8-placement.png.
 
-Release 2.0 (RTL of commit 4011d5d) met every clock, hold and crossing on
-seeds 1 to 3 of run I (runs/release-6.md), and release 1.0 (commit e7731d6)
-on seeds 1 to 3 of run D (runs/release-4.md); both had the faults of rows
-R51 to R60.
+Release 2.0 (RTL of commit 4011d5d) met every clock and hold on seeds 1 to
+3 of run I (runs/release-6.md), judged then by a seed verdict that read no
+interface budget and by the Gray-skew bound of that time; its seed 2 had an
+SDRAM write data drive margin of -1.147 ns (known issue 13). Release 1.0
+(commit e7731d6) met every clock, hold and crossing on seeds 1 to 3 of run D
+(runs/release-4.md), with the time limit of seed 1 held by hand. Both had
+the faults of rows R51 to R60.
 
 ## Known issues
 
@@ -137,8 +140,8 @@ R51 to R60.
    router1 took 2,959 to 4,454 s on the four seeds of run I
    (runs/release-6.md). On main, nextpnr took 3,632 to 5,421 s on seeds 1,
    3 and 4 of run M, and seed 2 reached the four-hour limit in router1
-   with 684 arcs left, having been within about 1,000 arcs of the end from
-   4,800 s on. The heap placer's placements route far
+   with 684 arcs left at its last report, having been within about 1,000
+   arcs of the end from 4,800 s on. The heap placer's placements route far
    slower (run A of runs/release-3.md, run L of runs/release-7.md and
    runs/release-8.md, section 3), and router2 does not converge on this
    design (runs/pnr-fourth.md).
@@ -176,7 +179,7 @@ R51 to R60.
     (runs/release-6.md, run I). Run M met on seeds 1, 3 and 4 and not on seed 2,
     which did not finish routing (known issue 3); `make release` ended with
     "release: 10 passed, 0 failed" after 245 minutes.
-    Release 2.0 met on seeds 1, 2 and 3, not on seed 4.
+    Release 2.0 met its clocks on seeds 1, 2 and 3, not on seed 4.
 12. clk_core has 4 to 12% in hand on main. On seeds 1, 3 and 4 of run M
     the worst clk_core path (16.18 to 17.48 ns against 18.18 ns) runs from
     port 7's receive-presence hold flop through the port's link_up LUT into

@@ -81,11 +81,12 @@ ran.
 | heap, seed 1    | placed                                      | clk_core 53.40, usb_clk 53.52, clk_tx 88.95      | 297,790 arcs left, about 243 s per 1,000 arcs |
 | heap, seed 2    | placed                                      | clk_core 55.66, usb_clk 52.92, clk_tx 90.67      | 125,335 arcs left after 1,157 s |
 
-The static placer, which at 66,711 flops never finished its strict
-legalisation, legalised 76,701 cells on every seed at 55,271 flops with the
+The static placer, which at 66,711 flops did not finish its strict
+legalisation in the time given (run K), legalised 76,701 cells on every seed at 55,271 flops with the
 same LUT count, which points to the flops and their control sets as what
-held it (record *release-7*, section 5). Its placements route far faster
-than the heap placer's, as on every earlier release, so commit 4b7f85e made
+held it (record *release-7*, section 5). Its placement of seed 1 routed far
+faster than the heap placer's, as a static placement did against the heap
+placements of run A (record *release-3*, section 4), so commit 4b7f85e made
 it pnr.sh's default again.
 
 ## 4. Run M, `make release` at 4b7f85e
@@ -163,8 +164,8 @@ link_up from the pad (README, known issue 12). The placement of seed 1 is
 runs/release-8-placement.png.
 
 Seed 2 reached pnr.sh's four-hour limit in router1 (nextpnr exit 124),
-with 684 arcs left; it had been within about 1,000 arcs of the end since
-about 4,800 s, clearing 1,000 iterations in 160 to 640 s at the end. No
+with 684 arcs left at its last router report (13,623 s); it had been
+within about 1,000 arcs of the end since about 4,800 s, clearing 1,000 iterations in 160 to 640 s at the end. No
 routed SDF or report was written, so its hold, crossing and interface budget
 checks failed for want of their inputs, and scripts/seed_verdict.py refused
 it: "pnr-seed2 not met: pnr.sh exit 1, nextpnr exit 124, summary says
