@@ -284,25 +284,25 @@ The findings are listed below with their fixes.
      - Each figure restated from the stage count and the unit report at eleven stages: a pause of 350 cycles (6.36 us) inside the 50 us hold-off, 12 frames outstanding against 16 at 92 cycles from admission to lookup, about 67.7 us against Q = 100 us, every 4-bit header count field holding 11 (specification sections 1, 3.1, 6, 7.1 to 7.3 and 10.3, formats section 7, interface sections 2, 4.1 and 6).
      - the documents at the release commit
    * - R51
-     - A header whose next field lies in an earlier beat than its length byte (a next field at byte 0 and the length at byte 5 of a header starting at byte 14) was walked as 7 headers and truncated, not 2. The stage compared the field only once the length was found, and by then the field's beat had passed, so the default next code was taken at the frame end.
+     - A header whose next field lies in an earlier beat than its length byte (a next field at byte 0 and the length at byte 5 of a header starting at byte 14) was walked as 7 headers and truncated, not 2. The stage compared the field only once the length was found, and by then the field's beat had passed, so the default next code was taken at the frame end. The same held for a field counted from the header end (a 40-byte header at byte 11 with its length at byte 20 and its field 36 bytes from its end walked 4 headers and truncated, not 2).
      - serious
-     - A next field counted from the header start is compared when its beat passes, before or after the length byte; the stage decides once both are found (specification section 7.1).
-     - lane unit testbench, group "next field in an earlier beat than the length byte" (every header start at bytes 1 to 64, 512 random layouts against the model), both sides, Verilator and Icarus; record header-walk
+     - A next field counted from the header start is compared when its beat passes, before or after the length byte; one counted from the header end is read back, once the length is known, from a copy of the frame's last sixteen beats that every stage keeps by beat index, and bytes before the frame read as zero. The stage decides once both are found (specification section 7.1).
+     - lane unit testbench, groups "next field in an earlier beat than the length byte" (every header start at bytes 1 to 64, 512 random layouts against the model) and "next field counted from the end, in an earlier beat than the length byte", both sides, Verilator and Icarus; top-level case walk; records header-walk and release-9
    * - R52
      - A next field beyond its header's end (next_offset up to 63 on a header of 6 bytes) handed the next header's start to the following stage only with the beat holding that field, up to four beats after the next header's start. The following stage had let its length byte, IP version byte and crossbar marks pass, so an 80-byte frame walked 9 headers instead of 7.
      - serious
-     - Every stage after the first delays each beat's data, info and marks in a 16-deep distributed RAM, five cycles after the previous stage's tap 7 (ten after its tap 2, where every stage but the last hands them on) and takes the chain of the newest beat of the frame, which never changes once decided, so every tap sees the start from the header's start beat on. The lane queues hold 32 frames, because a 64-byte frame now reaches the lookup 144 cycles after admission.
-     - lane unit testbench, group "next field beyond its header's end" at lags 0 to 4; rate64 and rate_deep; record header-walk. A next field counted from the header end that lies before its header's start or its length byte is still lost (README, known issues).
+     - Every stage after the first delays each beat's data, info and marks in a 16-deep distributed RAM, five cycles after the previous stage's tap 7 (ten after its tap 2, where every stage but the last hands them on) and takes the chain of the newest beat of the frame, which never changes once decided, so every tap sees the start from the header's start beat on. The lane queues hold 32 frames, because a 64-byte frame now reaches the lookup 145 cycles after admission.
+     - lane unit testbench, group "next field beyond its header's end" at lags 0 to 4; rate64 and rate_deep; record header-walk
    * - R53
      - A network header that also extracts ports (fixed 8 bytes, addresses, protocol and both ports, ending the chain) was keyed with both ports zero (hash f7530c60 against cc315c67). The stage marked it for the network capture alone, and the crossbar cleared the port units at a network mark.
      - serious
      - Such a header takes both marks and fills its own ports when it ends the chain; when it leads on, its level keys without its ports and the transport header directly after it gives the ports if that header ends the chain. The reference model follows the same rule (model README, rule 3).
      - lane unit testbench, group "network header with its own ports"; model unit test "network ports"
    * - R54
-     - A too-deep or truncated frame was keyed on its outermost level with the outer field's bytes that lay in the next level's first beat read as zero, so the two directions of sixteen nested IPv4 levels hashed to 076ad650 and 8305a48f and could reach different tool ports.
+     - A too-deep or truncated frame was keyed on its outermost level with the outer field's bytes that lay in the next level's first beat read as zero, so the two directions of sixteen nested IPv4 levels hashed to 076ad650 and 8305a48f and could reach different tool ports. With a later level's field due in the same cycle as the outer one, or before it, the outer field read as zero (20-byte levels with the outer source at bytes 16 to 19 hashed to 92c407dd and d3090e07, not 4884f3be both ways), and of two network headers starting in one beat only the later was marked, so a frame of 8-byte levels was keyed on its second.
      - serious
-     - Each capture unit writes a field whole, from its first beat and the next, with two arms, so promoting the next level's arm never cuts the current field. The crossbar takes two more cycles (specification section 6).
-     - lane unit testbench, group "outer level of a too-deep or truncated frame", with and without a VLAN tag, and the truncated IPv4-in-IPv4 frame; record ooc-capture
+     - Each capture unit writes a field whole, from its first beat and the next. The address and protocol units keep the outer level's arm and the newest level's apart, and when both fall due together the latest field is written a cycle after the outer one from the same two beats; the port units keep the latest level alone. The frame's first network header takes an outer mark of its own. The crossbar takes three more cycles (specification sections 6 and 8).
+     - lane unit testbench, groups "outer level of a too-deep or truncated frame", with and without a VLAN tag, and the truncated IPv4-in-IPv4 frame, and "outer level with a later level close behind"; top-level case walk; records ooc-capture and release-9
    * - R55
      - Below 1000 Mb/s TXC rose 22 ns into each 40 ns nibble and fell 2 ns into the next, so TX_CTL was 1 then 0 across the last FCS nibble and the PHY read TX_ER on every frame (also at 10 Mb/s). The interface budget checked the rising edge alone.
      - serious

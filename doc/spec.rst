@@ -645,7 +645,7 @@ unit's result are at the head of their queues.
 
 The frame record and result queues hold 32 entries, and a lane admits no
 frame while 32 (FRAMES_MAX) have been admitted and not yet passed to the
-lookup slice. A 64-byte frame is passed 144 cycles after its admission, which
+lookup slice. A 64-byte frame is passed 145 cycles after its admission, which
 are made up as follows.
 
 ===============================================  ======
@@ -654,13 +654,13 @@ Step                                             Cycles
 four data beats read and registered for stage 0  5
 header stage 0                                   7
 ten header stages of twelve cycles               120
-crossbar                                         5
+crossbar                                         6
 key unit                                         6
 result queue to the head                         1
-total                                            144
+total                                            145
 ===============================================  ======
 
-At one admission every eight cycles, at most 18 frames (144 / 8)
+At one admission every eight cycles, at most 19 frames (145 / 8)
 are then outstanding, and longer frames are admitted further apart. The
 limit of 32 therefore stops admission only while the digest table holds the
 lane's lookups back.
@@ -678,13 +678,21 @@ levels between registers, and synthesis maps its tap 5 match and tap 6
 chain paths to eight or nine (run record *Header stage walk: late chain and
 early next field*, section 4). Stage k knows the offset and protocol of header k from the beat
 holding that offset on, and reads that protocol's descriptor from its own
-copy of the parse part. It takes the length field and the next-protocol
-field from the one beat that holds each, through a 16-to-1 byte multiplexer,
-keeping the previous beat's last byte for a field that straddles two beats.
-A next field counted from the header start is compared when its beat
-passes, also before the beat of the length field. Sub-byte fields are cut by
-mask and shift. The stage passes the next header's offset and protocol to
-stage k + 1 and marks the header for the crossbar.
+copy of the parse part. It takes the length field from the one beat that
+holds it, through a 16-to-1 byte multiplexer. The next-protocol field is
+read back from a copy of the frame's last sixteen beats, which the stage
+writes by beat index at tap 0, each with the previous beat's last byte for a
+field that straddles two beats. A next field counted from the header start
+is compared when its beat passes, also before the beat of the length field.
+One counted from the header end can lie up to six beats before the length
+byte (a field 65 bytes before the header start against a length byte 31
+bytes after it), and is compared with the length byte's beat once its
+position is known. Bytes before the frame read as zero. Sub-byte fields are
+cut by mask and shift. The stage passes the next header's offset and
+protocol to stage k + 1 and marks the header for the crossbar: the last
+network header that starts in a beat takes the network mark, and the
+frame's first network header also takes an outer mark, so that a later
+network header in the same beat does not hide it.
 
 The next header's offset and protocol go on with the beat that holds the
 next field. A 16-bit field at byte 63 of a header shorter than a beat lies
@@ -771,7 +779,8 @@ one tap, about 13 LUT4 a bit without wide LUTs against the 8 assumed above,
 so the lane estimate is not met. The input delay of the later stages
 (section 7.1) adds 42 DPR16X4 cells and about 300 LUT sites to the stage
 alone. Without that delay, the third form is proved equal to the second,
-given the same tap 5 compare, at its ports in every cycle (formal/stage).
+given the same tap 5 compare, beat history and marks, at its ports in every
+cycle (formal/stage).
 
 The synthesis of the whole design with its hierarchy kept gives the figures
 below for one lane of eleven stages with the third stage form, the input
@@ -820,13 +829,13 @@ high or the lane's generation move.
 
 The pause is derived from the slowest drain. A 2,000-byte frame takes 126
 cycles to read, and its last beat then passes the eleven stages, the
-crossbar and the key unit, about 144 cycles more. The copy reads the
+crossbar and the key unit, about 145 cycles more. The copy reads the
 shadow as 32-bit words, eight slots a protocol, so 128 cycles for sixteen
 protocols. The input register of the commit request, the second read register
 of the shadow RAM and the register of the table write bus add three cycles,
 and the last protocol is written one cycle after the final slot. The pause is
-therefore about 126 + 144 + 128 + 3 + 1 = 402 cycles (7.31 us). In that time
-each port accumulates about 914 bytes, which its 8 KB RX FIFO absorbs. The
+therefore about 126 + 145 + 128 + 3 + 1 = 403 cycles (7.33 us). In that time
+each port accumulates about 916 bytes, which its 8 KB RX FIFO absorbs. The
 backlog of four ports at 64-byte frames (672 ns each on the wire) is about 44
 frames, and the lane's spare 0.92 million frames a second clears it in about
 48 us. A commit is therefore accepted no sooner than 50 us after the previous
@@ -860,6 +869,18 @@ in both directions. The crossbar keeps the
 outermost level and the latest level and picks one when the chain is
 resolved: the latest normally, the outermost for a too-deep or truncated
 frame, and all zeros for a frame with no network header.
+
+Each address and protocol unit keeps two fields: the outer level's, armed
+from the outer mark, and the latest level's, armed from each network mark,
+where a newer level's arm replaces an older one that is not yet written. A
+field is written whole once its first beat and the next have passed,
+through one byte funnel a unit. When both fields fall due in the same
+cycle, the outer one is written first and the latest one a cycle later from
+the same two beats, which the funnel's window registers hold for it, so the
+result is taken four cycles after the frame's last beat. The port units
+keep the latest level alone, because the outer level of a frame with two
+levels or more leads on and has zero ports, and with one level the two
+levels are the same.
 
 The key unit sorts the two endpoints, comparing (address, port) as one
 144-bit number, so both directions of a flow give the same key. The hash is
@@ -985,11 +1006,11 @@ Every lookup reaches the table within Q = 100 us of its stamp. The bound is
 derived from the RX FIFO. A frame waits at most for the words ahead of it in
 its own 8 KB FIFO, which at 64-byte frames is 102 frames, each served once
 every 32 cycles when all four ports are busy, so 3,264 cycles (59.3 us). A
-commit pause adds 402 cycles (section 7.3). The eleven stages, crossbar and
-key unit take 144 cycles (section 6), the four register slices on the way (the
+commit pause adds 403 cycles (section 7.3). The eleven stages, crossbar and
+key unit take 145 cycles (section 6), the four register slices on the way (the
 port's, the lane's port and lookup slices and the table's input slice) four
 more, and the arbiter grants a waiting head within 12 cycles (section 10.6),
-so the pipeline adds 160 cycles. The total of 3,826 cycles (69.6 us) leaves
+so the pipeline adds 161 cycles. The total of 3,828 cycles (69.6 us) leaves
 almost a third of Q in hand. The digest table judges lateness at the grant against
 Q_CYCLES (5,500 cycles) and counts every late lookup (Q_LATE). The top-level
 testbench fails on any late strobe and on a non-zero Q_LATE. At commit

@@ -4,8 +4,8 @@
 
 // ----------------------------------------------------------------------------
 // Reference: the stage as it stood before the group select was split across
-// taps 3 and 4 and the offsets were narrowed, with the tap 5 compare of a
-// next field counted from the header start as the stage has it now
+// taps 3 and 4 and the offsets were narrowed, with the stage's present tap 5
+// compare, history read and marks
 // ----------------------------------------------------------------------------
 module npb_lane_stage_reference
   import npb_pkg::*;
@@ -291,11 +291,18 @@ module npb_lane_stage_reference
 
       // Mark the beat holding the header start for the crossbar. A network
       // header with ports takes both marks, for its own ports, and one
-      // without ports drops the transport mark of an earlier header.
+      // without ports drops the transport mark of an earlier header. The
+      // frame's first network header also takes the outer mark.
       if (at_start1 && length_rd.is_network) begin
         b2.marks.net_valid    <= 1'b1;
+        b2.marks.net_first    <= !b1.chain.net_seen;
         b2.marks.net_protocol <= f1.protocol;
         b2.marks.net_byte     <= b1.chain.offset[3:0];
+      end
+      if (at_start1 && length_rd.is_network && !b1.chain.net_seen) begin
+        b2.marks.outer_valid    <= 1'b1;
+        b2.marks.outer_protocol <= f1.protocol;
+        b2.marks.outer_byte     <= b1.chain.offset[3:0];
       end
       if (at_start1 && (length_rd.is_network || (length_rd.is_transport && b1.chain.prev_net))) begin
         b2.marks.transport_valid    <= length_rd.is_transport;
@@ -355,36 +362,61 @@ module npb_lane_stage_reference
       f4 <= f3;
     end
 
+  logic signed [16:0] last_byte3;
+
+  assign last_byte3 = 17'(v3.last_base) + (f3.from_end ? 17'(v3.term) : 17'd0);
+
   always_ff @(posedge clk) begin
     v3      <= v2;
     v3.term <= 16'(scaled2) << scale2;
 
     v4             <= v3;
     v4.next_offset <= 16'(v3.offset_base) + v3.term;
-    v4.last_byte   <= 17'(v3.last_base) + (f3.from_end ? 17'(v3.term) : 17'd0);
+    v4.last_byte   <= last_byte3;
   end
 
-  // The next field is picked in two steps. Tap 4 keeps the four-byte group
-  // that holds its last byte, with the byte before the group, and tap 5 picks
-  // the two bytes from those five. Both bytes share the first step, which
-  // holds the wide multiplexer. The field is taken four taps after the length
-  // byte, because a field counted from the header end can lie two beats
-  // before it.
-  logic         at_next4, beyond4;
-  logic [12:0]  next_beat4;
+  // The beat that holds the next field is read back at tap 3 from a copy of
+  // the frame's beats, each kept by its index with the last byte of the beat
+  // before it. The field is then picked in two steps. Tap 4 keeps the
+  // four-byte group that holds its last byte, with the byte before the group,
+  // and tap 5 picks the two bytes from those five. Both bytes share the first
+  // step, which holds the wide multiplexer.
+  typedef struct packed {
+    logic [7:0]   last_before;
+    logic [127:0] data;
+  } history_t;
+
+  history_t     history_rd;
   logic [135:0] window4;
+
+  npb_lutram #(.WIDTH($bits(history_t)), .DEPTH(16)) u_history (
+    .clk     (clk),
+    .wr_en   (in_beat.info.valid),
+    .wr_addr (in_beat.info.index[3:0]),
+    .wr_data ({in_beat.info.sof ? 8'd0 : d1[7:0], in_beat.data}),
+    .rd_addr (last_byte3[7:4]),
+    .rd_data (history_rd)
+  );
+
+  always_ff @(posedge clk)
+    window4 <= history_rd;
+
+  // A field counted from the end that lies in an earlier beat than the length
+  // byte, or before the frame, is compared with the length byte's beat.
+  logic         at_next4, early4, before_frame4, beyond4;
+  logic [12:0]  next_beat4;
   logic [39:0]  group4;
 
-  assign next_beat4 = v4.last_byte[16:4];
-  assign at_next4   = !v4.last_byte[16] && next_beat4 == 13'(b4.info.index);
-  assign beyond4    = !v4.last_byte[16] && next_beat4 == 13'(b4.info.index) + 13'd1
-                      && v4.last_byte[3:0] == 4'd0;
+  assign before_frame4 = v4.last_byte[16];
+  assign next_beat4    = v4.last_byte[16:4];
+  assign at_next4      = !before_frame4 && next_beat4 == 13'(b4.info.index);
+  assign early4        = f4.from_end && f4.len_found
+                         && (before_frame4 || next_beat4 < 13'(b4.info.index));
+  assign beyond4       = !before_frame4 && next_beat4 == 13'(b4.info.index) + 13'd1
+                         && v4.last_byte[3:0] == 4'd0;
 
-  // A 16-bit field whose last byte opens a beat takes its first byte from the
-  // end of the previous beat.
-  assign window4 = {b4.info.sof ? 8'd0 : d5[7:0], d4};
-  assign group4  = select_group({window4[39:0], window4[71:32], window4[103:64], window4[135:96]},
-                                v4.last_byte[3:2]);
+  assign group4 = select_group({window4[39:0], window4[71:32], window4[103:64], window4[135:96]},
+                               v4.last_byte[3:2]);
 
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n) begin
@@ -392,15 +424,16 @@ module npb_lane_stage_reference
     end else begin
       f5           <= f4;
       f5.truncated <= v4.next_offset > 16'(b4.info.length);
-      f5.at_next   <= at_next4;
+      f5.at_next   <= at_next4 || early4;
       f5.beyond    <= beyond4;
     end
 
+  // bytes before the frame read as zero
   logic [39:0] group5;
 
   always_ff @(posedge clk) begin
     v5     <= v4;
-    group5 <= group4;
+    group5 <= before_frame4 ? 40'd0 : group4;
   end
 
   // second step, the last byte of a beat for a field just past it
@@ -505,12 +538,10 @@ module npb_lane_stage_reference
         chain_out.offset   = v6.next_offset[10:0];
         chain_out.code     = code6;
         chain_out.prev_net = f6.is_network;
+        chain_out.net_seen = chain6.net_seen || f6.is_network;
         chain_out.ended    = !leads6;
 
-        // the outer flag can stay set, because the outer level has ports only
-        // when its transport header ends the chain
         chain_out.latest_tunnel = tunnel6 || (chain6.latest_tunnel && !f6.is_network && !ported6);
-        chain_out.outer_tunnel  = tunnel6 || chain6.outer_tunnel;
       end
     end
   end
@@ -529,9 +560,9 @@ endmodule
 // Harness
 // ----------------------------------------------------------------------------
 // Every input is free in every step. The run starts in reset, and later
-// resets are free. The tables and every data register that both forms keep
-// start with the same contents, and the registers of the new form alone
-// start free.
+// resets are free. The tables, the beat history and every data register
+// that both forms keep start with the same contents, and the registers of
+// either form alone start free.
 module npb_lane_stage_formal
   import npb_pkg::*;
   import npb_lane_pkg::*;
@@ -628,6 +659,15 @@ module npb_lane_stage_formal
       end
       assert (u_stage.u_length_table.mem[p] == u_reference.u_length_table.mem[p]);
       assert (u_stage.u_next_table.mem[p] == u_reference.u_next_table.mem[p]);
+    end
+  end
+
+  // beat history
+  for (genvar i = 0; i < 16; i++) begin : g_history
+    always_comb begin
+      if (first)
+        assume (u_stage.u_history.mem[i] == u_reference.u_history.mem[i]);
+      assert (u_stage.u_history.mem[i] == u_reference.u_history.mem[i]);
     end
   end
 

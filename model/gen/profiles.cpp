@@ -1244,6 +1244,209 @@ void resets(Case& c) {
   c.finish(c.stim.last_time() + 40 * US);
 }
 
+// ----------------------------------------------------------------------------
+// walk: next fields counted from the end, outer levels of deep frames
+// ----------------------------------------------------------------------------
+npb::Descriptor no_onward(npb::Descriptor d) {
+  for (npb::Onward& entry : d.onward) entry.next = npb::NEXT_NONE;
+  return d;
+}
+
+// protocol 0 as long as its byte 0, every other protocol all zero
+npb::Table lead_table(uint16_t window) {
+  npb::Table table;
+  table.window = window;
+  npb::Descriptor lead;
+  lead.len_rule = npb::LEN_SCALED;
+  lead.len_mask = 0xFF;
+  lead.default_next = 1;
+  table.descriptors[0] = no_onward(lead);
+  return table;
+}
+
+// protocol 1 is 40 bytes plus byte 20 & 7, next field 36 bytes back from its end
+npb::Table late_field_table(uint16_t window) {
+  npb::Table table = lead_table(window);
+  npb::Descriptor d;
+  d.len_rule = npb::LEN_SCALED;
+  d.len_base = 40;
+  d.len_offset = 20;
+  d.len_mask = 0x07;
+  d.next_from_end = true;
+  d.next_offset = 36;
+  d.next_mask = 0xE0;
+  d = no_onward(d);
+  d.onward[0] = {0xE0, npb::NEXT_TERMINAL};
+  d.default_next = 1;
+  table.descriptors[1] = d;
+  return table;
+}
+
+// protocol 1 is 14 bytes by the flag in byte 17, 16-bit next field in bytes 5 and 6
+npb::Table flag_any_table(uint16_t window) {
+  npb::Table table = lead_table(window);
+  npb::Descriptor d;
+  d.len_rule = npb::LEN_FLAG_ANY;
+  d.len_base = 6;
+  d.len_offset = 17;
+  d.len_mask = 0x80;
+  d.len_lshift = 3;
+  d.next_from_end = true;
+  d.next_offset = 7;
+  d.next_wide = true;
+  d.next_mask = 0xFF;
+  d = no_onward(d);
+  d.onward[0] = {0x86DD, npb::NEXT_TERMINAL};
+  d.default_next = 1;
+  table.descriptors[1] = d;
+  return table;
+}
+
+npb::Descriptor network(uint8_t length, uint16_t src, uint8_t src_width, uint16_t dst,
+                        uint8_t dst_width, uint8_t next) {
+  npb::Descriptor d;
+  d.len_base = length;
+  d.src_addr_valid = true;
+  d.src_addr_offset = src;
+  d.src_addr_width = src_width;
+  d.dst_addr_valid = true;
+  d.dst_addr_offset = dst;
+  d.dst_addr_width = dst_width;
+  d.default_next = next;
+  return d;
+}
+
+// 20-byte network headers. With every onward entry zero the zero next field
+// leads back to protocol 0, and with them unused protocols 0 and 1 alternate.
+npb::Table deep_table(uint16_t window, bool alternate) {
+  npb::Table table;
+  table.window = window;
+  table.descriptors[0] = network(20, 128, 32, 32, 32, 1);
+  table.descriptors[1] = network(20, 0, 32, 32, 32, 0);
+  if (alternate)
+    for (unsigned p = 0; p < 2; ++p) table.descriptors[p] = no_onward(table.descriptors[p]);
+  return table;
+}
+
+npb::Table short_deep_table(uint16_t window) {
+  npb::Table table = deep_table(window, false);
+  table.descriptors[0] = network(8, 0, 32, 32, 32, 0);
+  return table;
+}
+
+// a 30-byte header with its destination and protocol past its end, then a
+// 40-byte one without a protocol that the frame cuts
+npb::Table cut_table(uint16_t window) {
+  npb::Table table;
+  table.window = window;
+  npb::Descriptor outer = no_onward(network(30, 32, 96, 296, 96, 1));
+  outer.proto_valid = true;
+  outer.proto_offset = 268;
+  outer.proto_width_m1 = 4;
+  table.descriptors[0] = outer;
+  npb::Descriptor inner = no_onward(network(40, 64, 88, 160, 88, npb::NEXT_TERMINAL));
+  table.descriptors[1] = inner;
+  return table;
+}
+
+Bytes counting(size_t length, uint8_t first) {
+  Bytes bytes(length);
+  for (size_t i = 0; i < length; ++i) bytes[i] = uint8_t(first + i);
+  return bytes;
+}
+
+Bytes swapped(Bytes bytes, size_t a, size_t b, size_t count) {
+  for (size_t i = 0; i < count; ++i) std::swap(bytes[a + i], bytes[b + i]);
+  return bytes;
+}
+
+void expect_walk(Case& c, const Bytes& frame, const npb::Table& table, unsigned headers,
+                 bool too_deep, bool truncated, uint32_t hash, const std::string& what) {
+  npb::ParseResult r = npb::parse(frame, table);
+  uint32_t got = npb::flow_hash(r.key);
+  ++c.checked;
+  if (r.header_count != headers || r.too_deep != too_deep || r.truncated != truncated || got != hash)
+    c.fail(text("%s: headers %u deep %d truncated %d hash %08x, expected %u %d %d %08x", what.c_str(),
+                r.header_count, r.too_deep, r.truncated, got, headers, too_deep, truncated, hash));
+}
+
+void walk(Case& c) {
+  const uint16_t window = 859;
+  const int ports[] = {0, 4, 1, 5};
+  const uint32_t no_key = npb::flow_hash(npb::FlowFields());
+  npb::Table table = late_field_table(window);
+  uint64_t t = c.setup(table, TOOLS_4321, WEIGHTS_4321, 20);
+  unsigned sent = 0;
+  auto send = [&](const Bytes& frame) {
+    t = c.send_raw(ports[sent++ % 4], t, frame).end_ns + 1 * US;
+  };
+
+  // field in an earlier beat than the length byte, header 2 at byte 11 first
+  c.stim.comment(t, "next field counted from the end, before the length byte's beat");
+  for (unsigned start : {11u, 1u, 5u, 12u, 13u, 16u, 24u, 29u, 40u}) {
+    Bytes frame = Bytes(96, 0x11);
+    frame[0] = uint8_t(start);
+    frame[start + 3] = 0xF1;
+    frame[start + 20] = 0x08;
+    expect_walk(c, frame, table, 2, false, false, no_key, text("header 2 at %u", start));
+    send(frame);
+  }
+
+  table = flag_any_table(window);
+  t = c.change_table(t + 10 * US, table) + 20 * US;
+  c.stim.comment(t, "14-byte flag-any header, 16-bit field 7 bytes back from its end");
+  for (unsigned start : {4u, 2u, 9u, 10u, 20u, 27u}) {
+    Bytes frame = Bytes(96, 0x11);
+    frame[0] = uint8_t(start);
+    frame[start + 5] = 0x86;
+    frame[start + 6] = 0xDD;
+    frame[start + 17] = 0x80;
+    expect_walk(c, frame, table, 2, false, false, no_key, text("flag-any header at %u", start));
+    send(frame);
+  }
+
+  // 17 network headers keyed on the first, both directions on both lanes
+  Bytes deep = counting(340, 0);
+  Bytes deep_reverse = swapped(deep, 4, 16, 4);
+  for (bool alternate : {false, true}) {
+    table = deep_table(window, alternate);
+    t = c.change_table(t + 10 * US, table) + 20 * US;
+    c.stim.comment(t, alternate ? "17 headers of protocols 0 and 1, both directions"
+                                : "17 headers of protocol 0, both directions");
+    expect_walk(c, deep, table, npb::STAGES, true, false, 0x4884F3BE, "17 headers");
+    expect_walk(c, deep_reverse, table, npb::STAGES, true, false, 0x4884F3BE,
+                "17 headers, reverse");
+    for (int i = 0; i < 2; ++i) {
+      send(deep);
+      send(deep_reverse);
+    }
+  }
+
+  // 20 headers of 8 bytes
+  table = short_deep_table(window);
+  t = c.change_table(t + 10 * US, table) + 20 * US;
+  c.stim.comment(t, "20 network headers of 8 bytes");
+  Bytes short_deep = counting(160, 0);
+  expect_walk(c, short_deep, table, npb::STAGES, true, false, 0xC70F1C53, "20 headers");
+  send(short_deep);
+  send(short_deep);
+
+  // outer fields past the outer header's end, cut in the second header
+  table = cut_table(window);
+  t = c.change_table(t + 10 * US, table) + 20 * US;
+  c.stim.comment(t, "truncated frame, outer destination and protocol past the outer header");
+  Bytes cut = counting(69, 0x80);
+  Bytes cut_reverse = swapped(cut, 4, 37, 12);
+  expect_walk(c, cut, table, 2, false, true, 0x47C828CA, "cut frame");
+  expect_walk(c, cut_reverse, table, 2, false, true, 0x47C828CA, "cut frame, reverse");
+  for (int i = 0; i < 2; ++i) {
+    send(cut);
+    send(cut_reverse);
+  }
+
+  c.finish(t + 30 * US);
+}
+
 }  // namespace
 
 const std::vector<ProfileEntry>& profiles() {
@@ -1261,6 +1464,7 @@ const std::vector<ProfileEntry>& profiles() {
       {"r9", r9, "window changes in mid-stream"},
       {"commit", commit, "commits behind 2000-byte frames, hold-off, shadow write stall"},
       {"resets", resets, "rx, tx and SDRAM domain resets and a link drop in mid-traffic"},
+      {"walk", walk, "next fields counted from the end, outer levels of deep and cut frames"},
   };
   return list;
 }

@@ -25,14 +25,20 @@ package npb_lane_pkg;
     logic [3:0]  count;
     logic        truncated;
     logic        latest_tunnel;
-    logic        outer_tunnel;
+    logic        net_seen;
   } chain_t;
 
-  // header starts seen in this beat, for the crossbar
+  // Header starts seen in this beat, for the crossbar. The network mark
+  // holds the beat's last network header, and the outer mark the frame's
+  // first, which a later header in the same beat would otherwise hide.
   typedef struct packed {
     logic       net_valid;
+    logic       net_first;
     logic [3:0] net_protocol;
     logic [3:0] net_byte;
+    logic       outer_valid;
+    logic [3:0] outer_protocol;
+    logic [3:0] outer_byte;
     logic       transport_valid;
     logic [3:0] transport_protocol;
     logic [3:0] transport_byte;

@@ -357,11 +357,18 @@ module npb_lane_stage
 
       // Mark the beat holding the header start for the crossbar. A network
       // header with ports takes both marks, for its own ports, and one
-      // without ports drops the transport mark of an earlier header.
+      // without ports drops the transport mark of an earlier header. The
+      // frame's first network header also takes the outer mark.
       if (at_start1 && length_rd.is_network) begin
         b2.marks.net_valid    <= 1'b1;
+        b2.marks.net_first    <= !b1.chain.net_seen;
         b2.marks.net_protocol <= f1.protocol;
         b2.marks.net_byte     <= b1.chain.offset[3:0];
+      end
+      if (at_start1 && length_rd.is_network && !b1.chain.net_seen) begin
+        b2.marks.outer_valid    <= 1'b1;
+        b2.marks.outer_protocol <= f1.protocol;
+        b2.marks.outer_byte     <= b1.chain.offset[3:0];
       end
       if (at_start1 && (length_rd.is_network || (length_rd.is_transport && b1.chain.prev_net))) begin
         b2.marks.transport_valid    <= length_rd.is_transport;
@@ -383,8 +390,8 @@ module npb_lane_stage
       $error("npb_lane_stage: the early beat leaves at tap 2, five before the chain");
     end
 
-    // Taps 4 and 5 read only the low bytes, and nothing reads the data after
-    // tap 5, so synthesis keeps just those flops of d4 and d5.
+    // Tap 5 reads only the last byte of d5, and nothing reads the data after
+    // it, so synthesis keeps just those flops of d3 to d5.
     always_comb begin
       out_beat       = {b2, d2};
       out_beat.chain = b7.chain;
@@ -474,21 +481,37 @@ module npb_lane_stage
     v4.last_byte   <= last_byte3;
   end
 
-  // The next field is picked from a window of the beat and the byte before it
-  // in three steps: the five-byte group that holds its last byte, then three
-  // bytes, then the two. The field is taken four taps after the length byte,
-  // because a field counted from the header end can lie two beats before it.
+  // The next field is read back from a copy of the frame's beats, each kept
+  // by its index with the last byte of the beat before it, because a field
+  // counted from the header end can lie up to seven beats before the length
+  // byte. The copy holds sixteen beats and is written at tap 0, so it holds
+  // the beat at tap 3 and the seven before it. The field is picked in three
+  // steps: the five-byte group that holds its last byte, then three bytes,
+  // then the two.
   //
   // The group select is split across the tap 3 register. Its first LUT takes
   // two groups and both select bits at tap 3, and its second LUT takes the
   // other two groups of the same beat from the tap 4 register, so the select
   // costs two LUT4 a bit where synthesis maps it to three inside one tap.
-  logic [71:0]  window3;
+  typedef struct packed {
+    logic [7:0]   last_before;
+    logic [127:0] data;
+  } history_t;
+
+  history_t     history_rd;
+  logic [71:0]  window3, window4;
   logic [39:0]  group_first4;
 
-  // A 16-bit field whose last byte opens a beat takes its first byte from the
-  // end of the previous beat.
-  assign window3 = {b3.info.sof ? 8'd0 : d4[7:0], d3[127:64]};
+  npb_lutram #(.WIDTH($bits(history_t)), .DEPTH(16)) u_history (
+    .clk     (clk),
+    .wr_en   (beat0.info.valid),
+    .wr_addr (beat0.info.index[3:0]),
+    .wr_data ({beat0.info.sof ? 8'd0 : d1[7:0], beat0.data}),
+    .rd_addr (last_byte3[7:4]),
+    .rd_data (history_rd)
+  );
+
+  assign window3 = {history_rd.last_before, history_rd.data[127:64]};
 
   for (genvar i = 0; i < 40; i++) begin : g_group_first
     always_ff @(posedge clk)
@@ -496,17 +519,25 @@ module npb_lane_stage
                        : last_byte3[2] ? window3[i] : window3[32+i];
   end
 
-  logic         at_next4, beyond4;
+  always_ff @(posedge clk)
+    window4 <= history_rd.data[71:0];
+
+  // A field counted from the end that lies in an earlier beat than the length
+  // byte, or before the frame, is compared with the length byte's beat.
+  logic         at_next4, early4, before_frame4, beyond4;
   logic [9:0]   next_beat4;
   logic [39:0]  group4;
 
-  assign next_beat4 = v4.last_byte[13:4];
-  assign at_next4   = !v4.last_byte[13] && next_beat4 == 10'(b4.info.index);
-  assign beyond4    = !v4.last_byte[13] && next_beat4 == 10'(b4.info.index) + 10'd1
-                      && v4.last_byte[3:0] == 4'd0;
+  assign before_frame4 = v4.last_byte[13];
+  assign next_beat4    = v4.last_byte[13:4];
+  assign at_next4      = !before_frame4 && next_beat4 == 10'(b4.info.index);
+  assign early4        = f4.from_end && f4.len_found
+                         && (before_frame4 || next_beat4 < 10'(b4.info.index));
+  assign beyond4       = !before_frame4 && next_beat4 == 10'(b4.info.index) + 10'd1
+                         && v4.last_byte[3:0] == 4'd0;
 
   for (genvar i = 0; i < 40; i++) begin : g_group
-    assign group4[i] = v4.last_byte[3] ? (group_first4[i] ? d4[i] : d4[32+i]) : group_first4[i];
+    assign group4[i] = v4.last_byte[3] ? (group_first4[i] ? window4[i] : window4[32+i]) : group_first4[i];
   end
 
   always_ff @(posedge clk or negedge rst_n)
@@ -515,16 +546,16 @@ module npb_lane_stage
     end else begin
       f5           <= f4;
       f5.truncated <= v4.term_over || v4.next_offset > 13'(b4.info.length);
-      f5.at_next   <= at_next4;
+      f5.at_next   <= at_next4 || early4;
       f5.beyond    <= beyond4;
     end
 
-  // three bytes of the group
+  // three bytes of the group, zero before the frame
   logic [23:0] group5;
 
   always_ff @(posedge clk) begin
     v5     <= v4;
-    group5 <= v4.last_byte[1] ? group4[23:0] : group4[39:16];
+    group5 <= before_frame4 ? 24'd0 : v4.last_byte[1] ? group4[23:0] : group4[39:16];
   end
 
   // two bytes, or the last byte of a beat for a field just past it
@@ -633,12 +664,10 @@ module npb_lane_stage
         chain_out.offset   = v6.next_offset[10:0];
         chain_out.code     = code6;
         chain_out.prev_net = f6.is_network;
+        chain_out.net_seen = chain6.net_seen || f6.is_network;
         chain_out.ended    = !leads6;
 
-        // the outer flag can stay set, because the outer level has ports only
-        // when its transport header ends the chain
         chain_out.latest_tunnel = tunnel6 || tunnel_kept6;
-        chain_out.outer_tunnel  = tunnel6 || chain6.outer_tunnel;
       end
     end
   end

@@ -23,7 +23,7 @@ module npb_lane_xbar
   // --------------------------------------------------------------------------
   // Tables
   // --------------------------------------------------------------------------
-  net_entry_t  net_rd;
+  net_entry_t  net_rd, outer_rd;
   port_entry_t port_rd;
 
   npb_lutram #(.WIDTH($bits(net_entry_t)), .DEPTH(16)) u_net_table (
@@ -33,6 +33,15 @@ module npb_lane_xbar
     .wr_data (net_wr_data),
     .rd_addr (in_beat.marks.net_protocol),
     .rd_data (net_rd)
+  );
+
+  npb_lutram #(.WIDTH($bits(net_entry_t)), .DEPTH(16)) u_outer_table (
+    .clk     (clk),
+    .wr_en   (table_wr_en),
+    .wr_addr (table_wr_addr),
+    .wr_data (net_wr_data),
+    .rd_addr (in_beat.marks.outer_protocol),
+    .rd_data (outer_rd)
   );
 
   npb_lutram #(.WIDTH($bits(port_entry_t)), .DEPTH(16)) u_port_table (
@@ -45,17 +54,21 @@ module npb_lane_xbar
   );
 
   // --------------------------------------------------------------------------
-  // Levels: count network headers in the frame
+  // Levels: count network headers in the frame, up to two
   // --------------------------------------------------------------------------
   logic [1:0] net_count, count_before, count_after;
-  logic       net_mark, transport_mark, first_net, outer_transport;
+  logic       net_mark, outer_mark, later_mark, transport_mark;
 
   assign net_mark       = in_beat.info.valid && in_beat.marks.net_valid;
+  assign outer_mark     = in_beat.info.valid && in_beat.marks.outer_valid;
+  assign later_mark     = net_mark && !in_beat.marks.net_first;
   assign transport_mark = in_beat.info.valid && in_beat.marks.transport_valid;
   assign count_before   = in_beat.info.sof ? 2'd0 : net_count;
-  assign count_after    = (net_mark && count_before != 2'd3) ? count_before + 2'd1 : count_before;
-  assign first_net      = count_before == 2'd0;
-  assign outer_transport = count_after == 2'd1;
+
+  always_comb begin
+    count_after = count_before + 2'(outer_mark) + 2'(later_mark);
+    if (count_after == 2'd3) count_after = 2'd2;
+  end
 
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n) net_count <= '0;
@@ -64,40 +77,50 @@ module npb_lane_xbar
   // --------------------------------------------------------------------------
   // Arms for the capture units
   // --------------------------------------------------------------------------
-  logic signed [12:0] net_start, transport_start, clear_base;
+  logic signed [12:0] net_start, outer_start, transport_start, clear_base;
   logic signed [12:0] src_base, dst_base, proto_base, src_port_base, dst_port_base;
-  logic [4:0]         src_bytes, dst_bytes;
-  logic [9:0]         proto_last, src_port_last, dst_port_last;
+  logic signed [12:0] outer_src_base, outer_dst_base, outer_proto_base;
+  logic [4:0]         src_bytes, dst_bytes, outer_src_bytes, outer_dst_bytes;
+  logic [9:0]         proto_last, outer_proto_last, src_port_last, dst_port_last;
 
   assign net_start       = $signed({2'b00, in_beat.info.index, in_beat.marks.net_byte});
+  assign outer_start     = $signed({2'b00, in_beat.info.index, in_beat.marks.outer_byte});
   assign transport_start = $signed({2'b00, in_beat.info.index, in_beat.marks.transport_byte});
 
   // a clear keeps no byte and is written once the marked beat has passed
   assign clear_base = $signed({2'b00, in_beat.info.index, 4'd0});
 
-  assign src_bytes = (net_rd.src_width[7]) ? 5'd16 : {1'b0, net_rd.src_width[6:3]};
-  assign dst_bytes = (net_rd.dst_width[7]) ? 5'd16 : {1'b0, net_rd.dst_width[6:3]};
+  assign src_bytes       = (net_rd.src_width[7]) ? 5'd16 : {1'b0, net_rd.src_width[6:3]};
+  assign dst_bytes       = (net_rd.dst_width[7]) ? 5'd16 : {1'b0, net_rd.dst_width[6:3]};
+  assign outer_src_bytes = (outer_rd.src_width[7]) ? 5'd16 : {1'b0, outer_rd.src_width[6:3]};
+  assign outer_dst_bytes = (outer_rd.dst_width[7]) ? 5'd16 : {1'b0, outer_rd.dst_width[6:3]};
 
-  assign src_base = net_start + 13'(net_rd.src_offset[8:3]) + 13'(src_bytes) - 13'sd16;
-  assign dst_base = net_start + 13'(net_rd.dst_offset[8:3]) + 13'(dst_bytes) - 13'sd16;
+  assign src_base       = net_start + 13'(net_rd.src_offset[8:3]) + 13'(src_bytes) - 13'sd16;
+  assign dst_base       = net_start + 13'(net_rd.dst_offset[8:3]) + 13'(dst_bytes) - 13'sd16;
+  assign outer_src_base = outer_start + 13'(outer_rd.src_offset[8:3]) + 13'(outer_src_bytes) - 13'sd16;
+  assign outer_dst_base = outer_start + 13'(outer_rd.dst_offset[8:3]) + 13'(outer_dst_bytes) - 13'sd16;
 
-  assign proto_last    = 10'(net_rd.proto_offset) + 10'(net_rd.proto_width_m1);
-  assign src_port_last = 10'(port_rd.src_offset) + 10'(port_rd.src_width_m1);
-  assign dst_port_last = 10'(port_rd.dst_offset) + 10'(port_rd.dst_width_m1);
+  assign proto_last       = 10'(net_rd.proto_offset) + 10'(net_rd.proto_width_m1);
+  assign outer_proto_last = 10'(outer_rd.proto_offset) + 10'(outer_rd.proto_width_m1);
+  assign src_port_last    = 10'(port_rd.src_offset) + 10'(port_rd.src_width_m1);
+  assign dst_port_last    = 10'(port_rd.dst_offset) + 10'(port_rd.dst_width_m1);
 
-  assign proto_base    = net_start + 13'(proto_last[9:3]) - 13'sd1;
-  assign src_port_base = transport_start + 13'(src_port_last[9:3]) - 13'sd2;
-  assign dst_port_base = transport_start + 13'(dst_port_last[9:3]) - 13'sd2;
+  assign proto_base       = net_start + 13'(proto_last[9:3]) - 13'sd1;
+  assign outer_proto_base = outer_start + 13'(outer_proto_last[9:3]) - 13'sd1;
+  assign src_port_base    = transport_start + 13'(src_port_last[9:3]) - 13'sd2;
+  assign dst_port_base    = transport_start + 13'(dst_port_last[9:3]) - 13'sd2;
 
-  logic               proto_arm, sport_arm, dport_arm;
-  logic signed [12:0] proto_arm_base, sport_arm_base, dport_arm_base;
-  logic [4:0]         proto_arm_bytes, sport_arm_bytes, dport_arm_bytes;
-  logic               sport_arm_outer, dport_arm_outer;
+  // Ports are kept for the latest level only. The outer level of a frame
+  // with two levels or more leads on, so its ports are zero.
+  logic               sport_arm, dport_arm;
+  logic signed [12:0] proto_arm_base, outer_proto_arm_base, sport_arm_base, dport_arm_base;
+  logic [4:0]         proto_arm_bytes, outer_proto_arm_bytes, sport_arm_bytes, dport_arm_bytes;
 
   always_comb begin
-    proto_arm       = net_mark;
-    proto_arm_base  = net_rd.proto_valid ? proto_base : clear_base;
-    proto_arm_bytes = net_rd.proto_valid ? 5'd2 : 5'd0;
+    proto_arm_base        = net_rd.proto_valid ? proto_base : clear_base;
+    proto_arm_bytes       = net_rd.proto_valid ? 5'd2 : 5'd0;
+    outer_proto_arm_base  = outer_rd.proto_valid ? outer_proto_base : clear_base;
+    outer_proto_arm_bytes = outer_rd.proto_valid ? 5'd2 : 5'd0;
 
     sport_arm       = net_mark || transport_mark;
     dport_arm       = net_mark || transport_mark;
@@ -105,11 +128,7 @@ module npb_lane_xbar
     dport_arm_base  = clear_base;
     sport_arm_bytes = 5'd0;
     dport_arm_bytes = 5'd0;
-    sport_arm_outer = first_net;
-    dport_arm_outer = first_net;
     if (transport_mark) begin
-      sport_arm_outer = outer_transport;
-      dport_arm_outer = outer_transport;
       if (port_rd.src_valid) begin
         sport_arm_base  = src_port_base;
         sport_arm_bytes = 5'd3;
@@ -165,18 +184,26 @@ module npb_lane_xbar
 
   logic [127:0] src_latest, src_outer, dst_latest, dst_outer;
   logic [15:0]  proto_latest, proto_outer;
-  logic [23:0]  sport_latest, sport_outer, dport_latest, dport_outer;
-  logic [2:0]   proto_latest_shift, proto_outer_shift;
-  logic [2:0]   sport_latest_shift, sport_outer_shift, dport_latest_shift, dport_outer_shift;
-  logic [4:0]   proto_latest_bits, proto_outer_bits;
-  logic [4:0]   sport_latest_bits, sport_outer_bits, dport_latest_bits, dport_outer_bits;
+  logic [23:0]  sport_latest, dport_latest;
+  logic [2:0]   proto_latest_shift, proto_outer_shift, sport_latest_shift, dport_latest_shift;
+  logic [4:0]   proto_latest_bits, proto_outer_bits, sport_latest_bits, dport_latest_bits;
+
+  // the port units keep no outer field
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic [23:0]  sport_outer, dport_outer;
+  logic [2:0]   sport_outer_shift, dport_outer_shift;
+  logic [4:0]   sport_outer_bits, dport_outer_bits;
+  /* verilator lint_on UNUSEDSIGNAL */
 
   npb_lane_capture #(.BYTES(16)) u_src (
     .clk, .rst_n,
-    .arm_valid (net_mark), .arm_base (src_base), .arm_bytes (src_bytes), .arm_outer (first_net),
-    .arm_shift (3'd0), .arm_bits (5'd0),
+    .arm_valid (net_mark), .arm_base (src_base), .arm_bytes (src_bytes),
+    .arm_shift (3'd0), .arm_bits (5'd0), .arm_same (in_beat.marks.net_first),
+    .outer_valid (outer_mark), .outer_base (outer_src_base), .outer_bytes (outer_src_bytes),
+    .outer_arm_shift (3'd0), .outer_arm_bits (5'd0),
     .next_valid (b1.info.valid), .next_sof (b1.info.sof), .next_index (b1.info.index),
-    .beat_valid (b2.valid), .beat_index (b2.index), .beat_data (b2_data), .prev_data (b3_data),
+    .beat_valid (b2.valid), .beat_index (b2.index),
+    .next_data (b1_data), .beat_data (b2_data), .prev_data (b3_data),
     .latest (src_latest), .outer (src_outer),
     .latest_shift (src_shift[0]), .outer_shift (src_shift[1]),
     .latest_bits (src_bits[0]), .outer_bits (src_bits[1])
@@ -184,10 +211,13 @@ module npb_lane_xbar
 
   npb_lane_capture #(.BYTES(16)) u_dst (
     .clk, .rst_n,
-    .arm_valid (net_mark), .arm_base (dst_base), .arm_bytes (dst_bytes), .arm_outer (first_net),
-    .arm_shift (3'd0), .arm_bits (5'd0),
+    .arm_valid (net_mark), .arm_base (dst_base), .arm_bytes (dst_bytes),
+    .arm_shift (3'd0), .arm_bits (5'd0), .arm_same (in_beat.marks.net_first),
+    .outer_valid (outer_mark), .outer_base (outer_dst_base), .outer_bytes (outer_dst_bytes),
+    .outer_arm_shift (3'd0), .outer_arm_bits (5'd0),
     .next_valid (b1.info.valid), .next_sof (b1.info.sof), .next_index (b1.info.index),
-    .beat_valid (b2.valid), .beat_index (b2.index), .beat_data (b2_data), .prev_data (b3_data),
+    .beat_valid (b2.valid), .beat_index (b2.index),
+    .next_data (b1_data), .beat_data (b2_data), .prev_data (b3_data),
     .latest (dst_latest), .outer (dst_outer),
     .latest_shift (dst_shift[0]), .outer_shift (dst_shift[1]),
     .latest_bits (dst_bits[0]), .outer_bits (dst_bits[1])
@@ -195,35 +225,43 @@ module npb_lane_xbar
 
   npb_lane_capture #(.BYTES(2)) u_proto (
     .clk, .rst_n,
-    .arm_valid (proto_arm), .arm_base (proto_arm_base), .arm_bytes (proto_arm_bytes),
-    .arm_outer (first_net),
+    .arm_valid (net_mark), .arm_base (proto_arm_base), .arm_bytes (proto_arm_bytes),
     .arm_shift (3'd7 - proto_last[2:0]), .arm_bits (5'(net_rd.proto_width_m1) + 5'd1),
+    .arm_same (in_beat.marks.net_first),
+    .outer_valid (outer_mark), .outer_base (outer_proto_arm_base), .outer_bytes (outer_proto_arm_bytes),
+    .outer_arm_shift (3'd7 - outer_proto_last[2:0]),
+    .outer_arm_bits (5'(outer_rd.proto_width_m1) + 5'd1),
     .next_valid (b1.info.valid), .next_sof (b1.info.sof), .next_index (b1.info.index),
-    .beat_valid (b2.valid), .beat_index (b2.index), .beat_data (b2_data), .prev_data (b3_data),
+    .beat_valid (b2.valid), .beat_index (b2.index),
+    .next_data (b1_data), .beat_data (b2_data), .prev_data (b3_data),
     .latest (proto_latest), .outer (proto_outer),
     .latest_shift (proto_latest_shift), .outer_shift (proto_outer_shift),
     .latest_bits (proto_latest_bits), .outer_bits (proto_outer_bits)
   );
 
-  npb_lane_capture #(.BYTES(3)) u_src_port (
+  npb_lane_capture #(.BYTES(3), .OUTER(1'b0)) u_src_port (
     .clk, .rst_n,
     .arm_valid (sport_arm), .arm_base (sport_arm_base), .arm_bytes (sport_arm_bytes),
-    .arm_outer (sport_arm_outer),
     .arm_shift (3'd7 - src_port_last[2:0]), .arm_bits (5'(port_rd.src_width_m1) + 5'd1),
+    .arm_same (1'b0),
+    .outer_valid (1'b0), .outer_base ('0), .outer_bytes ('0), .outer_arm_shift ('0), .outer_arm_bits ('0),
     .next_valid (b1.info.valid), .next_sof (b1.info.sof), .next_index (b1.info.index),
-    .beat_valid (b2.valid), .beat_index (b2.index), .beat_data (b2_data), .prev_data (b3_data),
+    .beat_valid (b2.valid), .beat_index (b2.index),
+    .next_data (b1_data), .beat_data (b2_data), .prev_data (b3_data),
     .latest (sport_latest), .outer (sport_outer),
     .latest_shift (sport_latest_shift), .outer_shift (sport_outer_shift),
     .latest_bits (sport_latest_bits), .outer_bits (sport_outer_bits)
   );
 
-  npb_lane_capture #(.BYTES(3)) u_dst_port (
+  npb_lane_capture #(.BYTES(3), .OUTER(1'b0)) u_dst_port (
     .clk, .rst_n,
     .arm_valid (dport_arm), .arm_base (dport_arm_base), .arm_bytes (dport_arm_bytes),
-    .arm_outer (dport_arm_outer),
     .arm_shift (3'd7 - dst_port_last[2:0]), .arm_bits (5'(port_rd.dst_width_m1) + 5'd1),
+    .arm_same (1'b0),
+    .outer_valid (1'b0), .outer_base ('0), .outer_bytes ('0), .outer_arm_shift ('0), .outer_arm_bits ('0),
     .next_valid (b1.info.valid), .next_sof (b1.info.sof), .next_index (b1.info.index),
-    .beat_valid (b2.valid), .beat_index (b2.index), .beat_data (b2_data), .prev_data (b3_data),
+    .beat_valid (b2.valid), .beat_index (b2.index),
+    .next_data (b1_data), .beat_data (b2_data), .prev_data (b3_data),
     .latest (dport_latest), .outer (dport_outer),
     .latest_shift (dport_latest_shift), .outer_shift (dport_outer_shift),
     .latest_bits (dport_latest_bits), .outer_bits (dport_outer_bits)
@@ -232,9 +270,9 @@ module npb_lane_xbar
   // --------------------------------------------------------------------------
   // Frame end: pick the level, cut the bit fields
   // --------------------------------------------------------------------------
-  // The units write their last arms in the gap after the frame, so the result
-  // is taken three cycles after the last beat.
-  logic [2:0] ending;
+  // The units write their last arms in the gap after the frame, a deferred
+  // one a cycle later, so the result is taken four cycles after the last beat.
+  logic [3:0] ending;
   logic       done;
   logic       final_net, final_single;
 
@@ -243,7 +281,7 @@ module npb_lane_xbar
   chain_t final_chain;
   /* verilator lint_on UNUSEDSIGNAL */
 
-  assign done = ending[2];
+  assign done = ending[3];
 
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n) begin
@@ -252,7 +290,7 @@ module npb_lane_xbar
       final_net    <= 1'b0;
       final_single <= 1'b0;
     end else begin
-      ending <= {ending[1:0], b1.info.valid && b1.info.eof};
+      ending <= {ending[2:0], b1.info.valid && b1.info.eof};
       if (b1.info.valid && b1.info.eof) begin
         final_chain  <= b1.chain;
         final_net    <= net_seen1;
@@ -277,9 +315,7 @@ module npb_lane_xbar
 
   assign too_deep  = final_chain.decided && !final_chain.ended;
   assign use_outer = too_deep || final_chain.truncated;
-  // With one level the outer and latest units hold the same arms, and the
-  // latest flag also covers a header cut short, which the outer flag does not.
-  assign no_ports  = (use_outer && !final_single) ? final_chain.outer_tunnel : final_chain.latest_tunnel;
+  assign no_ports  = (use_outer && !final_single) || final_chain.latest_tunnel;
 
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n) result_valid <= 1'b0;
@@ -292,15 +328,9 @@ module npb_lane_xbar
     result.truncated    <= final_chain.truncated;
     if (!final_net) begin
       result.fields <= '0;
-    end else if (use_outer) begin
-      result.fields.src_addr <= src_outer;
-      result.fields.dst_addr <= dst_outer;
-      result.fields.proto    <= proto_cut[7:0];
-      result.fields.src_port <= no_ports ? 16'd0 : cut(sport_outer, sport_outer_shift, sport_outer_bits);
-      result.fields.dst_port <= no_ports ? 16'd0 : cut(dport_outer, dport_outer_shift, dport_outer_bits);
     end else begin
-      result.fields.src_addr <= src_latest;
-      result.fields.dst_addr <= dst_latest;
+      result.fields.src_addr <= use_outer ? src_outer : src_latest;
+      result.fields.dst_addr <= use_outer ? dst_outer : dst_latest;
       result.fields.proto    <= proto_cut[7:0];
       result.fields.src_port <= no_ports ? 16'd0 : cut(sport_latest, sport_latest_shift, sport_latest_bits);
       result.fields.dst_port <= no_ports ? 16'd0 : cut(dport_latest, dport_latest_shift, dport_latest_bits);

@@ -8,7 +8,7 @@ module tb_lane;
   import npb_pkg::*;
 
   localparam int LANE       = 1;
-  localparam int FRAMES     = 2000;
+  localparam int FRAMES     = 3000;
   localparam int PORT_WORDS = 16384;
 
   // protocol identifiers of the test table
@@ -96,6 +96,7 @@ module tb_lane;
   int          pos = 0;
 
   task automatic begin_frame(input int port);
+    if (frame_total >= FRAMES) $fatal(1, "tb_lane: more than %0d frames", FRAMES);
     cur = frame_total;
     frame_total++;
     pos = 0;
@@ -400,6 +401,7 @@ module tb_lane;
   flow_fields_t m_fields;
   logic [31:0]  m_hash;
   int           hdr_offset [16];
+  int           hdr_length [16];
   int           hdr_protocol [16];
   logic         hdr_leads [16];
   int           hdr_total;
@@ -478,7 +480,8 @@ module tb_lane;
           end
           default:        length = d.parse.len_base + ((b != 0) ? (1 << d.parse.len_lshift) : 0);
         endcase
-        hdr_offset[hdr_total] = o; hdr_protocol[hdr_total] = protocol; hdr_leads[hdr_total] = 1'b0;
+        hdr_offset[hdr_total] = o; hdr_length[hdr_total] = length;
+        hdr_protocol[hdr_total] = protocol; hdr_leads[hdr_total] = 1'b0;
         hdr_total++;
         m_count++;
         if (o + length > frame_length[f]) begin
@@ -963,7 +966,7 @@ module tb_lane;
   // Each group prints its own tally, and every failure inside it carries the
   // group's name. GROUPS selects them by bit, in the order they run, and a
   // group left out is reported as skipped.
-  parameter int GROUPS = 31;
+  parameter int GROUPS = 127;
 
   int group_passed, group_failed;
 
@@ -1594,6 +1597,526 @@ module tb_lane;
   endtask
 
   // --------------------------------------------------------------------------
+  // Next field counted from the end, in an earlier beat than the length byte
+  // --------------------------------------------------------------------------
+  // 32 random layouts a table
+  parameter int END_TABLES = 16;
+
+  // The model's walk of frame f: does any header compare a next field
+  // counted from its end whose last byte lies in an earlier beat than its
+  // length byte, whole inside the header or not, and does any such field
+  // start before its header or before the frame.
+  task automatic end_field_places(input int f, input int g, output logic early, output logic early_inside,
+                                  output logic before_start, output logic before_frame);
+    early        = 1'b0;
+    early_inside = 1'b0;
+    before_start = 1'b0;
+    before_frame = 1'b0;
+    model(f, g);
+    for (int h = 0; h < hdr_total; h++) begin
+      descriptor_t d;
+      int last, length_byte;
+      d = table_of[g][hdr_protocol[h]];
+      if (h == hdr_total - 1 && m_trunc) continue;
+      if (!d.parse.next_from_end) continue;
+      last        = hdr_offset[h] + hdr_length[h] - 1 - d.parse.next_offset;
+      length_byte = hdr_offset[h] + d.parse.len_offset;
+      if (d.parse.len_rule != LEN_FIXED && (last < 0 || last / 16 < length_byte / 16)) begin
+        early = 1'b1;
+        if (last - int'(d.parse.next_wide) >= hdr_offset[h]) early_inside = 1'b1;
+      end
+      if (last - int'(d.parse.next_wide) < hdr_offset[h]) before_start = 1'b1;
+      if (last - int'(d.parse.next_wide) < 0) before_frame = 1'b1;
+    end
+  endtask
+
+  task automatic end_field_cases();
+    descriptor_t d;
+    int g, first, f, hits, hits_inside, misses, other_misses, layouts, starts, outside, ok, early_starts;
+    int placed [40];
+    logic early, early_inside, before_start, before_frame;
+
+    group_begin("next field counted from the end, in an earlier beat than the length byte");
+    sweep_state = 32'h3c6ef372;
+
+    // Protocol 0 is as long as its byte 0. Protocol 1 is 40 bytes plus
+    // byte 20 & 7, with an 8-bit next field 36 bytes back from its end.
+    g = fresh_table('0);
+    for (int p = 0; p < 16; p++) table_of[g][p] = '0;
+    table_of[g][0] = length_at(0, 1);
+    d = blank();
+    d.parse.len_rule = LEN_SCALED; d.parse.len_base = 40; d.parse.len_offset = 20; d.parse.len_mask = 8'h07;
+    d.parse.next_from_end = 1'b1; d.parse.next_offset = 36; d.parse.next_mask = 8'he0;
+    d.parse.onward0 = way(8'he0, NEXT_TERMINAL); d.parse.default_next = 5'd1;
+    table_of[g][1] = d;
+    load_table(g);
+
+    // second header at every byte from 1 to 40, the listed frame at 11
+    first = frame_total;
+    for (int s = 1; s <= 40; s++) begin
+      begin_frame(s % 4);
+      for (int i = 0; i < 96; i++) frame_byte[cur][i] = 8'h11;
+      frame_byte[cur][0]      = 8'(s);
+      frame_byte[cur][s + 3]  = 8'hf1;
+      frame_byte[cur][s + 20] = 8'h08;
+      pos = 96;
+      end_frame(96);
+      placed[s - 1] = cur;
+    end
+    run_frames(first, 400);
+    check(pending_expect() == 0, "every frame looked up");
+    f = placed[10];
+    check(lane_count[f] == 2 && !lane_truncated[f] && !lane_deep[f],
+          $sformatf("listed frame, header 2 at byte 11 with its field at byte 14: count %0d truncated %0d deep %0d, expected 2 0 0",
+                    lane_count[f], lane_truncated[f], lane_deep[f]));
+    for (int s = 1; s <= 40; s++) begin
+      f = placed[s - 1];
+      end_field_places(f, g, early, early_inside, before_start, before_frame);
+      check(m_count == 2 && !m_trunc && !m_deep && hdr_offset[1] == s && hdr_length[1] == 40 && early,
+            $sformatf("model walks header 2 at %0d, 40 bytes, field in an earlier beat", s));
+      check(lane_count[f] == 2 && !lane_truncated[f] && !lane_deep[f],
+            $sformatf("header 2 at byte %0d, field byte %0d, length byte %0d: count %0d truncated %0d deep %0d, expected 2 0 0",
+                      s, s + 3, s + 20, lane_count[f], lane_truncated[f], lane_deep[f]));
+    end
+
+    // a 14-byte flag-any header with its length bit in byte 17 and a 16-bit
+    // next field 7 bytes back from its end, in its bytes 5 and 6
+    g = fresh_table('0);
+    table_of[g][0] = length_at(0, 1);
+    d = blank();
+    d.parse.len_rule = LEN_FLAG_ANY; d.parse.len_base = 6; d.parse.len_offset = 17; d.parse.len_mask = 8'h80;
+    d.parse.len_lshift = 3;
+    d.parse.next_from_end = 1'b1; d.parse.next_offset = 7; d.parse.next_wide = 1'b1; d.parse.next_mask = 8'hff;
+    d.parse.onward0 = way(16'h86dd, NEXT_TERMINAL); d.parse.default_next = 5'd1;
+    table_of[g][1] = d;
+    load_table(g);
+    first = frame_total;
+    for (int s = 1; s <= 40; s++) begin
+      begin_frame(s % 4);
+      for (int i = 0; i < 96; i++) frame_byte[cur][i] = 8'h11;
+      frame_byte[cur][0]      = 8'(s);
+      frame_byte[cur][s + 5]  = 8'h86;
+      frame_byte[cur][s + 6]  = 8'hdd;
+      frame_byte[cur][s + 17] = 8'h80;
+      pos = 96;
+      end_frame(96);
+      placed[s - 1] = cur;
+    end
+    run_frames(first, 400);
+    check(pending_expect() == 0, "every flag-any frame looked up");
+    early_starts = 0;
+    for (int s = 1; s <= 40; s++) begin
+      f = placed[s - 1];
+      end_field_places(f, g, early, early_inside, before_start, before_frame);
+      if (early) early_starts++;
+      check(m_count == 2 && !m_trunc && !m_deep && hdr_length[1] == 14,
+            $sformatf("model walks the flag-any header at %0d as 14 bytes", s));
+      check(lane_count[f] == 2 && !lane_truncated[f] && !lane_deep[f],
+            $sformatf("flag-any header at byte %0d, field bytes %0d and %0d, length byte %0d: count %0d truncated %0d deep %0d, expected 2 0 0",
+                      s, s + 5, s + 6, s + 17, lane_count[f], lane_truncated[f], lane_deep[f]));
+    end
+    check(early_starts > 0, "some flag-any headers put the field in an earlier beat");
+
+    // Random layouts: protocols 1 and 2 alternate with every length rule,
+    // both widths, small and large bases and fields counted from the end,
+    // until TERMINAL, truncation or the stage count.
+    hits = 0; hits_inside = 0; misses = 0; other_misses = 0; layouts = 0; starts = 0; outside = 0;
+    for (int t = 0; t < END_TABLES; t++) begin
+      g = fresh_table('0);
+      table_of[g][0] = length_at(0, 1);
+      for (int p = 1; p <= 2; p++) begin
+        int base;
+        logic wide;
+        d = blank();
+        wide = sweep_random() % 2;
+        base = (sweep_random() % 2) ? 24 + sweep_random() % 49 : sweep_random() % 12;
+        d.parse.len_rule      = len_rule_t'((t + p) % 4);
+        d.parse.len_base      = 8'(base);
+        d.parse.len_offset    = 5'(sweep_random() % 32);
+        d.parse.len_mask      = 8'h01;
+        d.parse.len_lshift    = 3'(1 + sweep_random() % 3);
+        d.parse.next_from_end = 1'b1;
+        d.parse.next_wide     = wide;
+        d.parse.next_offset   = 6'(sweep_random() % 64);
+        d.parse.next_mask     = 8'h01;
+        d.parse.onward0 = way(16'h0000, p == 1 ? 2 : 1);
+        d.parse.onward1 = way(16'h0001, NEXT_TERMINAL);
+        if (wide) begin
+          d.parse.onward2 = way(16'h0100, p == 1 ? 2 : 1);
+          d.parse.onward3 = way(16'h0101, p == 1 ? 2 : 1);
+        end
+        d.parse.default_next = 5'(p);
+        table_of[g][p] = d;
+      end
+      load_table(g);
+      first = frame_total;
+      for (int i = 0; i < 32; i++) begin
+        int length;
+        length = 64 + sweep_random() % 97;
+        begin_frame(i % 4);
+        for (int b = 0; b < length; b++) frame_byte[cur][b] = 8'(sweep_random() % 2);
+        frame_byte[cur][0] = 8'(1 + sweep_random() % 40);
+        pos = length;
+        end_frame(length);
+      end
+      run_frames(first, 400);
+      for (f = first; f < frame_total; f++) begin
+        end_field_places(f, g, early, early_inside, before_start, before_frame);
+        ok = lane_count[f] == m_count && lane_deep[f] == m_deep && lane_truncated[f] == m_trunc;
+        layouts++;
+        if (early) hits++;
+        if (early_inside) hits_inside++;
+        if (before_start) starts++;
+        if (before_frame) outside++;
+        if (!ok && early) misses++;
+        if (!ok && !early) other_misses++;
+      end
+    end
+    check(pending_expect() == 0, "every random layout looked up");
+    check(hits_inside > 0 && starts > 0 && outside > 0,
+          $sformatf("sweep reaches every place: %0d early inside the header, %0d before the header, %0d before the frame",
+                    hits_inside, starts, outside));
+    check(misses == 0, $sformatf("%0d of %0d random layouts with a field in an earlier beat than its length byte walked wrongly",
+                                 misses, hits));
+    check(other_misses == 0, $sformatf("%0d of %0d other random layouts walked wrongly", other_misses, layouts - hits));
+    $display("tb_lane group %s: %0d of 40 flag-any starts early; %0d random layouts, %0d early (%0d inside the header), %0d before the header start, %0d before the frame start",
+             group_name, early_starts, layouts, hits, hits_inside, starts, outside);
+    group_end();
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Outer level with a later level close behind
+  // --------------------------------------------------------------------------
+  // 24 random frames a table, with their reversed copies
+  parameter int OUTER_TABLES = 12;
+
+  // last byte of a field at a bit offset from a header
+  function automatic int field_end(input int header, input int offset, input int width);
+    return header + (offset + width - 1) / 8;
+  endfunction
+
+  // The model's walk of frame f: do two network headers start in one beat,
+  // and does a later network header have a field that ends before the same
+  // field of the outer one or less than 16 bytes after it. A header without
+  // a protocol field still gives its level a zero protocol, so its protocol
+  // is taken to end at the header start.
+  task automatic outer_neighbours(input int f, input int g, output logic shared_beat, output logic close);
+    int outer;
+    extract_desc_t e, o;
+    shared_beat = 1'b0;
+    close       = 1'b0;
+    outer       = -1;
+    model(f, g);
+    for (int h = 0; h < hdr_total; h++) begin
+      descriptor_t d;
+      d = table_of[g][hdr_protocol[h]];
+      e = d.extract;
+      if (!(e.src_addr_valid && e.dst_addr_valid)) continue;
+      for (int k = 0; k < h; k++) begin
+        extract_desc_t x;
+        d = table_of[g][hdr_protocol[k]];
+        x = d.extract;
+        if (x.src_addr_valid && x.dst_addr_valid && hdr_offset[k] / 16 == hdr_offset[h] / 16) shared_beat = 1'b1;
+      end
+      if (outer < 0) begin
+        outer = h;
+        o     = e;
+        continue;
+      end
+      begin
+        int gap [3];
+        gap[0] = field_end(hdr_offset[h], e.src_addr_offset, e.src_addr_width) -
+                 field_end(hdr_offset[outer], o.src_addr_offset, o.src_addr_width);
+        gap[1] = field_end(hdr_offset[h], e.dst_addr_offset, e.dst_addr_width) -
+                 field_end(hdr_offset[outer], o.dst_addr_offset, o.dst_addr_width);
+        gap[2] = (e.proto_valid ? field_end(hdr_offset[h], e.proto_offset, e.proto_width_m1 + 1) : hdr_offset[h]) -
+                 (o.proto_valid ? field_end(hdr_offset[outer], o.proto_offset, o.proto_width_m1 + 1)
+                                : hdr_offset[outer]);
+        for (int i = 0; i < 3; i++) if (gap[i] < 16) close = 1'b1;
+      end
+    end
+  endtask
+
+  task automatic outer_close_cases();
+    descriptor_t d;
+    int g, first, forward, reverse, f;
+    int frames, keyed_outer, shared, near, wrong_near, wrong_other, pairs, pairs_apart;
+    int pair_of [FRAMES];
+    logic shared_beat, close;
+
+    group_begin("outer level with a later level close behind");
+    sweep_state = 32'h9e3779b9;
+
+    // A: 20-byte headers with the source at byte 16 and the destination at
+    // byte 4. Every onward entry is zero, so the zero next field leads back
+    // to protocol 0 and protocol 1 is not reached.
+    g = fresh_table('0);
+    for (int p = 0; p < 16; p++) table_of[g][p] = '0;
+    d = '0;
+    d.parse.len_base = 20; d.parse.default_next = 5'd1;
+    d.extract.src_addr_valid = 1'b1; d.extract.src_addr_offset = 128; d.extract.src_addr_width = 32;
+    d.extract.dst_addr_valid = 1'b1; d.extract.dst_addr_offset = 32;  d.extract.dst_addr_width = 32;
+    table_of[g][0] = d;
+    d.extract.src_addr_offset = 0; d.parse.default_next = 5'd0;
+    table_of[g][1] = d;
+    load_table(g);
+    first = frame_total;
+    begin_frame(0);
+    for (int i = 0; i < 340; i++) frame_byte[cur][i] = 8'(i);
+    pos = 340;
+    end_frame(340);
+    forward = cur;
+    copy_frame(forward, 1);
+    swap_bytes(4, 16, 4);
+    reverse = cur;
+    run_frames(first, 600);
+    check(pending_expect() == 0, "frame A looked up");
+    model(forward, g);
+    check(m_deep && m_count == STAGES && m_fields.src_addr == 128'h10111213 && m_fields.dst_addr == 128'h04050607 &&
+          m_hash == 32'h4884f3be, $sformatf("model keys frame A on header 1, hash %h", m_hash));
+    model(reverse, g);
+    check(m_deep && m_fields.src_addr == 128'h04050607 && m_fields.dst_addr == 128'h10111213 &&
+          m_hash == 32'h4884f3be, $sformatf("model keys frame A reversed on header 1, hash %h", m_hash));
+    check(lane_deep[forward] && lane_hash[forward] == 32'h4884f3be,
+          $sformatf("frame A, 17 headers of 20 bytes: deep %0d hash %h, expected 1 4884f3be", lane_deep[forward],
+                    lane_hash[forward]));
+    check(lane_deep[reverse] && lane_hash[reverse] == 32'h4884f3be,
+          $sformatf("frame A reversed: deep %0d hash %h, expected 1 4884f3be", lane_deep[reverse], lane_hash[reverse]));
+    check(lane_hash[forward] == lane_hash[reverse],
+          $sformatf("frame A, both directions: hashes %h and %h", lane_hash[forward], lane_hash[reverse]));
+
+    // A with protocols 0 and 1 alternating, the same outer level
+    g = fresh_table('0);
+    for (int p = 0; p < 2; p++) begin
+      d = table_of[g - 1][p];
+      d.parse.onward0 = way(0, NEXT_NONE); d.parse.onward1 = way(0, NEXT_NONE);
+      d.parse.onward2 = way(0, NEXT_NONE); d.parse.onward3 = way(0, NEXT_NONE);
+      table_of[g][p] = d;
+    end
+    load_table(g);
+    first = frame_total;
+    copy_frame(forward, 2);
+    forward = cur;
+    copy_frame(reverse, 3);
+    reverse = cur;
+    run_frames(first, 600);
+    check(pending_expect() == 0, "frame A with alternating protocols looked up");
+    model(forward, g);
+    check(m_deep && hdr_protocol[1] == 1 && m_hash == 32'h4884f3be,
+          $sformatf("model keys frame A with alternating protocols on header 1, hash %h", m_hash));
+    check(lane_hash[forward] == 32'h4884f3be && lane_hash[reverse] == 32'h4884f3be,
+          $sformatf("frame A with alternating protocols, both directions: hashes %h and %h, expected 4884f3be",
+                    lane_hash[forward], lane_hash[reverse]));
+
+    // B: 8-byte headers, source at byte 0 and destination at byte 4
+    g = fresh_table('0);
+    table_of[g][1] = table_of[g - 2][1];
+    for (int p = 2; p < 16; p++) table_of[g][p] = '0;
+    d = '0;
+    d.parse.len_base = 8;
+    d.extract.src_addr_valid = 1'b1; d.extract.src_addr_offset = 0;  d.extract.src_addr_width = 32;
+    d.extract.dst_addr_valid = 1'b1; d.extract.dst_addr_offset = 32; d.extract.dst_addr_width = 32;
+    table_of[g][0] = d;
+    load_table(g);
+    first = frame_total;
+    begin_frame(2);
+    for (int i = 0; i < 160; i++) frame_byte[cur][i] = 8'(i);
+    pos = 160;
+    end_frame(160);
+    forward = cur;
+    run_frames(first, 400);
+    check(pending_expect() == 0, "frame B looked up");
+    model(forward, g);
+    check(m_deep && m_fields.src_addr == 128'h00010203 && m_fields.dst_addr == 128'h04050607 &&
+          m_hash == 32'hc70f1c53, $sformatf("model keys frame B on header 1, hash %h", m_hash));
+    check(lane_deep[forward] && lane_hash[forward] == 32'hc70f1c53,
+          $sformatf("frame B, 20 headers of 8 bytes: deep %0d hash %h, expected 1 c70f1c53", lane_deep[forward],
+                    lane_hash[forward]));
+
+    // C: a 30-byte network header whose destination (frame bytes 37 to 48)
+    // and protocol (header bits 268 to 272) lie past its end, then a 40-byte
+    // one without a protocol, destination at frame bytes 50 to 60, cut by the
+    // frame end at 69
+    g = fresh_table('0);
+    d = blank();
+    d.parse.len_base = 30; d.parse.default_next = 5'd1;
+    d.extract.src_addr_valid = 1'b1; d.extract.src_addr_offset = 32;  d.extract.src_addr_width = 96;
+    d.extract.dst_addr_valid = 1'b1; d.extract.dst_addr_offset = 296; d.extract.dst_addr_width = 96;
+    d.extract.proto_valid    = 1'b1; d.extract.proto_offset    = 268; d.extract.proto_width_m1 = 4;
+    table_of[g][0] = d;
+    d = blank();
+    d.parse.len_base = 40;
+    d.extract.src_addr_valid = 1'b1; d.extract.src_addr_offset = 64;  d.extract.src_addr_width = 88;
+    d.extract.dst_addr_valid = 1'b1; d.extract.dst_addr_offset = 160; d.extract.dst_addr_width = 88;
+    table_of[g][1] = d;
+    load_table(g);
+    first = frame_total;
+    begin_frame(3);
+    for (int i = 0; i < 69; i++) frame_byte[cur][i] = 8'h80 + 8'(i);
+    pos = 69;
+    end_frame(69);
+    forward = cur;
+    copy_frame(forward, 0);
+    swap_bytes(4, 37, 12);
+    reverse = cur;
+    run_frames(first, 400);
+    check(pending_expect() == 0, "frame C looked up");
+    model(forward, g);
+    check(m_trunc && m_count == 2 && m_fields.src_addr == 128'h8485868788898a8b8c8d8e8f &&
+          m_fields.dst_addr == 128'ha5a6a7a8a9aaabacadaeafb0 && m_fields.proto == 8'd3 && m_hash == 32'h47c828ca,
+          $sformatf("model keys frame C on header 1, hash %h", m_hash));
+    check(lane_truncated[forward] && lane_hash[forward] == 32'h47c828ca,
+          $sformatf("frame C, outer fields past the outer header's end: truncated %0d hash %h, expected 1 47c828ca",
+                    lane_truncated[forward], lane_hash[forward]));
+    check(lane_truncated[reverse] && lane_hash[reverse] == 32'h47c828ca,
+          $sformatf("frame C reversed: truncated %0d hash %h, expected 1 47c828ca", lane_truncated[reverse],
+                    lane_hash[reverse]));
+
+    // Random tables: protocol 0 places the first network header, protocols
+    // 1 to 3 are network headers with random fields, 1 and 2 short, 3 up to
+    // 64 bytes, protocol 4 a transport header and protocol 5 a bare tag. The
+    // next fields lead on three times in four, so most chains end too deep
+    // or truncated.
+    frames = 0; keyed_outer = 0; shared = 0; near = 0; wrong_near = 0; wrong_other = 0;
+    pairs = 0; pairs_apart = 0;
+    for (int t = 0; t < OUTER_TABLES; t++) begin
+      g = fresh_table('0);
+      table_of[g][0] = length_at(0, 1);
+      for (int p = 1; p <= 3; p++) begin
+        int bytes, low, high;
+        d = blank();
+        if (p < 3) begin
+          d.parse.len_base = 8'(2 + sweep_random() % 13);
+        end else begin
+          d.parse.len_rule = LEN_SCALED; d.parse.len_base = 4; d.parse.len_offset = 5'(sweep_random() % 8);
+          d.parse.len_mask = 8'h0f; d.parse.len_lshift = 2;
+        end
+        d.parse.next_offset = 6'(sweep_random() % 16); d.parse.next_mask = 8'h03;
+        d.parse.onward0 = way(0, 1); d.parse.onward1 = way(1, 2);
+        d.parse.onward2 = way(2, 3); d.parse.onward3 = way(3, 4);
+        bytes = 4 * (1 + sweep_random() % 4);
+        low   = sweep_random() % 21;
+        high  = low + bytes + sweep_random() % 21;
+        d.extract.src_addr_valid = 1'b1; d.extract.src_addr_width = 8'(8 * bytes);
+        d.extract.dst_addr_valid = 1'b1; d.extract.dst_addr_width = 8'(8 * bytes);
+        if (sweep_random() % 2) begin
+          d.extract.src_addr_offset = 9'(8 * low);
+          d.extract.dst_addr_offset = 9'(8 * high);
+        end else begin
+          d.extract.src_addr_offset = 9'(8 * high);
+          d.extract.dst_addr_offset = 9'(8 * low);
+        end
+        if (sweep_random() % 4 == 0) d.extract.dst_addr_width = 8'(32 * (1 + sweep_random() % 4));
+        if (sweep_random() % 2) begin
+          d.extract.proto_valid = 1'b1; d.extract.proto_offset = 9'(sweep_random() % 384);
+          d.extract.proto_width_m1 = 3'(sweep_random() % 8);
+        end
+        if (sweep_random() % 4 == 0) begin
+          d.extract.src_port_valid = 1'b1; d.extract.src_port_offset = 9'(sweep_random() % 384);
+          d.extract.src_port_width_m1 = 4'(sweep_random() % 16);
+          d.extract.dst_port_valid = 1'b1; d.extract.dst_port_offset = 9'(sweep_random() % 384);
+          d.extract.dst_port_width_m1 = 4'(sweep_random() % 16);
+        end
+        table_of[g][p] = d;
+      end
+      d = with_ports(blank());
+      d.parse.len_base = 8; d.parse.next_offset = 4; d.parse.next_mask = 8'h03;
+      d.parse.onward0 = way(0, 1); d.parse.onward1 = way(1, NEXT_TERMINAL);
+      d.parse.onward2 = way(2, 5); d.parse.onward3 = way(3, 2);
+      table_of[g][4] = d;
+      d = blank();
+      d.parse.len_base = 4; d.parse.next_offset = 1; d.parse.next_mask = 8'h03;
+      d.parse.onward0 = way(0, 1); d.parse.onward1 = way(1, 2);
+      d.parse.onward2 = way(2, 3); d.parse.onward3 = way(3, NEXT_TERMINAL);
+      table_of[g][5] = d;
+      load_table(g);
+
+      // Each frame keyed on its outer level is followed by its reverse, the
+      // outer addresses swapped, when both addresses have one width, do not
+      // overlap and the swap leaves the walk alone.
+      first = frame_total;
+      for (int i = 0; i < 24; i++) begin
+        int length;
+        length = (i % 2) ? 60 + sweep_random() % 40 : 100 + sweep_random() % 120;
+        begin_frame(i % 4);
+        for (int b = 0; b < length; b++) frame_byte[cur][b] = 8'(sweep_random());
+        frame_byte[cur][0] = 8'(1 + sweep_random() % 24);
+        pos = length;
+        end_frame(length);
+        forward = cur;
+        pair_of[forward] = -1;
+        model(forward, g);
+        if (m_deep || m_trunc) begin
+          int outer, src, dst, bytes, count;
+          logic deep, trunc;
+          flow_fields_t fields;
+          outer = -1;
+          for (int h = hdr_total - 1; h >= 0; h--) begin
+            d = table_of[g][hdr_protocol[h]];
+            if (d.extract.src_addr_valid && d.extract.dst_addr_valid) outer = h;
+          end
+          if (outer >= 0) begin
+            d     = table_of[g][hdr_protocol[outer]];
+            bytes = d.extract.src_addr_width / 8;
+            src   = hdr_offset[outer] + d.extract.src_addr_offset / 8;
+            dst   = hdr_offset[outer] + d.extract.dst_addr_offset / 8;
+            if (d.extract.dst_addr_width == d.extract.src_addr_width && (src + bytes <= dst || dst + bytes <= src) &&
+                m_fields.src_port == 16'd0 && m_fields.dst_port == 16'd0) begin
+              count  = m_count;
+              deep   = m_deep;
+              trunc  = m_trunc;
+              fields = m_fields;
+              copy_frame(forward, (i + 1) % 4);
+              swap_bytes(src, dst, bytes);
+              reverse = cur;
+              pair_of[reverse] = -1;
+              model(reverse, g);
+              if (m_count == count && m_deep == deep && m_trunc == trunc && m_fields.src_addr == fields.dst_addr &&
+                  m_fields.dst_addr == fields.src_addr && m_fields.proto == fields.proto &&
+                  m_fields.src_port == 16'd0 && m_fields.dst_port == 16'd0)
+                pair_of[forward] = reverse;
+            end
+          end
+        end
+      end
+      run_frames(first, 600);
+
+      for (f = first; f < frame_total; f++) begin
+        logic ok;
+        outer_neighbours(f, g, shared_beat, close);
+        ok = lane_hash[f] == m_hash && lane_count[f] == m_count && lane_deep[f] == m_deep &&
+             lane_truncated[f] == m_trunc;
+        frames++;
+        if (shared_beat) shared++;
+        if (m_deep || m_trunc) begin
+          keyed_outer++;
+          if (close) near++;
+          if (!ok && close) wrong_near++;
+          if (!ok && !close) wrong_other++;
+        end else if (!ok) begin
+          wrong_other++;
+        end
+        if (pair_of[f] >= 0) begin
+          pairs++;
+          if (lane_hash[f] != lane_hash[pair_of[f]]) pairs_apart++;
+        end
+      end
+    end
+    check(pending_expect() == 0, "every random frame looked up");
+    check(shared > 0 && near > 0 && pairs > 0,
+          $sformatf("sweep reaches its cases: %0d frames with two network headers in one beat, %0d with a later field close behind, %0d pairs",
+                    shared, near, pairs));
+    check(wrong_near == 0, $sformatf("%0d of %0d frames keyed on the outer level with a later field close behind hashed wrongly",
+                                     wrong_near, near));
+    check(wrong_other == 0, $sformatf("%0d of %0d other random frames hashed or walked wrongly", wrong_other,
+                                      frames - near));
+    check(pairs_apart == 0, $sformatf("%0d of %0d reversed pairs hash apart", pairs_apart, pairs));
+    $display("tb_lane group %s: %0d random frames, %0d keyed on the outer level, %0d with two network headers in one beat, %0d with a later field ending less than 16 bytes after the outer one, %0d reversed pairs",
+             group_name, frames, keyed_outer, shared, near, pairs);
+    group_end();
+  endtask
+
+  // --------------------------------------------------------------------------
   // Sequence
   // --------------------------------------------------------------------------
   int first, total, hash_a, hash_b, spacing_ok, mark;
@@ -1838,6 +2361,10 @@ module tb_lane;
     else             $display("tb_lane group outer level of a too-deep or truncated frame: skipped");
     if (GROUPS & 16) abort_last_beat_cases();
     else             $display("tb_lane group abort beat in place of the frame's last beat: skipped");
+    if (GROUPS & 32) end_field_cases();
+    else             $display("tb_lane group next field counted from the end, in an earlier beat than the length byte: skipped");
+    if (GROUPS & 64) outer_close_cases();
+    else             $display("tb_lane group outer level with a later level close behind: skipped");
     repeat (4) @(negedge clk);
     check(dut.used_words == 10'd0, "packet buffer empty after the grouped cases");
 

@@ -205,10 +205,10 @@ module tb_parser_stage;
           $sformatf("%s: count %0d truncated %0d", name, result.count, result.truncated));
   endtask
 
-  // tunnel flags of a transport header, given the chain state it arrives with
+  // tunnel and level flags of a header, given the chain state it arrives with
   task automatic run_tunnel(input string name, input int length, input int offset, input int code,
-                            input logic prev_net, input logic latest_in, input logic outer_in,
-                            input logic end_ended, input logic end_latest, input logic end_outer);
+                            input logic prev_net, input logic latest_in, input logic seen_in,
+                            input logic end_ended, input logic end_latest, input logic end_seen);
     chain_t c;
     c = '0;
     c.decided       = 1'b1;
@@ -217,13 +217,13 @@ module tb_parser_stage;
     c.count         = 4'd2;
     c.prev_net      = prev_net;
     c.latest_tunnel = latest_in;
-    c.outer_tunnel  = outer_in;
+    c.net_seen      = seen_in;
     send(length, c, 0);
     repeat (14) @(negedge clk);
     check(result.decided && result.ended == end_ended && result.latest_tunnel == end_latest
-          && result.outer_tunnel == end_outer,
-          $sformatf("%s: ended %0d latest %0d outer %0d", name, result.ended,
-                    result.latest_tunnel, result.outer_tunnel));
+          && result.net_seen == end_seen,
+          $sformatf("%s: ended %0d latest %0d network seen %0d", name, result.ended,
+                    result.latest_tunnel, result.net_seen));
   endtask
 
   initial begin
@@ -321,12 +321,12 @@ module tb_parser_stage;
     // UDP after a network header leading on to GTP-U is a tunnel
     clear_frame();
     frame[36] = 8'h08; frame[37] = 8'h68;
-    run_tunnel("udp tunnel", 80, 34, P_UDP, 1, 0, 0, 0, 1, 1);
+    run_tunnel("udp tunnel", 80, 34, P_UDP, 1, 0, 1, 0, 1, 1);
 
     // UDP ending the chain, or not after a network header, is no tunnel
     clear_frame();
     frame[36] = 8'h00; frame[37] = 8'd53;
-    run_tunnel("udp last", 80, 34, P_UDP, 1, 0, 0, 1, 0, 0);
+    run_tunnel("udp last", 80, 34, P_UDP, 1, 0, 1, 1, 0, 1);
     clear_frame();
     frame[36] = 8'h08; frame[37] = 8'h68;
     run_tunnel("udp after udp", 80, 34, P_UDP, 0, 0, 0, 0, 0, 0);
@@ -336,10 +336,10 @@ module tb_parser_stage;
     frame[56] = 8'h08; frame[57] = 8'h68;
     run_tunnel("udp truncated", 60, 54, P_UDP, 1, 0, 0, 1, 0, 0);
 
-    // a network header opens a new level, the outer flag stays
+    // a network header opens a new level and is seen
     clear_frame();
     frame[14] = 8'h45; frame[23] = 8'd47;
-    run_tunnel("new level", 64, 14, P_IPV4, 0, 1, 1, 0, 0, 1);
+    run_tunnel("new level", 64, 14, P_IPV4, 0, 1, 0, 0, 0, 1);
 
     // a header that is neither keeps both flags
     clear_frame();

@@ -159,29 +159,41 @@ div_clk and the latch timing are matters for timing analysis.
 The header stage's third form is proved equal to its second form at its
 ports in every cycle by formal/stage/npb_lane_stage.sby. The props file holds
 the second form as a reference module and a harness that drives both forms
-with the same free inputs from reset, with the same table contents. Besides
-out_beat it checks the correspondence that carries the proof: the beat and
-data pipelines, the tables, the flags and values of every tap, and the
-positions and field groups wherever a header is live. The proof runs on the
-ASIC side of npb_lutram with ABC's property-directed reachability. The stage
-is instantiated with LAG 0, without the input delay of the later stages,
-and the reference has the stage's tap 5 compare, which takes a next field
-counted from the header start before the length byte. The input delay is
-not covered by the proof.
+with the same free inputs from reset, with the same table and beat history
+contents. Besides out_beat it checks the correspondence that carries the
+proof: the beat and data pipelines, the tables, the beat history, the flags
+and values of every tap, and the positions and field groups wherever a
+header is live. The proof runs on the ASIC side of npb_lutram with ABC's
+property-directed reachability. The stage is instantiated with LAG 0,
+without the input delay of the later stages, which the proof does not cover.
 
-| Run                                                   | Result                                                   | Time  |
-|-------------------------------------------------------|----------------------------------------------------------|-------|
-| third form against the second                         | PASS, 111 assertions                                     | 4 min |
-| planted fault, tap 4 keeping the wrong three bytes    | FAIL at step 6, on the field group against the reference | 79 s  |
-| stage at LAG 0 against the second form, same compare  | PASS                                                     | 177 s |
-| planted fault, the stage's earlier tap 5 compare      | FAIL at step 7, on value_found at tap 6                  | 39 s  |
+The reference has the stage's present tap 5 compare, marks and chain state.
+It reads the beat that holds the next field from its own beat history at
+tap 3, written as the stage's is, and compares a field counted from the end
+that lies in an earlier beat, or before the frame, with the length byte's
+beat. It differs from the stage only in the positions, which are wider, and
+in the group select, which takes the whole history word from a register and
+picks the group inside tap 4. Yosys merges the registers of the two copies
+of each table and of the beat history, which are written alike, so all but
+one of their checks are removed before the solver and the count stays at
+111.
+
+The last runs are listed below. Each time is the wall time of one run. The
+fault in the stage ran beside a second run of the proof, which then passed
+in 146 s.
+
+| Run                                                             | Result                                                   | Time  |
+|-----------------------------------------------------------------|----------------------------------------------------------|-------|
+| stage at LAG 0 against the second form                          | PASS, 111 assertions                                     | 121 s |
+| planted fault in the stage, tap 4 keeping the wrong three bytes | FAIL at step 6, on the field group against the reference | 36 s  |
+| planted fault in the reference, no early compare at tap 4       | FAIL at step 7, on at_next at taps 5 and 6               | 30 s  |
+| the same fault, only the port check kept, 16 steps of BMC       | FAIL at step 8, on out_beat                              | 21 s  |
 
 ```
 cd formal/stage && sby -f npb_lane_stage.sby
 ```
 
-The proof is not run by scripts/run_proofs.sh or in CI. It takes about four
-minutes, past the script's 120 s limit, and the script counts assertions in
-the SMT2 model, which the ABC engine does not write. It was last run at the
-commit that gave the stage its input delay (record *Header stage walk: late
-chain and early next field*, section 3).
+The proof is not run by scripts/run_proofs.sh or in CI. It takes two to
+two and a half minutes, past the script's 120 s limit, and the script counts
+assertions in the SMT2 model, which the ABC engine does not write. It was
+last run on the stage that reads the next field from its beat history.

@@ -55,6 +55,7 @@ ports and ports 2, 3, 6 and 7 are tool ports with weights 4, 3, 2 and 1.
 | `r9`     | copies at several ages under windows of 100, 250 and 60 units, changed by commits, with pairs that straddle a change |
 | `commit` | ports 0 to 3 at line rate with 1,996-byte frames while lane 1 is nearly idle, Geneve added by a commit, a second commit asked 20 us later and held off, a commit followed at once by a shadow write, and a fourth commit that takes it |
 | `resets` | every stack kind on ports 0, 1, 4 and 5 at about 45% of line rate with 10% copies for 520 us, and at separate times a reset of rx1 while the lane reads a frame that has just ended, of rx5 in the middle of a frame, of the transmit domain held for 3 us, of the SDRAM domain, and port 0 lost in mid-frame for 15 us. Register writes and reads follow each reset at once, and LINK is read again once each domain is back |
+| `walk`   | descriptor tables rewritten by commits: a second header whose next field, counted from its end, lies in an earlier beat than its length byte, at starts across two beats, a flag-any header of that kind, and too-deep and truncated frames whose outer level is followed closely by later levels or shares a beat with one, in both directions |
 
 The stack kinds are: Ethernet alone, C-tag, S-tag, S-tag with C-tag, 0x9100
 with C-tag (not parsed by the default table), IPv4 with options, IPv6, UDP,

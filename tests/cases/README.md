@@ -21,6 +21,7 @@ the command that wrote it, run from the repository root after
 | `r9`     | 30     | 1,189    | `<build>/npb_gen --profile r9 --seed 1 --out tests/cases/r9`         |
 | `commit` | 80     | 997      | `<build>/npb_gen --profile commit --seed 1 --out tests/cases/commit` |
 | `resets` | 280    | 1,273    | `<build>/npb_gen --profile resets --seed 1 --out tests/cases/resets` |
+| `walk`   | 29     | 984      | `<build>/npb_gen --profile walk --seed 1 --out tests/cases/walk`     |
 
 The host set-up of every case takes the first 680 us or so, at the
 generator's assumed 300 ns a host request, and traffic follows it. The
