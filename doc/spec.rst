@@ -777,29 +777,30 @@ against the 580 derived, and the earlier two-step form took 1,011 (run record
 version nibble and the length byte are still 16-to-1 byte multiplexers inside
 one tap, about 13 LUT4 a bit without wide LUTs against the 8 assumed above,
 so the lane estimate is not met. The input delay of the later stages
-(section 7.1) adds 42 DPR16X4 cells and about 300 LUT sites to the stage
-alone. Without that delay, the third form is proved equal to the second,
+(section 7.1) adds 45 DPR16X4 cells and about 300 LUT sites to the stage
+alone, and the copy of the frame's beats that the next field is read from
+adds 34 cells, 204 LUT sites, to every stage. Without that delay, the third form is proved equal to the second,
 given the same tap 5 compare, beat history and marks, at its ports in every
 cycle (formal/stage).
 
 The synthesis of the whole design with its hierarchy kept gives the figures
 below for one lane of eleven stages with the third stage form, the input
-delay and the early hand-on of section 7.1, from `make units` at commit
-60f2cba (run record *release-8*, section 2). LUT sites count a CCU2C as two
-and a DPR16X4 as six.
+delay, the beat copy and the early hand-on of section 7.1, from `make units`
+at commit d87b771 (run record *release-9*, section 3). LUT sites count a
+CCU2C as two and a DPR16X4 as six.
 
 ====================================  ================  ======
 Part of one lane                      LUT sites         Flops
 ====================================  ================  ======
-header stage 0                        934 to 942        1,068
-each of header stages 1 to 9          1,229 to 1,248    1,103
-header stage 10                       1,239 to 1,243    1,681
-eleven header stages                  13,386 to 13,417  12,676
-aggregator, buffer and commit logic   2,847             2,672
-parser lane, as budgeted              16,248            15,348
-crossbar                              3,880             2,007
+header stage 0                        1,156 to 1,166    976
+each of header stages 1 to 9          1,507 to 1,515    1,011
+header stage 10                       1,495 to 1,504    1,823
+eleven header stages                  16,224 to 16,231  11,898
+aggregator, buffer and commit logic   2,852             2,672
+parser lane, as budgeted              19,079            14,570
+crossbar                              4,062             2,782
 key unit                              1,171             676
-lane with crossbar and key unit       21,299            18,031
+lane with crossbar and key unit       24,312            18,028
 ====================================  ================  ======
 
 A range runs from the smallest to the largest instance, and the parser lane

@@ -54,10 +54,9 @@ beside the tests:
 | docs | every document under doc/ parses without a docutils warning |
 | synth, pack | synth_ecp5 of the whole design and nextpnr-ecp5 --pack-only |
 
-A clean clone at commit 8b1d1b6 passed `.ci/run` with an empty HOME in 12
-minutes (16 steps passed, 0 failed; 68 unit runs), as did commit 4b7f85e in
-8 minutes. The release figures below are from 4b7f85e; the commits after it
-change documents only.
+A clean clone at commit d87b771 passed `.ci/run` with an empty HOME in 9
+minutes (16 steps passed, 0 failed; 68 unit runs). The release figures below
+are from d87b771; the commits after it change documents only.
 
 Runs outside CI:
 
@@ -68,44 +67,48 @@ Runs outside CI:
 | `make units` | per-unit utilization from a synthesis that keeps the hierarchy |
 | `make model` | the Murphi models (needs the rumur package) |
 | `python3 scripts/io_budget.py DIR` | the interface timing budgets of a routed run |
-| `scripts/run_top.sh --build DIR --side asic --simulator verilator --case NAME` | one top-level case: smoke, resets, r4 to r9, commit, rate, rate64, rate_trace, rate_mixed, rate_deep |
+| `scripts/run_top.sh --build DIR --side asic --simulator verilator --case NAME` | one top-level case: smoke, resets, r4 to r9, commit, walk, rate, rate64, rate_trace, rate_mixed, rate_deep |
 
 ## Status
 
 Main mends the faults of design review rows R51 to R60 that release 2.0
-had: the parser walk (next fields ahead of the length byte or beyond the
-header end), the ports of a network header, the outer level of a too-deep
-or truncated frame, TX_CTL below 1000 Mb/s, the SDRAM read capture cycle,
-the record of a frame cut at its last beat, receive counts at a clock stop,
-and the clock, Gray-skew and interface budget checks of each seed. Every
-header stage but the last hands its beat on at tap 2, so that the stage
-delays of the mended walk fit the device (specification section 7.1).
+had: the parser walk (next fields ahead of the length byte, counted from
+either end, or beyond the header end), the ports of a network header, the
+outer level of a too-deep or truncated frame, also when a later level
+follows closely or starts in the same beat, TX_CTL below 1000 Mb/s, the
+SDRAM read capture cycle, the record of a frame cut at its last beat,
+receive counts at a clock stop, and the clock, Gray-skew and interface
+budget checks of each seed. Every header stage reads its next field from a
+copy of the frame's last sixteen beats, and every stage but the last hands
+its beat on at tap 2 (specification section 7.1).
 
-The figures below are from `make release` at commit 4b7f85e, from a clean
-clone with an empty build folder and an empty HOME (run M of
-runs/release-8.md). "Met" means the figure was measured against the target,
-"open" that it was missed or not measured.
+The figures below are from `make release` at commit d87b771, from a clean
+clone with an empty build folder and an empty HOME (run N of
+runs/release-9.md), unless the row says otherwise. "Met" means the figure
+was measured against the target, "open" that it was missed or not measured.
 
-| Target (main, commit 4b7f85e) | State | Figure | Run |
+| Target (main, commit d87b771) | State | Figure | Run |
 |---|---|---|---|
-| whole design placed and routed, inside the four-hour limit | met on seeds 1, 3 and 4; seed 2 open | nextpnr 3,632, 3,898 and 5,421 s; seed 2 reached the limit with 684 arcs left at its last router report (known issue 3) | runs/release-8.md, run M |
-| every clock met after routing, setup, against specification section 2 | met on seeds 1, 3 and 4 | seed 1: clk_core 57.67 against 55, clk_tx 160.18 and clk_tx90 356.63 against 125, clk_sdram 135.23, receive clocks 140.29 to 163.53, usb_clk 76.51 against 60; clk_core 61.80 and 57.22 on seeds 3 and 4 | runs/release-8.md, run M |
-| hold | met, with no clock skew | worst same-clock 0.190 ns (seed 3, rgmii_rxc[2]), 0.299 ns on seed 1; related PLL clocks 2.610 ns and more on seed 1 (known issue 7) | runs/release-8.md, run M |
-| every crossing within its bound | met on seeds 1, 3 and 4 | Gray skew 2.84 ns at most on seed 1 (3.39 on seed 4) against 8.00 ns; TXC pattern 1.65 ns at most on seed 1 (2.03 on seed 4) against 5.00 ns | runs/release-8.md, run M |
-| interface budgets | met on seeds 1, 3 and 4, on assumed board figures | 0 negative margins; least RGMII receive setup 0.186 ns, RGMII transmit 0.257 ns, SDRAM read capture setup 0.183 ns, SDRAM write data drive 5.112 ns (seed 1) (known issue 6) | runs/release-8.md, run M |
-| top-level cases on both wrapper sides in Verilator | met | commit, r4 to r9, resets, smoke, rate: 0 failed on each side | runs/release-8.md, run M |
-| unit testbenches for the mended faults and the stage hand-on, both sides, Verilator and Icarus | met | lane: next field before the length byte, next field beyond the header end, network header with its own ports, outer level of a too-deep or truncated frame, abort beat as the last beat; port: TXC placement at 1000, 100 and 10 Mb/s, counts across a receive clock stop; trace: eight records read back from index 0 with the timed SDRAM model; stage_chain: early hand-on against the late form in lockstep | `make ci` at 4b7f85e; the records header-walk, ooc-capture, txc-placement, receive-hold, ooc-trace and release-8 |
-| eight ports at line rate, 64-byte frames, 10 ms | met | 1.4881 Mpps on every port, 4.4645 Mpps a lane | runs/release-8.md, run M |
-| trace rate, mixed sizes, eleven-header stacks | met | rate_trace, rate_mixed and rate_deep passed on both sides | runs/release-8.md, run M |
-| smoke with random initial values, in four-state Icarus, on the netlist | met | 761 passed, 0 failed in each | runs/release-8.md, run M |
-| RTL line coverage of 90% | met | 95.7% (2,607 of 2,724 lines) | runs/release-8.md, run M |
-| tool-port share within 0.5 points, fewer than 1 unique frame dropped per million | met | shares 0 misses; 0.313 and 0.512 per million | runs/release-8.md, run M |
-| lane out of context, a third faster than 55 MHz | met for two and three stages | 81.67 and 84.29 MHz against 73 (seed 1), the worst path in the crossbar; the eleven-stage lane was not run alone | runs/release-8.md, section 2 |
-| unit table | measured | stage 934 to 1,248 LUT sites, lane 16,248 against 5,500 (known issue 4), design 68,192 LUT sites and 56,301 flops (hierarchy kept) | runs/release-8.md, section 2 |
+| whole design placed and routed, inside the four-hour limit | open on all four seeds | the static placer legalised all 75,721 cells on every seed; router1 reached the limit on seeds 1 to 4 with 850, 13,218, 20,614 and 20,265 arcs left at the last reports (known issue 3) | runs/release-9.md, run N |
+| every clock met after routing, hold, every crossing within its bound, interface budgets | open, not measured: no seed finished routing | post-placement estimates of clk_core 41.30 to 50.98 MHz against 55, which routing raised to 57 to 62 MHz at 4b7f85e | runs/release-9.md, run N |
+| top-level cases on both wrapper sides in Verilator | met | commit, r4 to r9, resets, smoke, walk, rate: 0 failed on each side; walk failed 23 of 49 records on the previous RTL | runs/release-9.md, run N |
+| unit testbenches for the mended faults and the stage hand-on, both sides, Verilator and Icarus | met | lane: next field before the length byte, counted from the start or from the end, next field beyond the header end, network header with its own ports, outer level of a too-deep or truncated frame, outer level with a later level close behind, abort beat as the last beat (23,185 checks); port, trace and stage_chain as before | `make ci` at d87b771; records header-walk, ooc-capture, release-8 and release-9 |
+| eight ports at line rate, 64-byte frames, 10 ms | met | 1.4881 Mpps on every port, 4.4645 Mpps a lane | runs/release-9.md, run N |
+| trace rate, mixed sizes, eleven-header stacks | met | rate_trace, rate_mixed and rate_deep passed on both sides | runs/release-9.md, run N |
+| smoke with random initial values, in four-state Icarus, on the netlist | met | 761 passed, 0 failed in each | runs/release-9.md, run N |
+| RTL line coverage of 90% | met | 96.1% (2,649 of 2,756 lines) | runs/release-9.md, run N |
+| tool-port share within 0.5 points, fewer than 1 unique frame dropped per million | met | shares 0 misses; 0.313 and 0.512 per million | runs/release-9.md, run N |
+| lane out of context, a third faster than 55 MHz | met for two and three stages | 90.94 and 89.57 MHz against 73 (seed 1); the eleven-stage lane was not run alone | runs/release-9.md, section 3 |
+| unit table | measured | stage 1,156 to 1,515 LUT sites, lane 19,079 against 5,500 (known issue 4), design 74,217 LUT sites and 56,295 flops (hierarchy kept) | runs/release-9.md, section 3 |
 
-Utilization after packing: 69,381 of 83,640 LUT sites (82%), 55,161 of
-83,640 flops, 1,848 of 10,455 RAMW, 121 of 208 block RAMs. The placement
-of seed 1 is runs/release-8-placement.png.
+Utilization after packing: 75,558 of 83,640 LUT sites (90%), 54,971 of
+83,640 flops, 2,680 of 10,455 RAMW, 121 of 208 block RAMs (known issue 15).
+No placement PNG of d87b771 is committed, because no seed routed.
+
+The last layout that met is run M at commit 4b7f85e (runs/release-8.md):
+seeds 1, 3 and 4 met every clock (clk_core 57.67, 61.80 and 57.22 MHz), hold,
+crossing and interface budget, and `make release` passed 10 of 10. That RTL
+has the two faults that d87b771 mends, and its figures do not describe main.
 
 Release 2.0 (RTL of commit 4011d5d) met every clock and hold on seeds 1 to
 3 of run I (runs/release-6.md), judged then by a seed verdict that read no
@@ -138,18 +141,26 @@ the faults of rows R51 to R60.
    the four-hour limit. Record runs/routing-time.md traced the hours to the
    port-to-lane data nets; with each receive slice bound beside its port,
    router1 took 2,959 to 4,454 s on the four seeds of run I
-   (runs/release-6.md). On main, nextpnr took 3,632 to 5,421 s on seeds 1,
-   3 and 4 of run M, and seed 2 reached the four-hour limit in router1
-   with 684 arcs left at its last report, having been within about 1,000
-   arcs of the end from 4,800 s on. The heap placer's placements route far
+   (runs/release-6.md). At 4b7f85e nextpnr took 3,632 to 5,421 s on seeds
+   1, 3 and 4 of run M, and seed 2 reached the four-hour limit in router1
+   with 684 arcs left at its last report. The beat copies of d87b771 raise
+   the fill from 82% to 90% (known issue 15), and no seed of runs N0 and N
+   finished routing within four hours: the best, seed 1, had 800 arcs left
+   in run N0 and 850 in run N (runs/release-9.md). Giving the LUTs back is
+   the fix that the figures support: the data of every later stage's input
+   delay, 128 bits a stage, could go to four block RAMs a stage (80 of the
+   87 free ones), which returns 640 distributed RAMs, but it needs block RAM
+   regions for the stages that no other region overlaps, and the lane RAM
+   regions hold 15 sites each. It has not been built. The heap placer's placements route far
    slower (run A of runs/release-3.md, run L of runs/release-7.md and
    runs/release-8.md, section 3), and router2 does not converge on this
    design (runs/pnr-fourth.md).
 4. The parser stage costs 924 LUT sites out of context against the derived
-   580 (three implementations, runs/ooc-stage-3.md), and the input delay of
-   stages 1 to 10 adds about 300 more (42 DPR16X4 cells), so a lane is
-   16,248 LUT sites against its 5,500 estimate (runs/release-8.md, section
-   2). The version nibble and the length byte are 16-to-1 byte multiplexers
+   580 (three implementations, runs/ooc-stage-3.md), the input delay of
+   stages 1 to 10 adds about 300 more (45 DPR16X4 cells), and the copy of
+   the frame's beats that every stage reads its next field from adds 204
+   (34 cells), so a lane is 19,079 LUT sites against its 5,500 estimate
+   (runs/release-9.md, section 3). The version nibble and the length byte are 16-to-1 byte multiplexers
    inside one tap, about 13 LUT4 a bit without wide LUTs, and positions need
    11- to 14-bit adders and compares.
 5. The host unit is 3,066 LUT sites against 3,000, because of its 119
@@ -176,11 +187,13 @@ the faults of rows R51 to R60.
    built (runs/murphi.md, section 9). `make model` is not part of CI.
 10. No MDIO master is built; the PHYs rely on their straps.
 11. A release counts as met when the committed seed and one other meet
-    (runs/release-6.md, run I). Run M met on seeds 1, 3 and 4 and not on seed 2,
-    which did not finish routing (known issue 3); `make release` ended with
-    "release: 10 passed, 0 failed" after 245 minutes.
-    Release 2.0 met its clocks on seeds 1, 2 and 3, not on seed 4.
-12. clk_core has 4 to 12% in hand on main. On seeds 1, 3 and 4 of run M
+    (runs/release-6.md, run I). Run N at d87b771 met on no seed, because
+    none finished routing (known issue 3); `make release` ended with
+    "release: 8 passed, 2 failed". Every simulation, coverage, netlist and
+    model job of run N passed. Run M at 4b7f85e met on seeds 1, 3 and 4 and
+    passed 10 of 10; release 2.0 met its clocks on seeds 1, 2 and 3.
+12. clk_core had 4 to 12% in hand at 4b7f85e; at d87b771 it is not
+    measured (known issue 3). On seeds 1, 3 and 4 of run M
     the worst clk_core path (16.18 to 17.48 ns against 18.18 ns) runs from
     port 7's receive-presence hold flop through the port's link_up LUT into
     the host's live-port mask and control register, and 14.47 to 15.77 ns
@@ -204,36 +217,27 @@ the faults of rows R51 to R60.
     any of four seeds after 41 minutes (run G of runs/release-6.md). The cause
     given there, flops of one control set finding no tile to join, was read
     from the placer's source and was not observed in a stack sample.
-15. The packed design takes 69,381 of the device's 83,640 LUT positions
-    (82%), and with the two slice C positions that each of the 1,848
-    distributed RAMs' write ports blocks, about 87%. At that fill the static
-    placer's strict legalisation did not finish with 66,711 flops (runs J
-    and K of runs/release-7.md) and finished within minutes on every seed
-    with 55,161 (run M of runs/release-8.md), so flops and their control
-    sets, not LUTs, decided it; how close the design now is to that limit
-    was not measured. Growth in the header stages may bring the failure
-    back, and the heap placer, which places such netlists, routes them too
-    slowly to finish (records release-7, section 6, and release-8, section
-    3).
-16. A next field counted from the header end that lies in a beat before its
-    header's start beat or its length byte's beat is still lost, and the
-    following stages then start late: 177 of 768 random layouts with such
-    fields differ from the reference model, against 451 at release 2.0
-    (runs/header-walk.md, section 3). Mending it needs a history of about six
-    beats in each stage.
-17. A capture unit whose two arms are due in the same cycle writes the
-    earlier outer field as zero; that needs consecutive levels' fields to
-    end less than 16 bytes apart, which the default table never does. Two
-    network headers that start in one beat keep one mark, so the outer level
-    is lost (runs/ooc-capture.md).
-18. An event that has left its source domain but not reached its counter
+15. The packed design takes 75,558 of the device's 83,640 LUT positions
+    (90%), and with the two slice C positions that each of the 2,680
+    distributed RAMs' write ports blocks, about 97%; nextpnr counts 71,880
+    LUT4 before packing (85%). The beat copies of the header stages account
+    for 748 of the RAMs. At 4b7f85e the figures were 69,381 and 1,848. The
+    static placer's strict legalisation finished on every seed of run N
+    (runs/release-9.md, section 4). With 66,711 flops it did not finish at
+    82% (runs J and K of runs/release-7.md), so flops and their control sets
+    decided it there; how close the design now is to the limit was not
+    measured, and the heap placer, which places such netlists, routes them
+    too slowly to finish (records release-7, section 6, and release-8,
+    section 3).
+16. An event that has left its source domain but not reached its counter
     (three to four clk_core cycles) is lost if a domain reset lands in that
     time. On the receive side this is a frame lost in the RX FIFO by a
     DOMAIN_RESET hold just after its commit, which leaves no record either;
     on the transmit side TX_FRAMES and TX_BYTES may miss the frame whose end
     meets the reset, as specification section 3 allows. No test covers the
     receive case (runs/receive-hold.md).
-19. The header stage equivalence proof (formal/stage) runs the stage with
+17. The header stage equivalence proof (formal/stage) runs the stage with
     LAG 0 and the late hand-on, so the input delay and the early hand-on
     are checked only by simulation: the lane, parser stage and stage_chain
-    testbenches.
+    testbenches. The proof is not part of CI (formal/proofs/README.md,
+    section 5).
