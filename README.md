@@ -81,6 +81,9 @@ receive counts at a clock stop, and the clock, Gray-skew and interface
 budget checks of each seed. Every header stage reads its next field from a
 copy of the frame's last sixteen beats, and every stage but the last hands
 its beat on at tap 2 (specification section 7.1).
+The layout of this design is open: at 90% fill no seed finished routing
+within four hours, so its clocks, hold, crossings and interface budgets are
+not measured and the release failed (known issues 3, 11 and 15).
 
 The figures below are from `make release` at commit d87b771, from a clean
 clone with an empty build folder and an empty HOME (run N of
