@@ -779,9 +779,9 @@ one tap, about 13 LUT4 a bit without wide LUTs against the 8 assumed above,
 so the lane estimate is not met. The input delay of the later stages
 (section 7.1) adds 45 DPR16X4 cells and about 300 LUT sites to the stage
 alone, and the copy of the frame's beats that the next field is read from
-adds 34 cells, 204 LUT sites, to every stage. Without that delay, the third form is proved equal to the second,
-given the same tap 5 compare, beat history and marks, at its ports in every
-cycle (formal/stage).
+adds 34 cells, 204 LUT sites, to every stage. Without the input delay, the
+third form is proved equal to the second, given the same tap 5 compare, beat
+copy and marks, at its ports in every cycle (formal/stage).
 
 The synthesis of the whole design with its hierarchy kept gives the figures
 below for one lane of eleven stages with the third stage form, the input

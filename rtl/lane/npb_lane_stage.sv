@@ -483,9 +483,9 @@ module npb_lane_stage
 
   // The next field is read back from a copy of the frame's beats, each kept
   // by its index with the last byte of the beat before it, because a field
-  // counted from the header end can lie up to seven beats before the length
+  // counted from the header end can lie up to six beats before the length
   // byte. The copy holds sixteen beats and is written at tap 0, so it holds
-  // the beat at tap 3 and the seven before it. The field is picked in three
+  // the beat at tap 3 and the twelve before it. The field is picked in three
   // steps: the five-byte group that holds its last byte, then three bytes,
   // then the two.
   //

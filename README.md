@@ -56,7 +56,8 @@ beside the tests:
 
 A clean clone at commit d87b771 passed `.ci/run` with an empty HOME in 9
 minutes (16 steps passed, 0 failed; 68 unit runs). The release figures below
-are from d87b771; the commits after it change documents only.
+are from d87b771; the commits after it change documents and one RTL comment
+only.
 
 Runs outside CI:
 
@@ -154,8 +155,8 @@ the faults of rows R51 to R60.
    delay, 128 bits a stage, could go to four block RAMs a stage (80 of the
    87 free ones), which returns 640 distributed RAMs, but it needs block RAM
    regions for the stages that no other region overlaps, and the lane RAM
-   regions hold 15 sites each. It has not been built. The heap placer's placements route far
-   slower (run A of runs/release-3.md, run L of runs/release-7.md and
+   regions hold 15 sites each. It has not been built. The heap placer's
+   placements route far slower (run A of runs/release-3.md, run L of runs/release-7.md and
    runs/release-8.md, section 3), and router2 does not converge on this
    design (runs/pnr-fourth.md).
 4. The parser stage costs 924 LUT sites out of context against the derived
@@ -163,8 +164,8 @@ the faults of rows R51 to R60.
    stages 1 to 10 adds about 300 more (45 DPR16X4 cells), and the copy of
    the frame's beats that every stage reads its next field from adds 204
    (34 cells), so a lane is 19,079 LUT sites against its 5,500 estimate
-   (runs/release-9.md, section 3). The version nibble and the length byte are 16-to-1 byte multiplexers
-   inside one tap, about 13 LUT4 a bit without wide LUTs, and positions need
+   (runs/release-9.md, section 3). The version nibble and the length byte
+   are 16-to-1 byte multiplexers inside one tap, about 13 LUT4 a bit without wide LUTs, and positions need
    11- to 14-bit adders and compares.
 5. The host unit is 3,066 LUT sites against 3,000, because of its 119
    pre-counters and their read multiplexer (runs/units.md, section 1).

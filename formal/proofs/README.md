@@ -189,6 +189,10 @@ in 146 s.
 | planted fault in the reference, no early compare at tap 4       | FAIL at step 7, on at_next at taps 5 and 6               | 30 s  |
 | the same fault, only the port check kept, 16 steps of BMC       | FAIL at step 8, on out_beat                              | 21 s  |
 
+The same port-only BMC without the fault, run as a control, passed steps 0
+to 7 and was still on step 8 when it was stopped after 25 minutes, so it is
+undecided. The PDR proof above covers that check.
+
 ```
 cd formal/stage && sby -f npb_lane_stage.sby
 ```
