@@ -33,17 +33,31 @@ REGIONS = [
                                       "u_core.u_egress."]),
 ]
 
-# Block RAMs of the lanes. The lane regions overlap the others, and the
-# annealing refinement swaps two block RAMs without checking the region of
-# the one it displaces. A RAM left outside its region, with no site of its
-# region within one tile of the nearest edge, makes the refinement search
-# for a site without end (record placer-stall). The lanes' RAMs are held in
-# these regions instead, and no block RAM site lies in two regions.
-# name            x0   y0   x1   y1   unit region
-LANE_RAM_REGIONS = [
-    ("lane0_ram",   32,  23,  43,  93, "lane0"),
-    ("lane1_ram",   84,  23,  93,  93, "lane1"),
-]
+# Block RAM sites. The unit regions overlap, and the annealing refinement
+# swaps two block RAMs without checking the region of the one it displaces.
+# A RAM left outside its region, with no site of its region within one tile
+# of the nearest edge, makes the refinement search for a site without end
+# (record placer-stall). Every unit's block RAMs are therefore held in a set
+# of sites of its own, and no site belongs to two sets. Each row of block
+# RAMs is split between the units, by the x range on that row; the lanes
+# take what the ports, trace, host and centre leave, on both sides of the
+# centre, because their stages' input delays fill forty RAMs a lane.
+# region     spans (block RAM row, x0, x1), bounds inclusive
+RAM_SITES = {
+    "port2":  [(22, 2, 19)],
+    "port3":  [(46, 2, 19)],
+    "port0":  [(70, 2, 19)],
+    "port1":  [(82, 2, 19)],
+    "port4":  [(22, 105, 124)],
+    "port5":  [(46, 105, 124)],
+    "port6":  [(70, 105, 124)],
+    "port7":  [(82, 105, 124)],
+    "trace":  [(22, 32, 44)],
+    "host":   [(22, 58, 69)],
+    "centre": [(46, 58, 64), (70, 44, 82), (82, 44, 82)],
+    "lane0":  [(22, 22, 31), (22, 46, 55), (46, 22, 55), (70, 22, 42), (82, 22, 42)],
+    "lane1":  [(22, 71, 102), (46, 69, 102), (70, 84, 102), (82, 84, 102)],
+}
 
 # Synthesis names most LUTs and many flops after a neighbouring net, which is
 # often a port of another unit, so the source file of flops and carry cells
@@ -234,17 +248,24 @@ for name in cells:
     if root in votes:
         final[name] = max(votes[root].items(), key=lambda item: item[1])[0]
 
-ram_region = {unit: region for region, *_, unit in LANE_RAM_REGIONS}
+# block RAMs go to their unit's set of sites
+ram_sites = {f"{unit}_ram": set() for unit in RAM_SITES}
+for bel in ctx.getBels():
+    if ctx.getBelType(bel) != "DP16KD":
+        continue
+    location = ctx.getBelLocation(bel)
+    for unit, spans in RAM_SITES.items():
+        if any(location.y == row and x0 <= location.x <= x1 for row, x0, x1 in spans):
+            ram_sites[f"{unit}_ram"].add(bel)
 for name, region in final.items():
-    if cells[name].type == "DP16KD" and region in ram_region:
-        final[name] = ram_region[region]
+    if cells[name].type == "DP16KD":
+        final[name] = f"{region}_ram"
 
 # ----------------------------------------------------------------------------
 # Capacity of each region
 # ----------------------------------------------------------------------------
 bounds = {region: (x0, y0, x1, y1) for region, x0, y0, x1, y1, _ in REGIONS}
-bounds.update({region: (x0, y0, x1, y1) for region, x0, y0, x1, y1, _ in LANE_RAM_REGIONS})
-capacity = {region: {} for region in bounds}
+capacity = {region: {} for region in list(bounds) + list(ram_sites)}
 for bel in ctx.getBels():
     kind = ctx.getBelType(bel)
     if kind not in PLACED_TYPES:
@@ -254,7 +275,13 @@ for bel in ctx.getBels():
         if x0 <= location.x <= x1 and y0 <= location.y <= y1:
             capacity[region][kind] = capacity[region].get(kind, 0) + 1
 
-demand = {region: {} for region in bounds}
+for region, sites in ram_sites.items():
+    capacity[region]["DP16KD"] = len(sites)
+
+demand = {region: {} for region in capacity}
+for name, region in final.items():
+    if region not in demand:
+        raise RuntimeError(f"npb_floorplan: block RAM {name} of a unit with no block RAM sites")
 for name, region in final.items():
     kind = cells[name].type
     demand[region][kind] = demand[region].get(kind, 0) + 1
@@ -266,7 +293,7 @@ for name, region in final.items():
 lines = ["region     x0  y0  x1  y1      LUT used/sites   fill  FF fill"
          "   RAMW used/sites  DP16KD used/sites"]
 problems = []
-for region, (x0, y0, x1, y1) in bounds.items():
+for region in capacity:
     used, sites = demand[region], capacity[region]
     if not used:
         problems.append(f"region {region} has no cells")
@@ -275,6 +302,9 @@ for region, (x0, y0, x1, y1) in bounds.items():
         if used.get(kind, 0) > sites.get(kind, 0):
             problems.append(f"region {region} needs {used[kind]} {kind} and holds "
                             f"{sites.get(kind, 0)}")
+    if region in ram_sites:
+        continue
+    x0, y0, x1, y1 = bounds[region]
     comb = used.get("TRELLIS_COMB", 0)
     comb_sites = sites.get("TRELLIS_COMB", 0)
     ff_fill = used.get("TRELLIS_FF", 0) / max(1, sites.get("TRELLIS_FF", 0))
@@ -282,20 +312,24 @@ for region, (x0, y0, x1, y1) in bounds.items():
                  f" {comb / max(1, comb_sites):5.0%} {ff_fill:7.0%} "
                  f"{used.get('TRELLIS_RAMW', 0):8d}/{sites.get('TRELLIS_RAMW', 0):<7d} "
                  f"{used.get('DP16KD', 0):9d}/{sites.get('DP16KD', 0)}")
+lines.append("block RAM sites  used/sites  spans (row: x0-x1)")
+for region, sites in ram_sites.items():
+    spans = ", ".join(f"{row}: {x0}-{x1}" for row, x0, x1 in RAM_SITES[region[:-4]])
+    lines.append(f"{region:15s} {demand[region].get('DP16KD', 0):5d}/{len(sites):<5d}  {spans}")
 lines.append(f"{len(final)} of {len(cells)} logic cells constrained, {len(firm)} by source "
              f"file or name, {len(final) - len(firm)} by their neighbours, {len(glue)} glue "
              "cells free")
 
-# no block RAM site in two regions that hold block RAMs
-for bel in ctx.getBels():
-    if ctx.getBelType(bel) != "DP16KD":
-        continue
-    location = ctx.getBelLocation(bel)
-    owners = [region for region, (x0, y0, x1, y1) in bounds.items()
-              if demand[region].get("DP16KD") and x0 <= location.x <= x1 and y0 <= location.y <= y1]
-    if len(owners) > 1:
-        problems.append(f"block RAM site X{location.x}/Y{location.y} lies in regions "
-                        f"{' and '.join(owners)}")
+# no block RAM site in two sets
+owners = {}
+for region, sites in ram_sites.items():
+    for bel in sites:
+        owners.setdefault(bel, []).append(region)
+for bel, regions in owners.items():
+    if len(regions) > 1:
+        location = ctx.getBelLocation(bel)
+        problems.append(f"block RAM site X{location.x}/Y{location.y} lies in sets "
+                        f"{' and '.join(regions)}")
 lines += problems
 
 report = os.environ.get("NPB_FLOORPLAN_REPORT")
@@ -313,6 +347,14 @@ if problems:
 only_memories = os.environ.get("NPB_FLOORPLAN_CELLS", "all") == "memories"
 for region, (x0, y0, x1, y1) in bounds.items():
     ctx.createRectangularRegion(region, x0, y0, x1, y1)
+# a set of sites is made as a region of its first site's tile, to which the
+# other sites are added; only block RAMs are constrained to it
+for region, sites in ram_sites.items():
+    first = min(sites, key=lambda bel: (ctx.getBelLocation(bel).y, ctx.getBelLocation(bel).x))
+    location = ctx.getBelLocation(first)
+    ctx.createRectangularRegion(region, location.x, location.y, location.x, location.y)
+    for bel in sites:
+        ctx.addBelToRegion(region, bel)
 constrained = 0
 for name, region in final.items():
     if only_memories and cells[name].type != "DP16KD":

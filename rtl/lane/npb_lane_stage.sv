@@ -201,19 +201,49 @@ module npb_lane_stage
       logic [127:0] data;
     } delay_word_t;
 
-    delay_word_t              delay_rd;
-    logic [3:0]               write_slot, read_slot;
+    // The data and the low bits of the marks go to block RAM, four x36
+    // tiles, and the rest of the word to distributed RAM, which spares the
+    // LUTs of 36 distributed RAMs a stage. The block RAM reads through its
+    // output register, two cycles after its address, so it is addressed two
+    // slots ahead of the distributed RAM and both give the same slot's word.
+    localparam int WORD_BITS  = $bits(delay_word_t);
+    localparam int BLOCK_BITS = 144;
+    localparam int LUT_BITS   = WORD_BITS - BLOCK_BITS;
+
+    delay_word_t              delay_wr, delay_rd;
+    logic [3:0]               write_slot, read_slot, block_slot;
     logic                     filled;
     chain_t                   chain_newest;
 
-    npb_lutram #(.WIDTH($bits(delay_word_t)), .DEPTH(16)) u_delay (
+    assign delay_wr = {in_beat.info, in_beat.marks, in_beat.data};
+
+    npb_sram_2p #(.WIDTH(BLOCK_BITS), .DEPTH(16), .READ_LATENCY(2)) u_delay_block (
+      .wr_clk  (clk),
+      .wr_en   (1'b1),
+      .wr_addr (write_slot),
+      .wr_data (delay_wr[BLOCK_BITS-1:0]),
+      .rd_clk  (clk),
+      .rd_en   (1'b1),
+      .rd_addr (block_slot),
+      .rd_data (delay_rd[BLOCK_BITS-1:0])
+    );
+
+    npb_lutram #(.WIDTH(LUT_BITS), .DEPTH(16)) u_delay (
       .clk     (clk),
       .wr_en   (1'b1),
       .wr_addr (write_slot),
-      .wr_data ({in_beat.info, in_beat.marks, in_beat.data}),
+      .wr_data (delay_wr[WORD_BITS-1:BLOCK_BITS]),
       .rd_addr (read_slot),
-      .rd_data (delay_rd)
+      .rd_data (delay_rd[WORD_BITS-1:BLOCK_BITS])
     );
+
+    // The block RAM's address is two slots ahead of the read slot, so a slot
+    // is read there LAG + LEAD - 1 cycles after it is written: never in the
+    // cycle of its write (the ASIC macro leaves that read undefined), and
+    // before the write slot comes round to it again.
+    if (LAG + 1 + LEAD < 3) begin : g_block_check
+      $error("npb_lane_stage: the block RAM delay needs LAG + 1 + LEAD of 3 or more");
+    end
 
     // The read slot trails the write slot by LAG + 1 + LEAD, and the first
     // LAG + 1 + LEAD reads after reset find slots not yet written, so their
@@ -222,11 +252,13 @@ module npb_lane_stage
       if (!rst_n) begin
         write_slot   <= 4'd0;
         read_slot    <= 4'(-(LAG + 1 + LEAD));
+        block_slot   <= 4'(2 - (LAG + 1 + LEAD));
         filled       <= 1'b0;
         chain_newest <= '0;
       end else begin
         write_slot <= write_slot + 4'd1;
         read_slot  <= read_slot + 4'd1;
+        block_slot <= block_slot + 4'd1;
         if (read_slot == 4'd15) filled <= 1'b1;
         if (in_chain_take) chain_newest <= in_beat.chain;
       end
