@@ -291,7 +291,7 @@ The findings are listed below with their fixes.
    * - R52
      - A next field beyond its header's end (next_offset up to 63 on a header of 6 bytes) handed the next header's start to the following stage only with the beat holding that field, up to four beats after the next header's start. The following stage had let its length byte, IP version byte and crossbar marks pass, so an 80-byte frame walked 9 headers instead of 7.
      - serious
-     - Every stage after the first delays each beat's data, info and marks in a 16-deep distributed RAM, five cycles after the previous stage's tap 7 (ten after its tap 2, where every stage but the last hands them on) and takes the chain of the newest beat of the frame, which never changes once decided, so every tap sees the start from the header's start beat on. The lane queues hold 32 frames, because a 64-byte frame now reaches the lookup 145 cycles after admission.
+     - Every stage after the first delays each beat's data, info and marks in a 16-slot delay (data and sixteen mark bits in four block RAMs, the rest in distributed RAM), five cycles after the previous stage's tap 7 (ten after its tap 2, where every stage but the last hands them on) and takes the chain of the newest beat of the frame, which never changes once decided, so every tap sees the start from the header's start beat on. The lane queues hold 32 frames, because a 64-byte frame now reaches the lookup 145 cycles after admission.
      - lane unit testbench, group "next field beyond its header's end" at lags 0 to 4; rate64 and rate_deep; record header-walk
    * - R53
      - A network header that also extracts ports (fixed 8 bytes, addresses, protocol and both ports, ending the chain) was keyed with both ports zero (hash f7530c60 against cc315c67). The stage marked it for the network capture alone, and the crossbar cleared the port units at a network mark.

@@ -698,8 +698,11 @@ The next header's offset and protocol go on with the beat that holds the
 next field. A 16-bit field at byte 63 of a header shorter than a beat lies
 four beats after the next header's start beat. Every stage after the first
 therefore registers the offset and protocol of the newest beat of the frame
-that is not its first, and delays each beat by five cycles in distributed
-RAM, so that they come from four beats ahead. They do not change once
+that is not its first, and delays each beat by five cycles, so that they
+come from four beats ahead. The delay keeps a beat's data and sixteen mark
+bits in four x36 block RAMs, read through their output registers and
+addressed two slots ahead, and the other 33 bits of the beat in distributed
+RAM. They do not change once
 decided, and the register holds those of the frame's last beat for the
 beats still in the delay. That needs three idle cycles between frames, as
 the aggregator's select, status and admission cycles give (section 6), and
@@ -777,8 +780,8 @@ against the 580 derived, and the earlier two-step form took 1,011 (run record
 version nibble and the length byte are still 16-to-1 byte multiplexers inside
 one tap, about 13 LUT4 a bit without wide LUTs against the 8 assumed above,
 so the lane estimate is not met. The input delay of the later stages
-(section 7.1) adds 45 DPR16X4 cells and about 300 LUT sites to the stage
-alone, and the copy of the frame's beats that the next field is read from
+(section 7.1) adds four block RAMs and 9 DPR16X4 cells to the stage, and
+about 100 LUT sites with its counters, and the copy of the frame's beats that the next field is read from
 adds 34 cells, 204 LUT sites, to every stage. Without the input delay, the
 third form is proved equal to the second, given the same tap 5 compare, beat
 copy and marks, at its ports in every cycle (formal/stage).
@@ -1499,7 +1502,7 @@ through the register slices of sections 5 to 11 on the way.
 
 The floorplan is enforced by constraints/npb_floorplan.py, which nextpnr runs
 before placement (--pre-place). It assigns every logic cell of a unit (LUT,
-carry, flop, distributed RAM and block RAM) to a rectangular region, given below
+carry, flop and distributed RAM) to a rectangular region, given below
 in nextpnr tile coordinates (x from 0 at the left to 126, y from 0 at the top
 to 95, logic in x 2 to 124 and y 2 to 93, block RAM rows at y 22, 46, 70 and
 82). A cell belongs to the unit of its source file where the file is the
@@ -1529,10 +1532,33 @@ centre     44 to 83    40 to 93  digest table, selector, egress
 =========  ==========  ========  ===========================================
 
 The lane regions overlap the others on purpose, so that a lane can fill what
-the smaller units leave free. The block RAMs of each lane are held in a
-region of their own instead, x 32 to 43 for lane 0 and x 84 to 93 for lane 1,
-both y 23 to 93, with 15 sites for 5 RAMs. No block RAM site lies in two
-regions that hold RAMs, and the script fails if one does. The placer's
+the smaller units leave free. The block RAMs are held in sets of sites
+instead, which split each block RAM row between the units by x range, given
+below. No site lies in two sets, and the script fails if one does. The
+lanes hold 45 block RAMs each, 40 of them for the input delays of stages 1
+to 10, and take what the other units leave on both sides of the centre.
+
+======  ================================================  =====
+Set     Block RAM sites, row: x range                     Sites
+======  ================================================  =====
+port2   22: 2 to 19                                       8
+port3   46: 2 to 19                                       8
+port0   70: 2 to 19                                       8
+port1   82: 2 to 19                                       8
+port4   22: 105 to 124                                    8
+port5   46: 105 to 124                                    8
+port6   70: 105 to 124                                    8
+port7   82: 105 to 124                                    8
+trace   22: 32 to 44                                      6
+host    22: 58 to 69                                      5
+centre  46: 58 to 64; 70 and 82: 44 to 82                 38
+lane0   22: 22 to 31 and 46 to 55; 46: 22 to 55;          46
+        70 and 82: 22 to 42
+lane1   22: 71 to 102; 46: 69 to 102; 70 and 82: 84 to    49
+        102
+======  ================================================  =====
+
+The placer's
 annealing refinement checks the region of a moving cell but not of the cell
 that it displaces, so with overlapping RAM regions a RAM could be pushed out
 of its region, and the search for a site back in it then never ended (record
@@ -1542,7 +1568,7 @@ could not legalize regions filled to 60% or more. The script prints the
 fill of each region and fails when a region holds fewer cells of a type than
 its units need.
 
-By default only the block RAMs are held in their regions, so that every FIFO
+By default only the block RAMs are held, in their sets, so that every FIFO
 stays beside its MAC or controller, and the placer is free to place the
 logic. The lanes' receive slices of section 6 are the exception. Each
 slice's two entries and its read multiplexer are bound to fixed sites in the
