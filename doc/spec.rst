@@ -780,8 +780,9 @@ against the 580 derived, and the earlier two-step form took 1,011 (run record
 version nibble and the length byte are still 16-to-1 byte multiplexers inside
 one tap, about 13 LUT4 a bit without wide LUTs against the 8 assumed above,
 so the lane estimate is not met. The input delay of the later stages
-(section 7.1) adds four block RAMs and 9 DPR16X4 cells to the stage, and
-about 100 LUT sites with its counters, and the copy of the frame's beats that the next field is read from
+(section 7.1) adds four block RAMs and 9 DPR16X4 cells to the stage
+(stages 1 to 9 take 121 to 131 LUT sites more than stage 0 in the table
+below), and the copy of the frame's beats that the next field is read from
 adds 34 cells, 204 LUT sites, to every stage. Without the input delay, the
 third form is proved equal to the second, given the same tap 5 compare, beat
 copy and marks, at its ports in every cycle (formal/stage).
@@ -789,21 +790,22 @@ copy and marks, at its ports in every cycle (formal/stage).
 The synthesis of the whole design with its hierarchy kept gives the figures
 below for one lane of eleven stages with the third stage form, the input
 delay, the beat copy and the early hand-on of section 7.1, from `make units`
-at commit d87b771 (run record *release-9*, section 3). LUT sites count a
-CCU2C as two and a DPR16X4 as six.
+at commit bbb9f45 (run record *release-10*, section 3). LUT sites count a
+CCU2C as two and a DPR16X4 as six. Stages 1 to 10 hold four block RAMs each
+for their input delay, and the aggregator five.
 
 ====================================  ================  ======
 Part of one lane                      LUT sites         Flops
 ====================================  ================  ======
 header stage 0                        1,156 to 1,166    976
-each of header stages 1 to 9          1,507 to 1,515    1,011
-header stage 10                       1,495 to 1,504    1,823
-eleven header stages                  16,224 to 16,231  11,898
+each of header stages 1 to 9          1,281 to 1,287    1,015
+header stage 10                       1,276 to 1,281    1,827
+eleven header stages                  14,014 to 14,025  11,938
 aggregator, buffer and commit logic   2,852             2,672
-parser lane, as budgeted              19,079            14,570
+parser lane, as budgeted              16,871            14,610
 crossbar                              4,062             2,782
 key unit                              1,171             676
-lane with crossbar and key unit       24,312            18,028
+lane with crossbar and key unit       22,104            18,068
 ====================================  ================  ======
 
 A range runs from the smallest to the largest instance, and the parser lane
