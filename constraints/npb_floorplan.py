@@ -2,6 +2,7 @@
 # npb_floorplan.py : unit regions for nextpnr-ecp5 --pre-place
 # ============================================================================
 import os
+import re
 
 # ----------------------------------------------------------------------------
 # Regions
@@ -39,25 +40,53 @@ REGIONS = [
 # of the nearest edge, makes the refinement search for a site without end
 # (record placer-stall). Every unit's block RAMs are therefore held in a set
 # of sites of its own, and no site belongs to two sets. Each row of block
-# RAMs is split between the units, by the x range on that row; the lanes
-# take what the ports, trace, host and centre leave, on both sides of the
-# centre, because their stages' input delays fill forty RAMs a lane.
-# region     spans (block RAM row, x0, x1), bounds inclusive
+# RAMs is split between the units by x range.
+#
+# The four block RAMs of each later header stage's input delay have a set of
+# their own: four sites next to each other in one row, or two above two in
+# the same columns of rows 70 and 82, so that the stage's logic gathers
+# round them. The stages of a lane follow each other along the rows, from
+# row 22 beside the lane's own RAMs, through row 46, to rows 70 and 82 beside
+# the centre, where the crossbar and key unit meet the digest table. With
+# one set for all of a lane's RAMs, a stage's four were drawn up to three
+# rows apart and its data crossed the die (record release-10).
+# set            spans (block RAM row, x0, x1), bounds inclusive
 RAM_SITES = {
-    "port2":  [(22, 2, 19)],
-    "port3":  [(46, 2, 19)],
-    "port0":  [(70, 2, 19)],
-    "port1":  [(82, 2, 19)],
-    "port4":  [(22, 105, 124)],
-    "port5":  [(46, 105, 124)],
-    "port6":  [(70, 105, 124)],
-    "port7":  [(82, 105, 124)],
-    "trace":  [(22, 32, 44)],
-    "host":   [(22, 58, 69)],
-    "centre": [(46, 58, 64), (70, 44, 82), (82, 44, 82)],
-    "lane0":  [(22, 22, 31), (22, 46, 55), (46, 22, 55), (70, 22, 42), (82, 22, 42)],
-    "lane1":  [(22, 71, 102), (46, 69, 102), (70, 84, 102), (82, 84, 102)],
+    "port2":         [(22, 2, 19)],
+    "port3":         [(46, 2, 19)],
+    "port0":         [(70, 2, 19)],
+    "port1":         [(82, 2, 19)],
+    "port4":         [(22, 105, 124)],
+    "port5":         [(46, 105, 124)],
+    "port6":         [(70, 105, 124)],
+    "port7":         [(82, 105, 124)],
+    "trace":         [(22, 32, 44)],
+    "host":          [(22, 58, 64)],
+    "centre":        [(46, 58, 64), (70, 44, 82), (82, 44, 82)],
+    "lane0":         [(22, 22, 31), (22, 55, 55)],
+    "lane0_stage1":  [(22, 46, 53)],
+    "lane0_stage2":  [(46, 49, 55)],
+    "lane0_stage3":  [(46, 40, 46)],
+    "lane0_stage4":  [(46, 31, 37)],
+    "lane0_stage5":  [(46, 22, 28)],
+    "lane0_stage6":  [(70, 22, 24), (82, 22, 24)],
+    "lane0_stage7":  [(70, 26, 28), (82, 26, 28)],
+    "lane0_stage8":  [(70, 31, 33), (82, 31, 33)],
+    "lane0_stage9":  [(70, 35, 37), (82, 35, 37)],
+    "lane0_stage10": [(70, 40, 42), (82, 40, 42)],
+    "lane1":         [(22, 87, 102)],
+    "lane1_stage1":  [(22, 69, 75)],
+    "lane1_stage2":  [(22, 78, 84)],
+    "lane1_stage3":  [(46, 69, 75)],
+    "lane1_stage4":  [(46, 78, 84)],
+    "lane1_stage5":  [(46, 87, 93)],
+    "lane1_stage6":  [(46, 96, 102)],
+    "lane1_stage7":  [(70, 98, 100), (82, 98, 100)],
+    "lane1_stage8":  [(70, 93, 96), (82, 93, 96)],
+    "lane1_stage9":  [(70, 89, 91), (82, 89, 91)],
+    "lane1_stage10": [(70, 84, 87), (82, 84, 87)],
 }
+STAGE_RAM = re.compile(r"u_core\.g_lane\[(\d)\]\.u_lane\.g_stage\[(\d+)\]\.")
 
 # Synthesis names most LUTs and many flops after a neighbouring net, which is
 # often a port of another unit, so the source file of flops and carry cells
@@ -259,7 +288,11 @@ for bel in ctx.getBels():
             ram_sites[f"{unit}_ram"].add(bel)
 for name, region in final.items():
     if cells[name].type == "DP16KD":
-        final[name] = f"{region}_ram"
+        stage = STAGE_RAM.match(name)
+        if stage and f"lane{stage.group(1)}_stage{stage.group(2)}" in RAM_SITES:
+            final[name] = f"lane{stage.group(1)}_stage{stage.group(2)}_ram"
+        else:
+            final[name] = f"{region}_ram"
 
 # ----------------------------------------------------------------------------
 # Capacity of each region
@@ -315,7 +348,7 @@ for region in capacity:
 lines.append("block RAM sites  used/sites  spans (row: x0-x1)")
 for region, sites in ram_sites.items():
     spans = ", ".join(f"{row}: {x0}-{x1}" for row, x0, x1 in RAM_SITES[region[:-4]])
-    lines.append(f"{region:15s} {demand[region].get('DP16KD', 0):5d}/{len(sites):<5d}  {spans}")
+    lines.append(f"{region:17s} {demand[region].get('DP16KD', 0):3d}/{len(sites):<3d}  {spans}")
 lines.append(f"{len(final)} of {len(cells)} logic cells constrained, {len(firm)} by source "
              f"file or name, {len(final) - len(firm)} by their neighbours, {len(glue)} glue "
              "cells free")
@@ -330,6 +363,24 @@ for bel, regions in owners.items():
         location = ctx.getBelLocation(bel)
         problems.append(f"block RAM site X{location.x}/Y{location.y} lies in sets "
                         f"{' and '.join(regions)}")
+# The stage sets are bound site by site, tile t of a delay to the set's
+# site t in row and column order. Held as regions of four sites for four
+# RAMs, they kept the static placer's density penalty growing without end.
+STAGE_SET = re.compile(r"lane\d_stage\d+_ram$")
+bindings = {}
+for name, region in final.items():
+    if not STAGE_SET.match(region):
+        continue
+    tile = re.search(r"g_tile\[(\d+)\]", name)
+    sites = sorted(ram_sites[region], key=lambda bel: (ctx.getBelLocation(bel).y,
+                                                       ctx.getBelLocation(bel).x))
+    if tile is None or int(tile.group(1)) >= len(sites):
+        problems.append(f"block RAM {name} has no site of its own in {region}")
+        continue
+    bindings[name] = str(sites[int(tile.group(1))])
+if len(set(bindings.values())) != len(bindings):
+    problems.append("two stage block RAMs are bound to one site")
+lines.append(f"{len(bindings)} stage block RAMs bound to their sites")
 lines += problems
 
 report = os.environ.get("NPB_FLOORPLAN_REPORT")
@@ -359,7 +410,10 @@ constrained = 0
 for name, region in final.items():
     if only_memories and cells[name].type != "DP16KD":
         continue
-    ctx.constrainCellToRegion(name, region)
+    if name in bindings:
+        cells[name].setAttr("BEL", bindings[name])
+    else:
+        ctx.constrainCellToRegion(name, region)
     constrained += 1
 scope = ", block RAMs only" if only_memories else ""
 print(f"npb_floorplan: {constrained} cells constrained{scope}")

@@ -391,9 +391,9 @@ module npb_lane_stage_reference
 
   npb_lutram #(.WIDTH($bits(history_t)), .DEPTH(16)) u_history (
     .clk     (clk),
-    .wr_en   (in_beat.info.valid),
-    .wr_addr (in_beat.info.index[3:0]),
-    .wr_data ({in_beat.info.sof ? 8'd0 : d1[7:0], in_beat.data}),
+    .wr_en   (b1.info.valid),
+    .wr_addr (b1.info.index[3:0]),
+    .wr_data ({b1.info.sof ? 8'd0 : d2[7:0], d1}),
     .rd_addr (last_byte3[7:4]),
     .rd_data (history_rd)
   );

@@ -516,8 +516,9 @@ module npb_lane_stage
   // The next field is read back from a copy of the frame's beats, each kept
   // by its index with the last byte of the beat before it, because a field
   // counted from the header end can lie up to six beats before the length
-  // byte. The copy holds sixteen beats and is written at tap 0, so it holds
-  // the beat at tap 3 and the twelve before it. The field is picked in three
+  // byte. The copy holds sixteen beats and is written at tap 1, from the
+  // tap 1 registers rather than the delay's block RAM outputs, so it holds
+  // the beat at tap 3 and the thirteen before it. The field is picked in three
   // steps: the five-byte group that holds its last byte, then three bytes,
   // then the two.
   //
@@ -536,9 +537,9 @@ module npb_lane_stage
 
   npb_lutram #(.WIDTH($bits(history_t)), .DEPTH(16)) u_history (
     .clk     (clk),
-    .wr_en   (beat0.info.valid),
-    .wr_addr (beat0.info.index[3:0]),
-    .wr_data ({beat0.info.sof ? 8'd0 : d1[7:0], beat0.data}),
+    .wr_en   (b1.info.valid),
+    .wr_addr (b1.info.index[3:0]),
+    .wr_data ({b1.info.sof ? 8'd0 : d2[7:0], d1}),
     .rd_addr (last_byte3[7:4]),
     .rd_data (history_rd)
   );

@@ -179,12 +179,16 @@ one of their checks are removed before the solver and the count stays at
 111.
 
 The last runs are listed below. Each time is the wall time of one run. The
-fault in the stage ran beside a second run of the proof, which then passed
-in 146 s.
+first row and the last three were run at d87b771, the second and third with
+the beat copies written from the tap 1 registers, as the stage and the
+reference now are. The fault of the fourth row ran beside a second run of
+the proof, which then passed in 146 s.
 
 | Run                                                             | Result                                                   | Time  |
 |-----------------------------------------------------------------|----------------------------------------------------------|-------|
-| stage at LAG 0 against the second form                          | PASS, 111 assertions                                     | 121 s |
+| stage at LAG 0 against the second form                          | PASS, 111 assertions (at d87b771)                        | 121 s |
+| the same, beat copies written from the tap 1 registers          | PASS (assertion count not read)                          | 246 s, beside eight place-and-route runs |
+| planted fault in the stage, beat copy written at tap 0 again    | FAIL at step 1, on the beat history against the reference | under 1 min |
 | planted fault in the stage, tap 4 keeping the wrong three bytes | FAIL at step 6, on the field group against the reference | 36 s  |
 | planted fault in the reference, no early compare at tap 4       | FAIL at step 7, on at_next at taps 5 and 6               | 30 s  |
 | the same fault, only the port check kept, 16 steps of BMC       | FAIL at step 8, on out_beat                              | 21 s  |
