@@ -365,7 +365,8 @@ for bel, regions in owners.items():
                         f"{' and '.join(regions)}")
 # The stage sets are bound site by site, tile t of a delay to the set's
 # site t in row and column order. Held as regions of four sites for four
-# RAMs, they kept the static placer's density penalty growing without end.
+# RAMs, the static placer had not converged after 1,986 iterations when it
+# was stopped (record release-10, section 6).
 STAGE_SET = re.compile(r"lane\d_stage\d+_ram$")
 bindings = {}
 for name, region in final.items():

@@ -681,8 +681,8 @@ holding that offset on, and reads that protocol's descriptor from its own
 copy of the parse part. It takes the length field from the one beat that
 holds it, through a 16-to-1 byte multiplexer. The next-protocol field is
 read back from a copy of the frame's last sixteen beats, which the stage
-writes by beat index at tap 0, each with the previous beat's last byte for a
-field that straddles two beats. A next field counted from the header start
+writes by beat index at tap 1, from its tap 1 registers, each with the
+previous beat's last byte for a field that straddles two beats. A next field counted from the header start
 is compared when its beat passes, also before the beat of the length field.
 One counted from the header end can lie up to six beats before the length
 byte (a field 65 bytes before the header start against a length byte 31
@@ -1538,29 +1538,57 @@ the smaller units leave free. The block RAMs are held in sets of sites
 instead, which split each block RAM row between the units by x range, given
 below. No site lies in two sets, and the script fails if one does. The
 lanes hold 45 block RAMs each, 40 of them for the input delays of stages 1
-to 10, and take what the other units leave on both sides of the centre.
+to 10. The four RAMs of each later stage are bound to four sites of their
+own, tile t of the delay to the stage's site t in row and column order,
+and the stages follow each other from the lane's own RAMs on row 22,
+through row 46, to rows 70 and 82 beside the centre, so that each stage's
+logic gathers round its RAMs and the last stage ends beside the crossbar,
+key unit and digest table. With one set for a lane's RAMs, a stage's four
+were drawn up to three rows apart (run record *release-10*, section 6).
 
-======  ================================================  =====
-Set     Block RAM sites, row: x range                     Sites
-======  ================================================  =====
-port2   22: 2 to 19                                       8
-port3   46: 2 to 19                                       8
-port0   70: 2 to 19                                       8
-port1   82: 2 to 19                                       8
-port4   22: 105 to 124                                    8
-port5   46: 105 to 124                                    8
-port6   70: 105 to 124                                    8
-port7   82: 105 to 124                                    8
-trace   22: 32 to 44                                      6
-host    22: 58 to 69                                      5
-centre  46: 58 to 64; 70 and 82: 44 to 82                 38
-lane0   22: 22 to 31 and 46 to 55; 46: 22 to 55;          46
-        70 and 82: 22 to 42
-lane1   22: 71 to 102; 46: 69 to 102; 70 and 82: 84 to    49
-        102
-======  ================================================  =====
+==============  ==========================================  =====
+Set             Block RAM sites, row: x range               Sites
+==============  ==========================================  =====
+port2           22: 2 to 19                                 8
+port3           46: 2 to 19                                 8
+port0           70: 2 to 19                                 8
+port1           82: 2 to 19                                 8
+port4           22: 105 to 124                              8
+port5           46: 105 to 124                              8
+port6           70: 105 to 124                              8
+port7           82: 105 to 124                              8
+trace           22: 32 to 44                                6
+host            22: 58 to 64                                4
+centre          46: 58 to 64; 70 and 82: 44 to 82           38
+lane0           22: 22 to 31 and 55                         6
+lane0 stage 1   22: 46 to 53                                4
+lane0 stage 2   46: 49 to 55                                4
+lane0 stage 3   46: 40 to 46                                4
+lane0 stage 4   46: 31 to 37                                4
+lane0 stage 5   46: 22 to 28                                4
+lane0 stage 6   70 and 82: 22 to 24                         4
+lane0 stage 7   70 and 82: 26 to 28                         4
+lane0 stage 8   70 and 82: 31 to 33                         4
+lane0 stage 9   70 and 82: 35 to 37                         4
+lane0 stage 10  70 and 82: 40 to 42                         4
+lane1           22: 87 to 102                               8
+lane1 stage 1   22: 69 to 75                                4
+lane1 stage 2   22: 78 to 84                                4
+lane1 stage 3   46: 69 to 75                                4
+lane1 stage 4   46: 78 to 84                                4
+lane1 stage 5   46: 87 to 93                                4
+lane1 stage 6   46: 96 to 102                               4
+lane1 stage 7   70 and 82: 98 to 100                        4
+lane1 stage 8   70 and 82: 93 to 96                         4
+lane1 stage 9   70 and 82: 89 to 91                         4
+lane1 stage 10  70 and 82: 84 to 87                         4
+==============  ==========================================  =====
 
-The placer's
+The stage sets are bound by site. Held as regions of four sites for four
+RAMs, on the netlist before the beat copy moved to tap 1, the static placer
+had not converged after 1,986 iterations when it was stopped; bound by site
+it converged on seeds 1 and 2 of the present netlist (three placements), and not on
+that earlier netlist (run record *release-10*, section 6). The placer's
 annealing refinement checks the region of a moving cell but not of the cell
 that it displaces, so with overlapping RAM regions a RAM could be pushed out
 of its region, and the search for a site back in it then never ended (record
