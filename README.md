@@ -54,10 +54,10 @@ beside the tests:
 | docs | every document under doc/ parses without a docutils warning |
 | synth, pack | synth_ecp5 of the whole design and nextpnr-ecp5 --pack-only |
 
-A clean clone at commit d87b771 passed `.ci/run` with an empty HOME in 9
-minutes (16 steps passed, 0 failed; 68 unit runs). The release figures below
-are from d87b771; the commits after it change documents and one RTL comment
-only.
+A clean clone at commit 8b555b2 passed `.ci/run` with an empty HOME in 10
+minutes (16 steps passed, 0 failed; 68 unit runs); the commits after it
+change documents and run records only. The release figures below are from
+bbb9f45 and the simulation figures from 8b555b2 (section Status).
 
 Runs outside CI:
 
@@ -80,34 +80,42 @@ follows closely or starts in the same beat, TX_CTL below 1000 Mb/s, the
 SDRAM read capture cycle, the record of a frame cut at its last beat,
 receive counts at a clock stop, and the clock, Gray-skew and interface
 budget checks of each seed. Every header stage reads its next field from a
-copy of the frame's last sixteen beats, and every stage but the last hands
-its beat on at tap 2 (specification section 7.1).
-The layout of this design is open: at 90% fill no seed finished routing
-within four hours, so its clocks, hold, crossings and interface budgets are
-not measured and the release failed (known issues 3, 11 and 15).
+copy of the frame's last sixteen beats, every stage but the last hands its
+beat on at tap 2, and stages 1 to 10 delay their beats' data in block RAM
+(specification section 7.1).
+The layout of this design is open: at bbb9f45 one seed of four (seed 4 of
+run O) routed within four hours and met every clock, hold, crossing and
+interface budget, but the committed seed did not finish routing, so the
+release failed; main's layout has not been through a release (known issues
+3, 11 and 15).
 
-The figures below are from `make release` at commit d87b771, from a clean
-clone with an empty build folder and an empty HOME (run N of
-runs/release-9.md), unless the row says otherwise. "Met" means the figure
-was measured against the target, "open" that it was missed or not measured.
+The figures below are from `make release` at commit bbb9f45, from a clean
+clone with an empty build folder and an empty HOME (run O of
+runs/release-10.md), and from the simulation jobs of the release run alone
+at commit 8b555b2 (run P, same record), whose RTL is main's, unless the row
+says otherwise. Main differs from bbb9f45 in where each stage writes its
+beat copy (tap 1) and in the floorplan's block RAM sites; it has not been
+through a release. "Met" means the figure was measured against the target,
+"open" that it was missed or not measured.
 
-| Target (main, commit d87b771) | State | Figure | Run |
+| Target (main) | State | Figure | Run |
 |---|---|---|---|
-| whole design placed and routed, inside the four-hour limit | open on all four seeds | the static placer legalised all 75,721 cells on every seed; router1 reached the limit on seeds 1 to 4 with 850, 13,218, 20,614 and 20,265 arcs left at the last reports (known issue 3) | runs/release-9.md, run N |
-| every clock met after routing, hold, every crossing within its bound, interface budgets | open, not measured: no seed finished routing | post-placement estimates of clk_core 41.30 to 50.98 MHz against 55, which routing raised to 57 to 62 MHz at 4b7f85e | runs/release-9.md, run N |
-| top-level cases on both wrapper sides in Verilator | met | commit, r4 to r9, resets, smoke, walk, rate: 0 failed on each side; walk failed 23 of 49 records on the previous RTL | runs/release-9.md, run N |
-| unit testbenches for the mended faults and the stage hand-on, both sides, Verilator and Icarus | met | lane: next field before the length byte, counted from the start or from the end, next field beyond the header end, network header with its own ports, outer level of a too-deep or truncated frame, outer level with a later level close behind, abort beat as the last beat (23,185 checks); port, trace and stage_chain as before | `make ci` at d87b771; records header-walk, ooc-capture, release-8 and release-9 |
-| eight ports at line rate, 64-byte frames, 10 ms | met | 1.4881 Mpps on every port, 4.4645 Mpps a lane | runs/release-9.md, run N |
-| trace rate, mixed sizes, eleven-header stacks | met | rate_trace, rate_mixed and rate_deep passed on both sides | runs/release-9.md, run N |
-| smoke with random initial values, in four-state Icarus, on the netlist | met | 761 passed, 0 failed in each | runs/release-9.md, run N |
-| RTL line coverage of 90% | met | 96.1% (2,649 of 2,756 lines) | runs/release-9.md, run N |
-| tool-port share within 0.5 points, fewer than 1 unique frame dropped per million | met | shares 0 misses; 0.313 and 0.512 per million | runs/release-9.md, run N |
-| lane out of context, a third faster than 55 MHz | met for two and three stages | 90.94 and 89.57 MHz against 73 (seed 1); the eleven-stage lane was not run alone | runs/release-9.md, section 3 |
-| unit table | measured | stage 1,156 to 1,515 LUT sites, lane 19,079 against 5,500 (known issue 4), design 74,217 LUT sites and 56,295 flops (hierarchy kept) | runs/release-9.md, section 3 |
+| whole design placed and routed, inside the four-hour limit | open | run O (bbb9f45): the static placer legalised all 77,587 cells on every seed; router1 finished on seed 4 (12,927 s) and reached the four-hour limit on seeds 1 to 3 with 26,571, 37,830 and 20,007 arcs left (known issue 3). Main's layout: seeds 1 and 2, routed beside the release runs, had 25,283 and 27,955 arcs left after about 5,900 to 6,050 s of routing when this was written, with the four-hour limit still ahead | runs/release-10.md, sections 5 and 7 |
+| every clock met after routing, hold, every crossing within its bound, interface budgets | open: met on seed 4 of run O (bbb9f45), not on the committed seed, and not measured on main | seed 4: clk_core 58.07 MHz against 55, every other clock met, worst hold slack 0.228 ns, Gray skew at most 1.97 ns against 8, 0 negative interface margins | runs/release-10.md, run O |
+| top-level cases on both wrapper sides in Verilator | met | commit, r4 to r9, resets, smoke, walk, rate: 0 failed on each side (22 runs) | runs/release-10.md, run P |
+| unit testbenches for the mended faults and the stage hand-on, both sides, Verilator and Icarus | met | lane: next field before the length byte, counted from the start or from the end, next field beyond the header end, network header with its own ports, outer level of a too-deep or truncated frame, outer level with a later level close behind, abort beat as the last beat (23,185 checks); port, trace and stage_chain as before | `make ci` at 8b555b2; records header-walk, ooc-capture, release-8, release-9 and release-10 |
+| eight ports at line rate, 64-byte frames, 10 ms | met | 1.4881 Mpps on every port, 4.4645 Mpps a lane | runs/release-10.md, run P |
+| trace rate, mixed sizes, eleven-header stacks | met | rate_trace, rate_mixed and rate_deep passed on both sides | runs/release-10.md, run P |
+| smoke with random initial values, in four-state Icarus, on the netlist | met | 761 passed, 0 failed in each | runs/release-10.md, run P |
+| RTL line coverage of 90% | met | 96.1% (2,651 of 2,758 lines) | runs/release-10.md, run P |
+| tool-port share within 0.5 points, fewer than 1 unique frame dropped per million | met | shares 0 misses; 0.313 and 0.512 per million (the reference model, unchanged since run N) | runs/release-10.md, run O |
+| lane out of context, a third faster than 55 MHz | met for one stage, two and three stages | 109.42, 88.83 and 97.93 MHz against 73 (seed 1, bbb9f45); the eleven-stage lane was not run alone, nor main's tap 1 beat copy | runs/release-10.md, section 3 |
+| unit table | measured | stage 1,156 to 1,287 LUT sites, lane 16,871 against 5,500 (known issue 4), design 69,801 LUT sites, 56,375 flops and 201 block RAMs (hierarchy kept, bbb9f45) | runs/release-10.md, section 3 |
 
-Utilization after packing: 75,558 of 83,640 LUT sites (90%), 54,971 of
-83,640 flops, 2,680 of 10,455 RAMW, 121 of 208 block RAMs (known issue 15).
-No placement PNG of d87b771 is committed, because no seed routed.
+Utilization after packing at bbb9f45: 71,261 of 83,640 LUT sites (85%),
+55,051 of 83,640 flops, 1,960 of 10,455 RAMW, 201 of 208 block RAMs (known
+issues 15 and 18). The placement of seed 4 of run O is
+runs/release-10-placement.png; no seed of main has finished routing.
 
 The last layout that met is run M at commit 4b7f85e (runs/release-8.md):
 seeds 1, 3 and 4 met every clock (clk_core 57.67, 61.80 and 57.22 MHz), hold,
@@ -128,7 +136,9 @@ the faults of rows R51 to R60.
    of eight runs of runs/release-4.md. The cause was the floorplan's
    overlapping block RAM regions, which let a RAM be pushed out of its
    region with no site of its own within the search window; each lane's
-   RAMs now have a region of their own (commit d8afe0d, runs/placer-stall.md).
+   RAMs were given a region of their own (commit d8afe0d, runs/placer-stall.md),
+   and every unit and later stage now has a set of sites that no other
+   shares (specification, floorplan section).
    Separately, on the eleven-stage netlist with the earlier floorplan, seed 4
    stayed in the static placer's strict legalisation for hours, ripping up
    one flop of a rare control set after another. With the RAM regions apart
@@ -147,24 +157,35 @@ the faults of rows R51 to R60.
    router1 took 2,959 to 4,454 s on the four seeds of run I
    (runs/release-6.md). At 4b7f85e nextpnr took 3,632 to 5,421 s on seeds
    1, 3 and 4 of run M, and seed 2 reached the four-hour limit in router1
-   with 684 arcs left at its last report. The beat copies of d87b771 raise
-   the fill from 82% to 90% (known issue 15), and no seed of runs N0 and N
-   finished routing within four hours: the best, seed 1, had 800 arcs left
-   in run N0 and 850 in run N (runs/release-9.md). Giving the LUTs back is
-   the fix that the figures support: the data of every later stage's input
-   delay, 128 bits a stage, could go to four block RAMs a stage (80 of the
-   87 free ones), which returns 640 distributed RAMs, but it needs block RAM
-   regions for the stages that no other region overlaps, and the lane RAM
-   regions hold 15 sites each. It has not been built. The heap placer's
+   with 684 arcs left at its last report. No seed of d87b771 (runs N0 and
+   N, fill 90%) finished routing within four hours: the best, seed 1, had
+   800 arcs left in run N0 and 850 in run N (runs/release-9.md). Moving the
+   later stages' input delay data to block RAM (bbb9f45) took the fill to
+   85%, but router1 on run O kept run N's pace, seed for seed within the
+   spread between seeds, and only seed 4 finished (runs/release-10.md,
+   section 5).
+   Router2's congestion maps placed the overuse at d87b771 at the bottom of
+   the centre, where the crossbars and key units meet the digest table, and
+   at bbb9f45 also over the lanes' block RAM columns, because a stage's four
+   RAMs were drawn up to three rows apart. Main binds each stage's RAMs to
+   four sites of its own in chain order and writes the beat copy from the
+   tap 1 registers; on seeds 1 and 2 router1 then had fewer arcs
+   left after about 2,150 s than runs N and O (10 to 26%), and 25,283
+   and 27,955 after about 5,900 to 6,050 s, when this was written (section
+   7).
+   The crossbar, key unit and digest banks now carry the most overuse, and
+   their growth since run M (4b7f85e), whose seeds routed in about an hour,
+   is what the maps point to; it has not been followed. The heap placer's
    placements route far slower (run A of runs/release-3.md, run L of runs/release-7.md and
    runs/release-8.md, section 3), and router2 does not converge on this
    design (runs/pnr-fourth.md).
 4. The parser stage costs 924 LUT sites out of context against the derived
    580 (three implementations, runs/ooc-stage-3.md), the input delay of
-   stages 1 to 10 adds about 300 more (45 DPR16X4 cells), and the copy of
-   the frame's beats that every stage reads its next field from adds 204
-   (34 cells), so a lane is 19,079 LUT sites against its 5,500 estimate
-   (runs/release-9.md, section 3). The version nibble and the length byte
+   stages 1 to 10 adds four block RAMs and 9 DPR16X4 cells (stages 1 to 9
+   take 121 to 131 LUT sites more than stage 0), and the copy of the
+   frame's beats that every stage reads its next field from adds 204 (34
+   cells), so a lane is 16,871 LUT sites against its 5,500 estimate
+   (runs/release-10.md, section 3). The version nibble and the length byte
    are 16-to-1 byte multiplexers inside one tap, about 13 LUT4 a bit without wide LUTs, and positions need
    11- to 14-bit adders and compares.
 5. The host unit is 3,066 LUT sites against 3,000, because of its 119
@@ -191,14 +212,16 @@ the faults of rows R51 to R60.
    built (runs/murphi.md, section 9). `make model` is not part of CI.
 10. No MDIO master is built; the PHYs rely on their straps.
 11. A release counts as met when the committed seed and one other meet
-    (runs/release-6.md, run I). Run N at d87b771 met on no seed, because
-    none finished routing (known issue 3); `make release` ended with
-    "release: 8 passed, 2 failed". Every simulation, coverage, netlist and
-    model job of run N passed. Run M at 4b7f85e met on seeds 1, 3 and 4 and
+    (runs/release-6.md, run I). Runs N at d87b771 and O at bbb9f45 met on
+    no seed, because none finished routing (known issue 3); `make release`
+    ended with "release: 8 passed, 2 failed" in run N and "release: 9
+    passed, 1 failed" in run O, where seed 4 met. Every simulation, coverage, netlist and model job of both runs
+    passed. Run M at 4b7f85e met on seeds 1, 3 and 4 and
     passed 10 of 10; release 2.0 met its clocks on seeds 1, 2 and 3.
-12. clk_core had 4 to 12% in hand at 4b7f85e; at d87b771 it is not
-    measured (known issue 3). On seeds 1, 3 and 4 of run M
-    the worst clk_core path (16.18 to 17.48 ns against 18.18 ns) runs from
+12. clk_core had 4 to 12% in hand at 4b7f85e and 5.6% on seed 4 of run O
+    (58.07 MHz at bbb9f45); on main it is not measured (known issue 3). On seeds 1, 3 and 4 of run M
+    the worst clk_core path (16.18 to 17.48 ns against 18.18 ns, and 17.22 ns
+    on seed 4 of run O) runs from
     port 7's receive-presence hold flop through the port's link_up LUT into
     the host's live-port mask and control register, and 14.47 to 15.77 ns
     of it is routing: link_up is a LUT that also drives the led[7] pad
@@ -221,18 +244,18 @@ the faults of rows R51 to R60.
     any of four seeds after 41 minutes (run G of runs/release-6.md). The cause
     given there, flops of one control set finding no tile to join, was read
     from the placer's source and was not observed in a stack sample.
-15. The packed design takes 75,558 of the device's 83,640 LUT positions
-    (90%), and with the two slice C positions that each of the 2,680
-    distributed RAMs' write ports blocks, about 97%; nextpnr counts 71,880
-    LUT4 before packing (85%). The beat copies of the header stages account
-    for 748 of the RAMs. At 4b7f85e the figures were 69,381 and 1,848. The
-    static placer's strict legalisation finished on every seed of run N
-    (runs/release-9.md, section 4). With 66,711 flops it did not finish at
-    82% (runs J and K of runs/release-7.md), so flops and their control sets
-    decided it there; how close the design now is to the limit was not
-    measured, and the heap placer, which places such netlists, routes them
-    too slowly to finish (records release-7, section 6, and release-8,
-    section 3).
+15. The packed design of bbb9f45 takes 71,261 of the device's 83,640 LUT
+    positions (85%), and with the two slice C positions that each of the
+    1,960 distributed RAMs' write ports blocks, about 90%; nextpnr counts
+    67,583 LUT4 before packing (80%). At d87b771 the figures were 75,558 and
+    2,680 (about 97%), at 4b7f85e 69,381 and 1,848 (about 87%). The static
+    placer's strict legalisation finished on every seed of runs N and O
+    (runs/release-9.md and runs/release-10.md, section 4). With 66,711 flops
+    it did not finish at 82% (runs J and K of runs/release-7.md), so flops
+    and their control sets decided it there. With main's stage RAMs bound to
+    their sites it converged on seeds 1 and 2, but on the netlist of bbb9f45
+    the same binding left its overlap at 24% after 1,835 iterations, so a
+    seed that does not converge is possible (runs/release-10.md, section 6).
 16. An event that has left its source domain but not reached its counter
     (three to four clk_core cycles) is lost if a domain reset lands in that
     time. On the receive side this is a frame lost in the RX FIFO by a
@@ -245,3 +268,8 @@ the faults of rows R51 to R60.
     are checked only by simulation: the lane, parser stage and stage_chain
     testbenches. The proof is not part of CI (formal/proofs/README.md,
     section 5).
+18. The design takes 201 of the device's 208 block RAMs against the budget
+    of 140 (specification section 1.1): each lane holds 45 against the
+    estimate of 6, 40 of them for the input delays of stages 1 to 10, which
+    were moved from distributed RAM to give LUT positions back (known issue
+    3). Seven block RAM sites are left (runs/release-10.md, section 1).
