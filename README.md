@@ -83,25 +83,27 @@ budget checks of each seed. Every header stage reads its next field from a
 copy of the frame's last sixteen beats, every stage but the last hands its
 beat on at tap 2, and stages 1 to 10 delay their beats' data in block RAM
 (specification section 7.1).
-The layout of this design is open: at bbb9f45 one seed of four (seed 4 of
-run O) routed within four hours and met every clock, hold, crossing and
-interface budget, but the committed seed did not finish routing, so the
-release failed; main's layout has not been through a release (known issues
-3, 11 and 15).
+Main's layout met on the committed seed and seed 2 (every clock, hold,
+crossing and interface budget; clk_core 58.66 and 59.62 MHz), routed with
+scripts/pnr.sh beside `make release` at bbb9f45, whose committed seed did
+not finish routing. Main's sign-off was assembled from those two runs and
+the release's simulation jobs run alone; `make release` as one command has
+not been run at main (known issues 3 and 11).
 
-The figures below are from `make release` at commit bbb9f45, from a clean
-clone with an empty build folder and an empty HOME (run O of
-runs/release-10.md), and from the simulation jobs of the release run alone
-at commit 8b555b2 (run P, same record), whose RTL is main's, unless the row
-says otherwise. Main differs from bbb9f45 in where each stage writes its
-beat copy (tap 1) and in the floorplan's block RAM sites; it has not been
-through a release. "Met" means the figure was measured against the target,
-"open" that it was missed or not measured.
+The figures below are from place and route of main's design (commit
+6701963's RTL, floorplan and scripts) on seeds 1 and 2 with scripts/pnr.sh,
+from the simulation jobs of the release run alone on a clean clone of
+8b555b2 (run P), and from `make release` at bbb9f45 from a clean clone with
+an empty HOME (run O), all in runs/release-10.md, unless the row says
+otherwise. Main differs from bbb9f45 in where each stage writes its beat
+copy (tap 1) and in the floorplan's block RAM sites. "Met" means the figure
+was measured against the target, "open" that it was missed or not measured.
 
 | Target (main) | State | Figure | Run |
 |---|---|---|---|
-| whole design placed and routed, inside the four-hour limit | open | run O (bbb9f45): the static placer legalised all 77,587 cells on every seed; router1 finished on seed 4 (12,927 s) and reached the four-hour limit on seeds 1 to 3 with 26,571, 37,830 and 20,007 arcs left (known issue 3). Main's layout: seeds 1 and 2, routed beside the release runs, had 25,283 and 27,955 arcs left after about 5,900 to 6,050 s of routing when this was written, with the four-hour limit still ahead | runs/release-10.md, sections 5 and 7 |
-| every clock met after routing, hold, every crossing within its bound, interface budgets | open: met on seed 4 of run O (bbb9f45), not on the committed seed, and not measured on main | seed 4: clk_core 58.07 MHz against 55, every other clock met, worst hold slack 0.228 ns, Gray skew at most 1.97 ns against 8, 0 negative interface margins | runs/release-10.md, run O |
+| whole design placed and routed, inside the four-hour limit | met on seeds 1 and 2 of main | router1 7,893 and 7,980 s (nextpnr 8,950 and 8,908 s). Run O at bbb9f45: seed 4 routed in 12,927 s, seeds 1 to 3 reached the limit (known issue 3) | runs/release-10.md, sections 5 and 7 |
+| every clock met after routing, hold, every crossing within its bound, interface budgets | met on seeds 1 and 2 of main | clk_core 58.66 and 59.62 MHz against 55, every other clock met; worst hold slack 0.196 and 0.198 ns; Gray skew at most 1.48 and 1.63 ns against 8; 0 negative interface margins; scripts/seed_verdict.py: met on both | runs/release-10.md, section 7 |
+| release rule, the committed seed and one other | met by main's seeds 1 and 2, outside `make release`; run O at bbb9f45 failed it (seed 4 only) | "release: 9 passed, 1 failed" in run O | runs/release-10.md, sections 5 and 7 |
 | top-level cases on both wrapper sides in Verilator | met | commit, r4 to r9, resets, smoke, walk, rate: 0 failed on each side (22 runs) | runs/release-10.md, run P |
 | unit testbenches for the mended faults and the stage hand-on, both sides, Verilator and Icarus | met | lane: next field before the length byte, counted from the start or from the end, next field beyond the header end, network header with its own ports, outer level of a too-deep or truncated frame, outer level with a later level close behind, abort beat as the last beat (23,185 checks); port, trace and stage_chain as before | `make ci` at 8b555b2; records header-walk, ooc-capture, release-8, release-9 and release-10 |
 | eight ports at line rate, 64-byte frames, 10 ms | met | 1.4881 Mpps on every port, 4.4645 Mpps a lane | runs/release-10.md, run P |
@@ -114,13 +116,15 @@ through a release. "Met" means the figure was measured against the target,
 
 Utilization after packing at bbb9f45: 71,261 of 83,640 LUT sites (85%),
 55,051 of 83,640 flops, 1,960 of 10,455 RAMW, 201 of 208 block RAMs (known
-issues 15 and 18). The placement of seed 4 of run O is
-runs/release-10-placement.png; no seed of main has finished routing.
+issues 15 and 18). The placement of main's seed 1 is
+runs/release-10-main-placement.png, and that of seed 4 of run O
+runs/release-10-placement.png.
 
-The last layout that met is run M at commit 4b7f85e (runs/release-8.md):
-seeds 1, 3 and 4 met every clock (clk_core 57.67, 61.80 and 57.22 MHz), hold,
-crossing and interface budget, and `make release` passed 10 of 10. That RTL
-has the two faults that d87b771 mends, and its figures do not describe main.
+The last `make release` that passed is run M at commit 4b7f85e
+(runs/release-8.md): seeds 1, 3 and 4 met every clock (clk_core 57.67, 61.80
+and 57.22 MHz), hold, crossing and interface budget, and it passed 10 of 10.
+That RTL has the two faults that d87b771 mends, and its figures do not
+describe main.
 
 Release 2.0 (RTL of commit 4011d5d) met every clock and hold on seeds 1 to
 3 of run I (runs/release-6.md), judged then by a seed verdict that read no
@@ -169,10 +173,9 @@ the faults of rows R51 to R60.
    at bbb9f45 also over the lanes' block RAM columns, because a stage's four
    RAMs were drawn up to three rows apart. Main binds each stage's RAMs to
    four sites of its own in chain order and writes the beat copy from the
-   tap 1 registers; on seeds 1 and 2 router1 then had fewer arcs
-   left after about 2,150 s than runs N and O (10 to 26%), and 25,283
-   and 27,955 after about 5,900 to 6,050 s, when this was written (section
-   7).
+   tap 1 registers; on seeds 1 and 2 router1 then finished in 7,893 and
+   7,980 s, and met (runs/release-10.md, section 7). That is still twice
+   run M's time, and seeds 3 and 4 of main were not run.
    The crossbar, key unit and digest banks now carry the most overuse, and
    their growth since run M (4b7f85e), whose seeds routed in about an hour,
    is what the maps point to; it has not been followed. The heap placer's
@@ -212,16 +215,22 @@ the faults of rows R51 to R60.
    built (runs/murphi.md, section 9). `make model` is not part of CI.
 10. No MDIO master is built; the PHYs rely on their straps.
 11. A release counts as met when the committed seed and one other meet
-    (runs/release-6.md, run I). Runs N at d87b771 and O at bbb9f45 met on
-    no seed, because none finished routing (known issue 3); `make release`
-    ended with "release: 8 passed, 2 failed" in run N and "release: 9
-    passed, 1 failed" in run O, where seed 4 met. Every simulation, coverage, netlist and model job of both runs
+    (runs/release-6.md, run I). Run N at d87b771 met on no seed and run O
+    at bbb9f45 on seed 4 only (known issue 3); `make release` ended with
+    "release: 8 passed, 2 failed" and "release: 9 passed, 1 failed". Main
+    met on seeds 1 and 2, run with scripts/pnr.sh and judged by
+    scripts/seed_verdict.py outside `make release`, and its simulation jobs
+    were run alone (run P); the whole of `make release` has not been run
+    at main. Every simulation, coverage, netlist and model job of both runs
     passed. Run M at 4b7f85e met on seeds 1, 3 and 4 and
     passed 10 of 10; release 2.0 met its clocks on seeds 1, 2 and 3.
-12. clk_core had 4 to 12% in hand at 4b7f85e and 5.6% on seed 4 of run O
-    (58.07 MHz at bbb9f45); on main it is not measured (known issue 3). On seeds 1, 3 and 4 of run M
-    the worst clk_core path (16.18 to 17.48 ns against 18.18 ns, and 17.22 ns
-    on seed 4 of run O) runs from
+12. clk_core had 4 to 12% in hand at 4b7f85e, 5.6% on seed 4 of run O
+    (58.07 MHz at bbb9f45) and 6.7 and 8.4% on main's seeds 1 and 2 (58.66
+    and 59.62 MHz). On main's seed 1 the worst path (17.05 ns) runs from the
+    selector's bucket RAM, whose clock-to-out is 5.05 ns, into its trace
+    register. On seeds 1, 3 and 4 of run M
+    the worst clk_core path (16.18 to 17.48 ns against 18.18 ns; 17.22 ns on
+    seed 4 of run O and 16.77 ns on main's seed 2) runs from
     port 7's receive-presence hold flop through the port's link_up LUT into
     the host's live-port mask and control register, and 14.47 to 15.77 ns
     of it is routing: link_up is a LUT that also drives the led[7] pad

@@ -210,17 +210,37 @@ same seeds with d87b771's floorplan:
 | about 2,150 s | 100,078; 131,187     | 120,639; 124,442     | 89,529; 103,763               | not read          |
 | about 2,400 s | not read             | not read             | not read                      | 129,707; 161,856  |
 | about 4,300 s | 57,735; 85,556 (4,200 s) | about 84,000; 88,600 (3,900 s) | 42,338; 49,528      | 103,671; 141,475 (3,600 s) |
-| about 5,900 to 6,050 s | not read | not read | 25,283; 27,955 (last report read, 06:07) | not read |
+| about 5,900 to 6,050 s | not read | not read | 25,283; 27,955 | not read |
+| about 7,100 s | not read            | not read             | 18,198; 18,119                | not read          |
+| end           | 850; 13,218 (limit)  | 26,571; 37,830 (limit) | routed at 7,893 s and 7,980 s | 46,486; 102,508 at about 8,070 s, stopped by hand |
 
-Main's layout is ahead of both runs at every time read, by 27 to 50% of the arcs
-left at about 4,300 s, and P1 trails run N, so the gain comes from the
-block RAM binding and not from the beat copy's write alone. Seed 4 of run
-O, the one that routed, had 27,489 arcs left at 7,200 s; main's seeds had
-fewer some 1,200 s earlier, but whether they finish inside the limit was
-not known when this record was written, and they were not waited for.
-Main's post-placement estimates of clk_core were 42.42 and 41.79 MHz on
-seeds 1 and 2. These runs were not part of a release, and the seed verdict
-was not applied to them.
+Main's layout is ahead of both runs at every time read, by 27 to 50% of
+the arcs left at about 4,300 s, and P1 trails run N, so the gain comes
+from the block RAM binding and not from the beat copy's write alone. Both
+of main's seeds routed, in 7,893 and 7,980 s of router1 (nextpnr 8,950 and
+8,908 s), against 12,927 s for seed 4 of run O. The post-placement
+estimates of clk_core were 42.42 and 41.79 MHz.
+
+The runs were made in a clone whose files equal commit 6701963's but for
+comments in the stage and the floorplan. pnr.sh's exit status was not
+kept, so its checks (check_crossings, check_hold, io_budget and
+pnr_summary) were run again on each run's outputs with main's scripts,
+and all passed; scripts/seed_verdict.py, given that exit status of 0, said
+"o3-pnr1 met" and "o3-pnr2 met". They were not run by `make release`.
+
+| Check              | Main, seed 1 (the committed seed)            | Main, seed 2                                 |
+|--------------------|----------------------------------------------|----------------------------------------------|
+| clk_core           | 58.66 MHz against 55                         | 59.62 MHz                                    |
+| clk_tx, clk_tx90, clk_sdram | 166.94, 356.63, 164.07 MHz against 125 | 162.76, 356.63, 153.26 MHz              |
+| receive clocks     | 142.80 to 165.76 MHz against 125             | 145.18 to 174.37 MHz                         |
+| usb_clk            | 77.64 MHz against 60                         | 76.83 MHz                                    |
+| hold, worst same-clock slack | 0.196 ns (rgmii_rxc[6]); clk_core 0.228 ns | 0.198 ns (rgmii_rxc[0]); clk_core 0.228 ns |
+| crossings          | Gray skew at most 1.48 ns against 8; PASS    | at most 1.63 ns; PASS                        |
+| interface budgets  | 0 negative margins; SDRAM write data drive 6.736 ns | 0 negative margins; 6.597 ns          |
+| worst clk_core path | 17.05 ns, the selector's bucket RAM (5.05 ns clock to out) into its trace register | 16.77 ns, port 7's receive-presence hold flop to the host's control register |
+
+The placement of seed 1 is runs/release-10-main-placement.png.
+
 
 Run P ran the simulation jobs of scripts/release.sh alone on a clean clone
 of 8b555b2 (main's RTL, an empty HOME), three at a time, from 05:04 to 05:42:
