@@ -286,11 +286,13 @@ for bel in ctx.getBels():
     for unit, spans in RAM_SITES.items():
         if any(location.y == row and x0 <= location.x <= x1 for row, x0, x1 in spans):
             ram_sites[f"{unit}_ram"].add(bel)
+stage_rams = {}
 for name, region in final.items():
     if cells[name].type == "DP16KD":
         stage = STAGE_RAM.match(name)
-        if stage and f"lane{stage.group(1)}_stage{stage.group(2)}" in RAM_SITES:
-            final[name] = f"lane{stage.group(1)}_stage{stage.group(2)}_ram"
+        stage_set = stage and f"lane{stage.group(1)}_stage{stage.group(2)}"
+        if stage_set in RAM_SITES:
+            final[name] = stage_rams[name] = f"{stage_set}_ram"
         else:
             final[name] = f"{region}_ram"
 
@@ -367,14 +369,13 @@ for bel, regions in owners.items():
 # site t in row and column order. Held as regions of four sites for four
 # RAMs, the static placer had not converged after 1,986 iterations when it
 # was stopped (record release-10, section 6).
-STAGE_SET = re.compile(r"lane\d_stage\d+_ram$")
+ordered = {region: sorted(ram_sites[region], key=lambda bel: (ctx.getBelLocation(bel).y,
+                                                              ctx.getBelLocation(bel).x))
+           for region in set(stage_rams.values())}
 bindings = {}
-for name, region in final.items():
-    if not STAGE_SET.match(region):
-        continue
+for name, region in stage_rams.items():
     tile = re.search(r"g_tile\[(\d+)\]", name)
-    sites = sorted(ram_sites[region], key=lambda bel: (ctx.getBelLocation(bel).y,
-                                                       ctx.getBelLocation(bel).x))
+    sites = ordered[region]
     if tile is None or int(tile.group(1)) >= len(sites):
         problems.append(f"block RAM {name} has no site of its own in {region}")
         continue
