@@ -54,9 +54,11 @@ beside the tests:
 | docs | every document under doc/ parses without a docutils warning |
 | synth, pack | synth_ecp5 of the whole design and nextpnr-ecp5 --pack-only |
 
-A clean clone at commit 0127b0e passed `.ci/run` with an empty HOME in 9
-minutes (16 steps passed, 0 failed; 68 unit runs), as did 8b555b2, the last
-commit that changes RTL, scripts or constraints. The release figures below are from
+A clean clone at commit faeaffc passed `.ci/run` with an empty HOME in 8
+minutes (16 steps passed, 0 failed; 68 unit runs), as did 8b555b2 and
+0127b0e. faeaffc, the last commit that changes RTL, scripts or constraints,
+restructures the floorplan script only: on main's netlist it binds every
+block RAM to the same site and prints the same report as at 6701963. The release figures below are from
 bbb9f45 and the simulation figures from 8b555b2 (section Status).
 
 Runs outside CI:

@@ -241,6 +241,12 @@ and all passed; scripts/seed_verdict.py, given that exit status of 0, said
 
 The placement of seed 1 is runs/release-10-main-placement.png.
 
+Commit faeaffc restructures how the floorplan script binds the stage
+RAMs. Run on main's netlist up to placement, it gave all 201 block RAMs
+the same sites and the same floorplan report as the script of these runs,
+and it still refused a stage set cut to three sites; the layout was not
+run again with it.
+
 
 Run P ran the simulation jobs of scripts/release.sh alone on a clean clone
 of 8b555b2 (main's RTL, an empty HOME), three at a time, from 05:04 to 05:42:
